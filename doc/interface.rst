@@ -1,0 +1,390 @@
+.. ==========================================================================
+.. interface.rst
+.. Krosnova-CNM ports, registers and timing
+.. ==========================================================================
+
+=====================================
+Krosnova-CNM interface specification
+=====================================
+
+Krosnova-CNM (``krosnova_cnm``) measures congestion for one egress pipeline of
+the switch. It counts the bytes that arrive at and leave each of 512 queues,
+runs a proportional-integral fair-rate update for every queue once a sweep,
+marks departing packets with Congestion Experienced (CE) at a probability
+derived from the fair rate, and issues PFC XOFF and XON events per port and
+class. This document states what is seen at the ports and registers, to the
+cycle where a testbench needs it. The implementation is described in the
+Krosnova-CNM design plan.
+
+1 Conventions
+=============
+
+A queue number is ``q = port * 8 + class``, with ``port = q[8:3]`` and
+``class = q[2:0]``. Byte counts, depths and rates are in bytes. A rate is in
+bytes per sweep. ``L`` is the parameter ``RATE_LANES`` (1 to 3, 2 in this
+release), and a sweep lasts ``N = ceil(512 / L)`` cycles (256 at ``L`` = 2).
+
+Edges are rising edges of ``clk`` unless another clock is named. An input is
+*sampled at edge t* when the input register captures it at edge ``t``, so the
+testbench drives it after edge ``t - 1``. An output *registered at edge t* is
+stable from just after edge ``t`` until just after edge ``t + 1``, and the
+testbench samples it at edge ``t + 1``.
+
+Every register of the block resets synchronously. Each reset pin passes a
+two-stage synchronizer of its own clock first.
+
+2 Ports
+=======
+
+The ports are listed below by edge of the block. Record and event buses are
+flat vectors in which lane ``i`` occupies bits ``[W*i +: W]``.
+
+.. table:: Ports
+
+   ===================  =====  ======  ==========  ========================================
+   Port                 Dir    Width   Clock       Meaning
+   ===================  =====  ======  ==========  ========================================
+   ``clk``              in     1                   core clock, 1.0625 GHz
+   ``rst_n``            in     1       async       core reset, active low
+   ``arr_valid``        in     4       ``clk``     arrival record valid, lanes 0 to 3
+   ``arr_queue``        in     36      ``clk``     arrival queue, 9 bits a lane
+   ``arr_bytes``        in     56      ``clk``     arrival byte count, 14 bits a lane
+   ``dep_valid``        in     2       ``clk``     departure record valid, lanes 0 and 1
+   ``dep_queue``        in     18      ``clk``     departure queue, 9 bits a lane
+   ``dep_bytes``        in     28      ``clk``     departure byte count, 14 bits a lane
+   ``mark_valid``       out    2       ``clk``     mark valid, one per departure lane
+   ``mark_ce``          out    2       ``clk``     CE mark, one per departure lane
+   ``pfc_valid``        out    L       ``clk``     PFC event valid, one slot per rate lane
+   ``pfc_port``         out    6L      ``clk``     event port
+   ``pfc_class``        out    3L      ``clk``     event traffic class
+   ``pfc_xoff``         out    L       ``clk``     1 for XOFF, 0 for XON
+   ``pclk``             in     1                   APB clock, 100 MHz
+   ``presetn``          in     1       async       APB reset, active low
+   ``apb_psel``         in     1       ``pclk``    APB3 select
+   ``apb_penable``      in     1       ``pclk``    APB3 enable
+   ``apb_pwrite``       in     1       ``pclk``    APB3 write
+   ``apb_paddr``        in     12      ``pclk``    APB3 byte address, bits [1:0] ignored
+   ``apb_pwdata``       in     32      ``pclk``    APB3 write data
+   ``apb_prdata``       out    32      ``pclk``    APB3 read data
+   ``apb_pready``       out    1       ``pclk``    APB3 ready
+   ``apb_pslverr``      out    1       ``pclk``    APB3 error
+   ``sens_clk``         in     1                   sensor reference clock, 50 MHz
+   ``sens_rst_n``       in     1       async       sensor reset, active low
+   ``temp_alarm``       out    1       ``sens_clk``  over-temperature alarm
+   ``scan_en``          in     1       static      scan shift enable
+   ``test_mode``        in     1       static      test mode
+   ``scan_in``          in     16      shift       scan chain inputs
+   ``scan_out``         out    16      shift       scan chain outputs
+   ===================  =====  ======  ==========  ========================================
+
+In functional mode ``scan_en`` and ``test_mode`` are held at 0. The scan
+chains exist only in the netlist after scan insertion, and in the RTL
+``scan_out`` is driven low.
+
+3 Core timeline
+===============
+
+3.1 Reset and initialization
+----------------------------
+
+Let edge ``R`` be the first ``clk`` edge that samples ``rst_n`` high after a
+core reset. The core logic leaves reset at edge ``E0 = R + 2``. From ``E0``
+to ``E0 + 127`` the block writes zero into every word of its sixteen counter
+and state banks and its two probability copies. Sweep 0 starts at
+``S0 = E0 + 128``, and sweep ``n`` starts at ``Sn = S0 + n * N``.
+
+While ``rst_n`` is low, and until ``S0``, every record is ignored,
+``mark_valid`` and ``pfc_valid`` are 0, and the APB side sees the core as
+in reset (section 6.4).
+
+3.2 Record counting
+-------------------
+
+Each valid record adds its byte count to its queue's counter in its lane. A
+record sampled at edge ``t``, with ``t >= S0 - 1``, is counted in interval
+``k`` when ``Sk - 1 <= t <= S(k+1) - 2``, and interval ``k`` is summed by
+sweep ``k + 1``. Records sampled before ``S0 - 1`` are ignored. Any mix of
+queues is accepted on any lane in any cycle, including the same queue on
+several lanes in one cycle and the same queue on one lane in consecutive
+cycles. Every such record is counted exactly once.
+
+The counter of a queue in one lane is 16 bits wide and wraps. Each wrap is
+logged with its queue number in a carry log of eight entries per lane and
+per bank. The sum taken for sweep ``k + 1`` is the 16-bit value plus 65,536
+for each logged carry, so a lane counts up to 589,823 bytes for one queue in
+one interval without loss. At line rate a lane carries about 193 kB a sweep,
+which needs at most three carries. When a lane's log for the interval is
+full, a counter that would wrap holds at 65,535 instead, and the bytes above
+that are lost. This is the only loss of counts.
+
+For sweep ``n`` and queue ``q`` the block forms:
+
+- ``A`` = the sum of the four arrival lanes' counts of ``q`` (22 bits),
+- ``C`` = the sum of the two departure lanes' counts of ``q`` (21 bits).
+
+In sweep 0 both are 0.
+
+3.3 Fair-rate update
+--------------------
+
+Each queue holds a depth ``D`` (24 bits, unsigned), a fair rate ``F`` (18
+bits, unsigned), an integral term ``J`` (21 bits, two's complement) and an
+XOFF bit ``X``. All four are 0 after reset. Sweep ``n`` updates every queue
+once, in queue order, with the configuration of the queue's class that is in
+force for that sweep (section 6.3). In the formulas below all arithmetic is
+on integers of unlimited width, ``>>> 8`` is an arithmetic right shift that
+rounds toward minus infinity, and ``clamp(x, lo, hi)`` is
+``min(max(x, lo), hi)``.
+
+.. table:: Update of one queue
+
+   =====  =========================================================================
+   Step   Result
+   =====  =========================================================================
+   1      ``D' = clamp(D + A - C, 0, 2^24 - 1)``
+   2      ``e = D' - Dref``
+   3      ``P = (Kp * e) >>> 8`` and ``I = (Ki * e) >>> 8``
+   4      ``J1 = clamp(J + I, -P, Fmax - P)``
+   5      ``J' = clamp(J1, -2^20, 2^20 - 1)``
+   6      ``F' = clamp(Fmax - P - J', 0, Fmax)``
+   7      ``p = floor(256 * (A - F') / A)`` if ``A > F'``, else 0
+   8      ``X' = 1`` if ``H = 1`` or ``D' >= xoff``, else ``0`` if ``D' < xon``, else ``X``
+   =====  =========================================================================
+
+``p`` is always at most 255. ``H`` is the pause hold of section 3.5. In
+sweep 0 the block writes ``X' = 1`` for every queue. ``D'``, ``F'``, ``J'``
+and ``X'`` replace the stored values, and ``p`` becomes the queue's marking
+probability.
+
+3.4 PFC events
+--------------
+
+Queue ``q`` is handled in step ``s = floor(q / L)`` of a sweep, in slot
+``q mod L``. Its event, if any, is registered on that slot at edge
+``Sn + 32 + s``, with ``pfc_port = q[8:3]``, ``pfc_class = q[2:0]`` and
+``pfc_xoff = X'``. An event is sent in sweep 0 for every queue, with
+``pfc_xoff = 1``, and in a later sweep for every queue whose ``X'`` differs
+from ``X``. A slot with no event has ``pfc_valid = 0``. At ``L`` = 3 slot 2
+of the last step carries no queue.
+
+3.5 Pause hold
+--------------
+
+A core reset sets the pause hold ``H``. While ``H`` is 1, every queue keeps
+``X = 1``, so no XON is sent. This is because a core reset clears the depths
+while the traffic manager's queues can still be full. Software clears ``H``
+with the ``RELEASE`` command (section 6.2) once it knows that the traffic
+manager's queues have drained. ``H`` is then 0 from the first sweep that uses
+the set carried by that command, and each queue sends XON in that sweep if
+its ``D'`` is below ``xon``.
+
+3.6 Probabilities and marks
+---------------------------
+
+Probability word ``w`` holds the eight classes of port ``w``, byte ``b`` at
+bits ``[8b +: 8]`` for class ``b``. Both copies are written with the whole
+word at edge ``Wn(w) = Sn + 32 + floor((8w + 7) / L)``, which is
+``Sn + 35 + 4w`` at ``L`` = 2.
+
+A departure record on lane ``i`` sampled at edge ``t``, with
+``t >= S0 - 1``, gives a mark registered at edge ``t + 3``:
+``mark_valid[i] = 1`` and ``mark_ce[i] = (r < p)``. Here ``p`` is the byte of
+its queue in copy ``i`` as it stands after the writes at edges up to and
+including ``t + 2``, so a departure whose read meets the rewrite of its word
+takes the new word. ``r`` is bits ``[7:0]`` of marker ``i``'s random
+generator after edge ``t + 2``. A departure record with ``dep_valid = 0``
+gives ``mark_valid[i] = 0`` and ``mark_ce[i] = 0`` at ``t + 3``. The latency
+from the west pins to the east pins is therefore 4 cycles for every packet.
+
+Each marker has a 31-bit linear feedback shift register ``G``. One step is
+``G = {G[29:0], G[30] ^ G[27]}``, for the polynomial ``x^31 + x^28 + 1``.
+``G`` holds its seed while the core is in reset, and advances by eight steps
+at every edge from ``E0`` on. The seeds are ``31'h12345678`` for marker 0
+and ``31'h76543210`` for marker 1. ``r = G[7:0]`` is uniform over 0 to 255
+over the generator's period, so the mark rate of a queue with probability
+``p`` is ``p / 256``.
+
+4 APB register map
+==================
+
+4.1 Access rules
+----------------
+
+Every access takes the APB3 setup and access phases. An access completes in
+its first access cycle, with ``apb_pready = 1``, except a commit that waits
+for an earlier transfer (section 6.2). ``apb_pready`` is 0 while the APB
+logic is in reset, so an access started then completes once it leaves reset.
+Reads of write-only bits return 0, and writes to read-only bits are ignored.
+An access to an address not in the map completes with ``apb_pslverr = 1``,
+has no effect and reads 0.
+
+Registers belong to one of three groups. Global registers are always
+accessible. Core registers are the class registers and ``SWEEP_COUNT``.
+Sensor registers are ``SENSOR_CTRL``, ``ALARM_THRESHOLD`` and
+``SENSOR_CODE0`` to ``SENSOR_CODE3``. While ``STATUS.CORE_READY`` is 0, an
+access to a core register completes at once with ``apb_pslverr = 1``, no
+effect and read data 0. While ``STATUS.SENSOR_READY`` is 0 the same holds for
+sensor registers.
+
+4.2 Global registers
+--------------------
+
+The global registers are listed below.
+
+.. table:: Global registers
+
+   =======  ====================  ======  =============  ==========================================================
+   Offset   Name                  Access  Reset          Fields
+   =======  ====================  ======  =============  ==========================================================
+   0x000    ``ID``                RO      0x434E4D01     block identifier
+   0x004    ``STATUS``            RO      0x00000000     [0] CORE_READY, [1] SENSOR_READY, [2] CORE_BUSY,
+                                                         [3] SENSOR_BUSY, [4] PAUSE_HOLD, [5] ALARM
+   0x008    ``COMMAND``           WO      0              [0] COMMIT_CORE, [1] COMMIT_SENSOR, [2] RELEASE
+   0x00C    ``SWEEP_COUNT``       RO      0              sweeps started since the core reset, sweep 0 included
+   0x010    ``SENSOR_CTRL``       RW      0x00000010     [0] ENABLE, [5:4] CHANNEL
+   0x014    ``ALARM_THRESHOLD``   RW      0x00000FFF     [11:0] temperature code at which the alarm sets
+   0x020    ``SENSOR_CODE0``      RO      0              [11:0] latest code of channel 0 (temperature), [31] VALID
+   0x024    ``SENSOR_CODE1``      RO      0              as above, channel 1
+   0x028    ``SENSOR_CODE2``      RO      0              as above, channel 2
+   0x02C    ``SENSOR_CODE3``      RO      0              as above, channel 3
+   =======  ====================  ======  =============  ==========================================================
+
+``CORE_READY`` is 1 once the APB side has seen the core leave reset and
+initialization, and ``SENSOR_READY`` likewise for the sensor domain. Both are
+synchronized copies and lag their domain by up to three ``pclk`` periods.
+``CORE_BUSY`` and ``SENSOR_BUSY`` are 1 while a transfer to that domain is in
+flight. ``PAUSE_HOLD`` and ``ALARM`` are copies of ``H`` and ``temp_alarm``,
+and ``SWEEP_COUNT`` and the sensor codes are snapshots, each refreshed within
+eight ``pclk`` periods of a change in its domain.
+
+4.3 Class registers
+-------------------
+
+Class ``c`` (0 to 7) has five registers at ``0x100 + 0x20 * c``.
+
+.. table:: Class registers
+
+   ========  ==========  ======  ==========  ====================================
+   Offset    Name        Access  Reset       Fields
+   ========  ==========  ======  ==========  ====================================
+   +0x00     ``GAIN``    RW      0x00001040  [7:0] Kp, [15:8] Ki
+   +0x04     ``DREF``    RW      0x00010000  [23:0] reference depth
+   +0x08     ``XOFF``    RW      0x00100000  [23:0] XOFF threshold
+   +0x0C     ``XON``     RW      0x00080000  [23:0] XON threshold
+   +0x10     ``FMAX``    RW      0x00003000  [17:0] largest fair rate
+   ========  ==========  ======  ==========  ====================================
+
+The reset values are also the values that the core uses from its own reset
+until the first set arrives.
+
+5 Sensor
+========
+
+The ``tvsensor`` macro converts one channel at a time. ``cnm_sensor_if``
+runs conversions back to back while ``ENABLE`` is 1 in the sensor domain.
+Even-numbered conversions, counted from 0 after the sensor domain leaves
+reset or ``ENABLE`` rises, use channel 0 (temperature), and odd-numbered ones
+use the ``CHANNEL`` field. Each result is stored as the latest code of the
+channel that produced it, with ``VALID`` set.
+
+``temp_alarm`` is registered in ``sens_clk``. It sets when a channel 0 code
+is at or above ``ALARM_THRESHOLD``, clears when a channel 0 code is below
+it, and ignores the codes of other channels. It is therefore refreshed at
+least once every two conversions. A conversion takes the sensor's stated
+conversion time of 16 ``sens_clk`` periods plus three periods of sequencing.
+
+6 Clock domains and configuration transfer
+==========================================
+
+6.1 Working, committed and active sets
+--------------------------------------
+
+Software writes the class registers, ``SENSOR_CTRL`` and ``ALARM_THRESHOLD``
+as working registers in the ``pclk`` domain. A commit copies a domain's
+working registers into its committed set and transfers the committed set to
+the domain, where it becomes the active set. The transfer is a four-phase
+handshake with the data held still. The receiver captures only on a rising
+request, and each side's reset returns its own request or acknowledge to 0.
+The committed set is not changed by an APB reset alone.
+
+6.2 Commands
+------------
+
+Writing 1 to ``COMMIT_CORE`` or ``COMMIT_SENSOR`` commits that domain.
+Writing 1 to ``RELEASE`` commits the core set and also carries the release of
+the pause hold (section 3.5). Bits written 0 do nothing. A command to a
+domain whose transfer is still in flight waits with ``apb_pready = 0`` until
+that transfer completes, which takes at most eight ``pclk`` periods while the
+domain is out of reset. A command to a domain whose ready bit is 0 completes
+at once with ``apb_pslverr = 1`` and no effect, and a command waiting on such
+a domain is dropped in the same way. Writes to working registers never wait.
+
+6.3 When a set takes effect
+---------------------------
+
+The core captures a set only at a sweep boundary, and the set is in force for
+every queue of the sweeps that start at or after that boundary. A commit
+whose APB access completes at ``pclk`` edge ``P`` is in force from the first
+sweep whose start edge ``Sn`` is at least 8 ``clk`` periods after ``P``, and
+never earlier than the sweep whose start follows ``P``. A testbench that
+wants a known sweep completes the commit more than 8 ``clk`` periods before
+that sweep's start.
+
+The sensor domain applies a set at the ``sens_clk`` edge at which it
+captures it, within four ``sens_clk`` periods of ``P``.
+
+6.4 Resets of one domain
+------------------------
+
+The three domains can be reset alone. The table below states what each reset
+does.
+
+.. table:: Reset of one domain
+
+   ================  ==========================================================================
+   Reset             Effect
+   ================  ==========================================================================
+   ``rst_n``         Clears the core, re-initializes the banks (section 3.1), sets the pause
+                     hold and loads the reset values of the class registers as the active set.
+                     From ``S0`` the APB side transfers the committed set again, which is in
+                     force from sweep 1. Sweep 0 reports XOFF for every queue.
+   ``presetn``       Returns the working registers and ``STATUS`` flags to their reset values
+                     and cancels a waiting command. A transfer already in flight completes,
+                     and the committed sets, the core and the sensor are unchanged.
+   ``sens_rst_n``    Stops conversions, clears the codes and ``VALID`` bits, deasserts
+                     ``temp_alarm`` and loads the reset values of ``SENSOR_CTRL`` and
+                     ``ALARM_THRESHOLD``. When the sensor domain leaves reset the APB side
+                     transfers the committed sensor set again.
+   ================  ==========================================================================
+
+The committed sets return to the register reset values only when the APB
+logic and the receiving domain are in reset at the same time, as at power-up.
+
+6.5 Meeting requests
+--------------------
+
+Where two requests meet on one address or resource the outcome is as listed.
+
+.. table:: Outcomes of meeting requests
+
+   ====================================================  ==================================================
+   Case                                                  Outcome
+   ====================================================  ==================================================
+   Records for one queue on several lanes in one cycle   Each lane counts its own record, all are summed.
+   Records for one counter word on one lane in           Both are counted. The second sees the first's
+   consecutive cycles, or two cycles apart               update.
+   A record sampled at ``Sk - 2`` or ``Sk - 1``          Counted in interval ``k - 1`` or ``k`` as
+                                                         section 3.2 states.
+   A departure read meeting the rewrite of its           The departure uses the new word.
+   probability word
+   A write to a working register during a transfer       The transfer carries the committed set. The write
+                                                         lands in the working register at once.
+   A command while the same domain's transfer is in      The command waits, then commits the working
+   flight                                                registers as they are when it completes.
+   A command to a domain in reset                        Completes at once with ``apb_pslverr``.
+   An access in the first ``pclk`` cycle after the       Completes normally.
+   APB logic leaves reset
+   A record in the first cycle after ``S0 - 1``          Counted in interval 0.
+   A sensor register access in the first cycle after     Completes normally.
+   ``SENSOR_READY`` rises
+   ====================================================  ==================================================

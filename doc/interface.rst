@@ -41,41 +41,41 @@ flat vectors in which lane ``i`` occupies bits ``[W*i +: W]``.
 
 .. table:: Ports
 
-   ===================  =====  ======  ==========  ========================================
-   Port                 Dir    Width   Clock       Meaning
-   ===================  =====  ======  ==========  ========================================
-   ``clk``              in     1                   core clock, 1.0625 GHz
-   ``rst_n``            in     1       async       core reset, active low
-   ``arr_valid``        in     4       ``clk``     arrival record valid, lanes 0 to 3
-   ``arr_queue``        in     36      ``clk``     arrival queue, 9 bits a lane
-   ``arr_bytes``        in     56      ``clk``     arrival byte count, 14 bits a lane
-   ``dep_valid``        in     2       ``clk``     departure record valid, lanes 0 and 1
-   ``dep_queue``        in     18      ``clk``     departure queue, 9 bits a lane
-   ``dep_bytes``        in     28      ``clk``     departure byte count, 14 bits a lane
-   ``mark_valid``       out    2       ``clk``     mark valid, one per departure lane
-   ``mark_ce``          out    2       ``clk``     CE mark, one per departure lane
-   ``pfc_valid``        out    L       ``clk``     PFC event valid, one slot per rate lane
-   ``pfc_port``         out    6L      ``clk``     event port
-   ``pfc_class``        out    3L      ``clk``     event traffic class
-   ``pfc_xoff``         out    L       ``clk``     1 for XOFF, 0 for XON
-   ``pclk``             in     1                   APB clock, 100 MHz
-   ``presetn``          in     1       async       APB reset, active low
-   ``apb_psel``         in     1       ``pclk``    APB3 select
-   ``apb_penable``      in     1       ``pclk``    APB3 enable
-   ``apb_pwrite``       in     1       ``pclk``    APB3 write
-   ``apb_paddr``        in     12      ``pclk``    APB3 byte address, bits [1:0] ignored
-   ``apb_pwdata``       in     32      ``pclk``    APB3 write data
-   ``apb_prdata``       out    32      ``pclk``    APB3 read data
-   ``apb_pready``       out    1       ``pclk``    APB3 ready
-   ``apb_pslverr``      out    1       ``pclk``    APB3 error
-   ``sens_clk``         in     1                   sensor reference clock, 50 MHz
-   ``sens_rst_n``       in     1       async       sensor reset, active low
+   ===================  =====  ======  ============  ========================================
+   Port                 Dir    Width   Clock         Meaning
+   ===================  =====  ======  ============  ========================================
+   ``clk``              in     1                     core clock, 1.0625 GHz
+   ``rst_n``            in     1       async         core reset, active low
+   ``arr_valid``        in     4       ``clk``       arrival record valid, lanes 0 to 3
+   ``arr_queue``        in     36      ``clk``       arrival queue, 9 bits a lane
+   ``arr_bytes``        in     56      ``clk``       arrival byte count, 14 bits a lane
+   ``dep_valid``        in     2       ``clk``       departure record valid, lanes 0 and 1
+   ``dep_queue``        in     18      ``clk``       departure queue, 9 bits a lane
+   ``dep_bytes``        in     28      ``clk``       departure byte count, 14 bits a lane
+   ``mark_valid``       out    2       ``clk``       mark valid, one per departure lane
+   ``mark_ce``          out    2       ``clk``       CE mark, one per departure lane
+   ``pfc_valid``        out    L       ``clk``       PFC event valid, one slot per rate lane
+   ``pfc_port``         out    6L      ``clk``       event port
+   ``pfc_class``        out    3L      ``clk``       event traffic class
+   ``pfc_xoff``         out    L       ``clk``       1 for XOFF, 0 for XON
+   ``pclk``             in     1                     APB clock, 100 MHz
+   ``presetn``          in     1       async         APB reset, active low
+   ``apb_psel``         in     1       ``pclk``      APB3 select
+   ``apb_penable``      in     1       ``pclk``      APB3 enable
+   ``apb_pwrite``       in     1       ``pclk``      APB3 write
+   ``apb_paddr``        in     12      ``pclk``      APB3 byte address, bits [1:0] ignored
+   ``apb_pwdata``       in     32      ``pclk``      APB3 write data
+   ``apb_prdata``       out    32      ``pclk``      APB3 read data
+   ``apb_pready``       out    1       ``pclk``      APB3 ready
+   ``apb_pslverr``      out    1       ``pclk``      APB3 error
+   ``sens_clk``         in     1                     sensor reference clock, 50 MHz
+   ``sens_rst_n``       in     1       async         sensor reset, active low
    ``temp_alarm``       out    1       ``sens_clk``  over-temperature alarm
-   ``scan_en``          in     1       static      scan shift enable
-   ``test_mode``        in     1       static      test mode
-   ``scan_in``          in     16      shift       scan chain inputs
-   ``scan_out``         out    16      shift       scan chain outputs
-   ===================  =====  ======  ==========  ========================================
+   ``scan_en``          in     1       static        scan shift enable
+   ``test_mode``        in     1       static        test mode
+   ``scan_in``          in     16      shift         scan chain inputs
+   ``scan_out``         out    16      shift         scan chain outputs
+   ===================  =====  ======  ============  ========================================
 
 In functional mode ``scan_en`` and ``test_mode`` are held at 0. The scan
 chains exist only in the netlist after scan insertion, and in the RTL

@@ -21,8 +21,8 @@ Krosnova-CNM design plan.
 
 A queue number is ``q = port * 8 + class``, with ``port = q[8:3]`` and
 ``class = q[2:0]``. Byte counts, depths and rates are in bytes. A rate is in
-bytes per sweep. ``L`` is the parameter ``RATE_LANES`` (1 to 3, 2 in this
-release), and a sweep lasts ``N = ceil(512 / L)`` cycles (256 at ``L`` = 2).
+bytes per sweep. ``L`` is the parameter ``RATE_LANES`` (1 to 3, 3 in this
+release), and a sweep lasts ``N = ceil(512 / L)`` cycles (171 at ``L`` = 3).
 
 Edges are rising edges of ``clk`` unless another clock is named. An input is
 *sampled at edge t* when the input register captures it at edge ``t``, so the
@@ -93,9 +93,11 @@ to ``E0 + 127`` the block writes zero into every word of its sixteen counter
 and state banks and its two probability copies. Sweep 0 starts at
 ``S0 = E0 + 128``, and sweep ``n`` starts at ``Sn = S0 + n * N``.
 
-While ``rst_n`` is low, and until ``S0``, every record is ignored,
-``mark_valid`` and ``pfc_valid`` are 0, and the APB side sees the core as
-in reset (section 6.4).
+The reset acts through the same synchronizer, so it takes hold at the
+second ``clk`` edge that samples ``rst_n`` low, and outputs registered
+before then can still appear. From that edge until ``S0`` every record is
+ignored, ``mark_valid`` and ``pfc_valid`` are 0, and the APB side sees the
+core as in reset (section 6.4).
 
 3.2 Record counting
 -------------------
@@ -112,8 +114,9 @@ The counter of a queue in one lane is 16 bits wide and wraps. Each wrap is
 logged with its queue number in a carry log of eight entries per lane and
 per bank. The sum taken for sweep ``k + 1`` is the 16-bit value plus 65,536
 for each logged carry, so a lane counts up to 589,823 bytes for one queue in
-one interval without loss. At line rate a lane carries about 193 kB a sweep,
-which needs at most three carries. When a lane's log for the interval is
+one interval without loss. At line rate, 6.4 Tb/s, a lane carries about 753
+bytes a cycle. That is 129 kB in a sweep at ``L`` = 3 and 386 kB at ``L`` =
+1, which need at most two and six carries. When a lane's log for the interval is
 full, a counter that would wrap holds at 65,535 instead, and the bytes above
 that are lost. This is the only loss of counts.
 
@@ -147,11 +150,11 @@ rounds toward minus infinity, and ``clamp(x, lo, hi)`` is
    4      ``J1 = clamp(J + I, -P, Fmax - P)``
    5      ``J' = clamp(J1, -2^20, 2^20 - 1)``
    6      ``F' = clamp(Fmax - P - J', 0, Fmax)``
-   7      ``p = floor(256 * (A - F') / A)`` if ``A > F'``, else 0
+   7      ``p = min(255, floor(256 * (A - F') / A))`` if ``A > F'``, else 0
    8      ``X' = 1`` if ``H = 1`` or ``D' >= xoff``, else ``0`` if ``D' < xon``, else ``X``
    =====  =========================================================================
 
-``p`` is always at most 255. ``H`` is the pause hold of section 3.5. In
+``p`` is 255 when ``F'`` is 0 and ``A`` is not. ``H`` is the pause hold of section 3.5. In
 sweep 0 the block writes ``X' = 1`` for every queue. ``D'``, ``F'``, ``J'``
 and ``X'`` replace the stored values, and ``p`` becomes the queue's marking
 probability.
@@ -314,8 +317,13 @@ Writing 1 to ``COMMIT_CORE`` or ``COMMIT_SENSOR`` commits that domain.
 Writing 1 to ``RELEASE`` commits the core set and also carries the release of
 the pause hold (section 3.5). Bits written 0 do nothing. A command to a
 domain whose transfer is still in flight waits with ``apb_pready = 0`` until
-that transfer completes, which takes at most eight ``pclk`` periods while the
-domain is out of reset. A command to a domain whose ready bit is 0 completes
+that transfer completes. While the domain is out of reset this takes at
+most 9 ``pclk`` periods for the core and 21 for the sensor, whose handshake
+runs at 50 MHz. The core keeps one set staged ahead of its sweep boundary, so
+a third core command within one sweep can wait for up to one sweep plus 9
+``pclk`` periods. A command with both domain bits set runs as one command. It
+waits until both domains are idle, and completes with ``apb_pslverr`` and no
+effect if either domain is not ready. A command to a domain whose ready bit is 0 completes
 at once with ``apb_pslverr = 1`` and no effect, and a command waiting on such
 a domain is dropped in the same way. Writes to working registers never wait.
 
@@ -350,7 +358,8 @@ does.
                      force from sweep 1. Sweep 0 reports XOFF for every queue.
    ``presetn``       Returns the working registers and ``STATUS`` flags to their reset values
                      and cancels a waiting command. A transfer already in flight completes,
-                     and the committed sets, the core and the sensor are unchanged.
+                     and the committed sets, the core and the sensor are unchanged. The
+                     ``SWEEP_COUNT`` and sensor code snapshots keep their values.
    ``sens_rst_n``    Stops conversions, clears the codes and ``VALID`` bits, deasserts
                      ``temp_alarm`` and loads the reset values of ``SENSOR_CTRL`` and
                      ``ALARM_THRESHOLD``. When the sensor domain leaves reset the APB side

@@ -18,7 +18,15 @@ module cnm_reset_sync (
     .q   (rst_n_sync)
   );
 
+  (* keep *) logic pin_reset;
+  (* keep *) logic sync_reset;
+
   // In test mode the reset follows its pin, so scan controls it directly.
-  assign rst = test_mode ? ~rst_n : ~rst_n_sync;
+  // The two terms are kept apart so that synthesis cannot route the raw pin
+  // around the synchronizer in functional mode.
+  assign pin_reset  = test_mode & ~rst_n;
+  assign sync_reset = ~test_mode & ~rst_n_sync;
+
+  assign rst = pin_reset | sync_reset;
 
 endmodule

@@ -6,7 +6,7 @@
 module krosnova_cnm
   import cnm_pkg::*;
 #(
-  parameter int RATE_LANES = 2
+  parameter int RATE_LANES = 3
 ) (
   // Core clock and reset
   input  logic                    clk,

@@ -1,0 +1,207 @@
+# ============================================================================
+# Makefile
+# Synthesis, layout and sign-off of krosnova_cnm
+# ============================================================================
+
+TOP     := krosnova_cnm
+BUILD   ?= build/$(TOP)
+THREADS ?= 4
+
+include tools/tools.mk
+
+.DELETE_ON_ERROR:
+.PHONY: all versions views synth floorplan place cts route final equiv early check_floorplan check_floorplan_case bench signoff ci model clean FORCE
+
+all: place
+
+# ----------------------------------------------------------------------------
+# Kit
+# ----------------------------------------------------------------------------
+
+PLATFORM := $(FLOW_HOME)/platforms/asap7
+KIT_LIB  := $(PLATFORM)/lib/NLDM
+KIT_LEF  := $(PLATFORM)/lef
+
+FLAVOURS       := RVT LVT SLVT
+CELL_GROUPS    := AO INVBUF OA SEQ SIMPLE
+CELL_LIBS_SLOW := $(foreach flavour,$(FLAVOURS),$(foreach group,$(CELL_GROUPS),$(wildcard $(KIT_LIB)/asap7sc7p5t_$(group)_$(flavour)_SS_nldm_2*.lib*)))
+
+TECH_LEF  := $(KIT_LEF)/asap7_tech_1x_201209.lef
+CELL_LEFS := $(KIT_LEF)/asap7sc7p5t_28_R_1x_220121a.lef \
+             $(KIT_LEF)/asap7sc7p5t_28_L_1x_220121a.lef \
+             $(KIT_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef
+
+# DFFHQx4 has no scan twin, and the flip-flops come from the first flavour
+# alone, so those of LVT and SLVT are barred.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* SDF* ICG* *DFF*_ASAP7_75t_L *DFF*_ASAP7_75t_SL
+
+PHYSICAL_CELLS := TAPCELL* FILLER* DECAP*
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+RUNTIME_LIB_DIR := $(BUILD)/lib
+REGFILES        := fakeregfile_128x64 fakeregfile_64x64
+REGFILE_LIBS    := $(REGFILES:%=$(RUNTIME_LIB_DIR)/%.lib)
+MACRO_LIBS_SLOW := $(REGFILE_LIBS) views/tvsensor_ss.lib
+MACRO_LEFS      := $(REGFILES:%=$(KIT_LEF)/%.lef) views/tvsensor.lef
+
+# ----------------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------------
+
+RTL_FILES      := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+FUNC_SDC       := constraints/func.sdc
+SDC_HELPER_DIR := /opt/signoff
+
+SIGNOFF        := signoff
+SIGNOFF_CONFIG := signoff/$(TOP).toml
+SIGNOFF_RUN     = $(SIGNOFF) run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(THREADS)
+
+# Stops a recipe with a message when a list is empty
+require = test -n '$(strip $($(1)))' || { echo '$(2)'; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Run-time views
+# ----------------------------------------------------------------------------
+
+views: $(REGFILE_LIBS)
+
+$(RUNTIME_LIB_DIR)/%.lib: $(KIT_LIB)/%.lib scripts/liberty_without_power.tcl
+	tclsh scripts/liberty_without_power.tcl $< $@
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+SYNTH_DIR := $(BUILD)/synth
+NETLIST   := $(SYNTH_DIR)/$(TOP).v
+
+# Units whose cells are counted apart
+UNITS := cnm_lane cnm_drain cnm_sweep_ctrl cnm_rate_engine cnm_prob_store cnm_pfc \
+         cnm_marker cnm_apb cnm_config_sync cnm_sensor_if
+
+synth: $(NETLIST)
+
+$(SYNTH_DIR)/inputs.stamp: $(REGFILE_LIBS) FORCE
+	@$(call require,RTL_FILES,synth: design.json lists no RTL files)
+	@test $(words $(CELL_LIBS_SLOW)) -eq 15 || { echo 'synth: the kit has not the 15 slow Liberty files under $(KIT_LIB)'; exit 1; }
+	@scripts/stamp.sh $@ design.json $(RTL_FILES) $(CELL_LIBS_SLOW) $(MACRO_LIBS_SLOW) \
+		$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(FUNC_SDC) tools/synth.tcl tools/tools.mk -- '$(DONT_USE)' '$(UNITS)'
+
+$(NETLIST): $(SYNTH_DIR)/inputs.stamp
+	@echo "synth: $(SYNTH_DIR)"
+	@rm -rf $@ $(SYNTH_DIR)/stages $(SYNTH_DIR)/units
+	@$(call synthesize,$(SYNTH_DIR),$(SYNTH_DIR)/synth.log) || { tail -n 40 $(SYNTH_DIR)/synth.log; exit 1; }
+	@$(call synthesize,$(SYNTH_DIR)/units,$(SYNTH_DIR)/units.log,$(UNITS)) || { tail -n 40 $(SYNTH_DIR)/units.log; exit 1; }
+	@cat $(SYNTH_DIR)/units/units.txt $(SYNTH_DIR)/flavours.txt
+	@grep -h 'FLOW-040' $(SYNTH_DIR)/synth.log
+
+# ----------------------------------------------------------------------------
+# Layout
+# ----------------------------------------------------------------------------
+
+PNR_DIR := $(BUILD)/pnr
+LOG_DIR := $(BUILD)/logs
+
+# Each step runs flow/SCRIPT.tcl on the database of the step before and
+# writes $(PNR_DIR)/DATABASE.odb and .def.
+# $(call layout_step,SCRIPT,DATABASE,INPUT)
+define layout_step
+$(PNR_DIR)/$(2).stamp: $(3) FORCE
+	@scripts/stamp.sh $$@ $(3) flow/setup.tcl flow/$(1).tcl $(FUNC_SDC) $(MACRO_LIBS_SLOW) $(MACRO_LEFS)
+
+$(PNR_DIR)/$(2).odb: $(PNR_DIR)/$(2).stamp
+	@echo "$(1): $$@"
+	@mkdir -p $(LOG_DIR)
+	@rm -f $$@ $(PNR_DIR)/$(2).def
+	@$$(call layout,flow/$(1).tcl,$(LOG_DIR)/$(2).log) || { tail -n 40 $(LOG_DIR)/$(2).log; exit 1; }
+	@test -s $$@ -a -s $(PNR_DIR)/$(2).def || { echo "$(1): flow/$(1).tcl wrote no $$@ and .def"; exit 1; }
+endef
+
+$(eval $(call layout_step,floorplan,1_floorplan,$(NETLIST)))
+$(eval $(call layout_step,pdn,2_pdn,$(PNR_DIR)/1_floorplan.odb))
+$(eval $(call layout_step,pins,3_pins,$(PNR_DIR)/2_pdn.odb))
+$(eval $(call layout_step,scan_swap,4_scan_swap,$(PNR_DIR)/3_pins.odb))
+$(eval $(call layout_step,place,5_global_place,$(PNR_DIR)/4_scan_swap.odb))
+$(eval $(call layout_step,scan_stitch,6_scan_stitch,$(PNR_DIR)/5_global_place.odb))
+$(eval $(call layout_step,detail_place,7_detail_place,$(PNR_DIR)/6_scan_stitch.odb))
+$(eval $(call layout_step,cts,8_cts,$(PNR_DIR)/7_detail_place.odb))
+$(eval $(call layout_step,route,9_route,$(PNR_DIR)/8_cts.odb))
+$(eval $(call layout_step,final,10_final,$(PNR_DIR)/9_route.odb))
+
+floorplan: $(PNR_DIR)/3_pins.odb
+place:     $(PNR_DIR)/7_detail_place.odb
+cts:       $(PNR_DIR)/8_cts.odb
+route:     $(PNR_DIR)/9_route.odb
+final:     $(PNR_DIR)/10_final.odb
+
+PLACED_DB  := $(PNR_DIR)/7_detail_place.odb
+PLACED_DEF := $(PNR_DIR)/7_detail_place.def
+
+check_floorplan: $(PLACED_DB)
+	@mkdir -p $(LOG_DIR)
+	@PLACED=$(PLACED_DB) $(call layout,flow/check_floorplan.tcl,$(LOG_DIR)/check_floorplan.log) || { tail -n 40 $(LOG_DIR)/check_floorplan.log; exit 1; }
+	@tail -n 5 $(LOG_DIR)/check_floorplan.log
+
+# The check must fail on a placed design with one macro moved off its edge.
+check_floorplan_case: $(PLACED_DB)
+	@mkdir -p $(LOG_DIR)
+	@$(call layout,tests/cases/moved_macro.tcl,$(LOG_DIR)/moved_macro.log) || { tail -n 40 $(LOG_DIR)/moved_macro.log; exit 1; }
+	@if PLACED=$(BUILD)/cases/moved_macro.def $(call layout,flow/check_floorplan.tcl,$(LOG_DIR)/check_moved_macro.log); then \
+		echo "check_floorplan_case: the check passed a moved macro"; exit 1; \
+	elif ! grep '^FAIL' $(LOG_DIR)/check_moved_macro.log; then \
+		echo "check_floorplan_case: the check stopped without a finding"; tail -n 20 $(LOG_DIR)/check_moved_macro.log; exit 1; \
+	fi
+
+# ----------------------------------------------------------------------------
+# Equivalence of the placed netlist with the RTL
+# ----------------------------------------------------------------------------
+
+EQUIV_DIR := $(BUILD)/equiv
+
+equiv: $(EQUIV_DIR)/passed
+
+$(EQUIV_DIR)/inputs.stamp: $(PLACED_DB) $(NETLIST) FORCE
+	@scripts/stamp.sh $@ $(PLACED_DB) $(NETLIST) design.json $(RTL_FILES) $(CELL_LIBS_SLOW) $(MACRO_LIBS_SLOW) \
+		tools/equivalence.yaml tools/tools.mk scripts/export_netlist.tcl
+
+$(EQUIV_DIR)/passed: $(EQUIV_DIR)/inputs.stamp
+	@echo "equiv: $(EQUIV_DIR)"
+	@rm -rf $@ $(EQUIV_DIR)/in
+	@mkdir -p $(EQUIV_DIR)/in
+	@$(call export_netlist,$(PLACED_DB),$(EQUIV_DIR)/in/placed.v,scan_out*,$(EQUIV_DIR)/export.log) || { tail -n 20 $(EQUIV_DIR)/export.log; exit 1; }
+	@$(call equivalence_reference,$(EQUIV_DIR),$(EQUIV_DIR)/reference.log) || { tail -n 20 $(EQUIV_DIR)/reference.log; exit 1; }
+	@$(call equivalence_job,$(EQUIV_DIR),$(SYNTH_DIR)/stages)
+	@$(call equivalence,$(EQUIV_DIR),$(EQUIV_DIR)/equivalence.log) || { tail -n 20 $(EQUIV_DIR)/equivalence.log; exit 1; }
+	@tail -n 2 $(EQUIV_DIR)/equivalence.log
+	@touch $@
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+bench:
+	$(SIGNOFF_RUN) --only lock,design,bench --out $(BUILD)/signoff/bench
+
+early: $(PLACED_DB)
+	$(SIGNOFF_RUN) --early $(PLACED_DEF) --out $(BUILD)/signoff/early
+
+signoff: final equiv check_floorplan
+	$(SIGNOFF_RUN) --out $(BUILD)/signoff/full
+
+# The continuous integration run: every step is tried, and a step whose
+# input failed is left out.
+ci:
+	$(MAKE) --no-print-directory --keep-going versions bench equiv early check_floorplan check_floorplan_case
+
+versions:
+	@$(TOOL_VERSIONS)
+
+model:
+
+clean:
+	rm -rf $(BUILD)
+
+FORCE:

@@ -1,0 +1,405 @@
+# ============================================================================
+# check_floorplan.tcl
+# Placed design held to the floorplan and scan targets
+# ============================================================================
+
+source [file dirname [info script]]/setup.tcl
+
+set placed [env_or PLACED $pnr_dir/7_detail_place.odb]
+if {[file extension $placed] eq ".def"} {
+  read_views
+  read_def $placed
+} else {
+  read_db $placed
+}
+set block [ord::get_db_block]
+set tech  [ord::get_db_tech]
+set dbu   [$block getDbUnitsPerMicron]
+set core  [$block getCoreArea]
+set die   [$block getDieArea]
+
+set target_utilization 50.0
+set utilization_margin 1.0
+set ring_width         4.0
+set center_margin      0.5
+
+set failures 0
+proc check {name ok detail} {
+  puts [format "%-6s %-34s %s" [expr {$ok ? "pass" : "FAIL"}] $name $detail]
+  if {!$ok} {
+    incr ::failures
+  }
+}
+
+proc um {value} {
+  return [expr {double($value) / $::dbu}]
+}
+
+proc master_area {master} {
+  return [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+}
+
+# ----------------------------------------------------------------------------
+# Start utilization
+# ----------------------------------------------------------------------------
+
+# The floorplan's own DEF still holds the netlist's cells before scan,
+# taps and repair, so its components give the starting area.
+set start_def $pnr_dir/1_floorplan.def
+set start_area 0.0
+set counted 0
+if {[file exists $start_def]} {
+  set file [open $start_def]
+  set inside 0
+  while {[gets $file line] >= 0} {
+    if {[string match "COMPONENTS *" $line]} {
+      set inside 1
+    } elseif {[string match "END COMPONENTS*" $line]} {
+      set inside 0
+    } elseif {$inside && [regexp {^\s*-\s+(\S+)\s+(\S+)} $line -> name master_name]} {
+      set master [[ord::get_db] findMaster $master_name]
+      if {$master eq "NULL"} {
+        error "$start_def names the unknown cell $master_name"
+      }
+      if {![string match TAPCELL* $master_name]} {
+        set start_area [expr {$start_area + [master_area $master]}]
+        incr counted
+      }
+    }
+  }
+  close $file
+}
+set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+set utilization [expr {100 * $start_area / $core_area}]
+check "start utilization" \
+  [expr {$counted > 0 && abs($utilization - $target_utilization) <= $utilization_margin}] \
+  [format "%.2f %% of %.1f um2 core, target %.0f +- %.0f" $utilization $core_area $target_utilization $utilization_margin]
+
+set width  [um [$core dx]]
+set height [um [$core dy]]
+check "outline aspect" [expr {abs($width / $height - 1.5) <= 0.01}] \
+  [format "%.2f x %.2f um, %.3f" $width $height [expr {$width / $height}]]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+proc macro {unit bank} {
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] isBlock] &&
+        [regexp "^${unit}\[./\](.*\[./\])?${bank}(\[./\]|\$)" [$inst getName]]} {
+      return $inst
+    }
+  }
+  return NULL
+}
+
+# Rows from west to east: unit, bank and orientation, so that each pair's
+# pins face the channel between them.
+set rows {
+  north {u_arr0 u_bank_a MY u_arr0 u_bank_b R0 u_arr1 u_bank_a MY u_arr1 u_bank_b R0
+         u_dep0 u_bank_a MY u_dep0 u_bank_b R0 u_engine u_state0 MY u_engine u_state2 R0
+         u_prob u_copy0 R0}
+  south {u_arr2 u_bank_a MY u_arr2 u_bank_b R0 u_arr3 u_bank_a MY u_arr3 u_bank_b R0
+         u_dep1 u_bank_a MY u_dep1 u_bank_b R0 u_engine u_state1 MY u_engine u_state3 R0
+         u_prob u_copy1 R0}
+}
+set grid [$tech getManufacturingGrid]
+foreach {row members} $rows {
+  set previous [$core xMin]
+  set problems {}
+  foreach {unit bank orientation} $members {
+    set inst [macro $unit $bank]
+    if {$inst eq "NULL"} {
+      lappend problems "$unit $bank missing"
+      continue
+    }
+    set box [$inst getBBox]
+    if {[$inst getOrient] ne $orientation} {
+      lappend problems "$unit $bank is [$inst getOrient], not $orientation"
+    }
+    if {$row eq "north" && [$box yMax] != [$core yMax] || $row eq "south" && [$box yMin] != [$core yMin]} {
+      lappend problems "$unit $bank is not flush with the $row edge"
+    }
+    if {[$box xMin] < $previous} {
+      lappend problems "$unit $bank is out of order"
+    }
+    if {[$box xMin] % $grid || [$box yMin] % $grid} {
+      lappend problems "$unit $bank is off the manufacturing grid"
+    }
+    if {![$inst isFixed]} {
+      lappend problems "$unit $bank is not fixed"
+    }
+    set previous [$box xMax]
+  }
+  set first [macro [lindex $members 0] [lindex $members 1]]
+  set last  [macro [lindex $members end-2] [lindex $members end-1]]
+  if {$first ne "NULL" && [[$first getBBox] xMin] != [$core xMin]} {
+    lappend problems "the row does not start at the west edge"
+  }
+  if {$last ne "NULL" && [[$last getBBox] xMax] != [$core xMax]} {
+    lappend problems "the row does not end at the east edge"
+  }
+  check "$row macro row" [expr {[llength $problems] == 0}] \
+    [expr {[llength $problems] ? [join $problems "; "] : "[expr {[llength $members] / 3}] macros in place"}]
+}
+
+set macros 0
+foreach inst [$block getInsts] {
+  if {[string match fakeregfile* [[$inst getMaster] getName]]} {
+    incr macros
+  }
+}
+check "register file count" [expr {$macros == 18}] "$macros placed"
+
+# ----------------------------------------------------------------------------
+# Sensor and keep-out
+# ----------------------------------------------------------------------------
+
+set sensor [macro u_sensor u_tvsensor]
+if {$sensor eq "NULL"} {
+  check "sensor" 0 "u_sensor/u_tvsensor missing"
+} else {
+  set box [$sensor getBBox]
+  set offset_x [expr {abs([um [expr {[$box xMin] + [$box xMax] - [$core xMin] - [$core xMax]}]] / 2)}]
+  set offset_y [expr {abs([um [expr {[$box yMin] + [$box yMax] - [$core yMin] - [$core yMax]}]] / 2)}]
+  check "sensor at core center" [expr {max($offset_x, $offset_y) <= $center_margin && [$sensor getOrient] eq "R0"}] \
+    [format "off by %.3f, %.3f um, %s" $offset_x $offset_y [$sensor getOrient]]
+
+  set ring [expr {round($ring_width * $dbu)}]
+  set keep_out [list [expr {[$box xMin] - $ring}] [expr {[$box yMin] - $ring}] \
+                     [expr {[$box xMax] + $ring}] [expr {[$box yMax] + $ring}]]
+  lassign $keep_out lx ly ux uy
+
+  set intruders {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} {
+      continue
+    }
+    set cell [$inst getBBox]
+    if {[$cell xMax] > $lx && [$cell xMin] < $ux && [$cell yMax] > $ly && [$cell yMin] < $uy} {
+      lappend intruders [$inst getName]
+    }
+  }
+  check "no cell in the sensor ring" [expr {[llength $intruders] == 0}] \
+    [expr {[llength $intruders] ? "[llength $intruders] cells, such as [lindex $intruders 0]" : "ring of $ring_width um clear"}]
+
+  proc covers {box lx ly ux uy} {
+    return [expr {[$box xMin] <= $lx && [$box yMin] <= $ly && [$box xMax] >= $ux && [$box yMax] >= $uy}]
+  }
+  set placement_blocked 0
+  foreach blockage [$block getBlockages] {
+    if {[covers [$blockage getBBox] $lx $ly $ux $uy] && ![$blockage isSoft]} {
+      set placement_blocked 1
+    }
+  }
+  check "placement blockage over the ring" $placement_blocked [expr {$placement_blocked ? "hard blockage found" : "none covers the ring"}]
+  set layers_blocked {}
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[covers $box $lx $ly $ux $uy]} {
+      lappend layers_blocked [[$box getTechLayer] getName]
+    }
+  }
+  set missing [lmap layer {M1 M2 M3 M4} {expr {$layer in $layers_blocked ? [continue] : $layer}}]
+  check "routing blockage M1 to M4" [expr {[llength $missing] == 0}] \
+    [expr {[llength $missing] ? "missing on $missing" : "sensor and ring covered"}]
+}
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+
+proc expected_side {name} {
+  if {[regexp {^(arr_|dep_|clk$|rst_n$)} $name]} {
+    return {west M4}
+  }
+  if {[regexp {^(mark_|pfc_)} $name]} {
+    return {east M4}
+  }
+  return {north M5}
+}
+
+set wrong {}
+set ports 0
+set lane_y [dict create]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set name [$bterm getName]
+  incr ports
+  lassign [expected_side $name] side layer
+  set pins [$bterm getBPins]
+  if {[llength $pins] == 0} {
+    lappend wrong "$name unplaced"
+    continue
+  }
+  set box [lindex [[lindex $pins 0] getBoxes] 0]
+  set where ""
+  if {[$box xMin] == [$die xMin]} { set where west }
+  if {[$box xMax] == [$die xMax]} { set where east }
+  if {[$box yMax] == [$die yMax]} { set where north }
+  if {[$box yMin] == [$die yMin]} { set where south }
+  if {$where ne $side || [[$box getTechLayer] getName] ne $layer} {
+    lappend wrong "$name on $where [[$box getTechLayer] getName]"
+  }
+  if {[regexp {^(arr|dep)_[a-z]+\[([0-9]+)\]} $name -> kind bit]} {
+    set width [dict get {valid 1 queue 9 bytes 14} [lindex [split [string range $name 4 end] {[}] 0]]
+    dict lappend lane_y $kind[expr {$bit / $width}] [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  if {$name eq "clk"} {
+    dict lappend lane_y clk [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+}
+check "pins on their edges" [expr {[llength $wrong] == 0}] \
+  [expr {[llength $wrong] ? "[llength $wrong] wrong, such as [lindex $wrong 0]" : "$ports signal ports"}]
+
+# North to south the west edge carries the lanes of the north row, clock
+# and reset, then the lanes of the south row from the middle outwards.
+set order {arr0 arr1 dep0 clk dep1 arr3 arr2}
+set ranges {}
+foreach group $order {
+  if {![dict exists $lane_y $group]} {
+    lappend ranges {0 0}
+    continue
+  }
+  set values [lsort -integer [dict get $lane_y $group]]
+  lappend ranges [list [lindex $values 0] [lindex $values end]]
+}
+set ordered 1
+for {set index 1} {$index < [llength $ranges]} {incr index} {
+  if {[lindex $ranges $index 1] >= [lindex $ranges [expr {$index - 1}] 0]} {
+    set ordered 0
+  }
+}
+check "west pins in lane order" $ordered [join $order " > "]
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+
+# A chain is followed from its scan input through buffers to exactly one
+# scan pin at each step, and must end on the scan output of the same index.
+proc next_stop {net} {
+  set stops {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach bterm [$net getBTerms] {
+      if {[string match scan_out* [$bterm getName]]} {
+        lappend stops $bterm
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+        lappend stops $iterm
+      } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend pending [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return $stops
+}
+
+set synchronizer [synchronizer_registers $block]
+set scan_total 0
+set plain_total 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match SDFH* $master]} { incr scan_total }
+  if {[string match DFF* $master]}  { incr plain_total }
+}
+check "every register scanned" [expr {$plain_total == 0}] "$scan_total scan, $plain_total plain"
+
+set expected {}
+dict for {clock count} $scan_clocks {
+  lappend expected {*}[lrepeat $count $clock]
+}
+set chains {}
+set problems {}
+set index 0
+while {[$block findBTerm "scan_in\[$index\]"] ne "NULL"} {
+  set net [[$block findBTerm "scan_in\[$index\]"] getNet]
+  set length 0
+  set clocks {}
+  set last NULL
+  set end ""
+  while {$net ne "NULL" && $length <= $scan_total} {
+    set stops [next_stop $net]
+    if {[llength $stops] != 1} {
+      lappend problems "chain $index branches or breaks after $length registers"
+      break
+    }
+    set stop [lindex $stops 0]
+    if {[string match *dbBTerm* $stop]} {
+      set end [$stop getName]
+      break
+    }
+    set last [$stop getInst]
+    incr length
+    dict set clocks [clock_root [[$last findITerm CLK] getNet]] 1
+    set net [[$last findITerm QN] getNet]
+  }
+  if {$end ne "scan_out\[$index\]"} {
+    lappend problems "chain $index ends at '$end'"
+  }
+  if {[dict keys $clocks] ne [list [lindex $expected $index]]} {
+    lappend problems "chain $index runs on [dict keys $clocks], not [lindex $expected $index]"
+  }
+  if {$last ne "NULL" && [dict exists $synchronizer $last]} {
+    lappend problems "chain $index ends on synchronizer register [$last getName]"
+  }
+  lappend chains [list [lindex [dict keys $clocks] 0] $length]
+  incr index
+}
+
+set counts [dict create]
+set lengths [dict create]
+foreach chain $chains {
+  dict incr counts [lindex $chain 0]
+  dict lappend lengths [lindex $chain 0] [lindex $chain 1]
+}
+set stitched [tcl::mathop::+ 0 {*}[lmap chain $chains {lindex $chain 1}]]
+check "chain count and clocks" [expr {[lsort -stride 2 $counts] eq [lsort -stride 2 $scan_clocks]}] \
+  "[llength $chains] chains, $counts"
+check "chains end on scan outputs" [expr {[llength $problems] == 0}] \
+  [expr {[llength $problems] ? [lindex $problems 0] : "plain last registers, one clock each"}]
+check "every scan register in a chain" [expr {$stitched == $scan_total}] "$stitched of $scan_total"
+set spread 0
+dict for {clock values} $lengths {
+  set values [lsort -integer $values]
+  set spread [expr {max($spread, [lindex $values end] - [lindex $values 0])}]
+}
+check "balanced chains per clock" [expr {$spread <= 1}] "lengths $lengths"
+
+# ----------------------------------------------------------------------------
+# Routing layers
+# ----------------------------------------------------------------------------
+
+set bottom [[$tech findLayer [lindex $signal_layers 0]] getRoutingLevel]
+set top    [[$tech findLayer [lindex $signal_layers 1]] getRoutingLevel]
+set stored [$block getMaxRoutingLayer]
+check "signal layers M1 to M7" \
+  [expr {$bottom >= 1 && $top == 7 && ([file extension $placed] eq ".def" || $stored == 7)}] \
+  "flow sets [join $signal_layers -], database top level $stored"
+
+# ----------------------------------------------------------------------------
+# Verdict
+# ----------------------------------------------------------------------------
+
+if {$failures > 0} {
+  puts "floorplan check: $failures failed"
+  exit 1
+}
+puts "floorplan check: all passed"

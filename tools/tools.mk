@@ -87,3 +87,11 @@ equivalence = cd '$(realpath $(1))' && $(EQUIV_TOOL) --config job.yaml >'$(notdi
 
 # $(call simulate,FILE_LIST,TOP,SEED,LOG)
 simulate = $(SIM_TOOL) sim -f '$(1)' --top $(2) --seed $(3) >'$(4)' 2>&1
+
+# ----------------------------------------------------------------------------
+# Gate-level simulation
+# ----------------------------------------------------------------------------
+
+# Netlists run from X with the kit's cell models, whose timing is left out.
+# $(call simulate_gates,FILE_LIST,TOP,SEED,LOG)
+simulate_gates = $(SIM_TOOL) sim -nospecify --threads $(THREADS) -f '$(1)' --top $(2) --seed $(3) >'$(4)' 2>&1

@@ -179,6 +179,99 @@ $(EQUIV_DIR)/passed: $(EQUIV_DIR)/inputs.stamp
 	@touch $@
 
 # ----------------------------------------------------------------------------
+# Scan shift and four-state reset checks
+# ----------------------------------------------------------------------------
+
+.PHONY: scan_check scan_check_case xcheck xcheck_case
+
+CHECK_DIR      := $(BUILD)/checks
+FINAL_NETLIST  := $(PNR_DIR)/11_finish.v
+PLACED_NETLIST := $(CHECK_DIR)/placed.v
+SCAN_NETLIST   ?= $(if $(wildcard $(FINAL_NETLIST)),$(FINAL_NETLIST),$(PLACED_NETLIST))
+SCAN_REPORT    ?= $(PNR_DIR)/reports/scan_chains.rpt
+XCHECK_NETLIST ?= $(SCAN_NETLIST)
+
+# The kit models its RVT cells alone. The LVT and SLVT cells have the same
+# functions, so run-time copies of the models take their names.
+CELL_MODEL_DIR := $(PLATFORM)/verilog/stdcell
+CELL_MODELS    := $(sort $(wildcard $(CELL_MODEL_DIR)/asap7sc7p5t_*_RVT_TT_*.v))
+ICG_MODEL      := $(wildcard $(CELL_MODEL_DIR)/asap7sc7p5t_SEQ_RVT_TT_*.v)
+MACRO_MODELS   := views/fakeregfile_128x64.v views/fakeregfile_64x64.v views/tvsensor_pkg.sv views/tvsensor_model.sv
+GATE_MODELS    := $(CELL_MODELS) $(CHECK_DIR)/models/cells_L.v $(CHECK_DIR)/models/cells_SL.v $(MACRO_MODELS)
+
+$(CHECK_DIR)/models/cells_%.v: $(CELL_MODELS)
+	@test $(words $(CELL_MODELS)) -eq 5 -a -n '$(ICG_MODEL)' || { echo 'checks: the kit has not the 5 RVT cell models under $(CELL_MODEL_DIR)'; exit 1; }
+	@mkdir -p $(@D)
+	@sed -e 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' $(CELL_MODELS) >$@
+	@echo "checks: $@"
+
+$(PLACED_NETLIST): $(PLACED_DB)
+	@mkdir -p $(@D)
+	@$(call export_netlist,$(PLACED_DB),$@,,$(CHECK_DIR)/export.log) || { tail -n 20 $(CHECK_DIR)/export.log; exit 1; }
+
+$(PNR_DIR)/reports/scan_chains.rpt: $(PNR_DIR)/6_scan_stitch.odb ;
+
+# A run passes only on its simulator's exit status and its own PASS line.
+# $(call gate_run,RUN_DIR,TOP,TAG,FILES...)
+gate_run = mkdir -p $(1) && printf '%s\n' $(4) >$(1)/files.f && \
+	{ $(call simulate_gates,$(1)/files.f,$(2),1,$(1)/sim.log); status=$$?; \
+	  grep '$(3):' $(1)/sim.log || tail -n 20 $(1)/sim.log; test $$status -eq 0 && grep -q '^$(3): PASS' $(1)/sim.log; }
+
+# $(call rtl_run,RUN_DIR,TOP,TAG,FILES...)
+rtl_run = mkdir -p $(1) && printf '%s\n' $(4) >$(1)/files.f && \
+	{ $(call simulate,$(1)/files.f,$(2),1,$(1)/sim.log); status=$$?; \
+	  grep '$(3):' $(1)/sim.log || tail -n 20 $(1)/sim.log; test $$status -eq 0 && grep -q '^$(3): PASS' $(1)/sim.log; }
+
+SCAN_FILES = $(GATE_MODELS) tests/scan/scan_shift_tb.sv +chain_report=$(SCAN_REPORT)
+
+scan_check: $(SCAN_NETLIST) $(SCAN_REPORT) $(GATE_MODELS)
+	@echo "scan_check: $(SCAN_NETLIST)"
+	@$(call gate_run,$(CHECK_DIR)/scan,scan_shift_tb,scan_check,$(SCAN_NETLIST) $(SCAN_FILES))
+
+# The check must fail on a copy with chain 5 cut, and on one in which
+# chains 1 and 2 are crossed.
+scan_check_case: $(SCAN_NETLIST) $(SCAN_REPORT) $(GATE_MODELS)
+	@mkdir -p $(CHECK_DIR)/cases
+	@tclsh tests/cases/cut_scan_chain.tcl cut 5 $(SCAN_NETLIST) $(CHECK_DIR)/cases/cut_chain.v
+	@if $(call gate_run,$(CHECK_DIR)/cases/cut_chain,scan_shift_tb,scan_check,$(CHECK_DIR)/cases/cut_chain.v $(SCAN_FILES)); then \
+		echo "scan_check_case: the check passed a cut chain"; exit 1; \
+	elif ! grep -q 'chain 5 fails' $(CHECK_DIR)/cases/cut_chain/sim.log; then \
+		echo "scan_check_case: the check stopped without naming chain 5"; tail -n 20 $(CHECK_DIR)/cases/cut_chain/sim.log; exit 1; \
+	fi
+	@tclsh tests/cases/cut_scan_chain.tcl cross 1 2 $(SCAN_NETLIST) $(CHECK_DIR)/cases/crossed_chains.v
+	@if $(call gate_run,$(CHECK_DIR)/cases/crossed_chains,scan_shift_tb,scan_check,$(CHECK_DIR)/cases/crossed_chains.v $(SCAN_FILES)); then \
+		echo "scan_check_case: the check passed crossed chains"; exit 1; \
+	elif ! grep -q 'chain 1 fails' $(CHECK_DIR)/cases/crossed_chains/sim.log || ! grep -q 'chain 2 fails' $(CHECK_DIR)/cases/crossed_chains/sim.log; then \
+		echo "scan_check_case: the check stopped without naming chains 1 and 2"; tail -n 20 $(CHECK_DIR)/cases/crossed_chains/sim.log; exit 1; \
+	fi
+
+XCHECK_FILES = $(ICG_MODEL) $(MACRO_MODELS) tests/xcheck/reset_xcheck_tb.sv
+
+# The netlist run is kept because the RTL can hide an unknown behind an
+# unknown clock edge or an if statement.
+xcheck: $(XCHECK_NETLIST) $(GATE_MODELS)
+	@$(call require,RTL_FILES,xcheck: design.json lists no RTL files)
+	@echo "xcheck: RTL"
+	@$(call rtl_run,$(CHECK_DIR)/xcheck_rtl,reset_xcheck_tb,xcheck,$(RTL_FILES) $(XCHECK_FILES))
+	@echo "xcheck: $(XCHECK_NETLIST)"
+	@$(call gate_run,$(CHECK_DIR)/xcheck_gates,reset_xcheck_tb,xcheck,$(GATE_MODELS) $(XCHECK_NETLIST) tests/xcheck/reset_xcheck_tb.sv)
+
+# The check must fail on RTL whose sensor code gates ignore the sensor
+# reset.
+XCHECK_CASE_DIR := $(CHECK_DIR)/cases/clock_gate_without_reset
+
+xcheck_case:
+	@$(call require,RTL_FILES,xcheck_case: design.json lists no RTL files)
+	@mkdir -p $(XCHECK_CASE_DIR)
+	@sed -f tests/cases/clock_gate_without_reset.sed rtl/cnm_sensor_if.sv >$(XCHECK_CASE_DIR)/cnm_sensor_if.sv
+	@! cmp -s rtl/cnm_sensor_if.sv $(XCHECK_CASE_DIR)/cnm_sensor_if.sv || { echo "xcheck_case: the edit changed nothing in rtl/cnm_sensor_if.sv"; exit 1; }
+	@if $(call rtl_run,$(XCHECK_CASE_DIR),reset_xcheck_tb,xcheck,$(patsubst rtl/cnm_sensor_if.sv,$(XCHECK_CASE_DIR)/cnm_sensor_if.sv,$(RTL_FILES)) $(XCHECK_FILES)); then \
+		echo "xcheck_case: the check passed a clock gate without reset"; exit 1; \
+	elif ! grep -q 'temp_alarm is' $(XCHECK_CASE_DIR)/sim.log; then \
+		echo "xcheck_case: the check stopped without finding temp_alarm unknown"; tail -n 20 $(XCHECK_CASE_DIR)/sim.log; exit 1; \
+	fi
+
+# ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 

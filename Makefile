@@ -272,6 +272,92 @@ xcheck_case:
 	fi
 
 # ----------------------------------------------------------------------------
+# Measured targets
+# ----------------------------------------------------------------------------
+
+# These checks read what the layout and the sign-off run left and build
+# nothing, so a missing input fails them.
+
+.PHONY: measure check_utilization check_vt_share check_sensor_ring check_sensor_ir
+.PHONY: measure_cases check_utilization_case check_vt_share_case check_sensor_ring_case check_sensor_ir_case
+
+MEASURE_DIR   := $(BUILD)/measure
+CASE_DIR      := $(BUILD)/cases
+FLOORPLAN_DEF ?= $(PNR_DIR)/1_floorplan.def
+FINAL_DEF     ?= $(PNR_DIR)/10_final.def
+SIGNOFF_OUT   ?= $(BUILD)/signoff/full
+
+measure:
+	@$(MAKE) --no-print-directory --keep-going check_utilization check_vt_share check_sensor_ring check_sensor_ir
+
+# Runs a check with SETTINGS in its environment and prints its table, or
+# the end of its log when it wrote none.
+# $(call measure_layout,NAME,SCRIPT,SETTINGS)
+define measure_layout
+@mkdir -p $(MEASURE_DIR)
+@rm -f $(MEASURE_DIR)/$(1).rpt
+@$(3) REPORT=$(MEASURE_DIR)/$(1).rpt PHYSICAL_CELLS='$(PHYSICAL_CELLS)' $(call layout,$(2),$(MEASURE_DIR)/$(1).log); \
+	status=$$?; \
+	if test -s $(MEASURE_DIR)/$(1).rpt; then cat $(MEASURE_DIR)/$(1).rpt; else tail -n 20 $(MEASURE_DIR)/$(1).log; fi; \
+	test $$status -eq 0 -a -s $(MEASURE_DIR)/$(1).rpt
+endef
+
+check_utilization:
+	$(call measure_layout,utilization,scripts/check_utilization.tcl,FLOORPLAN=$(FLOORPLAN_DEF) PLACED=$(PLACED_DEF))
+
+check_vt_share:
+	$(call measure_layout,vt_share,scripts/check_vt_share.tcl,LAYOUT=$(FINAL_DEF))
+
+check_sensor_ring:
+	$(call measure_layout,sensor_ring,scripts/check_sensor_ring.tcl,LAYOUT=$(FINAL_DEF))
+
+check_sensor_ir:
+	@mkdir -p $(MEASURE_DIR)
+	@python3 scripts/check_sensor_ir.py $(SIGNOFF_OUT) --report $(MEASURE_DIR)/sensor_ir.rpt
+
+# Each check must fail on a bad copy of its input, with a FAIL row in its
+# table rather than a crash or a missing file.
+measure_cases:
+	@$(MAKE) --no-print-directory --keep-going check_utilization_case check_vt_share_case check_sensor_ring_case check_sensor_ir_case
+
+# $(call make_case,GENERATOR,SETTINGS)
+define make_case
+@mkdir -p $(CASE_DIR)
+@$(2) $(call layout,tests/cases/$(1).tcl,$(CASE_DIR)/$(1).log) || { tail -n 20 $(CASE_DIR)/$(1).log; exit 1; }
+endef
+
+# $(call expect_failure,NAME,SCRIPT,SETTINGS)
+define expect_failure
+@rm -f $(CASE_DIR)/$(1).rpt
+@if $(3) REPORT=$(CASE_DIR)/$(1).rpt PHYSICAL_CELLS='$(PHYSICAL_CELLS)' $(call layout,$(2),$(CASE_DIR)/check_$(1).log); then \
+	echo "check_$(1)_case: the check passed a bad input"; exit 1; \
+elif ! grep 'FAIL$$' $(CASE_DIR)/$(1).rpt; then \
+	echo "check_$(1)_case: the check stopped without a finding"; tail -n 20 $(CASE_DIR)/check_$(1).log; exit 1; \
+fi
+endef
+
+check_utilization_case:
+	$(call make_case,dense_floorplan,FLOORPLAN=$(FLOORPLAN_DEF))
+	$(call expect_failure,utilization,scripts/check_utilization.tcl,FLOORPLAN=$(CASE_DIR)/dense_floorplan.def PLACED=$(PLACED_DEF))
+
+check_vt_share_case:
+	$(call make_case,slvt_swap,LAYOUT=$(FINAL_DEF))
+	$(call expect_failure,vt_share,scripts/check_vt_share.tcl,LAYOUT=$(CASE_DIR)/slvt_swap.def)
+
+check_sensor_ring_case:
+	$(call make_case,sensor_ring_intrusion,LAYOUT=$(FINAL_DEF))
+	$(call expect_failure,sensor_ring,scripts/check_sensor_ring.tcl,LAYOUT=$(CASE_DIR)/sensor_ring_intrusion.def)
+
+check_sensor_ir_case:
+	@rm -rf $(CASE_DIR)/sensor_ir_drop
+	@python3 tests/cases/sensor_ir_drop.py $(SIGNOFF_OUT) $(CASE_DIR)/sensor_ir_drop
+	@if python3 scripts/check_sensor_ir.py $(CASE_DIR)/sensor_ir_drop --report $(CASE_DIR)/sensor_ir.rpt >$(CASE_DIR)/check_sensor_ir.log; then \
+		echo "check_sensor_ir_case: the check passed a 2% drop"; exit 1; \
+	elif ! grep 'FAIL$$' $(CASE_DIR)/sensor_ir.rpt; then \
+		echo "check_sensor_ir_case: the check stopped without a finding"; cat $(CASE_DIR)/check_sensor_ir.log; exit 1; \
+	fi
+
+# ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 

@@ -5,9 +5,11 @@
 
 source [file dirname [info script]]/setup.tcl
 
-set database        [env_or CLOCKED $pnr_dir/11_finish.odb]
+set layout          [env_or LAYOUT $pnr_dir/11_finish.def]
 set skew_limit      [env_or CLOCK_SKEW_PS 40]
 set insertion_limit [env_or CLOCK_INSERTION_PS 300]
+set report_file     [env_or REPORT $report_dir/clock.rpt]
+file mkdir [file dirname $report_file]
 
 # ----------------------------------------------------------------------------
 # Corners and parasitics
@@ -18,7 +20,15 @@ foreach file $lib_files {
   read_liberty -corner slow $file
   read_liberty -corner fast [string map {_SS_ _FF_ tvsensor_ss tvsensor_ff} $file]
 }
-read_db $database
+if {[file extension $layout] eq ".def"} {
+  read_lef $tech_lef
+  foreach lef $lef_files {
+    read_lef $lef
+  }
+  read_def $layout
+} else {
+  read_db $layout
+}
 set ::clock_tree_built 1
 read_constraints
 set_parasitics
@@ -30,7 +40,7 @@ set block [ord::get_db_block]
 set clock_net [[$block findBTerm clk] getNet]
 if {[$clock_net getWire] ne "NULL"} {
   set parasitics extracted
-  set spef $pnr_dir/clock_report.spef
+  set spef [file rootname $report_file].spef
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   write_spef $spef
   read_spef $spef
@@ -49,7 +59,7 @@ if {[$clock_net getWire] ne "NULL"} {
 # files, never the clock gates.
 set sinks [all_registers -clock clk -clock_pins]
 if {[llength $sinks] == 0} {
-  error "clk reaches no registers in $database"
+  error "clk reaches no registers in $layout"
 }
 
 set rows {}
@@ -86,7 +96,7 @@ foreach corner {slow fast} {
 # ----------------------------------------------------------------------------
 
 set lines {}
-lappend lines "clk on [file tail $database], $parasitics parasitics, latencies in ps"
+lappend lines "clk on [file tail $layout], $parasitics parasitics, latencies in ps"
 lappend lines ""
 lappend lines [format "%-6s %6s %9s %10s %7s  %s" corner sinks earliest insertion skew verdict]
 foreach row $rows {
@@ -101,7 +111,7 @@ foreach row $rows {
   lappend lines [format "%-6s latest   %s" $corner $last]
 }
 
-set report [open $report_dir/clock.rpt w]
+set report [open $report_file w]
 puts $report [join $lines "\n"]
 close $report
 puts [join $lines "\n"]

@@ -1,22 +1,34 @@
 # ============================================================================
 # cts.tcl
-# Clock trees, timing repair at both corners
+# Clock trees and timing repair in both modes
 # ============================================================================
 
 source [file dirname [info script]]/setup.tcl
 
+set stage_start [clock seconds]
+
 # ----------------------------------------------------------------------------
-# Corners
+# Modes and corners
 # ----------------------------------------------------------------------------
 
-# Setup is timed on the slow libraries and hold on the fast ones. The
-# register files have one view, which the constraints derate for both.
-define_corners slow fast
+# Both modes are timed, setup on the slow libraries and hold on the fast
+# ones, so that hold from the scan inputs is repaired too. The register
+# files have one view, which the constraints derate for both corners.
+# The shift mode is read once the tree is built.
+set shift_sdc  [env_or SHIFT_SDC constraints/shift.sdc]
+set fast_files [lmap file $lib_files {string map {_SS_ _FF_ tvsensor_ss tvsensor_ff} $file}]
 foreach file $lib_files {
-  read_liberty -corner slow $file
-  read_liberty -corner fast [string map {_SS_ _FF_ tvsensor_ss tvsensor_ff} $file]
+  read_liberty $file
+}
+foreach file $fast_files {
+  if {$file ni $lib_files} {
+    read_liberty $file
+  }
 }
 read_db $pnr_dir/7_detail_place.odb
+set_mode func
+define_scene func_slow -mode func -liberty $lib_files
+define_scene func_fast -mode func -liberty $fast_files
 read_constraints
 set_parasitics
 set_layers
@@ -48,6 +60,8 @@ foreach iterm [$clock_net getITerms] {
 # Trees
 # ----------------------------------------------------------------------------
 
+# The tree is held to half of the planned 40 ps of global skew, which
+# leaves the rest to routing and to the register files' own buffers.
 set clock_buffer BUFx12f_ASAP7_75t_L
 set max_skew     20
 
@@ -56,6 +70,16 @@ clock_tree_synthesis \
   -root_buf   $clock_buffer \
   -max_skew   $max_skew \
   -apply_ndr  none
+
+# A clock of ten registers or fewer can be left without a tree, which
+# sign-off rejects.
+foreach clock {clk pclk sens_clk} {
+  foreach iterm [[[$block findBTerm $clock] getNet] getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne $clock_buffer} {
+      error "$clock drives [[$iterm getInst] getName] without a tree, insert_buffer -net mends it"
+    }
+  }
+}
 
 # A net of the tree that drives registers of clk with no clock gate above it
 proc register_leaf {net} {
@@ -147,10 +171,12 @@ detailed_placement
 # Clock routing rule
 # ----------------------------------------------------------------------------
 
-# Nets above the leaves take double width and spacing on the clock layers.
+# Nets above the leaves take double spacing on the clock layers, to keep
+# crosstalk off the trunk. Double width is left out, because the router
+# tapers it to the least width on ASAP7, whose layers list no such width.
 # Leaf nets keep the default rule, because they reach down to the register
 # pins in crowded rows.
-create_ndr -name clock_trunk -width {M4:M7 *2} -spacing {M4:M7 *2}
+create_ndr -name clock_trunk -spacing {M4:M7 *2}
 set trunks 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]] > 0} {
@@ -173,11 +199,22 @@ foreach net [$block getNets] {
 # ----------------------------------------------------------------------------
 
 # The port budgets count from the mean clock arrival at the registers, so
-# the constraints are read again now that the tree exists.
+# the constraints are read again now that the tree exists. The shift mode
+# joins here, because the tree is built for the functional clocks alone.
+set_mode shift
+define_scene shift_slow -mode shift -liberty $lib_files
+define_scene shift_fast -mode shift -liberty $fast_files
+set_mode func
 set ::clock_tree_built 1
 read_constraints
-set_propagated_clock [all_clocks]
+read_sdc -mode shift $shift_sdc
+foreach mode {shift func} {
+  set_mode $mode
+  set_propagated_clock [all_clocks]
+}
 
+# Both repairs keep 10 ps in hand for the change from placement estimates
+# to extracted wires.
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 10
 repair_timing -hold -hold_margin 10
@@ -203,24 +240,32 @@ close $report
 set summary $report_dir/cts_timing.rpt
 file delete $summary
 tee -file $summary -append report_design_area
+set cells 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock] && ![regexp {^(FILLER|DECAP|TAPCELL)} [[$inst getMaster] getName]]} {
+    incr cells
+  }
+}
 set report [open $summary a]
-foreach corner {slow fast} {
-  set scene [sta::find_scene $corner]
+foreach scene [sta::scenes] {
   foreach {check side} {setup max hold min} {
-    set line [format "%-6s %-6s wns %9.2f  tns %10.2f" $corner $check \
-      [sta::worst_slack_scene $scene $side] [sta::total_negative_slack_scene_cmd $scene $side]]
+    set line [format "%-11s %-6s wns %9.2f  tns %10.2f" [$scene name] $check \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene $side]] \
+      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]]
     puts $line
     puts $report $line
   }
 }
+puts $report [format "%-20s %d" "standard cells" $cells]
+puts $report [format "%-20s %d s" "run time" [expr {[clock seconds] - $stage_start}]]
 close $report
 foreach clock {clk pclk sens_clk} {
-  foreach corner {slow fast} {
-    tee -file $summary -append [list report_clock_latency -clock $clock -scenes $corner]
+  foreach scene {func_slow func_fast} {
+    tee -file $summary -append [list report_clock_latency -clock $clock -scenes $scene]
   }
 }
-report_checks -path_delay max -scenes slow -group_path_count 5 -fields {slew cap fanout} -digits 1 > $report_dir/cts_paths.rpt
-report_checks -path_delay min -scenes fast -group_path_count 5 -fields {slew cap fanout} -digits 1 > $report_dir/cts_hold.rpt
+report_checks -path_delay max -scenes {func_slow shift_slow} -group_path_count 5 -fields {slew cap fanout} -digits 1 > $report_dir/cts_paths.rpt
+report_checks -path_delay min -scenes {func_fast shift_fast} -group_path_count 5 -fields {slew cap fanout} -digits 1 > $report_dir/cts_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/cts_electrical.rpt
 
 save_stage 8_cts

@@ -44,6 +44,7 @@ synthesize = SYNTH_DIR='$(1)' \
 layout = BUILD='$(BUILD)' \
 	NETLIST='$(NETLIST)' \
 	SDC='$(FUNC_SDC)' \
+	SHIFT_SDC='$(SHIFT_SDC)' \
 	THREADS='$(THREADS)' \
 	$(PNR_TOOL) -no_init -no_splash -threads $(THREADS) -exit $(1) >'$(2)' 2>&1
 

@@ -10,7 +10,7 @@ THREADS ?= 4
 include tools/tools.mk
 
 .DELETE_ON_ERROR:
-.PHONY: all versions views synth floorplan place cts route final equiv early check_floorplan check_floorplan_case bench signoff ci model clean FORCE
+.PHONY: all versions views synth floorplan place cts route finish final equiv early check_floorplan check_floorplan_case bench signoff ci model clean FORCE
 
 all: place
 
@@ -110,7 +110,7 @@ LOG_DIR := $(BUILD)/logs
 # $(call layout_step,SCRIPT,DATABASE,INPUT)
 define layout_step
 $(PNR_DIR)/$(2).stamp: $(3) FORCE
-	@scripts/stamp.sh $$@ $(3) flow/setup.tcl flow/$(1).tcl $(FUNC_SDC) $(MACRO_LIBS_SLOW) $(MACRO_LEFS)
+	@scripts/stamp.sh $$@ $(3) flow/setup.tcl flow/$(1).tcl $(FUNC_SDC) $(SHIFT_SDC) $(MACRO_LIBS_SLOW) $(MACRO_LEFS)
 
 $(PNR_DIR)/$(2).odb: $(PNR_DIR)/$(2).stamp
 	@echo "$(1): $$@"
@@ -128,14 +128,22 @@ $(eval $(call layout_step,place,5_global_place,$(PNR_DIR)/4_scan_swap.odb))
 $(eval $(call layout_step,scan_stitch,6_scan_stitch,$(PNR_DIR)/5_global_place.odb))
 $(eval $(call layout_step,detail_place,7_detail_place,$(PNR_DIR)/6_scan_stitch.odb))
 $(eval $(call layout_step,cts,8_cts,$(PNR_DIR)/7_detail_place.odb))
-$(eval $(call layout_step,route,9_route,$(PNR_DIR)/8_cts.odb))
-$(eval $(call layout_step,final,10_final,$(PNR_DIR)/9_route.odb))
+$(eval $(call layout_step,global_route,9_global_route,$(PNR_DIR)/8_cts.odb))
+$(eval $(call layout_step,detail_route,10_detail_route,$(PNR_DIR)/9_global_route.odb))
+$(eval $(call layout_step,finish,11_finish,$(PNR_DIR)/10_detail_route.odb))
+$(eval $(call layout_step,eco,12_eco,$(PNR_DIR)/11_finish.odb))
+
+# The ECO stage mends the last violations on the routed database, so its
+# database is the final one.
+FINAL_STAGE := 12_eco
+FINAL_DB    := $(PNR_DIR)/$(FINAL_STAGE).odb
 
 floorplan: $(PNR_DIR)/3_pins.odb
 place:     $(PNR_DIR)/7_detail_place.odb
 cts:       $(PNR_DIR)/8_cts.odb
-route:     $(PNR_DIR)/9_route.odb
-final:     $(PNR_DIR)/10_final.odb
+route:     $(PNR_DIR)/10_detail_route.odb
+finish:    $(PNR_DIR)/11_finish.odb
+final:     $(FINAL_DB)
 
 PLACED_DB  := $(PNR_DIR)/7_detail_place.odb
 PLACED_DEF := $(PNR_DIR)/7_detail_place.def
@@ -185,7 +193,7 @@ $(EQUIV_DIR)/passed: $(EQUIV_DIR)/inputs.stamp
 .PHONY: scan_check scan_check_case xcheck xcheck_case
 
 CHECK_DIR      := $(BUILD)/checks
-FINAL_NETLIST  := $(PNR_DIR)/11_finish.v
+FINAL_NETLIST  := $(PNR_DIR)/$(FINAL_STAGE).v
 PLACED_NETLIST := $(CHECK_DIR)/placed.v
 SCAN_NETLIST   ?= $(if $(wildcard $(FINAL_NETLIST)),$(FINAL_NETLIST),$(PLACED_NETLIST))
 SCAN_REPORT    ?= $(PNR_DIR)/reports/scan_chains.rpt
@@ -284,7 +292,7 @@ xcheck_case:
 MEASURE_DIR   := $(BUILD)/measure
 CASE_DIR      := $(BUILD)/cases
 FLOORPLAN_DEF ?= $(PNR_DIR)/1_floorplan.def
-FINAL_DEF     ?= $(PNR_DIR)/10_final.def
+FINAL_DEF     ?= $(PNR_DIR)/$(FINAL_STAGE).def
 SIGNOFF_OUT   ?= $(BUILD)/signoff/full
 
 measure:
@@ -367,13 +375,28 @@ bench:
 early: $(PLACED_DB)
 	$(SIGNOFF_RUN) --early $(PLACED_DEF) --out $(BUILD)/signoff/early
 
+# The whole sign-off, then the project's own checks of what it does not
+# measure. Every step runs, and the target fails if any of them failed.
 signoff: final equiv check_floorplan
-	$(SIGNOFF_RUN) --out $(BUILD)/signoff/full
+	@status=0; \
+	$(SIGNOFF_RUN) --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory --keep-going measure check_clock scan_check xcheck || status=1; \
+	exit $$status
+
+# Clock skew and insertion of the final layout at SS and FF
+check_clock: $(FINAL_DB)
+	$(call measure_layout,clock,flow/clock_report.tcl,LAYOUT=$(FINAL_DEF))
+
+# The check must fail when its skew bound is cut to 1 ps.
+check_clock_case: $(FINAL_DB)
+	@mkdir -p $(CASE_DIR)
+	$(call expect_failure,clock,tests/cases/tight_clock_skew.tcl,LAYOUT=$(FINAL_DEF))
 
 # The continuous integration run: every step is tried, and a step whose
 # input failed is left out.
 ci:
-	$(MAKE) --no-print-directory --keep-going versions bench equiv early check_floorplan check_floorplan_case
+	$(MAKE) --no-print-directory --keep-going versions bench equiv early check_floorplan check_floorplan_case \
+		check_utilization check_utilization_case scan_check scan_check_case xcheck xcheck_case
 
 versions:
 	@$(TOOL_VERSIONS)

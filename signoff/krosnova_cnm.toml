@@ -12,8 +12,8 @@ build = "build/krosnova_cnm"
 
 [files]
 synth = "$build/synth/krosnova_cnm.v"
-def   = "$build/pnr/10_final.def"
-gds   = "$build/pnr/10_final.gds"
+def   = "$build/pnr/12_eco.def"
+gds   = "$build/pnr/12_eco.gds"
 
 # ----------------------------------------------------------------------------
 # Modes

@@ -10,7 +10,7 @@ THREADS ?= 4
 include tools/tools.mk
 
 .DELETE_ON_ERROR:
-.PHONY: all versions views synth floorplan place cts route finish final equiv early check_floorplan check_floorplan_case bench signoff ci model clean FORCE
+.PHONY: all versions views synth floorplan place cts route finish final handoff equiv early check_floorplan check_floorplan_case bench signoff ci model clean FORCE
 
 all: place
 
@@ -162,6 +162,26 @@ check_floorplan_case: $(PLACED_DB)
 	elif ! grep '^FAIL' $(LOG_DIR)/check_moved_macro.log; then \
 		echo "check_floorplan_case: the check stopped without a finding"; tail -n 20 $(LOG_DIR)/check_moved_macro.log; exit 1; \
 	fi
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+HANDOFF_DIR := $(BUILD)/handoff
+
+# Abstract, timing model at each corner, parasitics and pin order of the
+# final layout, with its GDS, netlist, constraints and the sensor's views.
+handoff: $(FINAL_DB)
+	@mkdir -p $(HANDOFF_DIR) $(LOG_DIR)
+	@for corner in SS TT FF; do \
+		echo "handoff: $$corner"; \
+		CORNER=$$corner FINAL_STAGE=$(FINAL_STAGE) $(call layout,flow/handoff.tcl,$(LOG_DIR)/handoff_$$corner.log) || { tail -n 20 $(LOG_DIR)/handoff_$$corner.log; exit 1; }; \
+	done
+	@cp $(PNR_DIR)/$(FINAL_STAGE).gds $(HANDOFF_DIR)/$(TOP).gds
+	@cp $(PNR_DIR)/$(FINAL_STAGE).v $(HANDOFF_DIR)/$(TOP).v
+	@cp $(FUNC_SDC) $(SHIFT_SDC) $(HANDOFF_DIR)/
+	@cp views/tvsensor.lef views/tvsensor_ss.lib views/tvsensor_tt.lib views/tvsensor_ff.lib views/tvsensor_model.sv views/tvsensor_pkg.sv $(HANDOFF_DIR)/
+	@ls $(HANDOFF_DIR)
 
 # ----------------------------------------------------------------------------
 # Equivalence of the placed netlist with the RTL
@@ -377,7 +397,7 @@ early: $(PLACED_DB)
 
 # The whole sign-off, then the project's own checks of what it does not
 # measure. Every step runs, and the target fails if any of them failed.
-signoff: final equiv check_floorplan
+signoff: final handoff equiv check_floorplan
 	@status=0; \
 	$(SIGNOFF_RUN) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory --keep-going measure check_clock scan_check xcheck || status=1; \

@@ -10,7 +10,7 @@ THREADS ?= 4
 include tools/tools.mk
 
 .DELETE_ON_ERROR:
-.PHONY: all versions views synth floorplan place cts route finish final handoff equiv early check_floorplan check_floorplan_case bench signoff ci model clean FORCE
+.PHONY: all versions views synth floorplan place cts route finish final handoff equiv early check_floorplan check_floorplan_case bench signoff ci clean FORCE
 
 all: place
 
@@ -420,8 +420,6 @@ ci:
 
 versions:
 	@$(TOOL_VERSIONS)
-
-model:
 
 clean:
 	rm -rf $(BUILD)

@@ -12,17 +12,21 @@ requirements and the plan alone. Each finding was shown with a concrete
 failing case, and the plan was fixed before the RTL was written. A later
 change of the architecture was reviewed the same way, and its findings are
 R14 to R17. The sections named below are those of the Krosnova-CNM design
-plan (plan) and the Krosnova-CNM interface specification (interface).
+plan (plan) and the Krosnova-CNM interface specification (interface), and
+runs 1a and 1b are those of the record of run 1 (trial synthesis and
+placement).
 
 1 Findings
 ==========
 
-The findings are listed below with the run that covers each one. A
-testbench run is named by its ``+test`` name where one is fixed.
+The findings are listed below with the run or check that covers each one.
+A testbench run is named by its ``+test`` name and a check by its make
+target. The sign-off checks named here will first be seen in the first
+full sign-off run, which has no record yet.
 
 .. list-table:: Review findings
    :header-rows: 1
-   :widths: 5 36 8 31 20
+   :widths: 5 32 8 30 25
 
    * - ID
      - Failing case
@@ -38,8 +42,8 @@ testbench run is named by its ``+test`` name where one is fixed.
      - Positional PI, ``J' = J + (Ki * e >>> 8)`` with an anti-windup clamp
        and ``F' = Fmax - (Kp * e >>> 8) - J'`` (interface 3.3). The stable
        gain range with one sweep of sender delay is derived in plan 6.2.
-     - ``doc/pi_stability.py``, and the testbench run covering closed-loop
-       settling to ``Dref``
+     - ``loop`` run (RTL against the reference model, settling to ``Dref``
+       while the sender follows its marks), and ``doc/pi_stability.py``
    * - R2
      - Selecting a voltage channel stopped temperature conversions, so
        ``temp_alarm`` held a stale result while the die heated. Comparing
@@ -49,7 +53,8 @@ testbench run is named by its ``+test`` name where one is fixed.
      - ``cnm_sensor_if`` owns ``SEL``, converts the temperature channel
        every second conversion, tags each code with its channel and compares
        only temperature codes (interface 5).
-     - Testbench run covering the alarm with a voltage channel selected
+     - ``sensor`` run (alarm set by a temperature above the threshold
+       while a voltage channel is selected)
    * - R3
      - An 8-bit LFSR never yields 0 and repeats every 255 cycles, so
        ``p`` = 1 never marks, and a flow whose packets are 255 cycles apart
@@ -57,7 +62,8 @@ testbench run is named by its ``+test`` name where one is fixed.
      - medium
      - A byte from a 31-bit LFSR advanced eight steps a cycle, one seed per
        marker, marking when ``r < p`` (interface 3.6).
-     - Testbench run covering the mark rate at ``p`` = 1, 16 and 128
+     - ``loop`` run (mark rate at ``p`` = 1, 16 and 128, within four
+       standard deviations of ``p / 256``)
    * - R4
      - With toggle handshakes, an APB reset alone returned the request
        toggle to 0, which the core took as a new commit of the defaults. A
@@ -67,8 +73,9 @@ testbench run is named by its ``+test`` name where one is fixed.
      - Four-phase level handshake that captures on a rising request, each
        side's reset clearing its own line, and a reload after the
        receiver's reset (interface 6.1 and 6.4).
-     - Testbench runs covering an APB reset alone and a sensor reset alone,
-       each after one and after two commits
+     - ``apb_reset`` run (APB reset alone after one commit and during the
+       second), ``sens_reset`` run (sensor reset alone after one and after
+       two commits)
    * - R5
      - A write that waited for the core's acknowledge stalled the APB bus
        for as long as ``rst_n`` was held, and deadlocked if software
@@ -78,8 +85,8 @@ testbench run is named by its ``+test`` name where one is fixed.
        domain in reset completes at once with ``apb_pslverr``, and a waiting
        command is dropped, since the reload replaces it (interface 4.1 and
        6.2).
-     - Testbench run covering ``rst_n`` and ``sens_rst_n`` held low during a
-       commit and APB traffic
+     - ``reset_hold`` run (``rst_n``, then ``sens_rst_n``, held low through
+       a commit in flight, a waiting commit and APB traffic)
    * - R6
      - After a core reset alone, a queue paused before the reset read
        ``X`` = 0 from its cleared state and never crossed a threshold, so no
@@ -88,7 +95,8 @@ testbench run is named by its ``+test`` name where one is fixed.
      - Sweep 0 sends an event for every queue, 512 events at ``L`` a
        cycle, and with the pause hold of R15 every one of them is XOFF
        (interface 3.4).
-     - Testbench run covering a core reset alone in mid-traffic
+     - ``core_reset`` run (core reset alone in mid-sweep and mid-traffic,
+       XOFF for every queue in sweep 0)
    * - R7
      - A clock gate whose enable was low during reset gave its registers no
        edge, so valids, counters and the random generators kept their
@@ -96,8 +104,9 @@ testbench run is named by its ``+test`` name where one is fixed.
      - medium
      - Every clock gate's enable includes its domain's synchronized reset
        (plan 8.1).
-     - Four-state simulation with no control output unknown after reset,
-       and gate-level runs from random start states
+     - ``make xcheck`` (no control output unknown after reset, on the RTL
+       and the netlist), ``make xcheck_case`` (fails on a clock gate without
+       its reset), and sign-off's gatesim check from random starts
    * - R8
      - The first floorplan put both rate lanes, the state banks and the APB
        logic in a center band 31.7 um wide, at 126% to 180% of its free
@@ -106,9 +115,9 @@ testbench run is named by its ``+test`` name where one is fixed.
      - Macros on the north and south edges, all logic in the middle band,
        rate lanes around the sensor, APB logic in a gap of the north row,
        every region sized at no more than 60%, and the core derived with the
-       sensor, about 192 x 128 um (plan 9 and 11.1).
-     - Density map and congestion report of the first placement, with the
-       utilization of each region in its run record
+       sensor, 187.92 x 125.28 um at three rate lanes (plan 9 and 11.1).
+     - Region report of the placement stage in run 1b (fullest region
+       53.7%, plan 9.2), and ``make check_floorplan``
    * - R9
      - An ICGx1 driving a register-file clock pin (25 fF) gave 263 ps of
        slew at TT against the 60 ps clock-pin limit, and 427 ps at SS
@@ -116,17 +125,22 @@ testbench run is named by its ``+test`` name where one is fixed.
      - medium
      - Macro clock pins are not gated and hang on the register tree (plan
        10.1).
-     - Sign-off's clock and electrical checks after the clock tree
+     - Sign-off's clocks and electrical checks in the first full sign-off
+       run, and ``make check_clock`` (register files within the skew bound
+       of the register tree)
    * - R10
      - The state-bank map and the floorplan held only at two rate lanes. At
        one or three lanes every rate lane used all four banks on both
        edges, about 95 um apart, and the state read no longer fit one cycle.
      - medium
-     - ``RATE_LANES`` is chosen at trial synthesis before the floorplan,
-       and the bank map and floorplan are stated for that count (plan 3.2
-       and 4).
-     - Trial synthesis run record, and the floorplan check of the macro
-       positions against the bank map
+     - ``RATE_LANES`` was set to 3 at trial synthesis, before the
+       floorplan, and the bank map and floorplan are stated for three lanes
+       (plan 3.2, 4 and 9). The state rows face each other across the 58 um
+       middle band, and the read across it fits one cycle, so no read stage
+       was added.
+     - Run 1 record (lane count and placed setup slack, +9.2 ps in run 1b),
+       ``make check_floorplan`` (macro order and orientation against the
+       bank map), and the region report of the placement stage
    * - R11
      - Each register-file Liberty charges 1.345 pJ a clock edge, about
        5.7 mW for an active counter bank, and sign-off adds the macro
@@ -136,8 +150,8 @@ testbench run is named by its ``+test`` name where one is fixed.
      - Run-time Liberty copies without internal and leakage power, no power
        in the sensor's Liberty, and the required 2.5, 1.5 and 0.4 mW in the
        sign-off limits (plan 10.3).
-     - Macro power in the power report of the first sign-off run, 43.4 mW
-       in all
+     - Sign-off's power check in the first full sign-off run (macro power
+       43.4 mW in all)
    * - R12
      - ``temp_alarm`` with a fixed 10 ns output delay had no time left in
        shift, where ``sens_clk`` runs at 10 ns, and the sensor would have
@@ -146,7 +160,8 @@ testbench run is named by its ``+test`` name where one is fixed.
      - The alarm's output delay is half its clock's period in each mode, and
        the sensor's ``CLK`` is gated off while ``test_mode`` is 1 (plan
        8.3).
-     - Sign-off's slack and constraint checks in ``shift``
+     - Sign-off's slack and sdc checks in ``shift``, in the first full
+       sign-off run
    * - R13
      - The one-edge read-modify-write (macro clock to output with derate,
        forwarding, add, insert, wire and setup) closed only with LVT or SLVT
@@ -156,26 +171,27 @@ testbench run is named by its ``+test`` name where one is fixed.
      - Two-stage read-modify-write with forwarding from the record one cycle
        ahead, and the wrapper's write-first rule for the same edge (plan 4,
        5.1 and 11.2).
-     - Placed timing report of the lane paths at SS, and the testbench run
-       covering same-word records one and two cycles apart
+     - Placed setup slack at SS in run 1b (+9.2 ps, worst path in the
+       divider), and ``counting`` run (same-word records one and two cycles
+       apart)
    * - R14
      - Saturating 16-bit arrival counters lost bytes in an incast. A lane
-       at line rate fills a counter in 87 of the 256 cycles of a sweep, so
-       two thirds of its bytes for that queue never reached the depth and
-       XOFF came late.
+       at line rate fills a counter in 87 cycles, and at the planned two
+       rate lanes a sweep lasted 256, so two thirds of its bytes for that
+       queue never reached the depth and XOFF came late.
      - high
      - Counters wrap, and a carry log of eight entries per lane and per bank
        adds 65,536 bytes for each logged wrap (interface 3.2, plan 11.4).
-     - Testbench run covering an incast of four arrival lanes at 16,383
-       bytes into one queue, and the full carry log
+     - ``wrap`` run (carry log, full log, incast of four arrival lanes at
+       16,383 bytes into one queue)
    * - R15
      - A core reset cleared the depths, and the refresh sweep then sent XON
        for queues that were still full in the traffic manager.
      - high
      - The pause hold reports XOFF for every queue from the reset, and XON is
        sent only after software's ``RELEASE`` command (interface 3.5).
-     - Testbench run covering a core reset alone, with no XON while the hold
-       stands and XON after ``RELEASE``
+     - ``core_reset`` run (pause hold, no XON while the hold stands and
+       XON after ``RELEASE``)
    * - R16
      - A core reset reloaded working registers that software had partly
        written and not committed, so the core ran a mixture of old and new
@@ -183,14 +199,14 @@ testbench run is named by its ``+test`` name where one is fixed.
      - medium
      - The reload after a core reset transfers the committed set, not the
        working registers (interface 6.1 and 6.4).
-     - Testbench run covering a core reset after a partial write without a
-       commit
+     - ``core_reset`` run (class registers written and not committed before
+       the core reset)
    * - R17
      - An APB reset during a transfer could make the receiver capture the
        defaults or a mixture of old and new settings.
      - medium
      - The committed set is not cleared by an APB reset alone, and a transfer
        in flight completes (interface 6.4).
-     - Testbench run covering an APB reset in the middle of a transfer
+     - ``apb_reset`` run (APB reset in the middle of a transfer)
 
 None of the fixes relaxes a requirement.

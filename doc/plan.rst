@@ -15,7 +15,9 @@ macros, and the rate engine surrounds the sensor at the center, where a
 partition edge would cut it off from the twelve counter banks it reads. What
 is seen at the ports and registers is stated in the Krosnova-CNM interface
 specification. This plan describes how the block is built, placed and
-clocked.
+clocked at ``RATE_LANES`` = 3, the lane count that the trial synthesis
+selected. Figures marked run 1a or run 1b come from the record of run 1
+(trial synthesis and placement), at two and at three rate lanes.
 
 1 Units and data flow
 =====================
@@ -46,12 +48,15 @@ synchronizers are instantiated only through the wrappers ``cnm_ram_1r1w``,
    ``cnm_sweep_ctrl``    ``u_sweep``                  initialization, sweep edges, sweep count  none
    ``cnm_drain``         ``u_drain``                  reads and clears the drained banks,       none
                                                       forms ``A`` and ``C``
-   ``cnm_rate_engine``   ``u_engine``                 depth, PI update, divider, XOFF compare   4 x 128x64
+   ``cnm_rate_engine``   ``u_engine``, with rate      state bank selects, depth, PI update,     4 x 128x64
+                         lanes ``g_lane[0]`` to       divider, XOFF compare
+                         ``g_lane[2]``
    ``cnm_prob_store``    ``u_prob``                   packs and writes probability words        2 x 64x64
    ``cnm_pfc``           ``u_pfc``                    XOFF and XON events, one slot per lane    none
    ``cnm_marker``        ``u_mark0``, ``u_mark1``     transport, random byte, CE mark           none
    ``cnm_apb``           ``u_apb``                    APB3 slave, working registers             none
-   ``cnm_config_sync``   ``u_sync``                   committed and active sets, handshakes     none
+   ``cnm_config_sync``   ``u_sync``                   committed, staged and active sets,        none
+                                                      handshakes, status snapshots
    ``cnm_sensor_if``     ``u_sensor``                 conversion sequencing, codes, alarm       ``tvsensor``
    ====================  ===========================  ========================================  ==============
 
@@ -82,6 +87,8 @@ Bit positions are those of the RTL.
    State word              64      ``X`` [63], ``J`` [62:42], ``D`` [41:18], ``F`` [17:0]
    Probability word        64      eight 8-bit probabilities, class ``b`` at ``[8*b +: 8]``, at
                                    address ``q[8:3]``
+   Class set               848     ``Kp``, ``Ki``, ``Dref``, ``xoff``, ``xon`` and ``Fmax`` of the
+                                   eight classes
    Random generator        31      one per marker, ``r`` is its low byte
    ======================  ======  ================================================================
 
@@ -104,56 +111,62 @@ sweep ``n`` starts at ``Sn = S0 + n * N``. The interface specification
 defines these edges in section 3.1 and the interval in which a record is
 counted in section 3.2.
 
-3.1 Timing at two rate lanes
-----------------------------
+3.1 Timing at three rate lanes
+------------------------------
 
-At ``L`` = 2 a sweep lasts 256 cycles. The table below gives the events of
-sweep ``n`` relative to its start edge.
+At ``L`` = 3 a sweep lasts 171 cycles. Step ``s`` carries queues ``3s``,
+``3s + 1`` and ``3s + 2`` in slots 0 to 2. The last step, 170, carries
+queues 510 and 511, and its slot 2 is empty. The table below gives the
+events of sweep ``n`` relative to its start edge, with ``j`` from 0 to 2.
 
-.. table:: Sweep events at L = 2
+.. table:: Sweep events at L = 3
 
-   =================  ==============================================================
-   Edge               Event
-   =================  ==============================================================
-   ``Sn - 1``         first record of interval ``n`` is sampled
-   ``Sn``             lanes read their other bank from here on  
-   ``Sn + 1``         last write of interval ``n - 1`` into the drained bank
-   ``Sn + 1 + 2w``    drain reads word ``w`` of the six drained banks
-   ``Sn + 2 + 2w``    drain clears word ``w``
-   ``Sn + 4 + s``     drain registers step ``s`` (queues ``2s`` and ``2s + 1``)
-   ``Sn + 7``         core receiver can capture a new configuration set
-   ``Sn + 32 + s``    PFC event of step ``s``
-   ``Sn + 35 + 4w``   probability word ``w`` written into both copies
-   ``Sn + 256``       next sweep starts, lanes swap again
-   =================  ==============================================================
+   ===================================  ==============================================================
+   Edge                                 Event
+   ===================================  ==============================================================
+   ``Sn - 1``                           first record of interval ``n`` is sampled
+   ``Sn``                               lanes read their other bank from here on
+   ``Sn + 1``                           last write of interval ``n - 1`` into the drained bank, and
+                                        the drain's first read of it
+   ``Sn + 1 + 4m + j``                  drain reads word ``3m + j`` of the six drained banks
+   ``Sn + 2 + 4m + j``                  drain clears word ``3m + j``
+   ``Sn + 4 + s``                       drain registers step ``s``
+   ``Sn + 7``                           a staged class set becomes the active set
+   ``Sn + 32 + s``                      PFC events of step ``s``
+   ``Sn + 32 + floor((8w + 7) / 3)``    probability word ``w`` written into both copies
+   ``Sn + 171``                         next sweep starts, lanes swap again
+   ===================================  ==============================================================
 
-The step stream has no gaps between sweeps, because step 255 of sweep ``n``
+The step stream has no gaps between sweeps, because step 170 of sweep ``n``
 is registered at ``S(n+1) + 3`` and step 0 of the next sweep one edge
 later.
 
-3.2 One and three rate lanes
-----------------------------
+3.2 Other lane counts
+---------------------
 
 ``RATE_LANES`` can be set from 1 to 3 without a change of the interface.
-The items that change with it are listed below.
+It is 3 in this release, because three lanes come nearest the planned
+50,000 cells as placed (section 11.5). The items that change with it are
+listed below.
 
 .. table:: Sweep timing by lane count
 
-   ==========================  =============  ==============  ========================
+   ==========================  =============  ==============  ===========================
    Item                        L = 1          L = 2           L = 3
-   ==========================  =============  ==============  ========================
+   ==========================  =============  ==============  ===========================
    Sweep length ``N``          512            256             171
    Queues a step               1              2               3, 2 in the last step
-   Drain word spacing          4 cycles       2 cycles        4/3 cycles on average
+   Drain word reads            every 4th      every 2nd       3 in every 4 cycles
+                               cycle          cycle
    Probability word write      ``Sn+39+8w``   ``Sn+35+4w``    ``Sn+32+floor((8w+7)/3)``
    State banks of a rate lane  all four       two             all four
    PFC slots                   1              2               3
-   ==========================  =============  ==============  ========================
+   ==========================  =============  ==============  ===========================
 
-At one and three lanes each rate lane reads all four state banks,
-which lie on both long edges about 95 um apart, and the state read no longer
-fits one cycle. The bank map and the floorplan below are therefore stated
-for two lanes, the release value.
+At two lanes lane 0 takes the even queues and lane 1 the odd ones, so each
+rate lane reads two banks in one macro row. At one and three lanes every
+rate lane reads all four banks, in both rows. The bank map and the
+floorplan of this plan are stated for three lanes.
 
 4 Memories
 ==========
@@ -177,10 +190,26 @@ macro instance.
                                                                          ``q[8:3]``
    =================================  ========================  =======  ===============================================
 
-At two rate lanes lane 0 takes the even queues and lane 1 the odd ones, so
-lane 0 uses only state banks 0 and 2 and lane 1 only banks 1 and 3. The two
-probability copies are written with the same whole word at the same edge,
-once the port's eight classes are known.
+Rate lane ``i`` takes queue ``q = 3s + i`` of step ``s`` and reads and
+writes its state in bank ``q[1:0]`` at word ``q[8:2]``. Three consecutive
+queues always fall in three different banks, so the three reads of a step
+never meet on one bank, and one bank is idle. Each bank takes its read
+address from the lane that holds a queue of its number, and each lane
+selects its word from the four banks by its registered ``q[1:0]``. The
+write-back uses the same selects. Over four steps every lane visits every
+bank, lane 0 reading banks 0, 3, 2 and 1 in turn.
+
+The state banks lie in both macro rows, banks 0 and 2 in the north row and
+banks 1 and 3 in the south row, directly north and south of the sensor
+(section 9). A state read therefore crosses the 58 um middle band from a
+macro row to the rate lanes around the sensor. The placed setup slack of
+run 1b was +9.2 ps, with the worst path inside the divider, so the read
+across the block fits one cycle and the engine has no extra read stage.
+That margin rests on the typical-only register-file model and is an
+estimate.
+
+The two probability copies are written with the same whole word at the same
+edge, once the port's eight classes are known.
 
 The read and write clocks of all macros are tied to ``clk``. The macro
 gives unknown read data when one word is read and written on the same edge,
@@ -196,9 +225,10 @@ rule in four cases:
 - a marker read of a probability word that is being rewritten.
 
 A record one cycle behind another to the same word is served by the lane's
-forwarding path instead (section 5.1). The state banks do not meet the case,
-because a queue's state is written back a few cycles after it is read and is
-read again only in the next sweep.
+forwarding path instead (section 5.1). The state banks never meet the case,
+because a queue's state is written back a few cycles after it is read and
+is read again only in the next sweep. Their wrappers are therefore built
+without the write-first register, which saves 65 flip-flops a bank.
 
 During the 128 initialization cycles each bank owner writes zero to one
 word a cycle, and the probability copies take the first 64 of those words.
@@ -232,9 +262,8 @@ sampled at edge ``t`` are listed below.
 
 The counting bank is chosen at the read stage. A record sampled at
 ``Sn - 1`` is therefore read at ``Sn`` from the bank that interval ``n``
-counts into.
-The last record of interval ``n - 1`` writes the old bank at ``Sn + 1``. A
-departure lane's input register also feeds its marker.
+counts into. The last record of interval ``n - 1`` writes the old bank at
+``Sn + 1``. A departure lane's input register also feeds its marker.
 
 The carry log of a bank is emptied at the sweep edge at which the lanes
 start counting into that bank again, which is the edge of the drain's last
@@ -243,35 +272,38 @@ compare against it.
 5.2 Drain
 ---------
 
-The drain reads a word of the six drained banks each time a step needs a new
-word, compares it with the carry logs, clears it and forms the sums. The
-stages of step ``s`` are listed below, at two rate lanes, for which word
-``w = floor(s / 2)`` is read at ``Sn + 1 + 2w``.
+The drain reads a word of the six drained banks each time a step needs a
+new word, compares it with the carry logs, clears it and forms the sums. A
+step reads the word of its last queue, so word ``3m + j`` is read at
+``Sn + 1 + 4m + j`` and cleared one edge later, and every fourth step
+(``4m + 3``) reads no word. Steps ``4m + 1`` and ``4m + 2`` take fields from
+two words, so the hold stage keeps the word before as well as the word just
+read. The stages of step ``s`` are listed below.
 
 .. table:: Drain stages
 
    ==================  ========  ==========================================================
    Edge                Stage     Work
    ==================  ========  ==========================================================
-   ``Sn + s``          read      first queue of the step registered, with the word address
-                                 and a read enable when the step needs a new word
+   ``Sn + s``          read      step registered, with the word address of its last queue
+                                 and a read enable when that word is new
    ``Sn + s + 1``      fetch     six drained banks read, address and bank registered for
                                  the clear
-   ``Sn + s + 2``      hold      word and the matching carry counts registered, word
-                                 cleared in the six banks
-   ``Sn + s + 3``      sum       four arrival fields and two departure fields added, carry
+   ``Sn + s + 2``      hold      word and the matching carry counts registered, the word
+                                 before kept, word cleared in the six banks
+   ``Sn + s + 3``      sum       fields of the three queues selected from the two words,
+                                 arrival fields added in pairs, departure fields and carry
                                  counts added
-   ``Sn + s + 4``      step      carries joined above bit 16, step registered for the rate
-                                 engine
+   ``Sn + s + 4``      step      arrival pairs joined, carries joined above bit 16, step
+                                 registered for the rate engine
    ==================  ========  ==========================================================
 
 The first read of a sweep, at ``Sn + 1``, meets the lanes' last write into
-the same bank, and the last clear, at ``Sn + 256``, meets the lanes' first
-read after the next swap. The wrapper's write-first rule serves both and
-leaves a bank clean before it is counted into again. At three rate lanes the hold
-stage also keeps the previous word, because one step can take fields from
-two words. The queue of slot 2 in the last step does not exist, and its sums
-are driven to 0.
+the same bank, and the last clear, of word 127 at ``Sn + 171``, meets the
+lanes' first read after the next swap. The wrapper's write-first rule
+serves both and leaves a bank clean before it is counted into again. Slot 2
+of the last step carries no queue, so its valid is low and its sums are
+driven to 0.
 
 6 Rate engine
 =============
@@ -281,10 +313,10 @@ are driven to 0.
 
 Each rate lane applies the update of the interface specification, section
 3.3, to one queue a cycle. The multiplications ``Kp * e`` and ``Ki * e``
-take an 8-bit gain and the 25-bit signed error and are split over two
-stages. The clamps of ``J`` and ``F'`` are applied in the order that the
-specification gives, because the first clamp of ``J`` is the anti-windup
-limit that keeps ``F'`` within 0 and ``Fmax``.
+take an 8-bit gain and the 25-bit signed error. The clamps of ``J`` and
+``F'`` are applied in the order that the specification gives, because the
+first clamp of ``J`` is the anti-windup limit that keeps ``F'`` within 0
+and ``Fmax``.
 
 The probability ``p = floor(256 * (A - F') / A)`` is an 8-bit quotient,
 since ``A - F'`` is below ``A``. It is formed by a restoring divider that
@@ -293,8 +325,8 @@ includes ``A = 0``, the probability is forced to 0.
 
 The engine takes a queue's class configuration at the one stage that forms
 ``e`` and carries the gains, ``Fmax`` and the thresholds with the queue from
-there. A set captured by the core receiver is therefore used for all queues
-of one whole sweep.
+there. A set that becomes active at a sweep boundary is therefore used for
+all queues of that whole sweep.
 
 6.2 Stable gain range
 ---------------------
@@ -384,7 +416,7 @@ Its results are listed below.
    Largest depth                       73,004 bytes, 11.4% over
    Depth within 2% of ``Dref`` from    sweep 30
    Final depth                         65,545 bytes
-   Time to settle at ``L`` = 2         7.2 us (30 x 256 cycles)
+   Time to settle at ``L`` = 3         4.8 us (30 x 171 cycles)
    ==================================  ==========================
 
 The depth rests slightly above ``Dref`` because the shift rounds toward
@@ -406,33 +438,33 @@ the step.
    Stage       Edge                 Work
    ==========  ===================  =================================================================
    0           ``Sn + 4 + s``       step registered, state bank ``q[1:0]`` addressed
-   1           ``Sn + 5 + s``       state word read, ``A`` and ``A - C`` registered
-   2           ``Sn + 6 + s``       ``D``, ``J`` and ``X`` registered
+   1           ``Sn + 5 + s``       state word read, ``A`` and ``C`` registered
+   2           ``Sn + 6 + s``       ``D``, ``J`` and ``X`` registered from the selected bank,
+                                    ``A - C``
    3           ``Sn + 7 + s``       ``D'`` with its clamp
    4           ``Sn + 8 + s``       class configuration sampled, ``e``, ``X'`` and the event flag
-   5           ``Sn + 9 + s``       partial products of ``e`` with each 4-bit half of ``Kp`` and
-                                    ``Ki``
-   6           ``Sn + 10 + s``      products joined and shifted (``P`` and ``I``)
-   7           ``Sn + 11 + s``      ``clamp(J + I + P, 0, Fmax)``, the anti-windup bound
-   8           ``Sn + 12 + s``      ``J'`` within its 21-bit range, and ``F'``
-   9           ``Sn + 13 + s``      state word written back, ``A - F'`` and ``A`` registered
-   10 to 13    ``Sn + 14 + s`` to   divider, two quotient bits a stage
-               ``Sn + 17 + s``
-   14 to 27    ``Sn + 18 + s`` to   delay registers for ``p``, ``X'`` and the event flag
-               ``Sn + 31 + s``
+   5           ``Sn + 9 + s``       ``P = (Kp * e) >>> 8`` and ``I = (Ki * e) >>> 8``
+   6           ``Sn + 10 + s``      ``clamp(J + I + P, 0, Fmax)``, the anti-windup bound
+   7           ``Sn + 11 + s``      ``J'`` within its 21-bit range, and ``F'``
+   8           ``Sn + 12 + s``      state word written back, ``A - F'`` and ``A`` registered
+   9 to 12     ``Sn + 13 + s`` to   divider, two quotient bits a stage
+               ``Sn + 16 + s``
+   13 to 26    ``Sn + 17 + s`` to   delay registers for ``p``, ``X'`` and the event flag
+               ``Sn + 30 + s``
+   27          ``Sn + 31 + s``      PFC slot input, probability word assembled and registered
    28          ``Sn + 32 + s``      PFC event registered, probability word written when the step
                                     brings the port's class 7
    ==========  ===================  =================================================================
 
-Stage 7 uses ``clamp(J + I, -P, Fmax - P) = clamp(J + I + P, 0, Fmax) - P``,
-so ``P`` is taken off again at stage 8. The delay registers carry only 10
+Stage 6 uses ``clamp(J + I, -P, Fmax - P) = clamp(J + I + P, 0, Fmax) - P``,
+so ``P`` is taken off again at stage 7. The delay registers carry only 10
 bits a lane, and the fixed offset of 28 cycles from the step to its event
 costs little area.
 
 The class configuration changes at one edge a sweep. The engine registers
-``load_window`` high for one cycle at stage 2 of step 0 (``Sn + 6``), the
-core receiver captures a waiting set at ``Sn + 7``, and step 0 samples it
-at ``Sn + 8``. The last step of the sweep before samples at ``Sn + 7`` and so
+``load_window`` high for one cycle at stage 2 of step 0 (``Sn + 6``), a
+staged set becomes the active set at ``Sn + 7``, and step 0 samples it at
+``Sn + 8``. The last step of the sweep before samples at ``Sn + 7`` and so
 still uses the old set. A set that carries ``RELEASE`` clears the pause hold
 from step 0 of the sweep that uses it.
 
@@ -449,17 +481,17 @@ listed below.
    ==========  ======================  =============  ====================================================
    Edge        Register                Placed         Work
    ==========  ======================  =============  ====================================================
-   ``t``       lane input register     west edge      departure sampled
-   ``t + 1``   transport register      west band      valid and queue carried toward the copy
+   ``t``       lane input register     west band      departure sampled
+   ``t + 1``   transport register      on the path    valid and queue carried toward the copy
    ``t + 2``   copy read               east end of    word ``q[8:3]`` read, class registered
                                        its row
-   ``t + 3``   mark register           east edge      byte ``q[2:0]`` selected, ``r < p`` registered as
+   ``t + 3``   mark register           east band      byte ``q[2:0]`` selected, ``r < p`` registered as
                                                       ``mark_ce``
    ==========  ======================  =============  ====================================================
 
-The path crosses the long dimension of the block, and the two departure
-lanes pass north and south of the sensor keep-out to their copies. Section
-11.3 gives its budget.
+The path crosses the long dimension of the block. The transport register
+belongs to the marker, and the timing-driven placer places it along the
+crossing. Section 11.3 gives the budget.
 
 Each marker has a 31-bit random generator, advanced eight steps a cycle,
 and marks when ``r``, the generator's low byte, is below the probability, as
@@ -480,9 +512,10 @@ listed below with the period that the constraints give in functional mode.
    Clock           Frequency    Period    Contents
    ==============  ===========  ========  ===============================================
    ``clk``         1.0625 GHz   941 ps    lanes, drain, rate engine, probability store,
-                                          markers, PFC unit, core side of the transfers
+                                          markers, PFC unit, staged and active class sets
    ``pclk``        100 MHz      10 ns     APB3 slave, working and committed sets
-   ``sens_clk``    50 MHz       20 ns     sensor sequencing, codes, ``temp_alarm``
+   ``sens_clk``    50 MHz       20 ns     sensor sequencing, codes, active sensor set,
+                                          ``temp_alarm``
    ==============  ===========  ========  ===============================================
 
 Multi-bit data crosses only while it is held still, under a level request
@@ -490,12 +523,15 @@ and acknowledge that pass a ``cnm_sync``. The constraints bound each
 crossing with a maximum delay of at most the faster clock's period, ignoring
 clock latency, and exclude it from hold checks.
 
-Register groups that load rarely, such as the carry logs, sit
-behind ``cnm_clock_gate`` (ICGx1 with its test enable on ``scan_en``). The
-enable of each gate includes the synchronized reset of its domain. A reset
-therefore reaches gated registers, and no control output stays unknown after
-reset.
-The macro clock pins are not gated (section 10.1).
+Register groups that load rarely, such as the carry logs, the
+configuration sets and the sensor codes, sit behind ``cnm_clock_gate``
+(ICGx1 with its test enable on ``scan_en``). Where a gated register must
+take a reset value, the gate's enable includes that reset, so the reset
+reaches it and no control output stays unknown after reset. The committed
+sets take theirs only while the APB side and the receiving domain are in
+reset together (interface 6.4). The staged set and the status data in
+transit have no reset, because they are read only under a valid flag that
+the reset clears. The macro clock pins are not gated (section 10.1).
 
 8.2 Resets
 ----------
@@ -534,21 +570,66 @@ an output delay of half its clock's period in each mode.
 --------
 
 Full scan is inserted in the layout, and the RTL drives ``scan_out`` low.
-The chains are listed below.
+After the floorplan every flip-flop is replaced by the scan flip-flop of the
+same drive and threshold voltage. After global placement the chains are
+stitched by location. The registers of each clock are sorted west to east
+and cut into that clock's chains, and each chain runs in a snake over an
+even number of columns about 12 um wide, so that it starts and ends at the
+north edge beside its pins. The last register of a chain is a plain one,
+never a synchronizer stage. The chains of run 1b are listed below.
 
-.. table:: Scan chains
+.. table:: Scan chains in run 1b
 
-   ==============  ========  ======================================
-   Clock           Chains    Registers
-   ==============  ========  ======================================
-   ``clk``         14        core registers, lengths balanced
-   ``pclk``        1         APB registers
-   ``sens_clk``    1         sensor interface registers
-   ==============  ========  ======================================
+   ==============  ========  ==========  ============================================
+   Clock           Chains    Length      Registers
+   ==============  ========  ==========  ============================================
+   ``clk``         0 to 13   670 or 671  core registers, in strips west to east
+   ``pclk``        14        1,879       APB registers and the committed sets
+   ``sens_clk``    15        155         sensor interface and sensor side of the
+                                         transfers
+   ==============  ========  ==========  ============================================
 
-Each chain ends on a plain register and not on the first stage of a
-synchronizer. The scan ports have 4 ns input and output budgets at the 10 ns
-shift clock.
+All 11,416 registers are in a chain, 36 of them synchronizer stages. The
+``pclk`` chain sets the shift time, 1,879 cycles a load at 10 ns. The scan
+ports have 4 ns input and output budgets at the 10 ns shift clock.
+``make check_floorplan`` checks the chain count, clocks, ends and balance
+on the placed design, and ``make scan_check`` shifts a pattern through
+every chain of the netlist.
+
+8.5 Configuration transfer
+--------------------------
+
+Each domain's configuration passes through the sets listed below. Software
+writes the working registers, and a command copies them into the committed
+set and starts a transfer, as the interface specification states in
+section 6.
+
+.. table:: Configuration sets
+
+   ===========  ==============  ======================  ===================================================
+   Set          Clock           Unit                    Contents
+   ===========  ==============  ======================  ===================================================
+   Working      ``pclk``        ``cnm_apb``             class registers, ``SENSOR_CTRL`` and
+                                                        ``ALARM_THRESHOLD`` as written
+   Committed    ``pclk``        ``cnm_config_sync``     class set and sensor set of the last command
+   Staged       ``clk``         ``cnm_config_sync``     class set captured from the handshake, waiting
+                                                        for its sweep
+   Active       ``clk``,        ``cnm_config_sync``     class set in use by the rate engine, sensor set in
+                ``sens_clk``                            use by ``cnm_sensor_if``
+   ===========  ==============  ======================  ===================================================
+
+The core receiver captures the committed class set into the staged set on a
+rising request. The staged set becomes active at ``Sn + 7`` of the first
+sweep that starts after the capture (section 6.4), so a commit never reaches
+a sweep that has already begun. While a staged set waits for that edge the
+receiver holds off the next request, so a third core command within one
+sweep can wait for up to one sweep and 9 ``pclk`` periods. Otherwise a
+command waits at most 9 ``pclk`` periods for the core and 21 for the sensor,
+whose receiver runs at 50 MHz (interface 6.2). The sensor receiver loads its
+active set directly. The committed sets survive an APB reset alone, so a
+transfer in flight completes with the data it started with. The APB side
+sends them again after a reset of the receiving domain, and after an APB
+reset.
 
 9 Floorplan
 ===========
@@ -556,92 +637,130 @@ shift clock.
 9.1 Outline
 -----------
 
-The outline is a rectangle 1.5 times wider than tall, sized for 50%
+The outline is a rectangle exactly 1.5 times wider than tall, sized for 50%
 starting utilization of standard cells, macros and the sensor over the core
-(section 11.1). At the current estimate the core is about 192 um wide and
-128 um tall. The outline is derived again from the first synthesis and fixed
-at RTL freeze.
+(section 11.1). The floorplan stage derives it from the synthesized
+netlist, and for the netlist of run 1b it gives a core of 187.92 x 125.28 um
+in a die of 192.24 x 129.60 um, at 50.4%. The outline is fixed at RTL
+freeze. Positions in this plan are die coordinates, in which the core
+starts at (2.16, 2.16) um.
 
-The macros line the north and south edges. A 128x64 macro is 33.6 um tall
-in R0 or MY, so the two macro rows take 67.2 um of the core height and leave
-a middle band about 60.8 um tall for logic. ``tvsensor`` is placed at the
-core center, at about (96, 64) um.
+The macros line the north and south edges. A 128x64 macro is 33.6 um tall,
+so the two macro rows take 67.2 um of the core height and leave a middle
+band 58.08 um tall for logic, from y = 35.76 to 93.84 um. ``tvsensor`` is
+placed at the core center, with its lower left corner at (87.26, 55.81) um.
 
 9.2 Regions
 -----------
 
-The regions are listed below, west to east in each row and band, with the
-positions that the estimate of section 11.5 gives. The flow derives the
-positions again from the synthesized netlist.
+The floorplan stage sizes the regions below from the cell area of their
+units, and the placement stage reports the fill of each. The regions are
+not fences. The timing-driven placer spreads the cells to 55% density, so
+that repair and the clock tree, which add about a tenth of the area, leave
+every region under 60%. The sizes are those for the netlist of run 1b, and
+the fill is cell area over the area left to cells after placement in run
+1b.
 
-.. table:: Regions at the current estimate
+.. table:: Regions at RATE_LANES = 3
 
-   ====================  ===================  =====================================================
-   Region                Position (um)        Contents
-   ====================  ===================  =====================================================
-   Counter rows          x 0 to 95,           counter pairs of arrival 0 and 1 and departure 0
-                         both rows            (north), arrival 2 and 3 and departure 1 (south),
-                                              each pair around a 15 um lane channel
-   State banks           x 95 to 120,         banks 0 and 2 (north) and 1 and 3 (south), each
-                         both rows            pair facing across an 8 um channel
-   APB gap               x 120 to 170,        ``cnm_apb``, ``cnm_config_sync``
-                         north row
-   Probability copies    x 184 to 192,        copy 0 (north), copy 1 (south)
-                         both rows
-   Middle band, west     x 0 to 36            lane input registers, departure transport
-                                              registers, ``cnm_drain``
-   Middle band, center   x 36 to 156          rate lane 0 north and rate lane 1 south of the
-                                              sensor, wrapping around it, ``cnm_sensor_if``
-   Middle band, east     x 156 to 192         ``cnm_prob_store``, both markers, ``cnm_pfc``
-   ====================  ===================  =====================================================
+   ======================  ===================  ================  ==============================================  ============
+   Region                  x (um)               y (um)            Contents                                        Fill, run 1b
+   ======================  ===================  ================  ==============================================  ============
+   North macro row         2.16 to 190.08       93.84 to 127.44   counter pairs of arrival 0, arrival 1 and       40.0%
+                                                                  departure 0, state banks 0 and 2, APB gap,
+                                                                  probability copy 0
+   South macro row         2.16 to 190.08       2.16 to 35.76     counter pairs of arrival 2, arrival 3 and       37.2%
+                                                                  departure 1, state banks 1 and 3, free
+                                                                  stretch, probability copy 1
+   Lane channels           10.80 wide, from     both rows         bank ports and write-first registers of the     36.1% to
+                           10.52, 38.04 and                       lane whose pair faces across the channel        43.4%
+                           65.56
+   State channels          93.46 to 98.65       both rows         state bank ports                                8.8% and
+                                                                                                                  11.8%
+   APB gap                 107.01 to 181.72     93.84 to 127.44   ``cnm_apb``, ``cnm_config_sync``                43.4%
+   Band west               2.16 to 88.13        35.76 to 93.84    lane registers and carry logs, ``cnm_drain``,   45.5%
+                                                                  ``cnm_sweep_ctrl``
+   Band center             88.13 to 179.28      35.76 to 93.84    sensor and ring, the three rate lanes around    53.7%
+                                                                  them, ``cnm_sensor_if``
+   Band east               179.28 to 190.08     35.76 to 93.84    ``cnm_prob_store``, markers, ``cnm_pfc``        34.0%
+   Sensor keep-out         83.26 to 109.26      51.81 to 77.81    ``tvsensor`` and its 4 um ring, no cells        none
+   ======================  ===================  ================  ==============================================  ============
 
-Each region is sized from the cell count of its units at no more than 60% local
-density. The three regions that hold most of the cells are sized as below,
-at about 0.2 um2 a cell.
+A channel is sized to hold the logic at the pins of the two macros facing
+across it, and room for five hold buffers on each driven macro input, at no
+more than 60%. That asks for 8.21 um between counter banks, and the three
+pairs share the width west of the state banks at 10.80 um each. The state
+channel needs 5.18 um. The middle band is split so that its west, center
+and east regions are equally full, about 54% with the sensor's keep-out
+counted as used, and the east band keeps its least width of 10.80 um. The
+fullest region in run 1b was the center band at 53.7%, and the densest
+10 um window was 56.2%.
 
-.. table:: Density of the main regions at the plan estimate
+9.3 Macros and sensor
+---------------------
 
-   ===================================  ========  ============  ============  ==========
-   Region                               Cells     Cell area     Region area   Density
-                                                  (um2)         (um2)
-   ===================================  ========  ============  ============  ==========
-   Six lane channels, 15 x 33.6 um      9,000     1,800         3,024         60%
-   Middle band, center, less keep-out   18,000    3,600         6,620         54%
-   APB gap, 50 x 33.6 um                5,000     1,000         1,680         60%
-   ===================================  ========  ============  ============  ==========
+The macros are placed in the order below, west to east in each row. Every
+macro has its pins on its west side in R0, on M4, so the A bank of each pair
+and the west state bank are mirrored (MY) to face their partner across the
+channel. The probability copies keep R0 and face the middle band.
 
-The remaining 3,000 cells share the west and east ends of the middle band,
-2,189 um2 each, well below 60%.
+.. table:: Macro rows
 
-The south row has about 60 um free east of its state banks, which the flow
-can give to the core side of the configuration transfer if the APB gap
-fills. Counter pair A macros are mirrored (MY) and B macros are in R0, so
-that the pins of both face the lane channel between them.
+   ===========================================  ===========  ===========
+   Macros, north row and south row              Orientation  x (um)
+   ===========================================  ===========  ===========
+   A banks of arrival 0 and arrival 2           MY           2.16
+   B banks of arrival 0 and arrival 2           R0           21.32
+   A banks of arrival 1 and arrival 3           MY           29.68
+   B banks of arrival 1 and arrival 3           R0           48.84
+   A banks of departure 0 and departure 1       MY           57.20
+   B banks of departure 0 and departure 1       R0           76.36
+   State banks 0 and 1                          MY           85.10
+   State banks 2 and 3                          R0           98.65
+   Probability copies 0 and 1                   R0           181.72
+   ===========================================  ===========  ===========
 
-9.3 Macros, sensor and pins
----------------------------
+The macros are flush with the core edge, on the manufacturing grid, and
+fixed. The router reaches a macro pin only where it lies on an M4 track and
+no M5 track crosses its column. Each macro therefore moves by less than one
+track pitch, inwards until its pins are on the M4 tracks and towards its
+pins until they lie midway between two M5 tracks. The north copy, 28 um
+tall, ends 0.032 um below the core edge. ``make check_floorplan`` checks the
+order, orientation, edges and pin tracks of both rows.
 
-Macros are placed flush with the core edge, on the manufacturing grid, in
-R0 or MY only, because all their pins are on one long side on M4. The sensor
-has a 4 um ring with no cells, and no M1 to M4 signal wire runs over the
-sensor or its ring. Its signal pins are on M5 and its supply pins on M6, so
-that no wire below M5 is needed there.
+``tvsensor`` is placed in R0 and fixed before the other macros. The rows
+are cut around it with the full 4 um ring, a hard placement blockage covers
+the sensor and ring (26 x 26 um), and routing obstructions cover the same
+box on M1 to M4. Its signal pins are on M5 and its supply pins on M6, so
+no wire below M5 is needed there. Tap cells are placed every 25 um, with a
+halo of 1.08 by 0.54 um around the macros.
 
-The pins sit on the edges below, ordered north to south as the lanes they
-feed.
+9.4 Pins
+--------
 
-.. table:: Pin sides
+The pins sit on the stretches listed below. Each lane's valid, queue and
+byte pins are grouped in that order, and lanes are ordered north to south
+as the macro rows they feed. Positions run from the die's south or west
+corner.
 
-   =======  ================================================================
-   Edge     Ports
-   =======  ================================================================
-   West     ``arr_*``, ``dep_*``, with ``clk`` and ``rst_n`` at the middle
-   East     ``mark_*``, ``pfc_*``
-   North    ``apb_*``, ``pclk``, ``presetn``, ``sens_clk``, ``sens_rst_n``,
-            ``temp_alarm``, ``scan_*``, ``test_mode``
-   =======  ================================================================
+.. table:: Pin stretches
 
-Signal routing uses M1 to M7.
+   =======  =======  =========================================================  =====================
+   Edge     Layer    Ports                                                      Stretch (um)
+   =======  =======  =========================================================  =====================
+   West     M4       arrival 0, arrival 1 and departure 0, north to south       67.3 to 127.6
+   West     M4       ``clk``, ``rst_n``                                         62.8 to 66.8
+   West     M4       departure 1, arrival 3 and arrival 2, north to south       2.0 to 62.3
+   East     M4       ``mark_*``, ``pfc_*``                                      52.8 to 76.8
+   North    M5       ``pclk``, ``presetn``, ``apb_*``, scan chain 14            107.0 to 181.7
+   North    M5       ``sens_clk``, ``sens_rst_n``, ``temp_alarm``,              89.5 to 102.6
+                     ``scan_en``, ``test_mode``, scan chain 15
+   North    M5       scan chains 0 to 13, in and out side by side, west to      13.45 each, from 2.0
+                     east
+   =======  =======  =========================================================  =====================
+
+The south edge has no pins. Pins keep 2 um from the corners and at least
+two tracks apart. Signal routing uses M1 to M7.
 
 10 Clock tree and power
 =======================
@@ -649,31 +768,68 @@ Signal routing uses M1 to M7.
 10.1 Clock tree
 ---------------
 
-``clk`` enters at the middle of the west edge and is built as one tree with
-bounded skew. The planned global skew is 40 ps and the insertion delay
-300 ps at the slow corner. The macros' clock pins hang on the register tree
-rather than on a separate tree, and are not gated, because an ICGx1
-driving the 25 fF clock pin of a register file gives about 427 ps of slew at
-the slow corner against the macro's limit of 227 ps. The tree builder
-builds a subtree below each clock gate. ``pclk`` and ``sens_clk`` enter on
-the north edge and drive separate small trees.
+``clk`` enters at the middle of the west edge, and ``pclk`` and
+``sens_clk`` on the north edge. The tree builder builds one tree for each
+clock, and a subtree below each clock gate, from BUFx12f buffers (LVT) with
+a bounded skew of 20 ps. That is half of the planned 40 ps of global skew,
+which leaves the rest to routing and to the register files' own buffers.
+The planned insertion delay is 300 ps at the slow corner.
+
+The register files' clock pins are not gated, because an ICGx1 driving the
+25 fF clock pin of a register file gives about 427 ps of slew at the slow
+corner against the macro's limit of 227 ps. They leave the clock net before
+the tree is built, since the tree builder would otherwise give them a tree
+of their own that arrives far from the registers. Each register file then
+gets a BUFx12f leaf buffer of its own beside its clock pins, driven from
+the net that feeds the nearest leaf buffer of ``clk`` registers, so it is
+clocked at the registers' level. Hung directly on a register leaf, a pair
+of register files loaded it with 100 fF and was clocked 70 ps after the
+registers.
+
+Clock wires are estimated on M5 (19 ohm/um, where the platform's default
+prices them at 51 ohm/um) and routed on M4 to M7. Tree nets above the
+leaves take double spacing on M4 to M7 to keep crosstalk off the trunk, and
+leaf nets keep the default rule, because they reach down into crowded rows.
+
+After the tree the constraints are read again, so that the port budgets
+count from the mean clock arrival, and the shift mode joins. Setup is then
+repaired at SS and hold at FF, in both modes, each with 10 ps in hand. The
+register files have a typical view only, which the constraints derate for
+both corners. ``make check_clock`` measures the global skew and insertion
+delay of ``clk`` on the final layout at SS and FF.
 
 10.2 Power grid
 ---------------
 
-The power grid uses the layers below. M7 and lower carry signals, and M8
-and M9 are kept for power.
+The power grid uses the layers below. The core grid starts with VDD, and
+each M5 and M6 period holds a VDD and a VSS strap side by side. Offsets give
+the center of the first strap from the core's lower or west edge. M7 and
+lower carry signals as well, and M8 and M9 are kept for power.
 
-.. table:: Power grid layers
+.. table:: Power grid
 
-   ==========  ===================================================================
-   Layers      Use
-   ==========  ===================================================================
-   M1, M2      standard-cell rails
-   M5, M6      straps, passing directly over the sensor to its M6 supply pins
-   M4          macro supply pins, joined to the M5 and M6 straps
-   M8, M9      mesh over the block, carrying the block's supply pins on M9
-   ==========  ===================================================================
+   =========  ==========  =========  ===========  =========  ==========  ===================================================
+   Layer      Direction   Width      Spacing      Pitch      Offset      Use
+              of straps   (um)       (um)         (um)       (um)
+   =========  ==========  =========  ===========  =========  ==========  ===================================================
+   M1, M2     rows        0.018                                          standard-cell rails
+   M5         vertical    0.120      0.072        5.4        0.300       core straps, passing over the sensor
+   M5         vertical    0.120      0.072        1.35       0.675       over each register file, joining its M4 supply
+                                                                         bars to M6
+   M6         horizontal  0.288      0.096        5.4        0.657       core straps, stopping at the sensor's edge
+   M7         vertical    0.544      4.856        10.8       2.0         under the M9 straps of their net, passing over
+                                                                         the sensor
+   M8         horizontal  1.6        3.8          10.8       2.0         mesh
+   M9         vertical    1.6        3.8          10.8       2.0         mesh, carrying the block's supply pins
+   =========  ==========  =========  ===========  =========  ==========  ===================================================
+
+The rails join M5 through a via stack. Above M5 each layer joins only the
+next one up, because a stacked via leaves M6 and M7 pads the size of the
+crossing, which break the maximum width of M6 and the V7 enclosure. The
+via arrays above M5 are given cut pitches of 0.078 um (V6 and V7) and
+0.114 um (V8), because the default arrays stand closer than the rule deck
+allows. The core M5 and M7 straps meet the sensor's M6 supply stripes from
+below and above.
 
 10.3 IR budget and macro power
 ------------------------------
@@ -716,32 +872,41 @@ For a starting utilization ``U`` and an aspect ratio of 1.5, the core is
    H = \sqrt{\frac{A_\mathrm{cells} + A_\mathrm{macros} + A_\mathrm{sensor}}{1.5\,U}},
    \qquad W = 1.5\,H
 
-The current figures are estimates, to be replaced by the first synthesis.
+The terms are listed below for the netlist of run 1b, beside the plan's
+estimate at two rate lanes.
 
-.. table:: Core size at the current estimate
+.. table:: Core size
 
-   ======================  =================================================  ============
-   Term                    Basis                                              Area (um2)
-   ======================  =================================================  ============
-   Standard cells          plan estimate                                      7,000
-   Macros                  16 x 8.36 x 33.6 + 2 x 8.36 x 28.0                 4,962
-   Sensor                  18 x 18                                            324
-   Sum                                                                        12,286
-   Core at U = 50%                                                            24,573
-   ======================  =================================================  ============
+   ======================  ===========================================  ============  ============
+   Term                    Basis                                        Run 1b        Plan
+                                                                        (um2)         estimate
+                                                                                      (um2)
+   ======================  ===========================================  ============  ============
+   Standard cells          synthesized netlist, 44,283 cells            6,589.8       7,000
+   Macros                  16 x 8.36 x 33.6 + 2 x 8.36 x 28.0           4,962.5       4,962
+   Sensor                  18 x 18                                      324.0         324
+   Sum                                                                  11,876.3      12,286
+   Core at U = 50%                                                      23,752.6      24,573
+   ======================  ===========================================  ============  ============
 
-This gives ``H`` = 128.0 um and ``W`` = 192.0 um. The flow rounds both to
-its placement grid.
+This gives ``H`` = 125.84 um. The flow rounds ``H`` to a multiple of
+2.16 um, where the 0.27 um rows meet the 0.048 um M4 tracks, so that banks
+flush with either edge have their pins on track. That gives 125.28 um and
+``W`` = 187.92 um, a whole number of 0.432 um columns, and the utilization
+rises to 50.4%. The die adds 2.16 um on each side. The synthesized cells
+average 0.15 um2 against the 0.2 um2 of the estimate, so the core came out
+smaller than the estimate's 192 x 128 um although the count is 27% higher.
 
 11.2 Read-modify-write budget
 -----------------------------
 
 A lane must complete one read-modify-write every cycle with no stall. Each
 stage has the period less the 28 ps setup uncertainty, 913 ps. The budget
-below gives each item of a stage an allowance, with the 5% OCV derate on
-the launching register or macro. The macro figures come from the ASAP7
-register-file Liberty. That Liberty is typical only, and the budget is an
-estimate until a slow-corner macro model exists.
+below gives each item of a stage an allowance, with the 5% OCV derate on a
+launching register and the constraints' 10% derate on a launching macro,
+whose Liberty is typical only. The macro figures come from the ASAP7
+register-file Liberty, and the budget is an estimate until a slow-corner
+macro model exists.
 
 .. table:: Read-modify-write budget at the slow corner (ps)
 
@@ -749,7 +914,7 @@ estimate until a slow-corner macro model exists.
    Item                                        Read       Update
                                                stage      stage
    ==========================================  =========  =========
-   Macro clock to output, 218 ps + 5%          229
+   Macro clock to output, 218 ps + 10%         240
    Register clock to output, with derate                  105
    Collision select in the wrapper             40
    Bank select                                 30
@@ -761,33 +926,32 @@ estimate until a slow-corner macro model exists.
    Wire between macro pins and lane channel    40         40
    Register setup                              30
    Macro write setup                                      50
-   Total                                       399        615
-   Margin against 913 ps                       514        298
+   Total                                       410        615
+   Margin against 913 ps                       503        298
    ==========================================  =========  =========
 
 The forwarding compare uses registered queue numbers only and settles
-early. The forwarding loop from the update stage back into the update register
-replaces the wire and the macro's write setup with a select and a register
-setup, and is shorter than the write path.
+early. The forwarding loop from the update stage back into the update
+register replaces the wire and the macro's write setup with a select and a
+register setup, and is shorter than the write path.
 
-Done in one stage, the same read-modify-write would need 229 + 40 + 30 + 30
-+ 40 + 300 + 40 + 40 + 80 + 50 = 879 ps, which leaves 34 ps for placement
+Done in one stage, the same read-modify-write would need 240 + 40 + 30 + 30
++ 40 + 300 + 40 + 40 + 80 + 50 = 890 ps, which leaves 23 ps for placement
 and for a slower macro. The two-stage form keeps 298 ps in its tighter
 stage.
 
 11.3 Mark path budget
 ---------------------
 
-The mark path crosses the core from the west pins to the east pins, 192 um
-at 1.5:1. The departure transport registers sit in the west band, so the
-stage from the transport register to the copy carries the crossing, about
-184 um east and about 30 um north or south into the macro row. The two
-departure lanes pass north and south of the 26 um sensor keep-out, and a
-straight route from the west band to a copy at the east end of its row stays
-clear of it. The distributed RC of 210 um of the kit's average signal wire
-(32.3 ohm and 0.173 fF per um) is 123 ps, and with buffers the crossing is
-estimated at about 300 ps at the slow corner. The budget of each stage is
-listed below.
+The mark path crosses the core from the west pins to the east pins, 187.92
+um at 1.5:1. The departure pins sit near the middle of the west edge, and
+each copy at the east end of its macro row, so the crossing is about 180 um
+east and about 30 um north or south into the row. The wire passes north or
+south of the sensor keep-out, or over it on M5 to M7, since only M1 to M4
+are blocked there. The distributed RC of 210 um of the kit's average signal
+wire (32.3 ohm and 0.173 fF per um) is 123 ps, and with buffers the
+crossing is estimated at about 300 ps at the slow corner. The budget of
+each stage is listed below.
 
 .. table:: Mark path budget at the slow corner (ps)
 
@@ -795,19 +959,18 @@ listed below.
    Stage                                  Budget    Fixed     Left      Carries
    =====================================  ========  ========  ========  ==========================
    West pin to input register             533       30        503       pin wire at the edge
-   Input register to transport register   913       135       778       short wire in the band
-   Transport register to copy address     913       155       758       the 210 um crossing
-   Copy read to mark register             913       259       654       byte select, compare
+   Input register to transport register   913       135       778       first part of the crossing
+   Transport register to copy address     913       155       758       rest of the crossing
+   Copy read to mark register             913       270       643       byte select, compare
    Mark register to east pin              443       105       338       pin wire at the edge
    =====================================  ========  ========  ========  ==========================
 
 The input budget is the period less the 380 ps input delay and the
 uncertainty, and the output budget the period less the 470 ps output delay
 and the uncertainty. The fixed part is the register's clock to output with
-derate (105 ps), the macro's (229 ps), the register setup (30 ps) and the
-macro's address setup (50 ps), as each stage has them. The placer may move
-a transport register east along the path, which only shortens the crossing
-stage.
+derate (105 ps), the macro's (240 ps), the register setup (30 ps) and the
+macro's address setup (50 ps), as each stage has them. Either of the two
+middle stages has room for the whole crossing.
 
 11.4 Counter width and carry-log depth
 --------------------------------------
@@ -815,48 +978,62 @@ stage.
 One ingress pipeline carries 6.4 Tb/s, which is 752.9 bytes a cycle at
 1.0625 GHz. Each counter is cleared once a sweep, and each wrap of a
 counter takes 65,536 bytes into that one queue, so a lane's wraps in one
-interval are bounded by its bytes in that interval. The figures for each
-lane count are listed below.
+interval are bounded by its bytes in that interval. A lane can run ahead of
+line rate by one largest record, 16,383 bytes, because a record is counted
+whole in the cycle in which it is sampled. The figures for each lane count
+are listed below.
 
 .. table:: Line-rate bytes and carries per lane and interval
 
-   =====  ========  ===============  ==================
-   L      Cycles    Bytes at line    Carries at most
-                    rate
-   =====  ========  ===============  ==================
-   1      512       385,506          5
-   2      256       192,753          2
-   3      171       128,753          1
-   =====  ========  ===============  ==================
+   =====  ========  ===============  ===============  ==================
+   L      Cycles    Bytes at line    With one         Carries at most
+                    rate             largest record
+   =====  ========  ===============  ===============  ==================
+   1      512       385,506          401,889          6
+   2      256       192,753          209,136          3
+   3      171       128,753          145,136          2
+   =====  ========  ===============  ===============  ==================
 
-At the planned two lanes the 193 kB of one sweep is 2.94 times the
-counter's range and fills at most two log entries. Eight entries cover the
-512-cycle sweep of a single rate lane with three to spare. With 16-bit
-counters and eight entries a lane counts up to 589,823 bytes for one queue
-in one interval. A lane can lose bytes only when it carries more than that
-in one interval, which is 3.1 times line rate at two rate lanes.
+At three lanes the 129 kB of one sweep is 1.96 times the counter's range
+and fills at most two log entries. Eight entries cover the 512-cycle sweep
+of a single rate lane with two to spare. With 16-bit counters and eight
+entries a lane counts up to 589,823 bytes for one queue in one interval. A
+lane can lose bytes only when it carries more than that in one interval,
+which is 4.6 times line rate at three rate lanes.
 
 11.5 Cell budget
 ----------------
 
-The plan's estimate of the cells of each unit group at two rate lanes is
-listed below. The trial synthesis figures will replace it.
+The cells of each unit group are listed below from the trial synthesis at
+three rate lanes (run 1b), beside the plan's estimate at two. The unit
+figures come from a second synthesis that keeps the units apart, so their
+sum exceeds the count of the whole netlist.
 
-.. table:: Cell budget, plan estimate
+.. table:: Cells by unit group
 
-   ===========================================  ==========
-   Unit group                                   Cells
-   ===========================================  ==========
-   Six record lanes                             6,000
-   Counter bank ports                           3,000
-   Two rate lanes                               18,000
-   Probability store and markers                2,000
-   Configuration and APB                        5,000
-   The rest                                     1,000
-   Sum before placement                         35,000
-   ===========================================  ==========
+   ===========================================  ==============  ===================
+   Unit group                                   Run 1b          Plan estimate
+                                                (L = 3)         (L = 2)
+   ===========================================  ==============  ===================
+   Six record lanes and their bank ports        13,578          9,000
+   Drain                                        5,802           part of the rest
+   Rate engine                                  16,025          18,000
+   Probability store and markers                1,455           2,000
+   PFC unit                                     169             part of the rest
+   APB slave and configuration transfer         8,453           5,000
+   Sensor interface                             198             part of the rest
+   Sweep control, reset synchronizers, top      297             part of the rest
+   The rest                                                     1,000
+   Sum of the units                             45,977          35,000
+   Whole netlist                                44,283
+   Standard cells as placed                     47,578          about 50,000
+   ===========================================  ==============  ===================
 
-At about 0.2 um2 a cell this is the 7,000 um2 of section 11.1. Buffers, tap
-cells, the clock tree and hold repair are expected to bring the placed count
-to about 50,000. ``RATE_LANES`` is then set within 1 to 3 to come nearest
-that figure.
+The lanes are larger than estimated because each counter bank's wrapper
+keeps a write-first register and each lane keeps two carry logs. The drain
+holds two words for each of the six lanes at three rate lanes, and the
+configuration transfer holds the committed, staged and active class sets
+(section 8.5). At two rate lanes the placed count was 37,113 (run 1a). The
+clock tree and hold repair add an estimated 1,500 to 3,000 cells to the
+47,578 of run 1b, so three lanes end near the planned 50,000 and two lanes
+near 40,000. ``RATE_LANES`` is therefore 3.

@@ -3,9 +3,9 @@
 .. Run 1: trial synthesis and placement at two and three rate lanes
 .. ==========================================================================
 
-===================================
+====================================
 Run 1: trial synthesis and placement
-===================================
+====================================
 
 The full RTL at commit c75f7d5 was synthesized and placed twice, with
 ``RATE_LANES`` at 2 (run 1a) and at 3 (run 1b), to set the lane count that
@@ -17,8 +17,8 @@ at 50% start utilization.
 Results
 =======
 
-The figures below come from the synthesis log (``FLOW-040``), the unit count
-run of the Makefile and the placed DEF of each run.
+The figures below come from the synthesis log's closing count, the unit
+count run of the Makefile and the placed DEF of each run.
 
 .. table:: Trial figures
 
@@ -35,6 +35,27 @@ run of the Makefile and the placed DEF of each run.
    Hold slack at placement (ps)     -6.45       -6.45
    Fullest region                   50.7%       53.7%
    ===============================  ==========  ==========
+
+The fill of each region after placement in run 1b is listed below, from
+the region report of the placement stage. Every region stays under the
+plan's 60% local density.
+
+.. table:: Region fill in run 1b
+
+   ====================  ==========  ==========  ======
+   Region                Cells um2   Free um2    Fill
+   ====================  ==========  ==========  ======
+   north row             1532.7      3832.9      40.0%
+   south row             1424.2      3832.9      37.2%
+   band west             2206.7      4851.0      45.5%
+   band center           2380.1      4436.1      53.7%
+   band east             213.2       627.3       34.0%
+   APB gap               1088.2      2510.3      43.4%
+   lane channels         130.8 to    362.9 each  36.1%
+                         157.4                   to 43.4%
+   state channels        15.4 to     174.2 each  8.8% to
+                         20.6                    11.8%
+   ====================  ==========  ==========  ======
 
 The clock tree and hold repair still add cells. On ASAP7 with about 11,000
 registers that is estimated at 1,500 to 3,000, so three lanes end near
@@ -58,7 +79,7 @@ against the plan's estimate at two lanes.
    APB slave               2,612       5,000 with the configuration transfer
    configuration transfer  5,841
    sensor interface        198
-   sweep control, top      303
+   sweep control, top      297
    total                   45,977      50,000 (as placed)
    ======================  ==========  =====================================
 

@@ -390,7 +390,7 @@ check_sensor_ir_case:
 # ----------------------------------------------------------------------------
 
 bench:
-	$(SIGNOFF_RUN) --only lock,design,bench --out $(BUILD)/signoff/bench
+	$(SIGNOFF_RUN) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/bench
 
 early: $(PLACED_DB)
 	$(SIGNOFF_RUN) --early $(PLACED_DEF) --out $(BUILD)/signoff/early

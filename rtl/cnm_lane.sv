@@ -133,9 +133,16 @@ module cnm_lane
   // A wrap with a full carry log holds the field at its largest value.
   assign new_field = (wrap && !log_room) ? 16'hFFFF : new_sum[15:0];
 
+  // The field is replaced by constant selects, because the variable
+  // part-select write is lowered to an out-of-range read that Verilator
+  // simulates wrongly in the netlist form.
   always_comb begin
     write_word = update_word;
-    write_word[16*update_queue[1:0] +: 16] = new_field;
+    for (int field = 0; field < 4; field++) begin
+      if (update_queue[1:0] == 2'(field)) begin
+        write_word[16*field +: 16] = new_field;
+      end
+    end
   end
 
   assign append[0] = update_valid && wrap && log_room && !update_bank;

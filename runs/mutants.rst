@@ -1,0 +1,79 @@
+.. ==========================================================================
+.. mutants.rst
+.. Run 2: first mutant run and the lane's field write
+.. ==========================================================================
+
+==================================================
+Run 2: first mutant run and the lane's field write
+==================================================
+
+The first mutant run (``make bench`` with mutants, at commit 0094ec1)
+stopped before drawing a mutant. With no mutant on, every bench run failed on
+the RTL as the mutant flow reads it, although all eleven runs passed on the
+same RTL in the bench simulator and on the synthesized netlist in gate
+simulation. The first lines of the failing run were:
+
+.. code-block:: text
+
+   error run: with no mutant on, run test=workload of krosnova_cnm_tb does not
+   pass on the RTL as Yosys reads it: BENCH FAIL, after: MISMATCH 352.464 ns,
+   clk edge 374: mark lane 1 valid 1 ce 0, expected 1 1 (queue 11, p 150)
+
+Diagnosis
+=========
+
+The mutant flow reads the RTL with Yosys and simulates the Verilog that it
+writes. The lane's counter update wrote its 16-bit field with a variable
+part-select, ``write_word[16*update_queue[1:0] +: 16] = new_field``. Yosys
+lowers this to a mask and a read of ``new_field`` that starts below bit 0,
+which is correct by the language standard, but Verilator ignores the
+negative start of such a read and puts the field at bits 0 to 15. Every
+queue with ``q[1:0]`` other than 0 then lost its count in all six lanes, so
+the arrival sums read low and CE marks went missing. A cycle-by-cycle
+comparison of the two builds found the first difference at
+``u_arr0.write_word`` and no difference upstream of the lanes. Icarus runs
+the same Yosys output correctly, and a four-line example shows the fault
+alone.
+
+Fix
+===
+
+The field write in ``cnm_lane`` now selects the field with four constant
+part-selects under a compare, which is the same function and leaves no
+out-of-range read in any netlist form. No other variable part-select write
+exists in the RTL.
+
+Results
+=======
+
+The table below compares the two runs of ``signoff run --only
+lock,design,bench,coverage,mutants``.
+
+.. table:: Mutant runs
+
+   ==========================  =====================  =====================
+   Figure                      Before (0094ec1)       After the fix
+   ==========================  =====================  =====================
+   bench, 11 runs              pass                   pass
+   lines, branches             99.7%, 99.6%           pass (over 90%)
+   mutants, all                not drawn              26 of 30 caught
+   mutants, control            not drawn              16 of 20 caught
+   ==========================  =====================  =====================
+
+The eight survivors are listed below. Each is answered by a better test,
+not by a change of the design or the draw.
+
+.. table:: Survivors after the fix
+
+   =======  ================================  ==========================================================
+   Number   Place                             Change
+   =======  ================================  ==========================================================
+   6        ``cnm_drain.sv`` line 259         a bit of a departure sum stuck at 0
+   9        ``cnm_prob_store.sv`` line 87     bit 0 of the packed byte of class 7 stuck at 0
+   11       ``cnm_status_link.sv`` line 43    the core status refresh flag stuck at 0
+   22       ``cnm_lane.sv`` line 188          one bit of a departure lane's carry-log entry inverted
+   90       ``cnm_drain.sv`` line 66          the refresh-sweep read condition stuck at 0
+   94       ``cnm_handshake_tx.sv`` line 30   the sensor status transfer start stuck at 1
+   101      ``cnm_reset_sync.sv`` line 27     the test-mode reset bypass stuck at 0
+   104      ``cnm_ram_1r1w.sv`` line 72       the write-first data load condition stuck at 1
+   =======  ================================  ==========================================================

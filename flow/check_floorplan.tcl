@@ -104,6 +104,43 @@ set rows {
          u_dep1 u_bank_a MY u_dep1 u_bank_b R0 u_engine u_state1 MY u_engine u_state3 R0
          u_prob u_copy1 R0}
 }
+
+# A macro may sit less than one track pitch inside its edge, because the
+# floorplan moves each one onto the pin grid: the 28 um copies are no
+# multiple of the M4 pitch, and every pin column is kept clear of the M5
+# tracks. Its pins must then lie on the M4 tracks, with no M5 track across.
+proc track_pattern {layer direction} {
+  set grid [$::block findTrackGrid [$::tech findLayer $layer]]
+  if {$grid eq "NULL" || [$grid getNumGridPatterns$direction] != 1} {
+    error "$layer has no single track pattern in $direction"
+  }
+  return [$grid getGridPattern$direction 0]
+}
+lassign [track_pattern M4 Y] m4_origin - m4_pitch
+lassign [track_pattern M5 X] m5_origin - m5_pitch
+
+proc within_pitch {offset pitch} {
+  return [expr {$offset >= 0 && $offset < $pitch}]
+}
+
+proc pin_fault {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pin [$iterm getBBox]
+    set name [[$iterm getMTerm] getName]
+    if {(([$pin yMin] + [$pin yMax]) / 2 - $::m4_origin) % $::m4_pitch} {
+      return "has $name off the M4 tracks"
+    }
+    set next_track [expr {[$pin xMin] + (($::m5_origin - [$pin xMin]) % $::m5_pitch)}]
+    if {$next_track <= [$pin xMax]} {
+      return "has an M5 track across $name"
+    }
+  }
+  return ""
+}
+
 set grid [$tech getManufacturingGrid]
 foreach {row members} $rows {
   set previous [$core xMin]
@@ -118,8 +155,13 @@ foreach {row members} $rows {
     if {[$inst getOrient] ne $orientation} {
       lappend problems "$unit $bank is [$inst getOrient], not $orientation"
     }
-    if {$row eq "north" && [$box yMax] != [$core yMax] || $row eq "south" && [$box yMin] != [$core yMin]} {
+    if {$row eq "north" && ![within_pitch [expr {[$core yMax] - [$box yMax]}] $m4_pitch] ||
+        $row eq "south" && ![within_pitch [expr {[$box yMin] - [$core yMin]}] $m4_pitch]} {
       lappend problems "$unit $bank is not flush with the $row edge"
+    }
+    set fault [pin_fault $inst]
+    if {$fault ne ""} {
+      lappend problems "$unit $bank $fault"
     }
     if {[$box xMin] < $previous} {
       lappend problems "$unit $bank is out of order"
@@ -134,10 +176,10 @@ foreach {row members} $rows {
   }
   set first [macro [lindex $members 0] [lindex $members 1]]
   set last  [macro [lindex $members end-2] [lindex $members end-1]]
-  if {$first ne "NULL" && [[$first getBBox] xMin] != [$core xMin]} {
+  if {$first ne "NULL" && ![within_pitch [expr {[[$first getBBox] xMin] - [$core xMin]}] $m5_pitch]} {
     lappend problems "the row does not start at the west edge"
   }
-  if {$last ne "NULL" && [[$last getBBox] xMax] != [$core xMax]} {
+  if {$last ne "NULL" && ![within_pitch [expr {[$core xMax] - [[$last getBBox] xMax]}] $m5_pitch]} {
     lappend problems "the row does not end at the east edge"
   }
   check "$row macro row" [expr {[llength $problems] == 0}] \

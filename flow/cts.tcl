@@ -11,20 +11,8 @@ set stage_start [clock seconds]
 # Modes and corners
 # ----------------------------------------------------------------------------
 
-# Both modes are timed, setup on the slow libraries and hold on the fast
-# ones, so that hold from the scan inputs is repaired too. The register
-# files have one view, which the constraints derate for both corners.
 # The shift mode is read once the tree is built.
-set shift_sdc  [env_or SHIFT_SDC constraints/shift.sdc]
-set fast_files [lmap file $lib_files {string map {_SS_ _FF_ tvsensor_ss tvsensor_ff} $file}]
-foreach file $lib_files {
-  read_liberty $file
-}
-foreach file $fast_files {
-  if {$file ni $lib_files} {
-    read_liberty $file
-  }
-}
+read_corner_libraries
 read_db $pnr_dir/7_detail_place.odb
 set_mode func
 define_scene func_slow -mode func -liberty $lib_files
@@ -237,35 +225,11 @@ puts $report ""
 puts $report [format "%-28s %d" "trunk nets with clock_trunk" $trunks]
 close $report
 
-set summary $report_dir/cts_timing.rpt
-file delete $summary
-tee -file $summary -append report_design_area
-set cells 0
-foreach inst [[ord::get_db_block] getInsts] {
-  if {![[$inst getMaster] isBlock] && ![regexp {^(FILLER|DECAP|TAPCELL)} [[$inst getMaster] getName]]} {
-    incr cells
-  }
-}
-set report [open $summary a]
-foreach scene [sta::scenes] {
-  foreach {check side} {setup max hold min} {
-    set line [format "%-11s %-6s wns %9.2f  tns %10.2f" [$scene name] $check \
-      [sta::time_sta_ui [sta::worst_slack_scene $scene $side]] \
-      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]]
-    puts $line
-    puts $report $line
-  }
-}
-puts $report [format "%-20s %d" "standard cells" $cells]
-puts $report [format "%-20s %d s" "run time" [expr {[clock seconds] - $stage_start}]]
-close $report
+report_stage_timing cts [list "run time" "[expr {[clock seconds] - $stage_start}] s"]
 foreach clock {clk pclk sens_clk} {
   foreach scene {func_slow func_fast} {
-    tee -file $summary -append [list report_clock_latency -clock $clock -scenes $scene]
+    tee -file $report_dir/cts_timing.rpt -append [list report_clock_latency -clock $clock -scenes $scene]
   }
 }
-report_checks -path_delay max -scenes {func_slow shift_slow} -group_path_count 5 -fields {slew cap fanout} -digits 1 > $report_dir/cts_paths.rpt
-report_checks -path_delay min -scenes {func_fast shift_fast} -group_path_count 5 -fields {slew cap fanout} -digits 1 > $report_dir/cts_hold.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/cts_electrical.rpt
 
 save_stage 8_cts

@@ -14,6 +14,10 @@ check_endpoints
 # Repair and legalize
 # ----------------------------------------------------------------------------
 
+# Every port that switches gets a buffer of its own, so that the logic
+# behind it sees one known driver or load. Clock ports are left to the
+# tree builder.
+buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design
 connect_supplies

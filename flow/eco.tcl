@@ -11,33 +11,7 @@ set stage_start [clock seconds]
 # Modes, corners and extracted parasitics
 # ----------------------------------------------------------------------------
 
-set shift_sdc  [env_or SHIFT_SDC constraints/shift.sdc]
-set fast_files [lmap file $lib_files {string map {_SS_ _FF_ tvsensor_ss tvsensor_ff} $file}]
-foreach file $lib_files {
-  read_liberty $file
-}
-foreach file $fast_files {
-  if {$file ni $lib_files} {
-    read_liberty $file
-  }
-}
-read_db $pnr_dir/11_finish.odb
-set_mode shift
-set_mode func
-foreach mode {func shift} {
-  define_scene ${mode}_slow -mode $mode -liberty $lib_files
-  define_scene ${mode}_fast -mode $mode -liberty $fast_files
-}
-set ::clock_tree_built 1
-read_constraints
-read_sdc -mode shift $shift_sdc
-set_parasitics
-set_layers
-set_dont_use $dont_use_cells
-foreach mode {shift func} {
-  set_mode $mode
-  set_propagated_clock [all_clocks]
-}
+load_timed_stage 11_finish
 set block [ord::get_db_block]
 
 set spef $pnr_dir/12_eco_start.spef
@@ -200,30 +174,8 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $spef
 read_spef $spef
 
-set summary $report_dir/eco_timing.rpt
-file delete $summary
-tee -file $summary -append report_design_area
-set cells 0
-foreach inst [[ord::get_db_block] getInsts] {
-  if {![[$inst getMaster] isBlock] && ![regexp {^(FILLER|DECAP|TAPCELL)} [[$inst getMaster] getName]]} {
-    incr cells
-  }
-}
-set report [open $summary a]
-foreach scene [sta::scenes] {
-  foreach {check side} {setup max hold min} {
-    set line [format "%-11s %-6s wns %9.2f  tns %10.2f" [$scene name] $check \
-      [sta::time_sta_ui [sta::worst_slack_scene $scene $side]] \
-      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]]
-    puts $line
-    puts $report $line
-  }
-}
-puts $report [format "%-20s %d" "standard cells" $cells]
-puts $report [format "%-20s %d" "changed cells" [llength $changed]]
-puts $report [format "%-20s %d" "rerouted nets" [dict size $touched]]
-puts $report [format "%-20s %d" "router violations" $violations]
-puts $report [format "%-20s %d s" "run time" [expr {[clock seconds] - $stage_start}]]
-close $report
-report_checks -path_delay max -scenes {func_slow shift_slow} -group_path_count 5 -fields {slew cap fanout} -digits 1 > $report_dir/eco_paths.rpt
-report_checks -path_delay min -scenes {func_fast shift_fast} -group_path_count 5 -fields {slew cap fanout} -digits 1 > $report_dir/eco_hold.rpt
+report_stage_timing eco [list \
+  "changed cells"     [llength $changed] \
+  "rerouted nets"     [dict size $touched] \
+  "router violations" $violations \
+  "run time"          "[expr {[clock seconds] - $stage_start}] s"]

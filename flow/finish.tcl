@@ -11,35 +11,7 @@ set stage_start [clock seconds]
 # Modes and corners
 # ----------------------------------------------------------------------------
 
-# Both modes are timed, setup on the slow libraries and hold on the fast
-# ones, so that hold from the scan inputs is repaired too. The register
-# files have one view, which the constraints derate for both corners.
-set shift_sdc  [env_or SHIFT_SDC constraints/shift.sdc]
-set fast_files [lmap file $lib_files {string map {_SS_ _FF_ tvsensor_ss tvsensor_ff} $file}]
-foreach file $lib_files {
-  read_liberty $file
-}
-foreach file $fast_files {
-  if {$file ni $lib_files} {
-    read_liberty $file
-  }
-}
-read_db $pnr_dir/10_detail_route.odb
-set_mode shift
-set_mode func
-foreach mode {func shift} {
-  define_scene ${mode}_slow -mode $mode -liberty $lib_files
-  define_scene ${mode}_fast -mode $mode -liberty $fast_files
-}
-set ::clock_tree_built 1
-read_constraints
-read_sdc -mode shift $shift_sdc
-set_parasitics
-set_layers
-foreach mode {shift func} {
-  set_mode $mode
-  set_propagated_clock [all_clocks]
-}
+load_timed_stage 10_detail_route
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
@@ -192,29 +164,6 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $spef
 read_spef $spef
 
-set summary $report_dir/final_timing.rpt
-file delete $summary
-tee -file $summary -append report_design_area
-set cells 0
-foreach inst [[ord::get_db_block] getInsts] {
-  if {![[$inst getMaster] isBlock] && ![regexp {^(FILLER|DECAP|TAPCELL)} [[$inst getMaster] getName]]} {
-    incr cells
-  }
-}
-set report [open $summary a]
-foreach scene [sta::scenes] {
-  foreach {check side} {setup max hold min} {
-    set line [format "%-11s %-6s wns %9.2f  tns %10.2f" [$scene name] $check \
-      [sta::time_sta_ui [sta::worst_slack_scene $scene $side]] \
-      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]]
-    puts $line
-    puts $report $line
-  }
-}
-puts $report [format "%-20s %d" "standard cells" $cells]
-puts $report [format "%-20s %d" "antenna violations" $antennas]
-puts $report [format "%-20s %d s" "run time" [expr {[clock seconds] - $stage_start}]]
-close $report
-report_checks -path_delay max -scenes {func_slow shift_slow} -group_path_count 5 -fields {slew cap fanout} -digits 1 > $report_dir/final_paths.rpt
-report_checks -path_delay min -scenes {func_fast shift_fast} -group_path_count 5 -fields {slew cap fanout} -digits 1 > $report_dir/final_hold.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/final_electrical.rpt
+report_stage_timing final [list \
+  "antenna violations" $antennas \
+  "run time"           "[expr {[clock seconds] - $stage_start}] s"]

@@ -9,6 +9,7 @@ read_views
 read_verilog $netlist
 link_design $design
 set block [ord::get_db_block]
+set tech  [ord::get_db_tech]
 set dbu   [$block getDbUnitsPerMicron]
 
 proc um {value} {
@@ -143,7 +144,7 @@ proc driven_inputs {inst} {
 # ----------------------------------------------------------------------------
 
 # Heights are whole multiples of 2.16 um, where the 0.27 um rows meet the
-# 0.048 um M4 tracks, so that macros flush with either edge have their pins
+# 0.048 um M4 tracks, so that banks flush with either edge have their pins
 # on track.
 set utilization  0.50
 set aspect       1.5
@@ -227,10 +228,82 @@ if {$lane_channel < $lane_least} {
 # Macro rows
 # ----------------------------------------------------------------------------
 
+# The router reaches a macro pin only where it lies on an M4 track and no
+# M5 track crosses its column. Each macro therefore moves from its nominal
+# place: inwards until its pins are on the M4 tracks, and towards its pins
+# until their column lies midway between two M5 tracks. The north copy,
+# 28 um tall, ends 0.032 um below the core edge. Two macros that no longer
+# abut must stand at least the spacing of their obstruction layers apart,
+# so a macro that comes closer to one placed before moves on by one more
+# M5 pitch.
+set m4_tracks [[$block findTrackGrid [$tech findLayer M4]] getGridY]
+set m5_tracks [[$block findTrackGrid [$tech findLayer M5]] getGridX]
+set m5_middles [lmap low [lrange $m5_tracks 0 end-1] high [lrange $m5_tracks 1 end] {
+  expr {($low + $high) / 2}
+}]
+set macro_gap 0
+foreach layer {M1 M2 M3 M4} {
+  set macro_gap [expr {max($macro_gap, [[$tech findLayer $layer] getSpacing])}]
+}
+
+# The nearest line of the grid from the value in the direction of step
+proc next_line {lines value step} {
+  set best {}
+  foreach line $lines {
+    if {($line - $value) * $step >= 0 && ($best eq "" || abs($line - $value) < abs($best - $value))} {
+      set best $line
+    }
+  }
+  if {$best eq ""} {
+    error "no track beyond [um $value] um"
+  }
+  return $best
+}
+
 # Every macro has its pins on its west side in R0, so the A bank and the
 # west state bank are mirrored to face their partner across the channel.
 proc put_macro {inst x y orientation} {
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+  set box [$inst getBBox]
+
+  set lows {}
+  set highs {}
+  set centers {}
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pin [$iterm getBBox]
+    lappend lows [$pin xMin]
+    lappend highs [$pin xMax]
+    lappend centers [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  }
+  set column [expr {([tcl::mathfunc::min {*}$lows] + [tcl::mathfunc::max {*}$highs]) / 2}]
+  set towards_pins [expr {[tcl::mathfunc::min {*}$lows] == [$box xMin] ? -1 : 1}]
+  set dx [expr {[next_line $::m5_middles $column $towards_pins] - $column}]
+  foreach other [$::block getInsts] {
+    if {$other eq $inst || ![[$other getMaster] isBlock] || ![$other isFixed]} {
+      continue
+    }
+    set near [$other getBBox]
+    set gap [expr {$towards_pins > 0 ? [$box xMin] + $dx - [$near xMax] : [$near xMin] - [$box xMax] - $dx}]
+    if {[$near yMax] > [$box yMin] && [$near yMin] < [$box yMax] && $gap > 0 && $gap < $::macro_gap} {
+      set dx [expr {[next_line $::m5_middles [expr {$column + $dx + $towards_pins}] $towards_pins] - $column}]
+    }
+  }
+
+  set inwards [expr {[$box yMin] + [$box yMax] > 2 * round($::center_y * $::dbu) ? -1 : 1}]
+  set first [lindex $centers 0]
+  set dy [expr {[next_line $::m4_tracks $first $inwards] - $first}]
+  foreach center $centers {
+    if {$center + $dy ni $::m4_tracks} {
+      error "[$inst getName] has pins off the M4 pitch"
+    }
+  }
+
+  lassign [$inst getLocation] lx ly
+  $inst setPlacementStatus PLACED
+  $inst setLocation [expr {$lx + $dx}] [expr {$ly + $dy}]
   $inst setPlacementStatus FIRM
 }
 

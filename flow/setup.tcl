@@ -150,6 +150,84 @@ proc save_stage {name} {
 }
 
 # ----------------------------------------------------------------------------
+# Modes and corners
+# ----------------------------------------------------------------------------
+
+# Setup is timed on the slow libraries and hold on the fast ones, so that
+# hold from the scan inputs is repaired too. The register files have one
+# view, which the constraints derate for both corners.
+set shift_sdc  [env_or SHIFT_SDC constraints/shift.sdc]
+set fast_files [lmap file $lib_files {string map {_SS_ _FF_ tvsensor_ss tvsensor_ff} $file}]
+
+proc read_corner_libraries {} {
+  foreach file $::lib_files {
+    read_liberty $file
+  }
+  foreach file $::fast_files {
+    if {$file ni $::lib_files} {
+      read_liberty $file
+    }
+  }
+}
+
+# Both modes at both corners, on a stage whose clock trees are built
+proc load_timed_stage {name} {
+  read_corner_libraries
+  read_db $::pnr_dir/$name.odb
+  set_mode shift
+  set_mode func
+  foreach mode {func shift} {
+    define_scene ${mode}_slow -mode $mode -liberty $::lib_files
+    define_scene ${mode}_fast -mode $mode -liberty $::fast_files
+  }
+  set ::clock_tree_built 1
+  read_constraints
+  read_sdc -mode shift $::shift_sdc
+  set_parasitics
+  set_layers
+  set_dont_use $::dont_use_cells
+  foreach mode {shift func} {
+    set_mode $mode
+    set_propagated_clock [all_clocks]
+  }
+}
+
+# Area, cell count and the worst and total slack of every scene go to
+# NAME_timing.rpt with the stage's own figures, and the worst paths and
+# electrical misses to reports beside it.
+proc report_stage_timing {name figures} {
+  set summary $::report_dir/${name}_timing.rpt
+  file delete $summary
+  tee -file $summary -append report_design_area
+  set cells 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock] && ![regexp {^(FILLER|DECAP|TAPCELL)} [[$inst getMaster] getName]]} {
+      incr cells
+    }
+  }
+  set report [open $summary a]
+  foreach scene [sta::scenes] {
+    foreach {check side} {setup max hold min} {
+      set line [format "%-11s %-6s wns %9.2f  tns %10.2f" [$scene name] $check \
+        [sta::time_sta_ui [sta::worst_slack_scene $scene $side]] \
+        [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]]
+      puts $line
+      puts $report $line
+    }
+  }
+  puts $report [format "%-20s %d" "standard cells" $cells]
+  foreach {label value} $figures {
+    puts $report [format "%-20s %s" $label $value]
+  }
+  close $report
+  report_checks -path_delay max -scenes {func_slow shift_slow} -group_path_count 5 \
+    -fields {slew cap fanout} -digits 1 > $::report_dir/${name}_paths.rpt
+  report_checks -path_delay min -scenes {func_fast shift_fast} -group_path_count 5 \
+    -fields {slew cap fanout} -digits 1 > $::report_dir/${name}_hold.rpt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $::report_dir/${name}_electrical.rpt
+}
+
+# ----------------------------------------------------------------------------
 # Netlist tracing
 # ----------------------------------------------------------------------------
 

@@ -209,4 +209,38 @@ full sign-off run, which has no record yet.
        in flight completes (interface 6.4).
      - ``apb_reset`` run (APB reset in the middle of a transfer)
 
+2 Changes found by runs
+=======================
+
+Two changes of the plan came from runs rather than from the review. Each
+was checked against the requirements in the same way, and neither relaxes
+one. They are listed below.
+
+.. list-table:: Changes found by runs
+   :header-rows: 1
+   :widths: 5 36 8 31 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The plan's grid joined its M5 straps to the M8 mesh by stacked vias.
+       Each stack left M6 and M7 pads the size of the crossing, 1.6 um tall,
+       and the rule deck reported 267 M6 width and 26 V7 enclosure markers.
+     - medium
+     - M7 straps under the M9 straps of the same net, and each layer above
+       M5 joined only to the next one up (plan 10.2). Signals keep M1 to M7.
+     - Sign-off drc on the routed layout, and the IR check
+   * - C2
+     - A register file placed flush on the plan's grid had its pins off the
+       M4 tracks or an M5 track across its pin column, and the router left
+       2,194 violations at its pins.
+     - medium
+     - Each macro is moved by less than one track pitch from the track
+       query, so its pins are on track (plan 9.3). The north 64x64 copy sits
+       0.032 um below the edge.
+     - ``check_floorplan`` (pin tracks) and the router's violation count
+
 None of the fixes relaxes a requirement.

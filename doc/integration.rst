@@ -52,8 +52,9 @@ The block is a rectangle 1.5 times wider than tall. The ingress pipelines
 and the traffic manager connect on the west edge, the egress pipeline on the
 east edge, and APB, the sensor clock, the alarm and scan on the north edge.
 The south edge has no pins. West and east pins are on M4, north pins on M5.
-The block uses M1 to M7 for signals and M8 and M9 for its supply, so the
-chip's signal routing must not cross it below M8.
+The block routes signals on M1 to M7, and its supply grid uses M1, M2 and
+M5 to M9, with the supply pins on M9. The chip's signal routing must not
+cross the block below M8.
 
 3 Clocks and resets
 ===================

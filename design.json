@@ -60,7 +60,8 @@
       "+test=sens_reset",
       "+test=reset_hold",
       "+test=apb_map",
-      "+test=sensor"
+      "+test=sensor",
+      "+test=pin_reset"
     ]
   },
   "spec": "doc/interface.rst",

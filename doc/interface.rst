@@ -31,7 +31,10 @@ stable from just after edge ``t`` until just after edge ``t + 1``, and the
 testbench samples it at edge ``t + 1``.
 
 Every register of the block resets synchronously. Each reset pin passes a
-two-stage synchronizer of its own clock first.
+two-stage synchronizer of its own clock first. In test mode
+(``test_mode`` = 1) the synchronizers are bypassed, so each reset takes hold
+at the edge that samples its pin low, and the core leaves reset at
+``E0 = R``.
 
 2 Ports
 =======
@@ -359,7 +362,9 @@ does.
    ``presetn``       Returns the working registers and ``STATUS`` flags to their reset values
                      and cancels a waiting command. A transfer already in flight completes,
                      and the committed sets, the core and the sensor are unchanged. The
-                     ``SWEEP_COUNT`` and sensor code snapshots keep their values.
+                     ``SWEEP_COUNT`` and sensor code snapshots keep their values, and
+                     are refreshed within 12 ``pclk`` periods of the APB logic leaving
+                     reset.
    ``sens_rst_n``    Stops conversions, clears the codes and ``VALID`` bits, deasserts
                      ``temp_alarm`` and loads the reset values of ``SENSOR_CTRL`` and
                      ``ALARM_THRESHOLD``. When the sensor domain leaves reset the APB side

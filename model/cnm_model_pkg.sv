@@ -19,6 +19,9 @@ package cnm_model_pkg;
   localparam int OUT_OFFSET    = 32;
   localparam int CARRY_ENTRIES = 8;
 
+  // pclk periods after an APB reset until the snapshots are current again
+  localparam real SNAPSHOT_RESYNC = 12.0;
+
   localparam longint DEPTH_MAX = 64'd16777215;
   localparam longint INTEG_MIN = -64'sd1048576;
   localparam longint INTEG_MAX = 64'sd1048575;
@@ -213,6 +216,7 @@ package cnm_model_pkg;
 
     longint edge_count;
     real    edge_time;
+    bit     test_mode;
     bit [2:0] rst_history;
     bit     core_reset;
     bit     epoch_valid;
@@ -270,6 +274,8 @@ package cnm_model_pkg;
 
     bit [2:0] presetn_history;
     bit       apb_reset;
+    real      apb_reset_start;
+    real      apb_reset_end = -1.0e12;
     bit [2:0] sens_history;
     bit       sens_reset;
     bit       core_overlap;
@@ -616,8 +622,7 @@ package cnm_model_pkg;
       edge_time = now;
       rst_history = {rst_history[1:0], rst_n};
 
-      // Registers see the pin two edges after it is sampled
-      if (!rst_history[2]) begin
+      if (!reset_released(rst_history)) begin
         if (!core_reset) begin
           core_reset = 1;
           update_views(now);
@@ -732,15 +737,24 @@ package cnm_model_pkg;
       sens_overlap = apb_reset && sens_reset;
     endfunction
 
+    // Registers see a reset pin two edges after it is sampled, and at the
+    // edge that samples it in test mode, where the pin bypasses its
+    // synchronizer
+    function bit reset_released(bit [2:0] history);
+      return test_mode ? history[0] : history[2];
+    endfunction
+
     function void pclk_edge(real now, bit presetn);
       presetn_history = {presetn_history[1:0], presetn};
-      if (!presetn_history[2] && !apb_reset) begin
+      if (!reset_released(presetn_history) && !apb_reset) begin
         apb_reset = 1;
+        apb_reset_start = now;
         reset_working();
         apb_reset_trace.set(now, 1);
         update_views(now);
-      end else if (presetn_history[2] && apb_reset) begin
+      end else if (reset_released(presetn_history) && apb_reset) begin
         apb_reset = 0;
+        apb_reset_end = now;
         apb_reset_trace.set(now, 0);
         update_views(now);
       end
@@ -748,10 +762,10 @@ package cnm_model_pkg;
 
     function void sens_edge(real now, bit sens_rst_n);
       sens_history = {sens_history[1:0], sens_rst_n};
-      if (!sens_history[2] && !sens_reset) begin
+      if (!reset_released(sens_history) && !sens_reset) begin
         sens_reset = 1;
         update_views(now);
-      end else if (sens_history[2] && sens_reset) begin
+      end else if (reset_released(sens_history) && sens_reset) begin
         sens_reset = 0;
         update_views(now);
       end
@@ -890,11 +904,14 @@ package cnm_model_pkg;
       bit [31:0] expect_value;
       string msg = "";
       if (kind == 5) begin
-        // An APB reset clears the snapshot until the next sweep refreshes it
-        real since = done - sweep_len * period - 12.0 * pclk_period;
-        bit fresh_apb = apb_reset_trace.seen(since, done, 1);
-        if (!sweep_trace.seen(done - 8.0 * pclk_period - 2.0 * period, done, rdata) &&
-            !(fresh_apb && rdata == 0))
+        // A snapshot in flight when the APB logic resets is dropped and sent
+        // again after the reset, so a value from before the reset may stand
+        // for a while after it. The bound covers the acknowledge of the
+        // dropped request and the repeated transfer.
+        real from = done - 8.0 * pclk_period - 2.0 * period;
+        if (apb_reset || apb_reset_end > done - SNAPSHOT_RESYNC * pclk_period)
+          from = apb_reset_start - 8.0 * pclk_period - 2.0 * period;
+        if (!sweep_trace.seen(from, done, rdata))
           msg = $sformatf(" SWEEP_COUNT %0d, not held in the last 8 pclk periods (now %0d) [4.2];",
                           rdata, sweeps_started);
         return msg;

@@ -809,7 +809,25 @@ module krosnova_cnm_tb;
           add_record(at + s, 5, queue_of(21, 6), 0);
     end
 
-    wait_sweep(r + 14);
+    // Departure carries up to the top bits of C. Queue 176 (slot 2) takes
+    // eight carries on one departure lane against 720,852 bytes of
+    // arrivals, and is left below its threshold only if all eight count.
+    at = interval_edge(r + 14) + 10;
+    void'(add_burst(at, 0, queue_of(22, 0), 22 * 16383, 16383));
+    void'(add_burst(at, 1, queue_of(22, 0), 22 * 16383, 16383));
+    void'(add_burst(at, 5, queue_of(22, 0), 33 * 16383, 16383));
+
+    // Four carries on departure lane 0 in each bank, for queues of odd
+    // ports. Each pair of sums leaves 321,489 bytes, 6,171 below the
+    // threshold, so one lost carry sends XOFF.
+    for (int k = 0; k < 2; k++) begin
+      at = interval_edge(r + 14 + k) + 10;
+      void'(add_burst(at, 2, queue_of(23 + 2 * k, 0), 300000, 16383));
+      void'(add_burst(at, 3, queue_of(23 + 2 * k, 0), 300000, 16383));
+      void'(add_burst(at, 4, queue_of(23 + 2 * k, 0), 17 * 16383, 16383));
+    end
+
+    wait_sweep(r + 18);
     if (model.corner["carry_log_full"] == 0 || model.corner["depth_high"] == 0 ||
         model.corner["depth_low"] == 0)
       fail("run did not reach a full carry log and both depth clamps");
@@ -1191,6 +1209,58 @@ module krosnova_cnm_tb;
   endtask
 
   // ==========================================================================
+  // Run: pin_reset
+  // ==========================================================================
+
+  // Test mode with scan_en at 0 and the clocks running. Each reset follows
+  // its pin, so the core is in reset at every edge that samples rst_n low and
+  // leaves it at the first edge that samples rst_n high (E0 = R). The
+  // initialization, sweeps and pause hold then run as after a functional
+  // reset.
+  task automatic test_pin_reset();
+    int r;
+    longint release_edge;
+
+    for (int lane = 0; lane < RECORD_LANES; lane++)
+      set_random(lane, 60, 0, 63, 8'hFF, 0, 12000);
+    power_up();
+    wait_core_ready();
+    for (int c = 0; c < CLASSES; c++)
+      write_class(c, 64, 16, 65536, 100000, 50000, 8000 + 3000 * c);
+    commit_core(1);
+    r = commit_sweep();
+    wait_sweep(r + 2);
+
+    // rst_n low at a single edge in mid-sweep
+    wait_edge(sweep_edge(r + 2) + 60);
+    rst_n = 0;
+    @(negedge clk);
+    rst_n = 1;
+    wait_ns(50.0);
+    poll_ready_access(ADDR_SWEEP_COUNT, 2000.0);
+    commit_core(1);
+    r = commit_sweep();
+    wait_sweep(r + 2);
+
+    // rst_n low for 200 edges, with core register accesses refused meanwhile
+    wait_edge(sweep_edge(r + 1) + 100);
+    release_edge = model.edge_count + 200;
+    rst_n = 0;
+    wait_ns(60.0);
+    apb_read(ADDR_SWEEP_COUNT);
+    apb_write(class_addr(2, REG_GAIN), 32'h0000_2020);
+    wait_edge(release_edge);
+    rst_n = 1;
+    poll_ready_access(ADDR_SWEEP_COUNT, 2000.0);
+    apb_read(ADDR_STATUS);
+    commit_core(1);
+    r = commit_sweep();
+    wait_sweep(r + 2);
+    set_random_all(0, 0);
+    wait_edge(model.edge_count + 8);
+  endtask
+
+  // ==========================================================================
   // Run: apb_reset
   // ==========================================================================
 
@@ -1262,8 +1332,24 @@ module krosnova_cnm_tb;
     wait_core_ready();
     apb_read(class_addr(0, REG_FMAX));
     wait_sweep(model.sweeps_started + 3);
+
+    // APB resets that drop the new SWEEP_COUNT on its way, then reads until
+    // after the next sweep start
+    for (int k = 0; k < 3; k++)
+      snapshot_reset(20 - 8 * k);
     set_random_all(0, 0);
     wait_edge(model.edge_count + 8);
+  endtask
+
+  // The APB reset starts some clk edges before the next sweep start
+  task automatic snapshot_reset(int lead_edges);
+    real stop;
+    wait_sweep(model.sweeps_started + 1);
+    wait_edge(model.sweep_start(model.sweeps_started) - lead_edges);
+    apb_reset_pulse(4);
+    stop = $realtime + 25.0 * PCLK_PERIOD;
+    while ($realtime < stop)
+      apb_read(ADDR_SWEEP_COUNT);
   endtask
 
   // ==========================================================================
@@ -1431,7 +1517,60 @@ module krosnova_cnm_tb;
     set_code(0, 12'h123);
     wait_ns(4.0 * CONVERSION);
     apb_read(ADDR_CODE0);
+
+    // Refresh of SENSOR_CODE0 after each conversion
+    code_refresh(10);
     set_random_all(0, 0);
+  endtask
+
+  // Channel 0 alone, with a code that crosses the threshold at every
+  // conversion, so that temp_alarm marks the edge at which each code is
+  // stored. Back-to-back reads of SENSOR_CODE0 must each give a code that
+  // was current at some time in the last eight pclk periods.
+  task automatic code_refresh(int conversions);
+    bit [11:0] high_code = 12'hA5C;
+    bit [11:0] low_code  = 12'h3A5;
+    bit [11:0] first_code = 12'h123;
+    bit        last_level = 0;
+    int        level_changes = 0;
+    real       stop;
+
+    set_code(0, first_code);
+    sensor_control(1, 0, 12'h800);
+    model.code_expect[0] = -1;
+    wait_alarm(0, ALARM_LIMIT, "the first code below the threshold");
+    stop = $realtime + conversions * CONVERSION;
+
+    // The sensor samples its input one sens_clk period after the store that
+    // ends the previous conversion, so the code is changed half a period
+    // after each store.
+    fork
+      for (int k = 0; k < conversions; k++) begin
+        #(SENS_PERIOD / 2.0);
+        set_code(0, temp_alarm ? low_code : high_code);
+        #(CONVERSION - SENS_PERIOD / 2.0);
+      end
+      begin
+        wait_ns(8.0 * PCLK_PERIOD);
+        while ($realtime < stop) begin
+          bit level;
+          apb_read(ADDR_CODE0);
+          level = (apb_data[11:0] == high_code);
+          if (apb_err || (apb_data != code_word(high_code) && apb_data != code_word(low_code) &&
+                          apb_data != code_word(first_code)))
+            fail($sformatf("SENSOR_CODE0 reads %08h, none of the codes converted [5]", apb_data));
+          else if (!model.alarm_trace.seen(apb_done - 8.0 * PCLK_PERIOD - 1.5, apb_done, level))
+            fail($sformatf("SENSOR_CODE0 reads %08h, replaced over 8 pclk periods before [4.2]",
+                           apb_data));
+          if (level != last_level)
+            level_changes++;
+          last_level = level;
+        end
+      end
+    join
+    if (level_changes < conversions - 2)
+      fail($sformatf("SENSOR_CODE0 changed %0d times in %0d conversions [5]", level_changes,
+                     conversions));
   endtask
 
   // ==========================================================================
@@ -1708,6 +1847,8 @@ module krosnova_cnm_tb;
     clk_low = period_ns - clk_high;
     latency_min = 1000;
     model = new(LANES, period_ns);
+    test_mode = (test_name == "pin_reset");
+    model.test_mode = test_mode;
     checking = 1;
 
     fork
@@ -1733,6 +1874,7 @@ module krosnova_cnm_tb;
       "sens_reset": test_sens_reset();
       "reset_hold": test_reset_hold();
       "apb_map":    test_apb_map();
+      "pin_reset":  test_pin_reset();
       "sensor":     test_sensor();
       default:      fail($sformatf("no run named %s", test_name));
     endcase

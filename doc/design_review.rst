@@ -212,9 +212,9 @@ full sign-off run, which has no record yet.
 2 Changes found by runs
 =======================
 
-Two changes of the plan came from runs rather than from the review. Each
-was checked against the requirements in the same way, and neither relaxes
-one. They are listed below.
+Two changes of the plan and one open fault came from runs rather than from
+the review. Each was checked against the requirements in the same way. They
+are listed below.
 
 .. list-table:: Changes found by runs
    :header-rows: 1
@@ -242,5 +242,17 @@ one. They are listed below.
        query, so its pins are on track (plan 9.3). The north 64x64 copy sits
        0.032 um below the edge.
      - ``check_floorplan`` (pin tracks) and the router's violation count
+   * - C3
+     - A core reset alone shows at the APB side up to three ``pclk`` periods
+       late. A ``RELEASE`` written in that window is accepted, reaches the
+       core during its initialization and clears the pause hold in sweep 0,
+       so queues paused before the reset can send XON without software
+       knowing that they have drained. Found by a probe written for a
+       surviving mutant.
+     - medium
+     - Open. The planned fix drops in the core any transfer that arrives
+       before it leaves initialization, so the reload brings the committed
+       set without ``RELEASE`` and the hold stays.
+     - Open; the ``core_reset`` run gains the case with the fix
 
 None of the fixes relaxes a requirement.

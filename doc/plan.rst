@@ -641,9 +641,24 @@ The outline is a rectangle exactly 1.5 times wider than tall, sized for 50%
 starting utilization of standard cells, macros and the sensor over the core
 (section 11.1). The floorplan stage derives it from the synthesized
 netlist, and for the netlist of run 1b it gives a core of 187.92 x 125.28 um
-in a die of 192.24 x 129.60 um, at 50.4%. The outline is fixed at RTL
-freeze. Positions in this plan are die coordinates, in which the core
-starts at (2.16, 2.16) um.
+in a die of 192.24 x 129.60 um, at 50.4%.
+
+The RTL is frozen from commit 51ebc68 on, and the outline with it. The
+frozen outline is listed below. The floorplan stage keeps it and only
+reports the outline that a later netlist would give. After the freeze an
+RTL change needs a reason from a report, a review or a failing test.
+
+.. table:: Frozen outline
+
+   ============  ===================  ==========
+   Item          Width x height (um)  Area (um2)
+   ============  ===================  ==========
+   Die           192.24 x 129.60      24,914.3
+   Core          187.92 x 125.28      23,542.6
+   ============  ===================  ==========
+
+Positions in this plan are die coordinates, in which the core starts at
+(2.16, 2.16) um.
 
 The macros line the north and south edges. A 128x64 macro is 33.6 um tall,
 so the two macro rows take 67.2 um of the core height and leave a middle

@@ -157,6 +157,17 @@ set margin       2.16
 set core_area   [expr {($cell_area + $macro_area) / $utilization}]
 set core_height [snap [expr {sqrt($core_area / $aspect)}] $row_grid]
 set core_width  [snap [expr {$core_height * $aspect}] $column_grid]
+
+# The outline was derived as above from the netlist at RTL freeze and is
+# fixed from then on. A netlist that would now give another outline is only
+# reported, since its start utilization shows the difference.
+set frozen_width  187.92
+set frozen_height 125.28
+if {abs($core_width - $frozen_width) > 0.001 || abs($core_height - $frozen_height) > 0.001} {
+  puts "floorplan: the netlist would give a core of $core_width x $core_height um; the frozen outline stays"
+}
+set core_width  $frozen_width
+set core_height $frozen_height
 set band_height [expr {$core_height - 2 * $bank_height}]
 if {$band_height < $sensor_size + 2 * $ring + 2 * $row_grid} {
   error "core of $core_height um leaves no band for the sensor between the macro rows"

@@ -77,3 +77,30 @@ not by a change of the design or the draw.
    101      ``cnm_reset_sync.sv`` line 27     the test-mode reset bypass stuck at 0
    104      ``cnm_ram_1r1w.sv`` line 72       the write-first data load condition stuck at 1
    =======  ================================  ==========================================================
+
+Better tests
+============
+
+Directed checks were then added for the survivors (commit 07a6eba): large
+departure sums on rate slot 2 and departure-lane carry logs on odd ports in
+the ``wrap`` run, ``SWEEP_COUNT`` refresh across APB resets timed just before
+a sweep edge in ``apb_reset``, the sensor code refresh at every conversion
+in ``sensor``, and a twelfth run, ``pin_reset``, in test mode. The mutant
+check then caught 29 of 30 over all modules and 18 of 20 in control logic.
+Three mutants still survive.
+
+.. table:: Survivors after the better tests
+
+   =======  ================================  ============================================================
+   Number   Place                             Why no port test catches it
+   =======  ================================  ============================================================
+   9        ``cnm_prob_store.sv`` line 87     Byte 7 of the packing register is never written to a copy,
+                                              because the step that completes a word always overwrites
+                                              byte 7 with the lane's own value.
+   104      ``cnm_ram_1r1w.sv`` line 72       Both users of the read data take it one edge after the
+                                              read, the same edge at which the mutant reloads it, so the
+                                              changed value is never sampled.
+   90       ``cnm_drain.sv`` line 66          It shows only if the pause hold is already clear in sweep
+                                              0, which needs a ``RELEASE`` in the window of the open
+                                              fault C3 of the review table. Its test comes with that fix.
+   =======  ================================  ============================================================

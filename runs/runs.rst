@@ -10,18 +10,27 @@ Krosnova-CNM run table
 Each layout run below was made with ``make`` at the commit named, at the SS corner
 with the functional constraints, four threads. Slack is setup slack with 5%
 derates and 28 ps uncertainty; before the clock tree it is taken with ideal
-clocks. Cells are standard cells without taps and fill. Area is the
+clocks, and from the clock tree on it is the layout tool's own estimate at
+SS (setup) and FF (hold), except in the sign-off row, which is the sign-off
+command's figure on extracted parasitics. Cells are standard cells without
+taps and fill. Area is the
 ``Design area`` of the layout tool, cells and macros. A record of each run
 that decided something is linked in the last column.
 
 .. table:: Layout runs
 
-   ====  ========  ==========  ===========  =======  =======  ========  ========  =====  ======  =======  =========================
-   Run   Commit    RATE_LANES  Stage        WNS ps   TNS ps   Hold ps   Overflow  DRC    Cells   Area um2 Record
-   ====  ========  ==========  ===========  =======  =======  ========  ========  =====  ======  =======  =========================
-   1a    c75f7d5   2           placement    +13.3    0        -6.45     n/a       n/a    37,113  11,512   trial_synthesis
-   1b    c75f7d5   3           placement    +9.2     0        -6.45     n/a       n/a    47,578  13,043   trial_synthesis
-   ====  ========  ==========  ===========  =======  =======  ========  ========  =====  ======  =======  =========================
+   ====  ========  ==========  ===========  =======  =======  ========  ========  =====  ======  ========  =========================
+   Run   Commit    RATE_LANES  Stage        WNS ps   TNS ps   Hold ps   Overflow  DRC    Cells   Area um2  Record
+   ====  ========  ==========  ===========  =======  =======  ========  ========  =====  ======  ========  =========================
+   1a    c75f7d5   2           placement    +13.3    0        -6.45     n/a       n/a    37,113  11,512    trial_synthesis
+   1b    c75f7d5   3           placement    +9.2     0        -6.45     n/a       n/a    47,578  13,043    trial_synthesis
+   3     f522723   3           placement    -0.06    -0.06    +9.57     n/a       n/a    47,960  13,069    first_signoff
+   3     f522723   3           clock tree   +30.88   0        +9.78     n/a       n/a    49,911  13,309    first_signoff
+   3     f522723   3           global rte   +27.66   0        +5.47     0         n/a    49,918  13,310    first_signoff
+   3     f522723   3           detail rte   +28.99   0        +5.38     0         0      49,918  13,310    first_signoff
+   3     f522723   3           ECO          +28.98   0        +9.46     0         0      50,976  13,390    first_signoff
+   3     f522723   3           sign-off     +33.7    0        +2.0      0         0      50,976  13,269    first_signoff
+   ====  ========  ==========  ===========  =======  =======  ========  ========  =====  ======  ========  =========================
 
 Runs that decided something outside the layout are recorded too. Run 2
 (record ``mutants``) is the first mutant run, which found that the lane's

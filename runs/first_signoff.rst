@@ -104,9 +104,28 @@ slew 33.5 ps against 60 ps). R11: the macro power is 43.6 mW, against
 almost no power of their own. R12: the shift mode passed its slack at every
 corner with ``temp_alarm`` held to 5 ns.
 
+Run 4
+=====
+
+Run 4 repeated the sign-off on the layout of run 3 with ``--record``, after
+the unread inputs were listed (commit ca86a61). Every check passed or had
+nothing to judge:
+
+.. code-block:: text
+
+   PASS  structure    7 of 7 items passed, 29 s
+           note: unread inputs that are listed: 10
+   PASS  mutants      2 of 2 items passed, 1908 s
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS krosnova_cnm: 28 passed; not applicable: frozen, antenna,
+   rebuilt, levels, faults, record
+
+Its figures equal those of run 3.
+
 What was not checked
 ====================
 
-The record check could not run before a first recorded row existed. The
+The record check compares nothing in a recording run, so it is judged from
+the next run on. The
 DRC deck covered a fifth of the die's windows. Gate-level simulation ran
 without delays. The register files' timing rests on a typical view.

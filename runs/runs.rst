@@ -30,8 +30,15 @@ that decided something is linked in the last column.
    3     f522723   3           detail rte   +28.99   0        +5.38     0         0      49,918  13,310    first_signoff
    3     f522723   3           ECO          +28.98   0        +9.46     0         0      50,976  13,390    first_signoff
    3     f522723   3           sign-off     +33.7    0        +2.0      0         0      50,976  13,269    first_signoff
+   4     ca86a61   3           sign-off     +33.7    0        +2.0      0         0      50,976  13,269    first_signoff
    ====  ========  ==========  ===========  =======  =======  ========  ========  =====  ======  ========  =========================
 
 Runs that decided something outside the layout are recorded too. Run 2
 (record ``mutants``) is the first mutant run, which found that the lane's
 field write was simulated wrongly in the mutant flow's netlist form.
+
+Run 4 is ``signoff run --record`` on the layout of run 3 after the unread
+APB inputs were listed (commit ca86a61). It ended with ``SIGNOFF PASS
+krosnova_cnm: 28 passed``, and its main figures are in ``signoff.csv``,
+which the sign-off command writes and the record check compares later runs
+with.

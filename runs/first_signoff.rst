@@ -122,6 +122,11 @@ nothing to judge:
 
 Its figures equal those of run 3.
 
+Run 5, ``make signoff THREADS=4`` on a clean checkout of commit 9245437,
+rebuilt every stage and gave the same figures. It ended with
+``SIGNOFF PASS krosnova_cnm: 29 passed`` and ``PASS record 19 of 19 items
+passed``, and every measurement script passed.
+
 What was not checked
 ====================
 

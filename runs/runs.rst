@@ -31,6 +31,7 @@ that decided something is linked in the last column.
    3     f522723   3           ECO          +28.98   0        +9.46     0         0      50,976  13,390    first_signoff
    3     f522723   3           sign-off     +33.7    0        +2.0      0         0      50,976  13,269    first_signoff
    4     ca86a61   3           sign-off     +33.7    0        +2.0      0         0      50,976  13,269    first_signoff
+   5     9245437   3           sign-off     +33.7    0        +2.0      0         0      50,976  13,269    first_signoff
    ====  ========  ==========  ===========  =======  =======  ========  ========  =====  ======  ========  =========================
 
 Runs that decided something outside the layout are recorded too. Run 2
@@ -42,3 +43,10 @@ APB inputs were listed (commit ca86a61). It ended with ``SIGNOFF PASS
 krosnova_cnm: 28 passed``, and its main figures are in ``signoff.csv``,
 which the sign-off command writes and the record check compares later runs
 with.
+
+Run 5 is ``make signoff THREADS=4`` on a clean checkout of commit 9245437.
+It rebuilt every stage, gave the same figures as run 3, and ended with
+``SIGNOFF PASS krosnova_cnm: 29 passed`` with the record check passing
+against run 4. The measurement scripts, the clock report, the scan shift
+check and the four-state check all passed, so the design is signed off at
+that commit.

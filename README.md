@@ -11,13 +11,17 @@ register-file macros and a thermal and voltage sensor at its centre.
 
 ![Placed and routed layout](runs/layout.png)
 
-**Status: not signed off.** See the table and the open items below.
+**Status: signed off.** Run 5, `make signoff THREADS=4` on a clean checkout
+of commit 9245437, ended with `SIGNOFF PASS krosnova_cnm: 29 passed`, and
+every measurement script of the project passed. Open items are listed below.
 
 ## Targets and results
 
-Each figure below comes from run 3, `make signoff THREADS=4` on a clean
-checkout of commit f522723 (record [runs/first_signoff.rst](runs/first_signoff.rst)),
-unless the row names another run. The RTL has not changed since that run.
+Each figure below comes from run 5, `make signoff THREADS=4` on a clean
+checkout of commit 9245437, unless the row names another run. Run 5 rebuilt
+the layout of run 3 exactly, and its figures equal those of run 3 (record
+[runs/first_signoff.rst](runs/first_signoff.rst)). The RTL has not changed
+since commit 51ebc68.
 
 | Target (requirements) | Required | Measured | Check |
 |---|---|---|---|
@@ -30,7 +34,7 @@ unless the row names another run. The RTL has not changed since that run.
 | Records accepted a cycle | 6 | 6.0 | bench goals |
 | Standard cells as placed | about 50,000 | 50,976 at `RATE_LANES` = 3 | sign-off placement |
 | Start utilization, outline | 50%, 1.5 : 1 | 50.45%, core 187.92 x 125.28 um | `make check_utilization` |
-| Signal and supply layers | M1 to M7, M8 and M9 for power | signals M2 to M7 | sign-off routing |
+| Signal and supply layers | M1 to M7, M8 and M9 for power | signals on M2 to M7; supply on M1, M2 and M5 to M9, supply pins on M9 | sign-off routing |
 | SLVT share | at most 35% | 4.01% | `make check_vt_share` |
 | Static IR drop per rail | at most 3% | 0.94% (estimate) | sign-off ir |
 | IR drop at the sensor's pins | at most 1.5% | 0.084% VDD, 0.036% VSS (estimate) | `make check_sensor_ir` |
@@ -40,7 +44,7 @@ unless the row names another run. The RTL has not changed since that run.
 | Scan | 16 chains, full scan | 16 chains, 11,416 flip-flops | `make scan_check` |
 | No control output unknown after reset | none | none | `make xcheck` |
 | DRC and LVS | no error beyond a stock block's | 0, pass | sign-off drc, lvs |
-| Mutants, coverage | 85% and 70%; 90% | 29 of 30, 18 of 20; 99.7% lines | sign-off mutants, coverage (run 2) |
+| Mutants, coverage | 85% and 70%; 90% | 29 of 30, 18 of 20; 99.7% lines | sign-off mutants, coverage |
 
 IR figures rest on the register-file and sensor power that the requirements
 state, and timing through the register files rests on their typical-only
@@ -55,10 +59,6 @@ routing, ECO and hand-off views, and every target in the table above.
 
 Open:
 
-- **Sign-off verdict.** Run 3 failed only `structure` (ten APB input bits
-  that no register reads, now listed with their reason) and `record` (no
-  recorded figures yet). Run 4 repeats the sign-off with `--record` on the
-  same layout; see [runs/runs.rst](runs/runs.rst) for its result.
 - **Fault C3** of [doc/design_review.rst](doc/design_review.rst): a
   `RELEASE` written within three `pclk` periods after a core reset alone can
   clear the pause hold in sweep 0. The fix needs an RTL change after freeze,

@@ -97,3 +97,10 @@ max = 4
 [[goal]]
 figure = "bench_mark_latency_spread_cycles"
 max = 0
+
+# Outline fixed at RTL freeze: die 192.24 x 129.60 um (core 187.92 x 125.28 um
+# at 50% starting utilization, aspect 1.5)
+[[goal]]
+figure = "die_area_um2"
+min = 24914
+max = 24915

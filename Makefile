@@ -53,6 +53,7 @@ MACRO_LEFS      := $(REGFILES:%=$(KIT_LEF)/%.lef) views/tvsensor.lef
 
 RTL_FILES      := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 FUNC_SDC       := constraints/func.sdc
+SHIFT_SDC      := constraints/shift.sdc
 SDC_HELPER_DIR := /opt/signoff
 
 SIGNOFF        := signoff
@@ -386,6 +387,40 @@ check_sensor_ir_case:
 	fi
 
 # ----------------------------------------------------------------------------
+# Timing exceptions
+# ----------------------------------------------------------------------------
+
+.PHONY: report_exceptions report_exceptions_case
+
+# Endpoints and register groups that each exception of both modes covers on
+# the final layout. Like the measurements it builds nothing.
+EXCEPTIONS_DIR := $(BUILD)/exceptions
+
+# $(call report_exceptions,MODES,OUTPUT_DIR,LOG)
+report_exceptions = LAYOUT=$(FINAL_DB) MODES='$(1)' EXCEPTIONS_DIR=$(2) $(call layout,scripts/report_exceptions.tcl,$(3))
+
+report_exceptions:
+	@mkdir -p $(EXCEPTIONS_DIR)
+	@rm -f $(EXCEPTIONS_DIR)/exceptions.rpt
+	@$(call report_exceptions,func=$(FUNC_SDC) shift=$(SHIFT_SDC),$(EXCEPTIONS_DIR),$(EXCEPTIONS_DIR)/report_exceptions.log); \
+	status=$$?; \
+	if test -s $(EXCEPTIONS_DIR)/exceptions.rpt; then cat $(EXCEPTIONS_DIR)/exceptions.rpt; else tail -n 20 $(EXCEPTIONS_DIR)/report_exceptions.log; fi; \
+	test $$status -eq 0 -a -s $(EXCEPTIONS_DIR)/exceptions.rpt
+
+# The report must fail on a copy of func.sdc whose clk to pclk bound is
+# given between whole clocks.
+report_exceptions_case:
+	@mkdir -p $(CASE_DIR)/exceptions
+	@rm -f $(CASE_DIR)/exceptions/exceptions.rpt
+	@sed -f tests/cases/broad_crossing.sed $(FUNC_SDC) >$(CASE_DIR)/broad_crossing.sdc
+	@! cmp -s $(FUNC_SDC) $(CASE_DIR)/broad_crossing.sdc || { echo "report_exceptions_case: the edit changed nothing in $(FUNC_SDC)"; exit 1; }
+	@if $(call report_exceptions,func=$(CASE_DIR)/broad_crossing.sdc,$(CASE_DIR)/exceptions,$(CASE_DIR)/report_exceptions.log); then \
+		echo "report_exceptions_case: the report passed a bound between whole clocks"; exit 1; \
+	elif ! grep 'FAIL.*between whole clocks' $(CASE_DIR)/exceptions/exceptions.rpt; then \
+		echo "report_exceptions_case: the report stopped without a finding"; tail -n 20 $(CASE_DIR)/report_exceptions.log; exit 1; \
+	fi
+
+# ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 
@@ -400,7 +435,7 @@ early: $(PLACED_DB)
 signoff: final handoff equiv check_floorplan
 	@status=0; \
 	$(SIGNOFF_RUN) --out $(SIGNOFF_OUT) || status=1; \
-	$(MAKE) --no-print-directory --keep-going measure check_clock scan_check xcheck || status=1; \
+	$(MAKE) --no-print-directory --keep-going measure check_clock scan_check xcheck report_exceptions report_exceptions_case || status=1; \
 	exit $$status
 
 # Clock skew and insertion of the final layout at SS and FF

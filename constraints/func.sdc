@@ -109,46 +109,101 @@ set_input_delay 0 -clock clk      [get_ports rst_n]
 set_input_delay 0 -clock pclk     [get_ports presetn]
 set_input_delay 0 -clock sens_clk [get_ports sens_rst_n]
 
-# The core reset is asynchronous to clk and enters through a two-stage
-# synchronizer, so only its delay to the first stage is bounded.
-set_max_delay 941 -ignore_clock_latency -from [get_ports rst_n]
-# No hold relation exists with an asynchronous pin.
-set_false_path -hold -from [get_ports rst_n]
+set core_reset_stage   [get_pins u_reset_core.u_sync.meta*/D]
+set apb_reset_stage    [get_pins u_reset_apb.u_sync.meta*/D]
+set sensor_reset_stage [get_pins u_reset_sensor.u_sync.meta*/D]
 
-# The APB reset is asynchronous to pclk and enters through a two-stage
-# synchronizer, so only its delay to the first stage is bounded.
-set_max_delay 10000 -ignore_clock_latency -from [get_ports presetn]
+# The core reset is asynchronous to clk and, with test_mode at 0, reaches
+# only the first stage of its synchronizer, so only that delay is bounded.
+set_max_delay 941 -ignore_clock_latency -from [get_ports rst_n] -to $core_reset_stage
 # No hold relation exists with an asynchronous pin.
-set_false_path -hold -from [get_ports presetn]
+set_false_path -hold -from [get_ports rst_n] -to $core_reset_stage
 
-# The sensor reset is asynchronous to sens_clk and enters through a two-stage
-# synchronizer, so only its delay to the first stage is bounded.
-set_max_delay 20000 -ignore_clock_latency -from [get_ports sens_rst_n]
+# The APB reset is asynchronous to pclk and, with test_mode at 0, reaches
+# only the first stage of its synchronizer, so only that delay is bounded.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports presetn] -to $apb_reset_stage
 # No hold relation exists with an asynchronous pin.
-set_false_path -hold -from [get_ports sens_rst_n]
+set_false_path -hold -from [get_ports presetn] -to $apb_reset_stage
+
+# The sensor reset is asynchronous to sens_clk and, with test_mode at 0,
+# reaches only the first stage of its synchronizer, so only that delay is
+# bounded.
+set_max_delay 20000 -ignore_clock_latency -from [get_ports sens_rst_n] -to $sensor_reset_stage
+# No hold relation exists with an asynchronous pin.
+set_false_path -hold -from [get_ports sens_rst_n] -to $sensor_reset_stage
 
 # ----------------------------------------------------------------------------
 # Clock domain crossings
 # ----------------------------------------------------------------------------
 
-# Paths out of clk end on synchronizers or on data held still under a
-# synchronized request, so only their delay is bounded, to the clk period.
-set_max_delay 941 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks {pclk sens_clk}]
-# Paths into clk end on synchronizers or on data held still under a
-# synchronized request, so only their delay is bounded, to the clk period.
-set_max_delay 941 -ignore_clock_latency -from [get_clocks {pclk sens_clk}] -to [get_clocks clk]
-# Sensor configuration ends on synchronizers or is held still under a
-# synchronized request, so only its delay is bounded, to the pclk period.
-set_max_delay 10000 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks sens_clk]
-# Sensor codes and flags end on synchronizers or are held still under a
-# synchronized request, so only their delay is bounded, to the pclk period.
-set_max_delay 10000 -ignore_clock_latency -from [get_clocks sens_clk] -to [get_clocks pclk]
+# Only the listed crossings are excepted, from their source registers to
+# synchronizer first stages or to the registers that capture held data.
+# Any other path between two clocks is timed as a synchronous path.
 
-# The three clocks are asynchronous, so no hold relation exists between them.
-set_false_path -hold -from [get_clocks clk] -to [get_clocks {pclk sens_clk}]
-# The three clocks are asynchronous, so no hold relation exists between them.
-set_false_path -hold -from [get_clocks {pclk sens_clk}] -to [get_clocks clk]
-# The three clocks are asynchronous, so no hold relation exists between them.
-set_false_path -hold -from [get_clocks pclk] -to [get_clocks sens_clk]
-# The three clocks are asynchronous, so no hold relation exists between them.
-set_false_path -hold -from [get_clocks sens_clk] -to [get_clocks pclk]
+# clk to pclk
+set core_to_apb_sources [get_cells {
+    u_sync.core_resetting* u_sweep.core_ready* u_engine.pause_hold*
+    u_sync.u_core_rx.ack* u_sync.u_core_status.u_tx.req* u_sync.u_core_status.held*
+}]
+set core_to_apb_captures [get_pins {
+    u_sync.u_core_flag_sync.meta*/D u_sync.u_core_tx.u_ack_sync.meta*/D
+    u_sync.u_core_status.u_rx.u_req_sync.meta*/D u_sync.u_core_status.dst_data*/D
+}]
+
+# The core flags and handshake lines end on synchronizers, and the status
+# snapshot is held still under a synchronized request, so only their delay
+# is bounded, to the clk period.
+set_max_delay 941 -ignore_clock_latency -from $core_to_apb_sources -to $core_to_apb_captures
+# The clocks are asynchronous, so no hold relation exists.
+set_false_path -hold -from $core_to_apb_sources -to $core_to_apb_captures
+
+# pclk to clk
+set apb_to_core_sources [get_cells {
+    u_sync.u_core_tx.req* u_sync.committed_core* u_sync.release_held*
+    u_sync.pclk_resetting* u_sync.u_core_status.u_rx.ack*
+}]
+set apb_to_core_captures [get_pins {
+    u_sync.u_core_rx.u_req_sync.meta*/D u_sync.staged_core*/D u_sync.staged_release*/D
+    u_sync.u_core_status.u_reset_sync.meta*/D u_sync.u_core_status.u_tx.u_ack_sync.meta*/D
+}]
+
+# The committed set and its release bit are held still under a synchronized
+# request, and the request, the APB reset flag and the status acknowledge
+# end on synchronizers, so only their delay is bounded, to the clk period.
+set_max_delay 941 -ignore_clock_latency -from $apb_to_core_sources -to $apb_to_core_captures
+# The clocks are asynchronous, so no hold relation exists.
+set_false_path -hold -from $apb_to_core_sources -to $apb_to_core_captures
+
+# pclk to sens_clk
+set apb_to_sensor_sources [get_cells {
+    u_sync.u_sensor_tx.req* u_sync.committed_sensor*
+    u_sync.pclk_resetting* u_sync.u_sensor_status.u_rx.ack*
+}]
+set apb_to_sensor_captures [get_pins {
+    u_sync.u_sensor_rx.u_req_sync.meta*/D u_sync.active_sensor*/D
+    u_sync.u_sensor_status.u_reset_sync.meta*/D u_sync.u_sensor_status.u_tx.u_ack_sync.meta*/D
+}]
+
+# The sensor set is held still under a synchronized request, and the
+# request, the APB reset flag and the status acknowledge end on
+# synchronizers, so only their delay is bounded, to the pclk period.
+set_max_delay 10000 -ignore_clock_latency -from $apb_to_sensor_sources -to $apb_to_sensor_captures
+# The clocks are asynchronous, so no hold relation exists.
+set_false_path -hold -from $apb_to_sensor_sources -to $apb_to_sensor_captures
+
+# sens_clk to pclk
+set sensor_to_apb_sources [get_cells {
+    u_sync.sens_ready* u_sensor.temp_alarm*
+    u_sync.u_sensor_rx.ack* u_sync.u_sensor_status.u_tx.req* u_sync.u_sensor_status.held*
+}]
+set sensor_to_apb_captures [get_pins {
+    u_sync.u_sensor_flag_sync.meta*/D u_sync.u_sensor_tx.u_ack_sync.meta*/D
+    u_sync.u_sensor_status.u_rx.u_req_sync.meta*/D u_sync.u_sensor_status.dst_data*/D
+}]
+
+# The sensor flags and handshake lines end on synchronizers, and the code
+# snapshot is held still under a synchronized request, so only their delay
+# is bounded, to the pclk period.
+set_max_delay 10000 -ignore_clock_latency -from $sensor_to_apb_sources -to $sensor_to_apb_captures
+# The clocks are asynchronous, so no hold relation exists.
+set_false_path -hold -from $sensor_to_apb_sources -to $sensor_to_apb_captures

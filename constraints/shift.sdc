@@ -103,38 +103,102 @@ set_input_delay 0 -clock clk      [get_ports rst_n]
 set_input_delay 0 -clock pclk     [get_ports presetn]
 set_input_delay 0 -clock sens_clk [get_ports sens_rst_n]
 
-# The resets are asynchronous to the shift clock and reach the registers
-# through the test bypass, so only their delay is bounded.
-set_max_delay 10000 -ignore_clock_latency -from [get_ports {rst_n presetn sens_rst_n}]
+# The core reset is asynchronous to the shift clock and reaches the clk
+# registers through the test bypass, so only its delay is bounded.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports rst_n] -to [get_clocks clk]
 # No hold relation exists with an asynchronous pin.
-set_false_path -hold -from [get_ports {rst_n presetn sens_rst_n}]
+set_false_path -hold -from [get_ports rst_n] -to [get_clocks clk]
+
+# The APB reset is asynchronous to the shift clock and reaches the pclk
+# registers through the test bypass, so only its delay is bounded.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports presetn] -to [get_clocks pclk]
+# No hold relation exists with an asynchronous pin.
+set_false_path -hold -from [get_ports presetn] -to [get_clocks pclk]
+
+# The sensor reset is asynchronous to the shift clock and reaches the
+# sens_clk registers through the test bypass, so only its delay is bounded.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports sens_rst_n] -to [get_clocks sens_clk]
+# No hold relation exists with an asynchronous pin.
+set_false_path -hold -from [get_ports sens_rst_n] -to [get_clocks sens_clk]
 
 # ----------------------------------------------------------------------------
 # Clock domain crossings
 # ----------------------------------------------------------------------------
 
-# Each chain stays in one domain, and the functional crossings pass
-# synchronizers or held data, so their delay is bounded to the shift period.
-set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks {pclk sens_clk}]
-# Each chain stays in one domain, and the functional crossings pass
-# synchronizers or held data, so their delay is bounded to the shift period.
-set_max_delay 10000 -ignore_clock_latency -from [get_clocks {pclk sens_clk}] -to [get_clocks clk]
-# Each chain stays in one domain, and the functional crossings pass
-# synchronizers or held data, so their delay is bounded to the shift period.
-set_max_delay 10000 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks sens_clk]
-# Each chain stays in one domain, and the functional crossings pass
-# synchronizers or held data, so their delay is bounded to the shift period.
-set_max_delay 10000 -ignore_clock_latency -from [get_clocks sens_clk] -to [get_clocks pclk]
+# Each chain stays in one domain. The functional crossings are still timed
+# on their data pins, and only the listed ones are excepted, from their
+# source registers to synchronizer first stages or to the registers that
+# capture held data. Any other path between two clocks is timed as a
+# synchronous path.
 
+# clk to pclk
+set core_to_apb_sources [get_cells {
+    u_sync.core_resetting* u_sweep.core_ready* u_engine.pause_hold*
+    u_sync.u_core_rx.ack* u_sync.u_core_status.u_tx.req* u_sync.u_core_status.held*
+}]
+set core_to_apb_captures [get_pins {
+    u_sync.u_core_flag_sync.meta*/D u_sync.u_core_tx.u_ack_sync.meta*/D
+    u_sync.u_core_status.u_rx.u_req_sync.meta*/D u_sync.u_core_status.dst_data*/D
+}]
+
+# The core flags and handshake lines end on synchronizers, and the status
+# snapshot is held still under a synchronized request, so only their delay
+# is bounded, to the shift period.
+set_max_delay 10000 -ignore_clock_latency -from $core_to_apb_sources -to $core_to_apb_captures
 # The shift clocks come from separate pins with no phase relation, so no
-# hold relation exists between them.
-set_false_path -hold -from [get_clocks clk] -to [get_clocks {pclk sens_clk}]
+# hold relation exists.
+set_false_path -hold -from $core_to_apb_sources -to $core_to_apb_captures
+
+# pclk to clk
+set apb_to_core_sources [get_cells {
+    u_sync.u_core_tx.req* u_sync.committed_core* u_sync.release_held*
+    u_sync.pclk_resetting* u_sync.u_core_status.u_rx.ack*
+}]
+set apb_to_core_captures [get_pins {
+    u_sync.u_core_rx.u_req_sync.meta*/D u_sync.staged_core*/D u_sync.staged_release*/D
+    u_sync.u_core_status.u_reset_sync.meta*/D u_sync.u_core_status.u_tx.u_ack_sync.meta*/D
+}]
+
+# The committed set and its release bit are held still under a synchronized
+# request, and the request, the APB reset flag and the status acknowledge
+# end on synchronizers, so only their delay is bounded, to the shift period.
+set_max_delay 10000 -ignore_clock_latency -from $apb_to_core_sources -to $apb_to_core_captures
 # The shift clocks come from separate pins with no phase relation, so no
-# hold relation exists between them.
-set_false_path -hold -from [get_clocks {pclk sens_clk}] -to [get_clocks clk]
+# hold relation exists.
+set_false_path -hold -from $apb_to_core_sources -to $apb_to_core_captures
+
+# pclk to sens_clk
+set apb_to_sensor_sources [get_cells {
+    u_sync.u_sensor_tx.req* u_sync.committed_sensor*
+    u_sync.pclk_resetting* u_sync.u_sensor_status.u_rx.ack*
+}]
+set apb_to_sensor_captures [get_pins {
+    u_sync.u_sensor_rx.u_req_sync.meta*/D u_sync.active_sensor*/D
+    u_sync.u_sensor_status.u_reset_sync.meta*/D u_sync.u_sensor_status.u_tx.u_ack_sync.meta*/D
+}]
+
+# The sensor set is held still under a synchronized request, and the
+# request, the APB reset flag and the status acknowledge end on
+# synchronizers, so only their delay is bounded, to the shift period.
+set_max_delay 10000 -ignore_clock_latency -from $apb_to_sensor_sources -to $apb_to_sensor_captures
 # The shift clocks come from separate pins with no phase relation, so no
-# hold relation exists between them.
-set_false_path -hold -from [get_clocks pclk] -to [get_clocks sens_clk]
+# hold relation exists.
+set_false_path -hold -from $apb_to_sensor_sources -to $apb_to_sensor_captures
+
+# sens_clk to pclk
+set sensor_to_apb_sources [get_cells {
+    u_sync.sens_ready* u_sensor.temp_alarm*
+    u_sync.u_sensor_rx.ack* u_sync.u_sensor_status.u_tx.req* u_sync.u_sensor_status.held*
+}]
+set sensor_to_apb_captures [get_pins {
+    u_sync.u_sensor_flag_sync.meta*/D u_sync.u_sensor_tx.u_ack_sync.meta*/D
+    u_sync.u_sensor_status.u_rx.u_req_sync.meta*/D u_sync.u_sensor_status.dst_data*/D
+}]
+
+# The sensor flags and handshake lines end on synchronizers, and the code
+# snapshot is held still under a synchronized request, so only their delay
+# is bounded, to the shift period.
+set_max_delay 10000 -ignore_clock_latency -from $sensor_to_apb_sources -to $sensor_to_apb_captures
 # The shift clocks come from separate pins with no phase relation, so no
-# hold relation exists between them.
-set_false_path -hold -from [get_clocks sens_clk] -to [get_clocks pclk]
+# hold relation exists.
+set_false_path -hold -from $sensor_to_apb_sources -to $sensor_to_apb_captures

@@ -775,9 +775,11 @@ package cnm_model_pkg;
     // APB accesses
     // ------------------------------------------------------------------------
 
-    // Ready as seen in pclk: 0 or 1 when settled over the lag, else 2
+    // Ready as seen in pclk: 0 or 1 when settled over the lag, else 2. An
+    // access can take the ready bit at its setup edge, one pclk period
+    // before it completes, so the lag of three periods counts from there.
     function int ready_state(cnm_trace view, real done, real source_period);
-      return view.state(done - 3.0 * pclk_period - 2.0 * source_period, done);
+      return view.state(done - 4.0 * pclk_period - 2.0 * source_period, done);
     endfunction
 
     // Longest transfer to a domain that stays out of reset. The core's is

@@ -85,6 +85,12 @@ module krosnova_cnm_tb;
   longint   ce_checked;
   longint   events_checked;
 
+  // Pause hold at the ports. XON is an error from the edge at which a core
+  // reset took hold until xon_edge, and -1 leaves either bound open.
+  longint   hold_edge = -1;
+  longint   xon_edge = -1;
+  int       xon_sweep[QUEUES];
+
   // Records
   bit [22:0] directed[longint];
   longint    offered;
@@ -246,7 +252,18 @@ module krosnova_cnm_tb;
                          k, pfc_port[6 * k +: 6], pfc_class[3 * k +: 3], pfc_xoff[k],
                          model.exp_pfc_port[k], model.exp_pfc_class[k], model.exp_pfc_xoff[k]));
       end
+      if (pfc_valid[k] === 1'b1 && pfc_xoff[k] === 1'b0)
+        note_xon(k);
     end
+  endfunction
+
+  function automatic void note_xon(int slot);
+    int queue = queue_of(int'(pfc_port[6 * slot +: 6]), int'(pfc_class[3 * slot +: 3]));
+    if (hold_edge < 0)
+      return;
+    if (model.edge_count >= hold_edge && (xon_edge < 0 || model.edge_count < xon_edge))
+      fail($sformatf("XON for queue %0d while the pause hold stands [3.5]", queue));
+    xon_sweep[queue] = model.sweep_at(model.edge_count - OUT_OFFSET);
   endfunction
 
   // Latency is counted from the edge that samples the departure to the edge
@@ -1143,6 +1160,158 @@ module krosnova_cnm_tb;
   // Run: core_reset
   // ==========================================================================
 
+  // A core reset of 2 edges ends before any RELEASE reaches the core, one of
+  // 64 edges outlasts the CORE_READY lag.
+  localparam int SHORT_RESET_EDGES = 2;
+  localparam int LONG_RESET_EDGES  = 64;
+  localparam int READY_LAG         = 3;
+  localparam int LAST_OFFSET       = 60;
+
+  // Depths of the first sweep after each core reset, against XON 50,000 and
+  // XOFF 100,000 of classes 0 and 4
+  localparam int BANDS    = 6;
+  localparam int BAND_XON = 50000;
+
+  int band_port[BANDS]  = '{44, 44, 45, 45, 46, 46};
+  int band_class[BANDS] = '{0, 4, 0, 4, 0, 4};
+  int band_depth[BANDS] = '{49999, 20000, 50000, 99999, 100000, 150000};
+
+  task automatic band_bursts();
+    wait_epoch();
+    for (int i = 0; i < BANDS; i++)
+      void'(add_burst(interval_edge(0) + 10 + 20 * (i / ARR_LANES), i % ARR_LANES,
+                      queue_of(band_port[i], band_class[i]), band_depth[i], 16383));
+  endtask
+
+  // STATUS reads from eight pclk periods after the reset took hold. H may
+  // clear at the load edge of its sweep rather than at Sn, as in the model.
+  function automatic void check_hold_read(real hold_time, real release_time);
+    bit hold = apb_data[ST_PAUSE_HOLD];
+    if (apb_started < hold_time + 8.0 * PCLK_PERIOD)
+      return;
+    if ((release_time < 0.0 || apb_done < release_time) && !hold)
+      fail("PAUSE_HOLD reads 0 after a core reset with no RELEASE in force [3.5, 6.4]");
+    if (release_time >= 0.0 && hold &&
+        apb_started > release_time + 64.0 * period_ns + 8.0 * PCLK_PERIOD)
+      fail("PAUSE_HOLD reads 1 after the RELEASE took effect [3.5]");
+  endfunction
+
+  // The RELEASE has its setup phase at pclk edge offset, counted from the
+  // first pclk edge after the reset took hold, between two STATUS reads.
+  // CORE_READY falls once and rises once around it, so two equal reads give
+  // the outcome. The first RELEASE accepted after CORE_READY fell is a real
+  // one.
+  task automatic window_release(int offset, int low_edges, output bit released);
+    real    hold_time;
+    real    first_edge;
+    real    release_started;
+    real    release_done;
+    real    release_time = -1.0;
+    bit     ready_before;
+    bit     ready_after;
+    bit     refused;
+    bit     ready_seen = 0;
+    int     release_sweep = -1;
+    longint end_edge;
+    int     failures_before = failures;
+    string  outcome;
+
+    @(negedge pclk);
+    fork
+      begin
+        repeat (2) @(negedge pclk);
+        @(negedge clk);
+        rst_n = 0;
+        repeat (low_edges) @(negedge clk);
+        rst_n = 1;
+      end
+      begin
+        while (!model.core_reset)
+          @(negedge clk);
+        hold_time = model.edge_time;
+        hold_edge = model.edge_count;
+        xon_edge = -1;
+        foreach (xon_sweep[q])
+          xon_sweep[q] = -1;
+        band_bursts();
+      end
+      begin
+        repeat (offset) @(negedge pclk);
+        apb_idle_at = $realtime;
+        apb_read(ADDR_STATUS);
+        ready_before = apb_data[ST_CORE_READY];
+        apb_write(ADDR_COMMAND, CMD_RELEASE);
+        release_started = apb_started;
+        release_done = apb_done;
+        refused = apb_err;
+        apb_read(ADDR_STATUS);
+        ready_after = apb_data[ST_CORE_READY];
+      end
+    join
+
+    first_edge = PCLK_PHASE + $ceil((hold_time - PCLK_PHASE) / PCLK_PERIOD) * PCLK_PERIOD;
+    if (int'((release_started - first_edge) / PCLK_PERIOD) != offset)
+      fail($sformatf("RELEASE set up at %0.3f ns, not at pclk edge %0d after the reset",
+                     release_started, offset));
+
+    // Outcome
+    if (ready_before == ready_after && refused == ready_before)
+      fail($sformatf("RELEASE at pclk edge %0d: apb_pslverr %0d, CORE_READY %0d around it [6.4]",
+                     offset, refused, ready_before));
+    released = !refused && (!ready_before || offset - 2 > READY_LAG);
+    if (released) begin
+      release_sweep = 0;
+      while (model.sweep_time(release_sweep) < release_done + 8.0 * period_ns)
+        release_sweep++;
+      release_time = model.sweep_time(release_sweep);
+      xon_edge = model.sweep_start(release_sweep) + OUT_OFFSET;
+    end
+
+    // Through the events of sweep 1, and of the sweep after a release
+    wait_epoch();
+    end_edge = model.sweep_start(released ? release_sweep + 2 : 2) + OUT_OFFSET + 2;
+    while (model.edge_count < end_edge) begin
+      apb_read(ADDR_STATUS);
+      check_hold_read(hold_time, release_time);
+      ready_seen |= apb_data[ST_CORE_READY];
+      wait_ns(30.0);
+    end
+    if (!ready_seen)
+      fail("CORE_READY never read 1 after a core reset [4.2]");
+
+    // XON only on queues below their XON threshold
+    if (released)
+      for (int i = 0; i < BANDS; i++) begin
+        int queue = queue_of(band_port[i], band_class[i]);
+        if (band_depth[i] < BAND_XON && xon_sweep[queue] != release_sweep)
+          fail($sformatf("queue %0d at depth %0d sent no XON in sweep %0d [3.5]", queue,
+                         band_depth[i], release_sweep));
+        if (band_depth[i] >= BAND_XON && xon_sweep[queue] >= 0)
+          fail($sformatf("queue %0d at depth %0d sent XON in sweep %0d [3.3]", queue,
+                         band_depth[i], xon_sweep[queue]));
+      end
+
+    if (refused)
+      outcome = "refused";
+    else
+      outcome = released ? "released" : "dropped";
+    if (verbose)
+      $display("reset of %0d edges, RELEASE at edge %0d: CORE_READY %0d %0d, %s, %0d mismatches",
+               low_edges, offset, ready_before, ready_after, outcome, failures - failures_before);
+  endtask
+
+  task automatic release_series(int low_edges);
+    bit released = 0;
+    for (int offset = 0; !released; offset++) begin
+      if (offset > LAST_OFFSET) begin
+        fail($sformatf("no RELEASE accepted within %0d pclk periods of a core reset [6.4]",
+                       LAST_OFFSET));
+        break;
+      end
+      window_release(offset, low_edges, released);
+    end
+  endtask
+
   task automatic test_core_reset();
     int r;
     longint at;
@@ -1204,6 +1373,10 @@ module krosnova_cnm_tb;
     if (apb_data[ST_PAUSE_HOLD])
       fail("PAUSE_HOLD still set after RELEASE [3.5]");
     wait_sweep(release_sweep + 3);
+
+    // RELEASE in each pclk period after a short and a long core reset
+    release_series(SHORT_RESET_EDGES);
+    release_series(LONG_RESET_EDGES);
     set_random_all(0, 0);
     wait_edge(model.edge_count + 8);
   endtask
@@ -1831,9 +2004,10 @@ module krosnova_cnm_tb;
 
   function automatic real run_limit_ns();
     case (test_name)
-      "loop":    return 90000.0;
-      "sensor":  return 60000.0;
-      default:   return 40000.0;
+      "loop":       return 90000.0;
+      "sensor":     return 60000.0;
+      "core_reset": return 60000.0;
+      default:      return 40000.0;
     endcase
   endfunction
 

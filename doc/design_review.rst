@@ -212,8 +212,8 @@ full sign-off run, which has no record yet.
 2 Changes found by runs
 =======================
 
-Two changes of the plan and one open fault came from runs rather than from
-the review. Each was checked against the requirements in the same way. They
+Two changes of the plan and one fault came from runs rather than from the
+review. Each was checked against the requirements in the same way. They
 are listed below.
 
 .. list-table:: Changes found by runs
@@ -250,9 +250,14 @@ are listed below.
        knowing that they have drained. Found by a probe written for a
        surviving mutant.
      - medium
-     - Open. The planned fix drops in the core any transfer that arrives
-       before it leaves initialization, so the reload brings the committed
-       set without ``RELEASE`` and the hold stays.
-     - Open; the ``core_reset`` run gains the case with the fix
+     - Fixed after RTL freeze, with this probe as the reason. The core's
+       receiver is held in reset until the core leaves initialization, so a
+       transfer sent in that window is dropped and the reload from ``S0``
+       brings the committed set without ``RELEASE``. The hold stays, and
+       ``PAUSE_HOLD`` reads 1 until a ``RELEASE`` written with
+       ``CORE_READY`` at 1 (interface 6.4 and 6.5).
+     - ``core_reset`` run (a ``RELEASE`` at each ``pclk`` period around a
+       short and a long core reset, and in the first cycle with
+       ``CORE_READY`` at 1)
 
 None of the fixes relaxes a requirement.

@@ -220,7 +220,11 @@ Every access takes the APB3 setup and access phases. An access completes in
 its first access cycle, with ``apb_pready = 1``, except a commit that waits
 for an earlier transfer (section 6.2). ``apb_pready`` is 0 while the APB
 logic is in reset, so an access started then completes once it leaves reset.
-Reads of write-only bits return 0, and writes to read-only bits are ignored.
+The response and read data are decided at the edge that ends the setup phase,
+or at the last edge of a waiting access, so ``STATUS`` and the ready checks
+below are those of that edge, one ``pclk`` period before the access
+completes. Reads of write-only bits return 0, and writes to read-only bits
+are ignored.
 An access to an address not in the map completes with ``apb_pslverr = 1``,
 has no effect and reads 0.
 
@@ -374,6 +378,16 @@ does.
 The committed sets return to the register reset values only when the APB
 logic and the receiving domain are in reset at the same time, as at power-up.
 
+The core takes no transfer from the edge at which its reset takes hold until
+``S0``. Because ``CORE_READY`` lags the core by up to three ``pclk``
+periods, a command can still be accepted just after a core reset takes hold.
+Such a command completes without ``apb_pslverr`` and updates the committed
+set, but its transfer is dropped in the core, and a ``RELEASE`` in it is lost.
+The reload from ``S0`` carries the committed set without the release, so
+``H`` stays 1 and ``PAUSE_HOLD`` reads 1 once ``CORE_READY`` is 1 again.
+Software must write ``RELEASE`` after a core reset only once ``CORE_READY``
+reads 1, and can check ``PAUSE_HOLD`` to see whether the release took effect.
+
 6.5 Meeting requests
 --------------------
 
@@ -396,6 +410,8 @@ Where two requests meet on one address or resource the outcome is as listed.
    A command while the same domain's transfer is in      The command waits, then commits the working
    flight                                                registers as they are when it completes.
    A command to a domain in reset                        Completes at once with ``apb_pslverr``.
+   A command accepted while ``CORE_READY`` still reads   Completes normally and commits the set. The core
+   1 after a core reset took hold                        drops the transfer, and ``H`` stays 1.
    An access in the first ``pclk`` cycle after the       Completes normally.
    APB logic leaves reset
    A record in the first cycle after ``S0 - 1``          Counted in interval 0.

@@ -646,7 +646,10 @@ in a die of 192.24 x 129.60 um, at 50.4%.
 The RTL is frozen from commit 51ebc68 on, and the outline with it. The
 frozen outline is listed below. The floorplan stage keeps it and only
 reports the outline that a later netlist would give. After the freeze an
-RTL change needs a reason from a report, a review or a failing test.
+RTL change needs a reason from a report, a review or a failing test. One
+such change has been made: the core receiver of ``cnm_config_sync`` is held
+in reset until the core leaves initialization, for fault C3 of the review
+table, found by a probe and shown by the failing ``core_reset`` case.
 
 .. table:: Frozen outline
 

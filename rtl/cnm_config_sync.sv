@@ -217,9 +217,18 @@ module cnm_config_sync
   // A staged set waits for the first sweep that starts after it arrived, so
   // a commit never reaches a sweep that began before it. A newer set is
   // held off while an older one waits for its load window.
+  //
+  // CORE_READY lags a core reset, so a command can still be sent just after
+  // the reset takes hold. The receiver stays in reset until the core leaves
+  // initialization, which drops that transfer and its release. The reload
+  // from S0 then brings the committed set with the pause hold kept.
+  logic core_rx_reset;
+
+  assign core_rx_reset = rst_core || !core_ready;
+
   cnm_handshake_rx u_core_rx (
     .clk     (clk),
-    .rst     (rst_core),
+    .rst     (core_rx_reset),
     .req     (core_req),
     .hold    (staged_valid && staged_due),
     .capture (core_capture),

@@ -104,3 +104,85 @@ Three mutants still survive.
                                               0, which needs a ``RELEASE`` in the window of the open
                                               fault C3 of the review table. Its test comes with that fix.
    =======  ================================  ============================================================
+
+Release around a core reset
+===========================
+
+The ``core_reset`` run then gained the case of fault C3 of the review table.
+After its first core reset it resets the core again for each attempt, and
+writes ``RELEASE`` with its setup phase at one ``pclk`` edge, counted from
+the first edge after the reset took hold. The attempts step one edge at a
+time until a ``RELEASE`` is accepted with ``CORE_READY`` back at 1. One
+series holds ``rst_n`` low for 2 ``clk`` edges, so the reset ends before
+any request reaches the core, and one for 64 edges, which outlasts the
+``CORE_READY`` lag. A ``STATUS`` read on each side of the ``RELEASE`` gives
+the expected ``apb_pslverr``. Each attempt runs through the events of sweep
+1 with ``PAUSE_HOLD`` read every few periods, and an XON at the ports is an
+error until a real release is in force. Six queues are filled in interval 0
+to depths below ``XON``, between the thresholds and at or above ``XOFF``, so
+the sweep after the real release shows XON and kept XOFF side by side.
+
+On the RTL before the fix the run failed in the attempts at ``pclk`` edges 0
+and 1 of the short series, where the ``RELEASE`` was accepted while
+``CORE_READY`` still read 1. The first lines were:
+
+.. code-block:: text
+
+   MISMATCH 3998.217 ns, clk edge 4248: APB  read 004 data 00000007: STATUS bit 4 is 0, expected 1; [4.2]
+   MISMATCH 3998.217 ns, clk edge 4248: PAUSE_HOLD reads 0 after a core reset with no RELEASE in force [3.5, 6.4]
+   MISMATCH 4105.172 ns, clk edge 4362: pfc slot 2 valid 1, expected 0 (port 0 class 0 xoff 0) [3.4]
+   MISMATCH 4105.172 ns, clk edge 4362: XON for queue 2 while the pause hold stands [3.5]
+   2123 mismatches
+   BENCH FAIL
+
+The long series passed on that RTL, because the request is cancelled while
+the core receiver is still in reset. The fix in ``cnm_config_sync`` holds
+the core receiver in reset until the core leaves initialization, so the
+transfer is dropped and the reload from ``S0`` carries the committed set
+without the release.
+
+The case also showed a fault of the reference model. It counted the
+``CORE_READY`` lag of three ``pclk`` periods back from the edge at which an
+access completes, but the slave takes the bit at the setup edge, one period
+earlier. A ``STATUS`` read completing 39.5 ns after ``S0`` still read 0,
+and a ``RELEASE`` at edge 14 was refused, on both RTL versions. The model
+now counts the three periods from the setup edge.
+
+The table below compares the ``core_reset`` run on the two RTL versions and
+gives the figures of ``make bench`` with the fix.
+
+.. table:: Release case before and after the fix
+
+   ==========================  ========================  =====================
+   Figure                      Before the fix            After the fix
+   ==========================  ========================  =====================
+   attempts, 2-edge reset      17, two failing           17, pass
+   attempts, 64-edge reset     22, pass                  22, pass
+   ``core_reset`` run          2,123 mismatches          pass
+   bench, 12 runs              not run                   pass
+   lines, branches             not run                   99.7%, 99.6%
+   mutants, all                not run                   29 of 30 caught
+   mutants, control            not run                   18 of 20 caught
+   ==========================  ========================  =====================
+
+The same three mutants survive. Mutants 9 and 104 keep their reasons, and
+mutant 90 now has one of its own.
+
+.. table:: Survivors after the release case
+
+   =======  ================================  ============================================================
+   Number   Place                             Why no port test catches it
+   =======  ================================  ============================================================
+   9        ``cnm_prob_store.sv`` line 87     Byte 7 of the packing register is never written to a copy,
+                                              because the step that completes a word always overwrites
+                                              byte 7 with the lane's own value.
+   104      ``cnm_ram_1r1w.sv`` line 72       Both users of the read data take it one edge after the
+                                              read, the same edge at which the mutant reloads it, so the
+                                              changed value is never sampled.
+   90       ``cnm_drain.sv`` line 66          The refresh flag is 1 only in sweep 0, where it forces XOFF
+                                              and an event for every queue. The pause hold stands through
+                                              every sweep 0, because a set reaches the core only after it
+                                              leaves initialization and then waits for the next sweep
+                                              start. The hold and the zeroed XOFF bits give the same XOFF
+                                              and event without the flag.
+   =======  ================================  ============================================================

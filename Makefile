@@ -421,6 +421,38 @@ report_exceptions_case:
 	fi
 
 # ----------------------------------------------------------------------------
+# Worst paths
+# ----------------------------------------------------------------------------
+
+.PHONY: report_paths
+
+# Hold at FF in both modes and setup at SS, on the final layout with the
+# parasitics of the sign-off run in SIGNOFF_OUT, one mode and corner a
+# session as sign-off times them. Like the measurements it builds nothing.
+# OpenROAD's own timer runs it, because the layout tool picks another
+# reference register for the port budgets and reads 0.05 ps off.
+PATHS_DIR  ?= $(BUILD)/paths
+PATH_RUNS  := hold:func:FF hold:shift:FF setup:func:SS
+PATH_TIMER := openroad -no_init -no_splash -threads $(THREADS) -exit
+
+report_paths:
+	@mkdir -p $(PATHS_DIR)
+	@status=0; \
+	for run in $(PATH_RUNS); do \
+		check=$${run%%:*}; rest=$${run#*:}; mode=$${rest%%:*}; corner=$${rest#*:}; \
+		log=$(PATHS_DIR)/$${check}_$${mode}_$$corner.log; \
+		if BUILD='$(BUILD)' THREADS='$(THREADS)' SDC='$(FUNC_SDC)' LAYOUT='$(FINAL_DEF)' \
+			SPEF=$(SIGNOFF_OUT)/parasitics/$$corner.spef REPORT_DIR='$(PATHS_DIR)' \
+			CHECK=$$check MODE=$$mode CORNER=$$corner \
+			$(PATH_TIMER) scripts/report_paths.tcl >$$log 2>&1; then \
+			cat $(PATHS_DIR)/$${check}_$${mode}_$$corner.rpt; \
+		else \
+			echo "report_paths: $$check $$mode $$corner failed, see $$log"; grep '^Error' $$log || tail -n 5 $$log; status=1; \
+		fi; \
+	done; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 
@@ -435,7 +467,7 @@ early: $(PLACED_DB)
 signoff: final handoff equiv check_floorplan
 	@status=0; \
 	$(SIGNOFF_RUN) --out $(SIGNOFF_OUT) || status=1; \
-	$(MAKE) --no-print-directory --keep-going measure check_clock scan_check xcheck report_exceptions report_exceptions_case || status=1; \
+	$(MAKE) --no-print-directory --keep-going measure check_clock scan_check xcheck report_exceptions report_exceptions_case report_paths || status=1; \
 	exit $$status
 
 # Clock skew and insertion of the final layout at SS and FF

@@ -810,11 +810,14 @@ leaves take double spacing on M4 to M7 to keep crosstalk off the trunk, and
 leaf nets keep the default rule, because they reach down into crowded rows.
 
 After the tree the constraints are read again, so that the port budgets
-count from the mean clock arrival, and the shift mode joins. Setup is then
-repaired at SS and hold at FF, in both modes, each with 10 ps in hand. The
-register files have a typical view only, which the constraints derate for
-both corners. ``make check_clock`` measures the global skew and insertion
-delay of ``clk`` on the final layout at SS and FF.
+count from the mean clock arrival, and the shift mode joins. Each mode and
+corner is timed as a scene with a mode of its own, and the fast scenes read
+the constraints first. The register that the port budgets count from is
+then the one nearest the mean arrival at FF, as in sign-off, which times
+one corner in each session. Setup is then repaired at SS and hold at FF, in
+both modes, with the margins of section 11.6. ``make check_clock`` measures
+the global skew and insertion delay of ``clk`` on the final layout at SS and
+FF.
 
 10.2 Power grid
 ---------------
@@ -1055,3 +1058,31 @@ configuration transfer holds the committed, staged and active class sets
 clock tree and hold repair add an estimated 1,500 to 3,000 cells to the
 47,578 of run 1b, so three lanes end near the planned 50,000 and two lanes
 near 40,000. ``RATE_LANES`` is therefore 3.
+
+11.6 Hold margins
+-----------------
+
+Hold is repaired at three stages, each on its own estimate of the wires.
+The margin that each repair keeps at FF is listed below.
+
+.. table:: Hold margins of the repairs
+
+   =============  ======================  ===========  ================================================
+   Stage          Wires                   Margin (ps)  Reason
+   =============  ======================  ===========  ================================================
+   Clock tree     placement estimate      10           change to routed and extracted wires
+   Global route   global-route estimate   misses only  the tree stage's margin stands, and padding
+                                                       every narrow end took 944 buffers for one end
+                                                       under 5 ps
+   ECO            extracted               5            rerouting of the nets that the repair touches
+   =============  ======================  ===========  ================================================
+
+An end at a register-file input keeps 5 ps more at every stage. The register
+files have a typical view only, and its hold requirement of 50 ps serves
+every corner. The 10% derate of the constraints reaches the macro's delays
+but not its timing checks, so the repair scales the requirement by the same
+10%. Paths launched by a register file keep no extra margin. Their clock to
+output is 218 ps typical and 196 ps with the early derate, and they hold
+about 198 ps at FF. The kit's own flip-flops switch in 0.71 of their typical
+delay at FF (33.3 against 47.2 ps for ``SDFHx1``), and the same ratio would
+take about 40 ps of that.

@@ -11,12 +11,16 @@ set stage_start [clock seconds]
 # Modes and corners
 # ----------------------------------------------------------------------------
 
-# The shift mode is read once the tree is built.
+# Each scene times a mode of its own, as in the later stages, and the shift
+# scenes join once the tree is built.
 read_corner_libraries
 read_db $pnr_dir/7_detail_place.odb
-set_mode func
-define_scene func_slow -mode func -liberty $lib_files
-define_scene func_fast -mode func -liberty $fast_files
+set_mode func_fast
+set_mode func_slow
+define_scene func_slow -mode func_slow -liberty $lib_files
+read_constraints
+set_mode func_fast
+define_scene func_fast -mode func_fast -liberty $fast_files
 read_constraints
 set_parasitics
 set_layers
@@ -189,17 +193,11 @@ foreach net [$block getNets] {
 # The port budgets count from the mean clock arrival at the registers, so
 # the constraints are read again now that the tree exists. The shift mode
 # joins here, because the tree is built for the functional clocks alone.
-set_mode shift
-define_scene shift_slow -mode shift -liberty $lib_files
-define_scene shift_fast -mode shift -liberty $fast_files
-set_mode func
-set ::clock_tree_built 1
-read_constraints
-read_sdc -mode shift $shift_sdc
-foreach mode {shift func} {
-  set_mode $mode
-  set_propagated_clock [all_clocks]
-}
+# The slow scene's clocks are ideal again until the fast scenes have read
+# their budgets, because the tree left them propagated.
+set_mode func_slow
+unset_propagated_clock [all_clocks]
+read_timed_constraints
 
 # Both repairs keep 10 ps in hand for the change from placement estimates
 # to extracted wires.

@@ -170,26 +170,49 @@ proc read_corner_libraries {} {
   }
 }
 
+# Every scene times a mode of its own name, and the fast scenes read the
+# constraints while the slow ones have no propagated clock. The port
+# budgets count from the register nearest the mean clock arrival of all
+# propagated scenes, and that must be the fast corner's mean for hold to
+# read as at sign-off. With both corners in one mode the register was 7 ps
+# late at FF. The slow scenes read theirs at a mean of both corners, which
+# costs their port paths nothing, with over 240 ps of setup.
+proc read_timed_constraints {} {
+  set ::clock_tree_built 1
+  set_mode func_fast
+  read_constraints
+  set_mode shift_fast
+  define_scene shift_fast -mode shift_fast -liberty $::fast_files
+  read_sdc $::shift_sdc
+  set_mode func_slow
+  read_constraints
+  set_mode shift_slow
+  define_scene shift_slow -mode shift_slow -liberty $::lib_files
+  read_sdc $::shift_sdc
+
+  # The register files' hold requirement comes from their typical view at
+  # every corner, and the derate of the constraints reaches their delays
+  # alone. The repair scales the requirement by the same 10%, so an end at
+  # a register file keeps 5 ps more than the others.
+  foreach scene {func_fast shift_fast func_slow shift_slow} {
+    set_mode $scene
+    set_propagated_clock [all_clocks]
+    set_timing_derate -early -cell_check 1.10 [get_lib_cells */fakeregfile_*]
+  }
+}
+
 # Both modes at both corners, on a stage whose clock trees are built
 proc load_timed_stage {name} {
   read_corner_libraries
   read_db $::pnr_dir/$name.odb
-  set_mode shift
-  set_mode func
-  foreach mode {func shift} {
-    define_scene ${mode}_slow -mode $mode -liberty $::lib_files
-    define_scene ${mode}_fast -mode $mode -liberty $::fast_files
-  }
-  set ::clock_tree_built 1
-  read_constraints
-  read_sdc -mode shift $::shift_sdc
+  set_mode func_fast
+  define_scene func_fast -mode func_fast -liberty $::fast_files
+  set_mode func_slow
+  define_scene func_slow -mode func_slow -liberty $::lib_files
+  read_timed_constraints
   set_parasitics
   set_layers
   set_dont_use $::dont_use_cells
-  foreach mode {shift func} {
-    set_mode $mode
-    set_propagated_clock [all_clocks]
-  }
 }
 
 # Area, cell count and the worst and total slack of every scene go to

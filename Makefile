@@ -168,20 +168,59 @@ check_floorplan_case: $(PLACED_DB)
 # Hand-off views
 # ----------------------------------------------------------------------------
 
-HANDOFF_DIR := $(BUILD)/handoff
+HANDOFF_DIR     := $(BUILD)/handoff
+HANDOFF_CORNERS := SS TT FF
+HANDOFF_MODES   := func shift
+HANDOFF_FILES   := $(TOP).gds $(TOP).v $(TOP).lef $(TOP).pins model.sdc \
+                   $(foreach mode,$(HANDOFF_MODES),$(foreach corner,ss tt ff,$(TOP)_$(mode)_$(corner).sdc)) \
+                   $(foreach corner,ss tt ff,$(TOP)_$(corner).lib $(TOP)_$(corner).spef) \
+                   tvsensor.lef tvsensor_ss.lib tvsensor_tt.lib tvsensor_ff.lib tvsensor_model.sv tvsensor_pkg.sv
 
-# Abstract, timing model at each corner, parasitics and pin order of the
-# final layout, with its GDS, netlist, constraints and the sensor's views.
-handoff: $(FINAL_DB)
+# Run-time copies of the sequential libraries whose clock gates pass the
+# clock with SE held at 1, for the timing of shift mode
+GATE_LIB_DIR := $(RUNTIME_LIB_DIR)/gates
+GATE_LIBS    := $(foreach flavour,$(FLAVOURS),$(foreach corner,$(HANDOFF_CORNERS),$(GATE_LIB_DIR)/asap7sc7p5t_SEQ_$(flavour)_$(corner)_nldm_220123.lib))
+
+$(GATE_LIB_DIR)/%.lib: $(KIT_LIB)/%.lib scripts/liberty_clock_gate_arcs.tcl
+	tclsh scripts/liberty_clock_gate_arcs.tcl $< $@
+
+# The hand-off's parasitics and constraints, and their checks, run in the
+# open timer, because its extraction and its timing of reference pins are
+# those of sign-off.
+TIMER := openroad
+
+# $(call timing_session,SCRIPT,LOG)
+timing_session = BUILD='$(BUILD)' \
+	SDC='$(FUNC_SDC)' \
+	GATE_LIB_DIR='$(GATE_LIB_DIR)' \
+	THREADS='$(THREADS)' \
+	$(TIMER) -no_init -no_splash -threads $(THREADS) -exit $(1) >'$(2)' 2>&1
+
+define newline
+
+
+endef
+
+# $(call handoff_step,TOOL_MACRO,SCRIPT,NAME,SETTINGS)
+define handoff_step
+@echo "handoff: $(2) $(3)"
+@$(4) FINAL_STAGE=$(FINAL_STAGE) $(call $(1),flow/$(2).tcl,$(LOG_DIR)/$(2)_$(3).log) || { tail -n 20 $(LOG_DIR)/$(2)_$(3).log; exit 1; }
+endef
+
+# Parasitics at each corner, the constraints of each mode, then the timing
+# model at each corner, the abstract and the pin order of the final layout,
+# with its GDS, netlist and the sensor's views.
+handoff: $(FINAL_DB) $(GATE_LIBS) $(REGFILE_LIBS)
+	@rm -rf $(HANDOFF_DIR)
 	@mkdir -p $(HANDOFF_DIR) $(LOG_DIR)
-	@for corner in SS TT FF; do \
-		echo "handoff: $$corner"; \
-		CORNER=$$corner FINAL_STAGE=$(FINAL_STAGE) $(call layout,flow/handoff.tcl,$(LOG_DIR)/handoff_$$corner.log) || { tail -n 20 $(LOG_DIR)/handoff_$$corner.log; exit 1; }; \
-	done
+	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_step,timing_session,handoff_parasitics,$(corner),CORNER=$(corner))$(newline))
+	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_step,timing_session,handoff_sdc,$(mode)_$(corner),MODE=$(mode) CORNER=$(corner))$(newline)))
+	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_step,layout,handoff,$(corner),CORNER=$(corner))$(newline))
 	@cp $(PNR_DIR)/$(FINAL_STAGE).gds $(HANDOFF_DIR)/$(TOP).gds
 	@cp $(PNR_DIR)/$(FINAL_STAGE).v $(HANDOFF_DIR)/$(TOP).v
-	@cp $(FUNC_SDC) $(SHIFT_SDC) $(HANDOFF_DIR)/
 	@cp views/tvsensor.lef views/tvsensor_ss.lib views/tvsensor_tt.lib views/tvsensor_ff.lib views/tvsensor_model.sv views/tvsensor_pkg.sv $(HANDOFF_DIR)/
+	@missing=; for file in $(HANDOFF_FILES); do test -s $(HANDOFF_DIR)/$$file || missing="$$missing $$file"; done; \
+	if test -n "$$missing"; then echo "handoff: missing$$missing"; exit 1; fi
 	@ls $(HANDOFF_DIR)
 
 # ----------------------------------------------------------------------------
@@ -433,7 +472,7 @@ report_exceptions_case:
 # reference register for the port budgets and reads 0.05 ps off.
 PATHS_DIR  ?= $(BUILD)/paths
 PATH_RUNS  := hold:func:FF hold:shift:FF setup:func:SS
-PATH_TIMER := openroad -no_init -no_splash -threads $(THREADS) -exit
+PATH_TIMER  = $(TIMER) -no_init -no_splash -threads $(THREADS) -exit
 
 report_paths:
 	@mkdir -p $(PATHS_DIR)
@@ -453,6 +492,110 @@ report_paths:
 	exit $$status
 
 # ----------------------------------------------------------------------------
+# Hand-off checks
+# ----------------------------------------------------------------------------
+
+# These read the hand-off folder and, for the constraints, the sign-off run,
+# and build neither.
+
+.PHONY: check_handoff check_handoff_sdc check_handoff_sdc_case check_handoff_models check_handoff_models_case
+.PHONY: check_abstract check_abstract_case
+
+check_handoff:
+	@$(MAKE) --no-print-directory --keep-going check_handoff_sdc check_handoff_models check_abstract
+
+# $(call port_slack,MODE,CORNER,CONSTRAINTS,NAME)
+define port_slack
+@mkdir -p $(MEASURE_DIR)
+@echo "port_slack: $(1) $(2)"
+@CONSTRAINTS=$(3) CORNER=$(2) SPEF=$(HANDOFF_DIR)/$(TOP)_$(call lower,$(2)).spef REPORT=$(MEASURE_DIR)/$(4).tsv FINAL_STAGE=$(FINAL_STAGE) \
+	$(call timing_session,flow/port_slack.tcl,$(MEASURE_DIR)/$(4).log) || { tail -n 20 $(MEASURE_DIR)/$(4).log; exit 1; }
+endef
+
+lower = $(subst S,s,$(subst T,t,$(subst F,f,$(1))))
+
+# $(call compare_port_slack,MODE,CORNER,NAME,REPORT)
+compare_port_slack = python3 scripts/compare_port_slack.py --mode $(1) --signoff $(SIGNOFF_OUT)/timing/$(1)/$(2)/sta.tsv \
+	--handoff $(MEASURE_DIR)/$(3).tsv --report $(4)
+
+# Timing the routed block with each hand-off constraint file must give the
+# sign-off's worst slack of every port group at its corner within 1 ps.
+# Every pair is run, and the target fails if any failed.
+check_handoff_sdc:
+	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(call port_slack,$(mode),$(corner),$(HANDOFF_DIR)/$(TOP)_$(mode)_$(call lower,$(corner)).sdc,port_slack_$(mode)_$(corner))$(newline)))
+	@status=0; \
+	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),echo "$(mode) $(corner)"; \
+	$(call compare_port_slack,$(mode),$(corner),port_slack_$(mode)_$(corner),$(MEASURE_DIR)/handoff_sdc_$(mode)_$(corner).rpt) || status=1; )) \
+	exit $$status
+
+# The check must fail on a copy of the functional constraints at SS whose
+# east output budget is 2 ps longer.
+check_handoff_sdc_case:
+	@mkdir -p $(CASE_DIR)
+	@sed -f tests/cases/shifted_port_delay.sed $(HANDOFF_DIR)/$(TOP)_func_ss.sdc >$(CASE_DIR)/shifted_port_delay.sdc
+	@! cmp -s $(HANDOFF_DIR)/$(TOP)_func_ss.sdc $(CASE_DIR)/shifted_port_delay.sdc || { echo "check_handoff_sdc_case: the edit changed nothing"; exit 1; }
+	$(call port_slack,func,SS,$(CASE_DIR)/shifted_port_delay.sdc,port_slack_shifted)
+	@if $(call compare_port_slack,func,SS,port_slack_shifted,$(CASE_DIR)/handoff_sdc.rpt) >/dev/null; then \
+		echo "check_handoff_sdc_case: the check passed a shifted port delay"; exit 1; \
+	elif ! grep '^east .* FAIL$$' $(CASE_DIR)/handoff_sdc.rpt; then \
+		echo "check_handoff_sdc_case: the check stopped without a finding at the east outputs"; cat $(CASE_DIR)/handoff_sdc.rpt; exit 1; \
+	fi
+
+MODEL_DIR := $(MEASURE_DIR)/models
+
+# $(call model_view,HANDOFF_FOLDER,CORNER,VIEW,REPORT_PREFIX)
+define model_view
+@echo "check_handoff_models: $(2) $(3)"
+@CORNER=$(2) VIEW=$(3) HANDOFF_DIR=$(1) REPORT=$(4)_$(3).tsv FINAL_STAGE=$(FINAL_STAGE) \
+	$(call timing_session,flow/model_check.tcl,$(4)_$(3).log) || { tail -n 20 $(4)_$(3).log; exit 1; }
+endef
+
+# Each corner's model against flat timing of the routed block, by port
+# group and clock insertion
+check_handoff_models:
+	@mkdir -p $(MODEL_DIR)
+	$(foreach corner,$(HANDOFF_CORNERS),$(foreach view,flat model,$(call model_view,$(HANDOFF_DIR),$(corner),$(view),$(MODEL_DIR)/$(corner))$(newline)))
+	@python3 scripts/compare_models.py $(foreach corner,$(HANDOFF_CORNERS),--view $(corner) $(MODEL_DIR)/$(corner)_flat.tsv $(MODEL_DIR)/$(corner)_model.tsv) \
+		--report $(MEASURE_DIR)/handoff_models.rpt
+
+# The check must fail on a model written with a driving cell on the clock
+# ports, whose delay enters every arc.
+MODEL_CASE_DIR := $(CASE_DIR)/model_clock_driver
+
+check_handoff_models_case:
+	@test -s $(MODEL_DIR)/SS_flat.tsv || { echo "check_handoff_models_case: run check_handoff_models first"; exit 1; }
+	@rm -rf $(MODEL_CASE_DIR)
+	@mkdir -p $(MODEL_CASE_DIR)
+	@sed -f tests/cases/model_clock_driver.sed $(HANDOFF_DIR)/model.sdc >$(MODEL_CASE_DIR)/model.sdc
+	@! cmp -s $(HANDOFF_DIR)/model.sdc $(MODEL_CASE_DIR)/model.sdc || { echo "check_handoff_models_case: the edit changed nothing"; exit 1; }
+	@ln -s $(realpath $(HANDOFF_DIR)/$(TOP)_ss.spef) $(MODEL_CASE_DIR)/$(TOP)_ss.spef
+	@HANDOFF_DIR=$(MODEL_CASE_DIR) CORNER=SS FINAL_STAGE=$(FINAL_STAGE) $(call layout,flow/handoff.tcl,$(MODEL_CASE_DIR)/handoff.log) || { tail -n 20 $(MODEL_CASE_DIR)/handoff.log; exit 1; }
+	$(call model_view,$(MODEL_CASE_DIR),SS,model,$(MODEL_CASE_DIR)/SS)
+	@if python3 scripts/compare_models.py --view SS $(MODEL_DIR)/SS_flat.tsv $(MODEL_CASE_DIR)/SS_model.tsv \
+		--report $(MODEL_CASE_DIR)/models.rpt >/dev/null; then \
+		echo "check_handoff_models_case: the check passed a model with the clock driver"; exit 1; \
+	elif ! grep 'clk insertion .* FAIL$$' $(MODEL_CASE_DIR)/models.rpt; then \
+		echo "check_handoff_models_case: the check stopped without a finding at the clock"; tail -n 20 $(MODEL_CASE_DIR)/models.rpt; exit 1; \
+	fi
+
+ABSTRACT_CHECK = python3 scripts/check_abstract.py --pins $(HANDOFF_DIR)/$(TOP).pins --def $(FINAL_DEF) --tech-lef $(TECH_LEF)
+
+# The abstract against the floorplan and the pin order
+check_abstract:
+	@$(ABSTRACT_CHECK) $(HANDOFF_DIR)/$(TOP).lef --report $(MEASURE_DIR)/abstract.rpt
+
+# The check must fail on a copy of the abstract with one pin on M3.
+check_abstract_case:
+	@mkdir -p $(CASE_DIR)
+	@sed -f tests/cases/abstract_pin_layer.sed $(HANDOFF_DIR)/$(TOP).lef >$(CASE_DIR)/abstract_pin_layer.lef
+	@! cmp -s $(HANDOFF_DIR)/$(TOP).lef $(CASE_DIR)/abstract_pin_layer.lef || { echo "check_abstract_case: the edit changed nothing"; exit 1; }
+	@if $(ABSTRACT_CHECK) $(CASE_DIR)/abstract_pin_layer.lef --report $(CASE_DIR)/abstract.rpt >/dev/null; then \
+		echo "check_abstract_case: the check passed a pin on M3"; exit 1; \
+	elif ! grep 'FAIL$$' $(CASE_DIR)/abstract.rpt; then \
+		echo "check_abstract_case: the check stopped without a finding"; cat $(CASE_DIR)/abstract.rpt; exit 1; \
+	fi
+
+# ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 
@@ -467,7 +610,7 @@ early: $(PLACED_DB)
 signoff: final handoff equiv check_floorplan
 	@status=0; \
 	$(SIGNOFF_RUN) --out $(SIGNOFF_OUT) || status=1; \
-	$(MAKE) --no-print-directory --keep-going measure check_clock scan_check xcheck report_exceptions report_exceptions_case report_paths || status=1; \
+	$(MAKE) --no-print-directory --keep-going measure check_clock scan_check xcheck check_handoff report_exceptions report_exceptions_case report_paths || status=1; \
 	exit $$status
 
 # Clock skew and insertion of the final layout at SS and FF

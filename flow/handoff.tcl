@@ -1,15 +1,12 @@
 # ============================================================================
 # handoff.tcl
-# Block abstract, timing model, parasitics and pin order
+# Block timing model, abstract and pin order
 # ============================================================================
 
-source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/handoff_setup.tcl
 
 set corner    [env_or CORNER SS]
-set final     [env_or FINAL_STAGE 12_eco]
-set out_dir   $build/handoff
 set corner_lc [string tolower $corner]
-file mkdir $out_dir
 
 # ----------------------------------------------------------------------------
 # Corner
@@ -17,59 +14,124 @@ file mkdir $out_dir
 
 # One corner a session, because with several loaded the fast model takes the
 # slow clock-to-output.
-set corner_files [lmap file $lib_files {string map [list _SS_ _${corner}_ tvsensor_ss tvsensor_$corner_lc] $file}]
-foreach file $corner_files {
+foreach file [corner_libraries $corner] {
   read_liberty $file
 }
 read_db $pnr_dir/$final.odb
 
 # ----------------------------------------------------------------------------
-# Constraints
+# Timing model
 # ----------------------------------------------------------------------------
 
-# The model is written without the input drivers, which would otherwise
-# count the slow library's buffer into every arc at every corner.
-set source [open $sdc_file]
-set model_sdc $out_dir/model_$corner_lc.sdc
-set target [open $model_sdc w]
-foreach line [split [read $source] "\n"] {
-  if {![string match "set_driving_cell*" $line]} {
-    puts $target $line
-  }
-}
-close $source
-close $target
-
-set ::clock_tree_built 1
-read_sdc $model_sdc
-set_propagated_clock [all_clocks]
-set_parasitics
-
-# ----------------------------------------------------------------------------
-# Parasitics and timing model
-# ----------------------------------------------------------------------------
-
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+# The model's constraints leave the clock ports without a driving cell,
+# whose delay would otherwise enter every arc. The parasitics are those of
+# the hand-off, which sign-off extracts alike.
+read_sdc $out_dir/model.sdc
+read_spef $out_dir/krosnova_cnm_$corner_lc.spef
 write_timing_model -library_name krosnova_cnm_$corner_lc -cell_name krosnova_cnm $out_dir/krosnova_cnm_$corner_lc.lib
+puts "handoff: $out_dir/krosnova_cnm_$corner_lc.lib"
 
 if {$corner ne "SS"} {
   exit
 }
 
-# The kit has one set of extraction rules, so one SPEF serves every corner.
-write_spef $out_dir/krosnova_cnm.spef
-
 # ----------------------------------------------------------------------------
-# Abstract and pin order
+# Abstract
 # ----------------------------------------------------------------------------
-
-write_abstract_lef -bloat_occupied_layers $out_dir/krosnova_cnm.lef
 
 set block [ord::get_db_block]
+set tech  [ord::get_db_tech]
 set dbu   [$block getDbUnitsPerMicron]
-set die   [$block getDieArea]
+set lef   $out_dir/krosnova_cnm.lef
+
+write_abstract_lef -bloat_occupied_layers $lef
+
+# The layers above the signal layers carry only the supply mesh. Their
+# blanket obstruction would cover the supply pins on M9 and bar the chip's
+# own mesh, so M8 is obstructed by its straps alone and M9 not at all,
+# since its straps are the pins.
+set top_signal [[$tech findLayer [lindex $signal_layers 1]] getRoutingLevel]
+set supply_layers {}
+foreach layer [$tech getLayers] {
+  if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] > $top_signal} {
+    lappend supply_layers [$layer getName]
+  }
+}
+
+set straps [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        continue
+      }
+      set layer [[$box getTechLayer] getName]
+      if {$layer in $supply_layers} {
+        dict lappend straps $layer [format "%.3f %.3f %.3f %.3f" \
+          [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] \
+          [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
+      }
+    }
+  }
+}
+
+set pin_layers {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        lappend pin_layers [[$box getTechLayer] getName]
+      }
+    }
+  }
+}
+set pin_layers [lsort -unique $pin_layers]
+set channel [open $lef]
+set lines [split [read $channel] "\n"]
+close $channel
+set output {}
+set in_obs 0
+set skipping 0
+foreach line $lines {
+  if {[regexp {^\s+OBS\s*$} $line]} {
+    set in_obs 1
+  } elseif {$in_obs && [regexp {^\s+END\s*$} $line]} {
+    set in_obs 0
+    set skipping 0
+  } elseif {$in_obs && [regexp {^\s+LAYER\s+(\S+)\s*;} $line -> layer]} {
+    set skipping [expr {$layer in $supply_layers}]
+    if {!$skipping} {
+      lappend output $line
+    } elseif {$layer ni $pin_layers} {
+      lappend output $line
+      foreach rect [lsort -unique [dict get $straps $layer]] {
+        lappend output "     RECT  $rect ;"
+      }
+    }
+    continue
+  }
+  if {!$skipping} {
+    lappend output $line
+  }
+}
+set channel [open $lef w]
+puts -nonewline $channel [join $output "\n"]
+close $channel
+puts "handoff: $lef"
+
+# ----------------------------------------------------------------------------
+# Pin order
+# ----------------------------------------------------------------------------
+
+set die  [$block getDieArea]
 set rows {}
 foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
   set bpin [lindex [$bterm getBPins] 0]
   set box  [lindex [$bpin getBoxes] 0]
   set x    [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
@@ -85,7 +147,8 @@ foreach bterm [$block getBTerms] {
   lappend rows [list $edge $position [$bterm getName] [[$box getTechLayer] getName] $x $y]
 }
 
-set channel [open $out_dir/krosnova_cnm.pins w]
+set pin_order $out_dir/krosnova_cnm.pins
+set channel [open $pin_order w]
 puts $channel [format "%-20s %-6s %-5s %10s %10s" pin edge layer x_um y_um]
 foreach edge {west north east south} {
   foreach row [lsort -real -index 1 [lsearch -all -inline -index 0 $rows $edge]] {
@@ -94,4 +157,4 @@ foreach edge {west north east south} {
   }
 }
 close $channel
-puts "handoff: $out_dir"
+puts "handoff: $pin_order"

@@ -219,7 +219,9 @@ software sequence is:
 
 After a core reset alone the block pauses every queue again and the same
 ``RELEASE`` step is needed. The committed sets are reloaded by the block
-itself.
+itself. ``RELEASE`` must be written only once ``CORE_READY`` reads 1 after
+the reset: one accepted in the three ``pclk`` periods before ``CORE_READY``
+falls is dropped by the core, and ``PAUSE_HOLD`` then still reads 1.
 
 7 Power
 =======

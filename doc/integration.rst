@@ -56,9 +56,27 @@ equal parasitics. They are extracted as sign-off extracts the block, and
 equal its parasitics.
 
 The sensor views are written from the analog team's description in the
-requirements (50 MHz reference clock, 2 ns setup of EN and SEL, CODE and
-VALID 5 ns after the clock, 0.4 mW from the core supply). They carry no
-power, because the sign-off adds the 0.4 mW. The register-file views are
+requirements (an 18 x 18 um black box, 50 MHz reference clock, 2 ns setup
+of ``EN`` and ``SEL``, ``CODE`` and ``VALID`` 5 ns after the clock, 0.4 mW
+from the core supply). The figures of that description that each view holds
+are listed below.
+
+.. table:: Sensor views and the figures they hold
+
+   ======================  ======================================================
+   View                    Figures of the description
+   ======================  ======================================================
+   ``tvsensor.lef``        18 x 18 um outline, signal pins on M5, ``VDD`` and
+                           ``VSS`` on M6, obstructions M1 to M4
+   ``tvsensor_ss.lib``,    2 ns setup of ``EN`` and ``SEL`` to ``CLK``, ``CODE``
+   ``_tt.lib``,            and ``VALID`` 5 ns after ``CLK``, the same at every
+   ``_ff.lib``             corner; no power, because the sign-off adds 0.4 mW
+   ``tvsensor_model.sv``,  conversion of 16 ``CLK`` periods, ``VALID`` for one
+   ``tvsensor_pkg.sv``     period with the new ``CODE``
+   ======================  ======================================================
+
+The description gives one set of figures, so the three Liberty files differ
+only in name. The register-file views are
 those of the ASAP7 platform, whose Liberty is typical only, so every timing
 figure through a register file is an estimate.
 
@@ -109,16 +127,16 @@ registers, and each file names the clock pin of the register nearest that
 mean with ``-reference_pin``. The register differs by corner, as the mean
 does, so a file serves its own corner only. The mean arrival of each clock,
 with the budgets' ``BUFx4_ASAP7_75t_R`` driver on the clock port, is listed
-below.
+below for the layout of run 6, the closure run (record ``closure``).
 
 .. table:: Mean clock arrival at the registers (ps)
 
    ==========  ======  ======  ======
    Clock       SS      TT      FF
    ==========  ======  ======  ======
-   clk         234.7   175.8   143.5
-   pclk        178.3   127.9   100.5
-   sens_clk    146.1   105.3   83.0
+   clk         239.9   180.9   148.1
+   pclk        178.3   128.0   100.7
+   sens_clk    137.4   98.7    77.4
    ==========  ======  ======  ======
 
 OpenSTA takes the reference register's latency on the side of the data,
@@ -155,9 +173,9 @@ usual cell-delay derates of 0.95 early and 1.05 late to the instance. These
 reach the delay arcs and leave the checks alone. Timed so, in a top of its
 own with the block's budgets, drivers and loads, each model gives the flat
 block's worst slack of every port group within 0.6 ps at its corner, and
-its clock tree figures within 0.2 ps (``make check_handoff_models``). The
-APB address inputs are the exception, where the model has up to 4.3 ps
-less setup slack and, at single ports, up to 16.6 ps less hold slack than
+its clock tree figures within 1.0 ps (``make check_handoff_models``). The
+APB address inputs are the exception, where the model has up to 4.7 ps
+less setup slack and, at single ports, up to 25.0 ps less hold slack than
 the flat block. The model follows the layout tool's timer there, whose
 delays of some complex gates differ from those of the sign-off's.
 
@@ -177,19 +195,19 @@ an ideal edge at the port, are listed below.
    ==========  ======  ===============  ===============  ===================
    Clock       Corner  Earliest (min)   Latest (max)     Register mean, flat
    ==========  ======  ===============  ===============  ===================
-   clk         SS      206.1            252.2            222.7
-   clk         TT      155.1            191.8            168.2
-   clk         FF      126.5            158.9            138.2
-   pclk        SS      144.6            169.7            154.6
-   pclk        TT      107.0            124.5            114.0
-   pclk        FF      85.3             99.3             91.2
-   sens_clk    SS      116.5            130.3            123.9
-   sens_clk    TT      85.9             98.1             92.1
-   sens_clk    FF      68.7             80.5             74.1
+   clk         SS      217.6            256.5            229.8
+   clk         TT      163.3            193.8            174.4
+   clk         FF      131.7            159.2            143.5
+   pclk        SS      145.9            168.3            155.8
+   pclk        TT      107.5            123.5            114.6
+   pclk        FF      86.1             99.8             91.7
+   sens_clk    SS      104.6            118.3            112.0
+   sens_clk    TT      77.9             90.0             83.8
+   sens_clk    FF      62.8             74.0             67.7
    ==========  ======  ===============  ===============  ===================
 
 The latest ``clk`` sink is the clock pin of a register file of the rate
-engine, about 12 ps after the latest register at SS.
+engine. The figures are those of run 6.
 
 5 Clocks and resets
 ===================
@@ -227,11 +245,40 @@ falls is dropped by the core, and ``PAUSE_HOLD`` then still reads 1.
 =======
 
 The supply pins ``VDD`` and ``VSS`` are on M9 straps across the block. The
-block's own static IR drop is measured from those pins and is part of the
-chip's 3% budget per rail, so the chip grid above must stay within what is
-left. The figures rest on the register-file and sensor power stated in the
-requirements, 2.5 mW for each 128x64 file, 1.5 mW for each 64x64 file and
-0.4 mW for the sensor, and are estimates.
+block's own static IR drop is measured from those pins with the supplies
+ideal there, and the chip grid's drop to the pins adds to it. The 3% limit
+per rail and the 1.5% limit at the sensor's supply pins therefore cover the
+two levels together. The block's figures are listed below.
+
+.. table:: Measured block figures, run 6 (record ``closure``)
+
+   ====================================  ====================  ===========================
+   Figure                                Value                 Source
+   ====================================  ====================  ===========================
+   Static IR drop, ``VDD``               0.93% (6.49 mV)       sign-off ``ir``, TT, 0.70 V
+   Static IR drop, ``VSS``               0.87% (6.10 mV)       sign-off ``ir``
+   IR drop at the sensor pins, ``VDD``   0.083% (0.58 mV)      ``make check_sensor_ir``
+   IR drop at the sensor pins, ``VSS``   0.036% (0.25 mV)      ``make check_sensor_ir``
+   Cells in the sensor's 4 um ring       0                     ``make check_sensor_ring``
+   M1 to M4 signal shapes over the ring  0                     ``make check_sensor_ring``
+   Power at TT on the workload           67.0 mW               sign-off ``power``
+   of which register files and sensor    43.6 mW               stated macro power
+   of which clock network                4.7 mW                sign-off ``power``
+   ``clk`` insertion, SS                 231.4 to 256.8 ps     ``make check_clock``
+   ``clk`` insertion, FF                 137.7 to 158.3 ps     ``make check_clock``
+   ====================================  ====================  ===========================
+
+The block's share of the 3% is taken as 1% on each rail, which leaves 2% to
+the chip grid from the bumps to the block's M9 pins. Near the sensor, at
+the block's centre, the chip grid's drop must stay under 1.4% on each rail,
+so that the sum at the sensor's pins stays under 1.5%.
+
+The IR and power figures rest on the register-file and sensor power stated
+in the requirements, 2.5 mW for each 128x64 file, 1.5 mW for each 64x64
+file and 0.4 mW for the sensor, and are estimates. The clock insertion
+figures are those of the flow's clock report, from the ``clk`` port to the
+register and macro clock pins with extracted parasitics. The chip balances
+``clk`` to the mean arrival of section 3.
 
 8 Test
 ======

@@ -32,6 +32,13 @@ that decided something is linked in the last column.
    3     f522723   3           sign-off     +33.7    0        +2.0      0         0      50,976  13,269    first_signoff
    4     ca86a61   3           sign-off     +33.7    0        +2.0      0         0      50,976  13,269    first_signoff
    5     9245437   3           sign-off     +33.7    0        +2.0      0         0      50,976  13,269    first_signoff
+   6     0431e1a   3           placement    >= 0     0        +9.89     n/a       n/a    48,127  13,048    closure
+   6     0431e1a   3           clock tree   +26.02   0        +9.20     n/a       n/a    50,470  13,350    closure
+   6     0431e1a   3           global rte   +18.94   0        +5.27     0         n/a    50,495  13,353    closure
+   6     0431e1a   3           detail rte   +22.12   0        +4.57     0         0      50,495  13,353    closure
+   6     0431e1a   3           ECO          +22.10   0        +8.82     0         0      51,552  13,433    closure
+   6     0431e1a   3           sign-off     +29.5    0        +8.3      0         0      51,552  13,312    closure
+   7     e7d548a   3           sign-off     +29.5    0        +8.3      0         0      51,552  13,312    release
    ====  ========  ==========  ===========  =======  =======  ========  ========  =====  ======  ========  =========================
 
 Runs that decided something outside the layout are recorded too. Run 2
@@ -50,3 +57,18 @@ It rebuilt every stage, gave the same figures as run 3, and ended with
 against run 4. The measurement scripts, the clock report, the scan shift
 check and the four-state check all passed, so the design is signed off at
 that commit.
+
+Run 6 is ``make signoff THREADS=4`` with ``--record`` in the working
+checkout of commit 0431e1a, after the fix of fault C3, the narrowing of the
+timing exceptions and the hold repair against the sign-off's port
+reference. It rebuilt every stage from synthesis on the frozen outline and
+ended with ``SIGNOFF PASS krosnova_cnm: 28 passed``, with the record
+written. Placement slack is taken with ideal clocks and reads no negative
+end. Record ``closure`` gives its figures, and ``handoff`` its hand-off
+checks.
+
+Run 7 is ``make signoff THREADS=4`` on a clean checkout of commit e7d548a,
+followed by ``signoff run --release`` on the same build. It rebuilt the
+layout of run 6 byte for byte, both sign-offs ended with ``SIGNOFF PASS``,
+and every own check passed, so commit e7d548a is release 1.0 (record
+``release``).

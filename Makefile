@@ -596,6 +596,60 @@ check_abstract_case:
 	fi
 
 # ----------------------------------------------------------------------------
+# Release 1.1 functional ECO
+# ----------------------------------------------------------------------------
+
+# The ECO changes a copy of the sources by the patches in eco/eco1 and
+# changes the 1.0 layout by a script, so the 1.0 sources and layout stay as
+# they are.
+ECO1_DIR        := $(BUILD)/eco1
+ECO1_SRC        := $(ECO1_DIR)/src
+ECO1_PATCHES    := $(sort $(wildcard eco/eco1/*.patch))
+ECO1_DESIGN     := $(ECO1_DIR)/design.json
+ECO1_FUNC_SDC   := $(ECO1_SRC)/constraints/func.sdc
+ECO1_SYNTH_DIR  := $(ECO1_DIR)/synth
+ECO1_NETLIST    := $(ECO1_SYNTH_DIR)/$(TOP).v
+ECO1_CONFIG     := signoff/$(TOP)_eco1.toml
+ECO1_SIGNOFF    = $(SIGNOFF) run $(ECO1_CONFIG) -D build=$(BUILD) -j $(THREADS)
+ECO1_RTL_FILES   = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO1_DESIGN)"))["files"]))')
+SOURCE_FILES    := design.json $(wildcard rtl/*.sv tb/*.sv model/*.sv constraints/*.sdc)
+
+.PHONY: eco1_sources eco1_synth eco1_bench
+
+eco1_sources: $(ECO1_DESIGN)
+eco1_synth: $(ECO1_NETLIST)
+
+$(ECO1_DIR)/sources.stamp: FORCE
+	@scripts/stamp.sh $@ $(SOURCE_FILES) $(ECO1_PATCHES) scripts/relocate_design.py
+
+$(ECO1_DESIGN): $(ECO1_DIR)/sources.stamp
+	@$(call require,ECO1_PATCHES,eco1: eco/eco1 holds no patch)
+	@echo "eco1: $(ECO1_SRC)"
+	@rm -rf $(ECO1_SRC) $@
+	@mkdir -p $(ECO1_SRC)
+	@cp -r rtl tb model constraints design.json $(ECO1_SRC)/
+	@for patch in $(ECO1_PATCHES); do \
+		patch -p1 --quiet --forward --no-backup-if-mismatch -d $(ECO1_SRC) <$$patch || { echo "eco1: $$patch does not apply"; exit 1; }; \
+	done
+	@python3 scripts/relocate_design.py $(ECO1_SRC)/design.json $(ECO1_SRC) $@
+
+# Synthesis of the patched sources, which the ECO's netlist is proved equal
+# to
+$(ECO1_SYNTH_DIR)/inputs.stamp: $(ECO1_DESIGN) $(REGFILE_LIBS) FORCE
+	@scripts/stamp.sh $@ $(ECO1_DESIGN) $(ECO1_RTL_FILES) $(CELL_LIBS_SLOW) $(MACRO_LIBS_SLOW) \
+		$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(ECO1_FUNC_SDC) tools/synth.tcl tools/tools.mk -- '$(DONT_USE)'
+
+$(ECO1_NETLIST): RTL_FILES = $(ECO1_RTL_FILES)
+$(ECO1_NETLIST): FUNC_SDC = $(ECO1_FUNC_SDC)
+$(ECO1_NETLIST): $(ECO1_SYNTH_DIR)/inputs.stamp
+	@echo "eco1 synth: $(ECO1_SYNTH_DIR)"
+	@rm -rf $@ $(ECO1_SYNTH_DIR)/stages
+	@$(call synthesize,$(ECO1_SYNTH_DIR),$(ECO1_SYNTH_DIR)/synth.log) || { tail -n 40 $(ECO1_SYNTH_DIR)/synth.log; exit 1; }
+
+eco1_bench: $(ECO1_DESIGN)
+	$(ECO1_SIGNOFF) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/eco1_bench
+
+# ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 

@@ -12,8 +12,9 @@ the switch. It counts the bytes that arrive at and leave each of 512 queues,
 runs a proportional-integral fair-rate update for every queue once a sweep,
 marks departing packets with Congestion Experienced (CE) at a probability
 derived from the fair rate, and issues PFC XOFF and XON events per port and
-class. This document states what is seen at the ports and registers, to the
-cycle where a testbench needs it. The implementation is described in the
+class. This document states what is seen at the ports and registers of
+release 1.1, to the cycle where a testbench needs it. Section 7 lists how
+release 1.1 differs from release 1.0. The implementation is described in the
 Krosnova-CNM design plan.
 
 1 Conventions
@@ -82,7 +83,9 @@ flat vectors in which lane ``i`` occupies bits ``[W*i +: W]``.
 
 In functional mode ``scan_en`` and ``test_mode`` are held at 0. The scan
 chains exist only in the netlist after scan insertion, and in the RTL
-``scan_out`` is driven low.
+``scan_out`` is driven low. In the netlist each ``scan_out`` bit is the last
+register of its chain gated by ``scan_en``, so that it is also 0 whenever
+``scan_en`` is 0.
 
 3 Core timeline
 ===============
@@ -297,11 +300,40 @@ reset or ``ENABLE`` rises, use channel 0 (temperature), and odd-numbered ones
 use the ``CHANNEL`` field. Each result is stored as the latest code of the
 channel that produced it, with ``VALID`` set.
 
-``temp_alarm`` is registered in ``sens_clk``. It sets when a channel 0 code
-is at or above ``ALARM_THRESHOLD``, clears when a channel 0 code is below
-it, and ignores the codes of other channels. It is therefore refreshed at
-least once every two conversions. A conversion takes the sensor's stated
-conversion time of 16 ``sens_clk`` periods plus three periods of sequencing.
+``temp_alarm`` is registered in ``sens_clk`` and changes only when a channel
+0 code is stored, at the ``sens_clk`` edge that stores it. The codes of other
+channels leave it unchanged. With ``T`` the ``ALARM_THRESHOLD`` in force in
+the sensor domain, a stored channel 0 code ``c`` sets or clears the alarm as
+the table below states.
+
+.. table:: Alarm update on a channel 0 code
+
+   ===========================  ==============  =================
+   Code                         Alarm was 0     Alarm was 1
+   ===========================  ==============  =================
+   ``c >= T``                   becomes 1       stays 1
+   ``T - 64 <= c < T``          stays 0         stays 1
+   ``c < T - 64``               stays 0         becomes 0
+   ===========================  ==============  =================
+
+The clear level ``T - 64`` is fixed and has no register field. A code that
+sits at the threshold, or moves by less than 64 around it, therefore sets the
+alarm once and never clears it. With ``T`` below 64 no code is below the
+clear level, so a set alarm stays set until the sensor domain is reset.
+
+A new ``ALARM_THRESHOLD`` takes effect in the sensor domain as section 6.3
+states. It does not change the alarm by itself: the next channel 0 code is
+compared with the new ``T`` by the table above, so an alarm that is set when
+``T`` is raised clears only at a code below the new ``T - 64``.
+
+A sensor domain reset clears ``temp_alarm`` at the edge at which it takes
+hold (section 6.4). After the reset the alarm is 0 until a channel 0 code at
+or above ``T`` is stored. ``STATUS.ALARM`` is a synchronized copy of
+``temp_alarm`` (section 4.2) and follows it through every change above.
+
+Channel 0 is read at least once every two conversions. A conversion takes
+the sensor's stated conversion time of 16 ``sens_clk`` periods plus three
+periods of sequencing.
 
 6 Clock domains and configuration transfer
 ==========================================
@@ -418,3 +450,21 @@ Where two requests meet on one address or resource the outcome is as listed.
    A sensor register access in the first cycle after     Completes normally.
    ``SENSOR_READY`` rises
    ====================================================  ==================================================
+
+7 Changes from release 1.0
+==========================
+
+Release 1.1 changes the two behaviours listed below. Ports, registers,
+reset values and every other timing are those of release 1.0.
+
+.. table:: Changes from release 1.0
+
+   ===============  ==========================================  ==========================================
+   Item             Release 1.0                                 Release 1.1
+   ===============  ==========================================  ==========================================
+   ``temp_alarm``   Follows every channel 0 code: 1 at or       Sets at or above ``ALARM_THRESHOLD``,
+                    above ``ALARM_THRESHOLD``, 0 below it       clears below ``ALARM_THRESHOLD - 64``
+                                                                (section 5)
+   ``scan_out``     Last register of each chain, in every mode  Last register of each chain while
+                                                                ``scan_en`` is 1, otherwise 0 (section 2)
+   ===============  ==========================================  ==========================================

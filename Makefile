@@ -8,6 +8,7 @@ BUILD   ?= build/$(TOP)
 THREADS ?= 4
 
 include tools/tools.mk
+include tools/eco1.mk
 
 .DELETE_ON_ERROR:
 .PHONY: all versions views synth floorplan place cts route finish final handoff equiv early check_floorplan check_floorplan_case bench signoff ci clean FORCE
@@ -639,6 +640,8 @@ $(ECO1_SYNTH_DIR)/inputs.stamp: $(ECO1_DESIGN) $(REGFILE_LIBS) FORCE
 	@scripts/stamp.sh $@ $(ECO1_DESIGN) $(ECO1_RTL_FILES) $(CELL_LIBS_SLOW) $(MACRO_LIBS_SLOW) \
 		$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(ECO1_FUNC_SDC) tools/synth.tcl tools/tools.mk -- '$(DONT_USE)'
 
+# The synthesis macro reads RTL_FILES and FUNC_SDC, so both are set for this
+# recipe alone. Its prerequisites build nothing of 1.0.
 $(ECO1_NETLIST): RTL_FILES = $(ECO1_RTL_FILES)
 $(ECO1_NETLIST): FUNC_SDC = $(ECO1_FUNC_SDC)
 $(ECO1_NETLIST): $(ECO1_SYNTH_DIR)/inputs.stamp
@@ -646,8 +649,86 @@ $(ECO1_NETLIST): $(ECO1_SYNTH_DIR)/inputs.stamp
 	@rm -rf $@ $(ECO1_SYNTH_DIR)/stages
 	@$(call synthesize,$(ECO1_SYNTH_DIR),$(ECO1_SYNTH_DIR)/synth.log) || { tail -n 40 $(ECO1_SYNTH_DIR)/synth.log; exit 1; }
 
+# ECO layout, built from the 1.0 final database
+ECO1_STAGE   := 13_eco1
+ECO1_DB      := $(PNR_DIR)/$(ECO1_STAGE).odb
+ECO1_DEF     := $(PNR_DIR)/$(ECO1_STAGE).def
+ECO1_FINAL_NETLIST := $(PNR_DIR)/$(ECO1_STAGE).v
+
+# Equivalence of the ECO netlist with the patched RTL. scan_out stays in
+# both, so the proof also shows it low in functional mode.
+ECO1_EQUIV_DIR := $(ECO1_DIR)/equiv
+
+.PHONY: eco1_equiv eco1_xcheck
+
+eco1_equiv: $(ECO1_EQUIV_DIR)/passed
+
+$(ECO1_EQUIV_DIR)/inputs.stamp: $(ECO1_DB) $(ECO1_DESIGN) $(NETLIST) FORCE
+	@scripts/stamp.sh $@ $(ECO1_DB) $(ECO1_DESIGN) $(ECO1_RTL_FILES) $(CELL_LIBS_SLOW) $(MACRO_LIBS_SLOW) \
+		tools/equivalence.yaml tools/tools.mk tools/eco1.mk scripts/export_netlist.tcl
+
+$(ECO1_EQUIV_DIR)/passed: $(ECO1_EQUIV_DIR)/inputs.stamp
+	@echo "eco1 equiv: $(ECO1_EQUIV_DIR)"
+	@rm -rf $@ $(ECO1_EQUIV_DIR)/in
+	@mkdir -p $(ECO1_EQUIV_DIR)/in
+	@$(call export_netlist,$(ECO1_DB),$(ECO1_EQUIV_DIR)/in/placed.v,,$(ECO1_EQUIV_DIR)/export.log) || { tail -n 20 $(ECO1_EQUIV_DIR)/export.log; exit 1; }
+	@$(call equivalence_reference_all_ports,$(ECO1_EQUIV_DIR),$(ECO1_EQUIV_DIR)/reference.log,$(ECO1_RTL_FILES)) || { tail -n 20 $(ECO1_EQUIV_DIR)/reference.log; exit 1; }
+	@$(call equivalence_job,$(ECO1_EQUIV_DIR),$(SYNTH_DIR)/stages)
+	@$(call equivalence,$(ECO1_EQUIV_DIR),$(ECO1_EQUIV_DIR)/equivalence.log) || { tail -n 20 $(ECO1_EQUIV_DIR)/equivalence.log; exit 1; }
+	@tail -n 2 $(ECO1_EQUIV_DIR)/equivalence.log
+	@touch $@
+
+# The four-state reset check on the patched RTL and the ECO netlist
+ECO1_CHECK_DIR := $(ECO1_DIR)/checks
+
+eco1_xcheck: $(ECO1_DESIGN) $(ECO1_DB) $(GATE_MODELS)
+	@echo "eco1 xcheck: RTL"
+	@$(call rtl_run,$(ECO1_CHECK_DIR)/xcheck_rtl,reset_xcheck_tb,xcheck,$(ECO1_RTL_FILES) $(XCHECK_FILES))
+	@echo "eco1 xcheck: $(ECO1_FINAL_NETLIST)"
+	@$(call gate_run,$(ECO1_CHECK_DIR)/xcheck_gates,reset_xcheck_tb,xcheck,$(GATE_MODELS) $(ECO1_FINAL_NETLIST) tests/xcheck/reset_xcheck_tb.sv)
+
 eco1_bench: $(ECO1_DESIGN)
 	$(ECO1_SIGNOFF) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/eco1_bench
+
+eco1_ci_bench: $(ECO1_DESIGN)
+	$(ECO1_SIGNOFF) --only lock,design,bench --out $(BUILD)/signoff/eco1_ci_bench
+
+# ----------------------------------------------------------------------------
+# Sign-off of release 1.1
+# ----------------------------------------------------------------------------
+
+ECO1_SIGNOFF_OUT ?= $(BUILD)/signoff/eco1
+ECO1_MEASURE_DIR := $(ECO1_DIR)/measure
+
+.PHONY: eco1_signoff eco1_checks eco1_measure eco1_layout_checks eco1_report_checks
+
+# The sign-off run, then the project's own checks on the ECO layout. Every
+# step runs, and the target fails if any of them failed.
+eco1_signoff: $(ECO1_DB) $(ECO1_NETLIST) eco1_handoff eco1_equiv
+	@status=0; \
+	$(ECO1_SIGNOFF) $(SIGNOFF_ARGS) --out $(ECO1_SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory --keep-going eco1_checks || status=1; \
+	exit $$status
+
+eco1_checks: eco1_measure eco1_layout_checks eco1_xcheck check_eco1_handoff eco1_report_checks
+
+# Each sub-make below names only the ECO's files, and its targets build
+# nothing of 1.0 with them.
+eco1_measure:
+	@$(MAKE) --no-print-directory --keep-going check_vt_share check_sensor_ring check_sensor_ir \
+		FINAL_DEF=$(ECO1_DEF) SIGNOFF_OUT=$(ECO1_SIGNOFF_OUT) MEASURE_DIR=$(ECO1_MEASURE_DIR)
+
+eco1_layout_checks: $(ECO1_DB)
+	@$(MAKE) --no-print-directory --keep-going check_clock scan_check \
+		FINAL_DB=$(ECO1_DB) FINAL_DEF=$(ECO1_DEF) SCAN_NETLIST=$(ECO1_FINAL_NETLIST) \
+		MEASURE_DIR=$(ECO1_MEASURE_DIR) CHECK_DIR=$(ECO1_CHECK_DIR)
+
+# These two read the layout and the run and have no prerequisites, so the
+# patched constraints can be passed to them.
+eco1_report_checks:
+	@$(MAKE) --no-print-directory --keep-going report_exceptions report_paths \
+		FINAL_DB=$(ECO1_DB) FINAL_DEF=$(ECO1_DEF) FUNC_SDC=$(ECO1_FUNC_SDC) SIGNOFF_OUT=$(ECO1_SIGNOFF_OUT) \
+		EXCEPTIONS_DIR=$(ECO1_DIR)/exceptions PATHS_DIR=$(ECO1_DIR)/paths
 
 # ----------------------------------------------------------------------------
 # Sign-off
@@ -661,10 +742,15 @@ early: $(PLACED_DB)
 
 # The whole sign-off, then the project's own checks of what it does not
 # measure. Every step runs, and the target fails if any of them failed.
+# Release 1.0 first, then the ECO of release 1.1 on its layout.
+# SIGNOFF_ARGS passes more options to both runs, such as --record.
+SIGNOFF_ARGS ?=
+
 signoff: final handoff equiv check_floorplan
 	@status=0; \
-	$(SIGNOFF_RUN) --out $(SIGNOFF_OUT) || status=1; \
+	$(SIGNOFF_RUN) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory --keep-going measure check_clock scan_check xcheck check_handoff report_exceptions report_exceptions_case report_paths || status=1; \
+	$(MAKE) --no-print-directory eco1_signoff || status=1; \
 	exit $$status
 
 # Clock skew and insertion of the final layout at SS and FF
@@ -679,7 +765,7 @@ check_clock_case: $(FINAL_DB)
 # The continuous integration run: every step is tried, and a step whose
 # input failed is left out.
 ci:
-	$(MAKE) --no-print-directory --keep-going versions bench equiv early check_floorplan check_floorplan_case \
+	$(MAKE) --no-print-directory --keep-going versions bench eco1_ci_bench equiv early check_floorplan check_floorplan_case \
 		check_utilization check_utilization_case scan_check scan_check_case xcheck xcheck_case
 
 versions:

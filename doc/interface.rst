@@ -300,9 +300,9 @@ reset or ``ENABLE`` rises, use channel 0 (temperature), and odd-numbered ones
 use the ``CHANNEL`` field. Each result is stored as the latest code of the
 channel that produced it, with ``VALID`` set.
 
-``temp_alarm`` is registered in ``sens_clk`` and changes only when a channel
-0 code is stored, at the ``sens_clk`` edge that stores it. The codes of other
-channels leave it unchanged. With ``T`` the ``ALARM_THRESHOLD`` in force in
+``temp_alarm`` is registered in ``sens_clk``. Apart from a sensor domain
+reset, it changes only when a channel 0 code is stored, at the ``sens_clk``
+edge that stores it. The codes of other channels leave it unchanged. With ``T`` the ``ALARM_THRESHOLD`` in force in
 the sensor domain, a stored channel 0 code ``c`` sets or clears the alarm as
 the table below states.
 
@@ -318,13 +318,15 @@ the table below states.
 
 The clear level ``T - 64`` is fixed and has no register field. A code that
 sits at the threshold, or moves by less than 64 around it, therefore sets the
-alarm once and never clears it. With ``T`` below 64 no code is below the
-clear level, so a set alarm stays set until the sensor domain is reset.
+alarm once and never clears it. With ``T`` of 64 or less no code is below
+the clear level, so a set alarm stays set until the sensor domain is reset.
 
 A new ``ALARM_THRESHOLD`` takes effect in the sensor domain as section 6.3
 states. It does not change the alarm by itself: the next channel 0 code is
 compared with the new ``T`` by the table above, so an alarm that is set when
-``T`` is raised clears only at a code below the new ``T - 64``.
+``T`` is raised clears only at a code below the new ``T - 64``. A code
+stored at the edge at which the sensor domain captures a new set is compared
+with the ``T`` in force before that edge.
 
 A sensor domain reset clears ``temp_alarm`` at the edge at which it takes
 hold (section 6.4). After the reset the alarm is 0 until a channel 0 code at
@@ -449,13 +451,17 @@ Where two requests meet on one address or resource the outcome is as listed.
    A record in the first cycle after ``S0 - 1``          Counted in interval 0.
    A sensor register access in the first cycle after     Completes normally.
    ``SENSOR_READY`` rises
+   A channel 0 code stored at the ``sens_clk`` edge      The alarm is updated with the threshold in force
+   that captures a new sensor set                        before that edge.
    ====================================================  ==================================================
 
 7 Changes from release 1.0
 ==========================
 
 Release 1.1 changes the two behaviours listed below. Ports, registers,
-reset values and every other timing are those of release 1.0.
+reset values and every other timing are those of release 1.0. Because
+``scan_out`` is constant in functional mode, the functional timing views of
+release 1.1 have no arcs to it, and the shift-mode views carry them.
 
 .. table:: Changes from release 1.0
 

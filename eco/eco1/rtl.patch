@@ -25,8 +25,8 @@
 +
 +  logic above_clear;
 +
-+  // The sum has a 13th bit, so a threshold below 64 has no code under its
-+  // clear level and a set alarm then holds until the sensor domain resets.
++  // The sum has a 13th bit, so a threshold of 64 or less has no code under
++  // its clear level and a set alarm then holds until the sensor domain resets.
 +  assign above_clear = {1'b0, code} + HYSTERESIS >= {1'b0, threshold};
 +
 +  assign next = set_next || (!rst && alarm && above_clear);

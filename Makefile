@@ -641,19 +641,76 @@ $(ECO1_SYNTH_DIR)/inputs.stamp: $(ECO1_DESIGN) $(REGFILE_LIBS) FORCE
 		$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(ECO1_FUNC_SDC) tools/synth.tcl tools/tools.mk -- '$(DONT_USE)'
 
 # The synthesis macro reads RTL_FILES and FUNC_SDC, so both are set for this
-# recipe alone. Its prerequisites build nothing of 1.0.
-$(ECO1_NETLIST): RTL_FILES = $(ECO1_RTL_FILES)
-$(ECO1_NETLIST): FUNC_SDC = $(ECO1_FUNC_SDC)
+# recipe alone.
+$(ECO1_NETLIST): private RTL_FILES = $(ECO1_RTL_FILES)
+$(ECO1_NETLIST): private FUNC_SDC = $(ECO1_FUNC_SDC)
 $(ECO1_NETLIST): $(ECO1_SYNTH_DIR)/inputs.stamp
 	@echo "eco1 synth: $(ECO1_SYNTH_DIR)"
 	@rm -rf $@ $(ECO1_SYNTH_DIR)/stages
 	@$(call synthesize,$(ECO1_SYNTH_DIR),$(ECO1_SYNTH_DIR)/synth.log) || { tail -n 40 $(ECO1_SYNTH_DIR)/synth.log; exit 1; }
 
-# ECO layout, built from the 1.0 final database
-ECO1_STAGE   := 13_eco1
-ECO1_DB      := $(PNR_DIR)/$(ECO1_STAGE).odb
-ECO1_DEF     := $(PNR_DIR)/$(ECO1_STAGE).def
+# ECO layout, built from the 1.0 final database. The start is named apart
+# from FINAL_DB, which the checks below set to the ECO database.
+ECO1_START_DB      := $(PNR_DIR)/12_eco.odb
+ECO1_STAGE         := 13_eco1
+ECO1_DB            := $(PNR_DIR)/$(ECO1_STAGE).odb
+ECO1_DEF           := $(PNR_DIR)/$(ECO1_STAGE).def
 ECO1_FINAL_NETLIST := $(PNR_DIR)/$(ECO1_STAGE).v
+
+# The layout change starts from the 1.0 database. A script finds the
+# boundary of the changed cone there and writes a wrapper that fits the
+# cone's ports to the nets it found, the cone alone is synthesized from the
+# patched RTL, and the stage splices it in and gates the scan outputs.
+ECO1_CONE_DIR  := $(ECO1_DIR)/cone
+ECO1_BOUNDARY  := $(ECO1_CONE_DIR)/boundary.tcl
+ECO1_WRAPPER   := $(ECO1_CONE_DIR)/eco1_alarm_cone.sv
+ECO1_CONE      := $(ECO1_CONE_DIR)/eco1_alarm_cone.v
+ECO1_CONE_RTL  := $(ECO1_SRC)/rtl/cnm_alarm_hold.sv
+ECO1_SHIFT_SDC := $(ECO1_SRC)/constraints/shift.sdc
+
+.PHONY: eco1_layout
+
+eco1_layout: $(ECO1_DB)
+
+$(ECO1_CONE_DIR)/find.stamp: $(ECO1_START_DB) FORCE
+	@scripts/stamp.sh $@ $(ECO1_START_DB) $(SCAN_REPORT) flow/setup.tcl flow/eco1_find.tcl
+
+$(ECO1_BOUNDARY): $(ECO1_CONE_DIR)/find.stamp
+	@echo "eco1 find: $(ECO1_CONE_DIR)"
+	@mkdir -p $(LOG_DIR)
+	@rm -f $@ $(ECO1_WRAPPER)
+	@ECO1_CONE_DIR=$(ECO1_CONE_DIR) $(call layout,flow/eco1_find.tcl,$(LOG_DIR)/$(ECO1_STAGE)_find.log) || { tail -n 20 $(LOG_DIR)/$(ECO1_STAGE)_find.log; exit 1; }
+	@test -s $@ -a -s $(ECO1_WRAPPER) || { echo "eco1 find: flow/eco1_find.tcl wrote no $@ and wrapper"; exit 1; }
+
+$(ECO1_WRAPPER): $(ECO1_BOUNDARY) ;
+
+$(ECO1_CONE_DIR)/cone.stamp: $(ECO1_DESIGN) $(ECO1_BOUNDARY) FORCE
+	@scripts/stamp.sh $@ $(ECO1_CONE_RTL) $(ECO1_WRAPPER) $(CELL_LIBS_SLOW) $(TECH_LEF) $(CELL_LEFS) \
+		tools/synth_cone.tcl tools/eco1.mk -- '$(DONT_USE)'
+
+$(ECO1_CONE): $(ECO1_CONE_DIR)/cone.stamp
+	@echo "eco1 cone: $@"
+	@rm -f $@
+	@$(call synthesize_cone,$(ECO1_CONE_DIR),eco1_alarm_cone,$(ECO1_CONE_RTL) $(ECO1_WRAPPER),$(ECO1_CONE_DIR)/synth.log) || { tail -n 20 $(ECO1_CONE_DIR)/synth.log; exit 1; }
+	@test -s $@ || { echo "eco1 cone: synthesis wrote no $@"; exit 1; }
+
+# The stage times the patched functional constraints. They are private to
+# the stage, so that the 1.0 stages that it depends on keep their own.
+$(PNR_DIR)/$(ECO1_STAGE).stamp: $(ECO1_START_DB) $(ECO1_CONE) FORCE
+	@scripts/stamp.sh $@ $(ECO1_START_DB) $(ECO1_BOUNDARY) $(ECO1_CONE) flow/setup.tcl flow/eco1.tcl \
+		$(ECO1_FUNC_SDC) $(ECO1_SHIFT_SDC) $(MACRO_LIBS_SLOW) $(MACRO_LEFS)
+
+$(ECO1_DB): private FUNC_SDC = $(ECO1_FUNC_SDC)
+$(ECO1_DB): private SHIFT_SDC = $(ECO1_SHIFT_SDC)
+$(ECO1_DB): $(PNR_DIR)/$(ECO1_STAGE).stamp
+	@echo "eco1: $@"
+	@mkdir -p $(LOG_DIR)
+	@rm -f $@ $(PNR_DIR)/$(ECO1_STAGE).def
+	@ECO1_BOUNDARY=$(ECO1_BOUNDARY) ECO1_CONE=$(ECO1_CONE) $(call layout,flow/eco1.tcl,$(LOG_DIR)/$(ECO1_STAGE).log) || { tail -n 40 $(LOG_DIR)/$(ECO1_STAGE).log; exit 1; }
+	@for file in $(ECO1_STAGE).def $(ECO1_STAGE).v $(ECO1_STAGE).gds $(ECO1_STAGE).spef; do \
+		test -s $(PNR_DIR)/$$file || { echo "eco1: flow/eco1.tcl wrote no $(PNR_DIR)/$$file"; exit 1; }; \
+	done
+
 
 # Equivalence of the ECO netlist with the patched RTL. scan_out stays in
 # both, so the proof also shows it low in functional mode.

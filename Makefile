@@ -169,13 +169,28 @@ check_floorplan_case: $(PLACED_DB)
 # Hand-off views
 # ----------------------------------------------------------------------------
 
-HANDOFF_DIR     := $(BUILD)/handoff
-HANDOFF_CORNERS := SS TT FF
-HANDOFF_MODES   := func shift
-HANDOFF_FILES   := $(TOP).gds $(TOP).v $(TOP).lef $(TOP).pins model.sdc \
-                   $(foreach mode,$(HANDOFF_MODES),$(foreach corner,ss tt ff,$(TOP)_$(mode)_$(corner).sdc)) \
-                   $(foreach corner,ss tt ff,$(TOP)_$(corner).lib $(TOP)_$(corner).spef) \
-                   tvsensor.lef tvsensor_ss.lib tvsensor_tt.lib tvsensor_ff.lib tvsensor_model.sv tvsensor_pkg.sv
+# The release 1.1 targets below run these with their own layout, folders
+# and constraints.
+HANDOFF_DIR       := $(BUILD)/handoff
+HANDOFF_LOG_DIR   := $(LOG_DIR)
+HANDOFF_FUNC_SDC  := $(FUNC_SDC)
+HANDOFF_SHIFT_SDC := $(SHIFT_SDC)
+HANDOFF_CORNERS   := SS TT FF
+HANDOFF_MODES     := func shift
+
+# Modes with a timing model. The functional files keep their release 1.0
+# names, and another mode's carry its name (model_shift.sdc,
+# krosnova_cnm_shift_ss.lib), as flow/handoff_setup.tcl writes them.
+MODEL_MODES  := func
+model_suffix  = $(if $(filter func,$(1)),,_$(1))
+model_prefix  = $(if $(filter func,$(1)),,$(1)_)
+MODEL_FILES   = $(foreach mode,$(MODEL_MODES),model$(call model_suffix,$(mode)).sdc \
+                $(foreach corner,ss tt ff,$(TOP)$(call model_suffix,$(mode))_$(corner).lib))
+
+HANDOFF_FILES = $(TOP).gds $(TOP).v $(TOP).lef $(TOP).pins $(MODEL_FILES) \
+                $(foreach mode,$(HANDOFF_MODES),$(foreach corner,ss tt ff,$(TOP)_$(mode)_$(corner).sdc)) \
+                $(foreach corner,ss tt ff,$(TOP)_$(corner).spef) \
+                tvsensor.lef tvsensor_ss.lib tvsensor_tt.lib tvsensor_ff.lib tvsensor_model.sv tvsensor_pkg.sv
 
 # Run-time copies of the sequential libraries whose clock gates pass the
 # clock with SE held at 1, for the timing of shift mode
@@ -192,7 +207,8 @@ TIMER := openroad
 
 # $(call timing_session,SCRIPT,LOG)
 timing_session = BUILD='$(BUILD)' \
-	SDC='$(FUNC_SDC)' \
+	SDC='$(HANDOFF_FUNC_SDC)' \
+	SHIFT_SDC='$(HANDOFF_SHIFT_SDC)' \
 	GATE_LIB_DIR='$(GATE_LIB_DIR)' \
 	THREADS='$(THREADS)' \
 	$(TIMER) -no_init -no_splash -threads $(THREADS) -exit $(1) >'$(2)' 2>&1
@@ -205,18 +221,19 @@ endef
 # $(call handoff_step,TOOL_MACRO,SCRIPT,NAME,SETTINGS)
 define handoff_step
 @echo "handoff: $(2) $(3)"
-@$(4) FINAL_STAGE=$(FINAL_STAGE) $(call $(1),flow/$(2).tcl,$(LOG_DIR)/$(2)_$(3).log) || { tail -n 20 $(LOG_DIR)/$(2)_$(3).log; exit 1; }
+@$(4) HANDOFF_DIR='$(HANDOFF_DIR)' MODEL_MODES='$(MODEL_MODES)' FINAL_STAGE=$(FINAL_STAGE) \
+	$(call $(1),flow/$(2).tcl,$(HANDOFF_LOG_DIR)/$(2)_$(3).log) || { tail -n 20 $(HANDOFF_LOG_DIR)/$(2)_$(3).log; exit 1; }
 endef
 
 # Parasitics at each corner, the constraints of each mode, then the timing
-# model at each corner, the abstract and the pin order of the final layout,
-# with its GDS, netlist and the sensor's views.
+# model of each mode and corner, the abstract and the pin order of the
+# final layout, with its GDS, netlist and the sensor's views.
 handoff: $(FINAL_DB) $(GATE_LIBS) $(REGFILE_LIBS)
 	@rm -rf $(HANDOFF_DIR)
-	@mkdir -p $(HANDOFF_DIR) $(LOG_DIR)
+	@mkdir -p $(HANDOFF_DIR) $(HANDOFF_LOG_DIR)
 	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_step,timing_session,handoff_parasitics,$(corner),CORNER=$(corner))$(newline))
 	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_step,timing_session,handoff_sdc,$(mode)_$(corner),MODE=$(mode) CORNER=$(corner))$(newline)))
-	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_step,layout,handoff,$(corner),CORNER=$(corner))$(newline))
+	$(foreach mode,$(MODEL_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_step,layout,handoff,$(call model_prefix,$(mode))$(corner),MODE=$(mode) CORNER=$(corner))$(newline)))
 	@cp $(PNR_DIR)/$(FINAL_STAGE).gds $(HANDOFF_DIR)/$(TOP).gds
 	@cp $(PNR_DIR)/$(FINAL_STAGE).v $(HANDOFF_DIR)/$(TOP).v
 	@cp views/tvsensor.lef views/tvsensor_ss.lib views/tvsensor_tt.lib views/tvsensor_ff.lib views/tvsensor_model.sv views/tvsensor_pkg.sv $(HANDOFF_DIR)/
@@ -500,7 +517,7 @@ report_paths:
 # and build neither.
 
 .PHONY: check_handoff check_handoff_sdc check_handoff_sdc_case check_handoff_models check_handoff_models_case
-.PHONY: check_abstract check_abstract_case
+.PHONY: check_abstract check_abstract_case check_frozen_abstract check_frozen_abstract_case
 
 check_handoff:
 	@$(MAKE) --no-print-directory --keep-going check_handoff_sdc check_handoff_models check_abstract
@@ -509,7 +526,8 @@ check_handoff:
 define port_slack
 @mkdir -p $(MEASURE_DIR)
 @echo "port_slack: $(1) $(2)"
-@CONSTRAINTS=$(3) CORNER=$(2) SPEF=$(HANDOFF_DIR)/$(TOP)_$(call lower,$(2)).spef REPORT=$(MEASURE_DIR)/$(4).tsv FINAL_STAGE=$(FINAL_STAGE) \
+@CONSTRAINTS=$(3) CORNER=$(2) SPEF=$(HANDOFF_DIR)/$(TOP)_$(call lower,$(2)).spef REPORT=$(MEASURE_DIR)/$(4).tsv \
+	HANDOFF_DIR=$(HANDOFF_DIR) FINAL_STAGE=$(FINAL_STAGE) \
 	$(call timing_session,flow/port_slack.tcl,$(MEASURE_DIR)/$(4).log) || { tail -n 20 $(MEASURE_DIR)/$(4).log; exit 1; }
 endef
 
@@ -544,40 +562,54 @@ check_handoff_sdc_case:
 
 MODEL_DIR := $(MEASURE_DIR)/models
 
-# $(call model_view,HANDOFF_FOLDER,CORNER,VIEW,REPORT_PREFIX)
+# $(call model_view,HANDOFF_FOLDER,CORNER,VIEW,REPORT_PREFIX,MODE)
 define model_view
-@echo "check_handoff_models: $(2) $(3)"
-@CORNER=$(2) VIEW=$(3) HANDOFF_DIR=$(1) REPORT=$(4)_$(3).tsv FINAL_STAGE=$(FINAL_STAGE) \
+@echo "check_handoff_models: $(5) $(2) $(3)"
+@MODE=$(5) CORNER=$(2) VIEW=$(3) HANDOFF_DIR=$(1) REPORT=$(4)_$(3).tsv FINAL_STAGE=$(FINAL_STAGE) \
 	$(call timing_session,flow/model_check.tcl,$(4)_$(3).log) || { tail -n 20 $(4)_$(3).log; exit 1; }
 endef
 
-# Each corner's model against flat timing of the routed block, by port
-# group and clock insertion
+# Each model against flat timing of the routed block under the same mode's
+# model constraints, by port group and clock insertion. Every mode is
+# compared, and the target fails if any failed.
 check_handoff_models:
 	@mkdir -p $(MODEL_DIR)
-	$(foreach corner,$(HANDOFF_CORNERS),$(foreach view,flat model,$(call model_view,$(HANDOFF_DIR),$(corner),$(view),$(MODEL_DIR)/$(corner))$(newline)))
-	@python3 scripts/compare_models.py $(foreach corner,$(HANDOFF_CORNERS),--view $(corner) $(MODEL_DIR)/$(corner)_flat.tsv $(MODEL_DIR)/$(corner)_model.tsv) \
-		--report $(MEASURE_DIR)/handoff_models.rpt
+	$(foreach mode,$(MODEL_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(foreach view,flat model,$(call model_view,$(HANDOFF_DIR),$(corner),$(view),$(MODEL_DIR)/$(call model_prefix,$(mode))$(corner),$(mode))$(newline))))
+	@status=0; \
+	$(foreach mode,$(MODEL_MODES),python3 scripts/compare_models.py --mode $(mode) \
+		$(foreach corner,$(HANDOFF_CORNERS),--view $(corner) $(MODEL_DIR)/$(call model_prefix,$(mode))$(corner)_flat.tsv $(MODEL_DIR)/$(call model_prefix,$(mode))$(corner)_model.tsv) \
+		--report $(MEASURE_DIR)/handoff_models$(call model_suffix,$(mode)).rpt || status=1; ) \
+	exit $$status
 
 # The check must fail on a model written with a driving cell on the clock
-# ports, whose delay enters every arc.
-MODEL_CASE_DIR := $(CASE_DIR)/model_clock_driver
+# ports, whose delay enters every arc, in each mode that has a model.
+model_case_dir = $(CASE_DIR)/model_clock_driver$(call model_suffix,$(1))
+model_sdc      = model$(call model_suffix,$(1)).sdc
+
+# A session of another mode than func writes no abstract, so the case's
+# top reads the hand-off's.
+# $(call model_clock_driver,MODE)
+define model_clock_driver
+@test -s $(MODEL_DIR)/$(call model_prefix,$(1))SS_flat.tsv || { echo "check_handoff_models_case: run check_handoff_models first"; exit 1; }
+@rm -rf $(call model_case_dir,$(1))
+@mkdir -p $(call model_case_dir,$(1))
+@sed -f tests/cases/model_clock_driver.sed $(HANDOFF_DIR)/$(call model_sdc,$(1)) >$(call model_case_dir,$(1))/$(call model_sdc,$(1))
+@! cmp -s $(HANDOFF_DIR)/$(call model_sdc,$(1)) $(call model_case_dir,$(1))/$(call model_sdc,$(1)) || { echo "check_handoff_models_case: the edit changed nothing"; exit 1; }
+@ln -s $(realpath $(HANDOFF_DIR)/$(TOP)_ss.spef) $(call model_case_dir,$(1))/$(TOP)_ss.spef
+$(if $(filter-out func,$(1)),@ln -s $(realpath $(HANDOFF_DIR)/$(TOP).lef) $(call model_case_dir,$(1))/$(TOP).lef)
+@MODE=$(1) HANDOFF_DIR=$(call model_case_dir,$(1)) CORNER=SS FINAL_STAGE=$(FINAL_STAGE) \
+	$(call layout,flow/handoff.tcl,$(call model_case_dir,$(1))/handoff.log) || { tail -n 20 $(call model_case_dir,$(1))/handoff.log; exit 1; }
+$(call model_view,$(call model_case_dir,$(1)),SS,model,$(call model_case_dir,$(1))/SS,$(1))
+@if python3 scripts/compare_models.py --mode $(1) --view SS $(MODEL_DIR)/$(call model_prefix,$(1))SS_flat.tsv $(call model_case_dir,$(1))/SS_model.tsv \
+	--report $(call model_case_dir,$(1))/models.rpt >/dev/null; then \
+	echo "check_handoff_models_case: the check passed a $(1) model with the clock driver"; exit 1; \
+elif ! grep 'clk insertion .* FAIL$$' $(call model_case_dir,$(1))/models.rpt; then \
+	echo "check_handoff_models_case: the check stopped without a finding at the clock"; tail -n 20 $(call model_case_dir,$(1))/models.rpt; exit 1; \
+fi
+endef
 
 check_handoff_models_case:
-	@test -s $(MODEL_DIR)/SS_flat.tsv || { echo "check_handoff_models_case: run check_handoff_models first"; exit 1; }
-	@rm -rf $(MODEL_CASE_DIR)
-	@mkdir -p $(MODEL_CASE_DIR)
-	@sed -f tests/cases/model_clock_driver.sed $(HANDOFF_DIR)/model.sdc >$(MODEL_CASE_DIR)/model.sdc
-	@! cmp -s $(HANDOFF_DIR)/model.sdc $(MODEL_CASE_DIR)/model.sdc || { echo "check_handoff_models_case: the edit changed nothing"; exit 1; }
-	@ln -s $(realpath $(HANDOFF_DIR)/$(TOP)_ss.spef) $(MODEL_CASE_DIR)/$(TOP)_ss.spef
-	@HANDOFF_DIR=$(MODEL_CASE_DIR) CORNER=SS FINAL_STAGE=$(FINAL_STAGE) $(call layout,flow/handoff.tcl,$(MODEL_CASE_DIR)/handoff.log) || { tail -n 20 $(MODEL_CASE_DIR)/handoff.log; exit 1; }
-	$(call model_view,$(MODEL_CASE_DIR),SS,model,$(MODEL_CASE_DIR)/SS)
-	@if python3 scripts/compare_models.py --view SS $(MODEL_DIR)/SS_flat.tsv $(MODEL_CASE_DIR)/SS_model.tsv \
-		--report $(MODEL_CASE_DIR)/models.rpt >/dev/null; then \
-		echo "check_handoff_models_case: the check passed a model with the clock driver"; exit 1; \
-	elif ! grep 'clk insertion .* FAIL$$' $(MODEL_CASE_DIR)/models.rpt; then \
-		echo "check_handoff_models_case: the check stopped without a finding at the clock"; tail -n 20 $(MODEL_CASE_DIR)/models.rpt; exit 1; \
-	fi
+	$(foreach mode,$(MODEL_MODES),$(call model_clock_driver,$(mode))$(newline))
 
 ABSTRACT_CHECK = python3 scripts/check_abstract.py --pins $(HANDOFF_DIR)/$(TOP).pins --def $(FINAL_DEF) --tech-lef $(TECH_LEF)
 
@@ -594,6 +626,28 @@ check_abstract_case:
 		echo "check_abstract_case: the check passed a pin on M3"; exit 1; \
 	elif ! grep 'FAIL$$' $(CASE_DIR)/abstract.rpt; then \
 		echo "check_abstract_case: the check stopped without a finding"; cat $(CASE_DIR)/abstract.rpt; exit 1; \
+	fi
+
+# The abstract and the pin order against those of release 1.0, which a
+# later release on the same layout must keep exactly. Run in 1.0's own
+# folder, it compares the files with themselves and fails.
+FROZEN_HANDOFF_DIR := $(BUILD)/handoff
+FROZEN_CHECK        = python3 scripts/check_frozen_abstract.py \
+	--frozen-lef $(FROZEN_HANDOFF_DIR)/$(TOP).lef --frozen-pins $(FROZEN_HANDOFF_DIR)/$(TOP).pins
+
+check_frozen_abstract:
+	@$(FROZEN_CHECK) --lef $(HANDOFF_DIR)/$(TOP).lef --pins $(HANDOFF_DIR)/$(TOP).pins --report $(MEASURE_DIR)/frozen_abstract.rpt
+
+# The check must fail on a copy of the abstract and the pin order with one
+# pin moved along its edge.
+check_frozen_abstract_case:
+	@mkdir -p $(CASE_DIR)
+	@rm -f $(CASE_DIR)/frozen_abstract.rpt
+	@python3 tests/cases/moved_pin.py $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP).pins $(CASE_DIR)/moved_pin.lef $(CASE_DIR)/moved_pin.pins
+	@if $(FROZEN_CHECK) --lef $(CASE_DIR)/moved_pin.lef --pins $(CASE_DIR)/moved_pin.pins --report $(CASE_DIR)/frozen_abstract.rpt >/dev/null; then \
+		echo "check_frozen_abstract_case: the check passed a moved pin"; exit 1; \
+	elif ! grep 'FAIL$$' $(CASE_DIR)/frozen_abstract.rpt; then \
+		echo "check_frozen_abstract_case: the check stopped without a finding"; cat $(CASE_DIR)/frozen_abstract.rpt; exit 1; \
 	fi
 
 # ----------------------------------------------------------------------------
@@ -713,15 +767,17 @@ $(ECO1_DB): $(PNR_DIR)/$(ECO1_STAGE).stamp
 
 
 # Equivalence of the ECO netlist with the patched RTL. scan_out stays in
-# both, so the proof also shows it low in functional mode.
+# both, so the proof also shows it low in functional mode. The hints are
+# those of the patched synthesis: with 1.0's, 147 points were left
+# undecided at the time limit.
 ECO1_EQUIV_DIR := $(ECO1_DIR)/equiv
 
 .PHONY: eco1_equiv eco1_xcheck
 
 eco1_equiv: $(ECO1_EQUIV_DIR)/passed
 
-$(ECO1_EQUIV_DIR)/inputs.stamp: $(ECO1_DB) $(ECO1_DESIGN) $(NETLIST) FORCE
-	@scripts/stamp.sh $@ $(ECO1_DB) $(ECO1_DESIGN) $(ECO1_RTL_FILES) $(CELL_LIBS_SLOW) $(MACRO_LIBS_SLOW) \
+$(ECO1_EQUIV_DIR)/inputs.stamp: $(ECO1_DB) $(ECO1_DESIGN) $(ECO1_NETLIST) FORCE
+	@scripts/stamp.sh $@ $(ECO1_DB) $(ECO1_DESIGN) $(ECO1_RTL_FILES) $(ECO1_NETLIST) $(CELL_LIBS_SLOW) $(MACRO_LIBS_SLOW) \
 		tools/equivalence.yaml tools/tools.mk tools/eco1.mk scripts/export_netlist.tcl
 
 $(ECO1_EQUIV_DIR)/passed: $(ECO1_EQUIV_DIR)/inputs.stamp
@@ -730,7 +786,7 @@ $(ECO1_EQUIV_DIR)/passed: $(ECO1_EQUIV_DIR)/inputs.stamp
 	@mkdir -p $(ECO1_EQUIV_DIR)/in
 	@$(call export_netlist,$(ECO1_DB),$(ECO1_EQUIV_DIR)/in/placed.v,,$(ECO1_EQUIV_DIR)/export.log) || { tail -n 20 $(ECO1_EQUIV_DIR)/export.log; exit 1; }
 	@$(call equivalence_reference_all_ports,$(ECO1_EQUIV_DIR),$(ECO1_EQUIV_DIR)/reference.log,$(ECO1_RTL_FILES)) || { tail -n 20 $(ECO1_EQUIV_DIR)/reference.log; exit 1; }
-	@$(call equivalence_job,$(ECO1_EQUIV_DIR),$(SYNTH_DIR)/stages)
+	@$(call equivalence_job,$(ECO1_EQUIV_DIR),$(ECO1_SYNTH_DIR)/stages)
 	@$(call equivalence,$(ECO1_EQUIV_DIR),$(ECO1_EQUIV_DIR)/equivalence.log) || { tail -n 20 $(ECO1_EQUIV_DIR)/equivalence.log; exit 1; }
 	@tail -n 2 $(ECO1_EQUIV_DIR)/equivalence.log
 	@touch $@
@@ -767,7 +823,7 @@ eco1_signoff: $(ECO1_DB) $(ECO1_NETLIST) eco1_handoff eco1_equiv
 	$(MAKE) --no-print-directory --keep-going eco1_checks || status=1; \
 	exit $$status
 
-eco1_checks: eco1_measure eco1_layout_checks eco1_xcheck check_eco1_handoff eco1_report_checks
+eco1_checks: eco1_measure eco1_layout_checks eco1_xcheck check_eco1_handoff check_eco1_handoff_cases eco1_report_checks
 
 # Each sub-make below names only the ECO's files, and its targets build
 # nothing of 1.0 with them.
@@ -788,6 +844,39 @@ eco1_report_checks:
 		EXCEPTIONS_DIR=$(ECO1_DIR)/exceptions PATHS_DIR=$(ECO1_DIR)/paths
 
 # ----------------------------------------------------------------------------
+# Release 1.1 hand-off
+# ----------------------------------------------------------------------------
+
+# The hand-off targets above, run on the ECO's layout, constraints and
+# sign-off run into folders of their own, with timing models of shift mode
+# besides the functional ones.
+ECO1_HANDOFF_DIR := $(ECO1_DIR)/handoff
+ECO1_HANDOFF      = FINAL_STAGE=$(ECO1_STAGE) \
+	HANDOFF_DIR=$(ECO1_HANDOFF_DIR) \
+	HANDOFF_LOG_DIR=$(ECO1_DIR)/logs \
+	HANDOFF_FUNC_SDC=$(ECO1_FUNC_SDC) \
+	HANDOFF_SHIFT_SDC=$(ECO1_SHIFT_SDC) \
+	MODEL_MODES='func shift' \
+	SIGNOFF_OUT=$(ECO1_SIGNOFF_OUT) \
+	MEASURE_DIR=$(ECO1_DIR)/measure \
+	CASE_DIR=$(ECO1_DIR)/cases
+
+.PHONY: eco1_handoff check_eco1_handoff check_eco1_handoff_cases
+
+eco1_handoff: $(ECO1_DESIGN)
+	@$(MAKE) --no-print-directory $(ECO1_HANDOFF) handoff
+
+# Besides the checks of 1.0, the abstract and the pin order must equal
+# those of 1.0.
+check_eco1_handoff:
+	@$(MAKE) --no-print-directory --keep-going $(ECO1_HANDOFF) \
+		check_handoff_sdc check_handoff_models check_abstract check_frozen_abstract
+
+check_eco1_handoff_cases:
+	@$(MAKE) --no-print-directory --keep-going $(ECO1_HANDOFF) \
+		check_handoff_sdc_case check_handoff_models_case check_abstract_case check_frozen_abstract_case
+
+# ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 
@@ -797,10 +886,10 @@ bench:
 early: $(PLACED_DB)
 	$(SIGNOFF_RUN) --early $(PLACED_DEF) --out $(BUILD)/signoff/early
 
-# The whole sign-off, then the project's own checks of what it does not
-# measure. Every step runs, and the target fails if any of them failed.
-# Release 1.0 first, then the ECO of release 1.1 on its layout.
-# SIGNOFF_ARGS passes more options to both runs, such as --record.
+# The whole sign-off of release 1.0, then the project's own checks of what
+# it does not measure, then the same for the ECO of release 1.1. Every step
+# runs, and the target fails if any of them failed. SIGNOFF_ARGS passes more
+# options to both runs, such as --record.
 SIGNOFF_ARGS ?=
 
 signoff: final handoff equiv check_floorplan

@@ -51,6 +51,26 @@ listed below.
    ``tvsensor_pkg.sv``
    ==================================  ==========================================================
 
+Release 1.1 is written by ``make eco1_handoff`` from the ECO layout into
+``build/krosnova_cnm/eco1/handoff``. It holds the same files, with the
+functional constraints of release 1.1, and a timing model of the scan
+shift mode besides (section 4), which are listed below.
+
+.. table:: Files added in release 1.1
+
+   ==================================  ==========================================================
+   File                                Contents
+   ==================================  ==========================================================
+   ``krosnova_cnm_shift_ss.lib``,      timing model of the block in shift mode, one file a
+   ``_shift_tt.lib``,                  corner
+   ``_shift_ff.lib``
+   ``model_shift.sdc``                 constraints from which the shift models are written
+   ==================================  ==========================================================
+
+The abstract and the pin order of release 1.1 must equal those of 1.0
+exactly, past the comment line that names the writer (``make
+check_eco1_handoff``).
+
 The kit's extraction rules hold one model, so the three SPEF files carry
 equal parasitics. They are extracted as sign-off extracts the block, and
 equal its parasitics.
@@ -208,6 +228,28 @@ an ideal edge at the port, are listed below.
 
 The latest ``clk`` sink is the clock pin of a register file of the rate
 engine. The figures are those of run 6.
+
+The shift-mode models of release 1.1 are written in the same way from
+``model_shift.sdc``, the shift constraints with budgets from the clock edge
+at the port and no driving cell on the clock ports. Every clock runs at
+10 ns, and ``scan_en`` and ``test_mode`` are held at 1, so the models have
+no arcs from these two pins. They add the setup and hold tables of
+``scan_in`` and the clock-to-output tables of ``scan_out`` to those of the
+functional ports. Each model holds the cell ``krosnova_cnm`` in a library
+of its own, named after its file (``krosnova_cnm_shift_ss`` beside
+``krosnova_cnm_ss``), so the chip's netlist is the same in both modes. The
+chip reads the functional libraries in its functional timing modes and the
+shift libraries in its shift modes, never both in one mode, and holds
+``scan_en`` and ``test_mode`` of the block at 1 in shift mode. The clock
+gates inside the block are already accounted for in the model, which was
+written with the run-time libraries of section 3. Like the functional
+models, the shift models leave out the reset bounds, which the chip takes
+from the shift constraints.
+
+On the 1.0 layout, each shift model gave the flat block's worst slack of
+every port group within 0.6 ps at its corner, the scan ports included, and
+its clock tree figures within 1.0 ps. The APB address inputs differ as in
+the functional models (record ``eco1_handoff``).
 
 5 Clocks and resets
 ===================

@@ -7,13 +7,14 @@ source [file dirname [info script]]/handoff_setup.tcl
 
 set corner    [env_or CORNER SS]
 set corner_lc [string tolower $corner]
+set mode      [env_or MODE func]
 
 # ----------------------------------------------------------------------------
 # Corner
 # ----------------------------------------------------------------------------
 
-# One corner a session, because with several loaded the fast model takes the
-# slow clock-to-output.
+# One corner and one mode a session, because with several corners loaded
+# the fast model takes the slow clock-to-output.
 foreach file [corner_libraries $corner] {
   read_liberty $file
 }
@@ -26,12 +27,13 @@ read_db $pnr_dir/$final.odb
 # The model's constraints leave the clock ports without a driving cell,
 # whose delay would otherwise enter every arc. The parasitics are those of
 # the hand-off, which sign-off extracts alike.
-read_sdc $out_dir/model.sdc
+set library [model_library $mode $corner]
+read_sdc $out_dir/[model_constraints $mode]
 read_spef $out_dir/krosnova_cnm_$corner_lc.spef
-write_timing_model -library_name krosnova_cnm_$corner_lc -cell_name krosnova_cnm $out_dir/krosnova_cnm_$corner_lc.lib
-puts "handoff: $out_dir/krosnova_cnm_$corner_lc.lib"
+write_timing_model -library_name $library -cell_name krosnova_cnm $out_dir/$library.lib
+puts "handoff: $out_dir/$library.lib"
 
-if {$corner ne "SS"} {
+if {$corner ne "SS" || $mode ne "func"} {
   exit
 }
 

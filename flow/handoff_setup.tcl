@@ -36,3 +36,15 @@ proc read_routed_layout {} {
   }
   read_def $::pnr_dir/$::final.def
 }
+
+# Timing models by mode. The functional files keep the names of release
+# 1.0, and every mode's model holds the cell krosnova_cnm, so a chip reads
+# one mode's library in each of its timing modes.
+proc model_constraints {mode} {
+  return [expr {$mode eq "func" ? "model.sdc" : "model_$mode.sdc"}]
+}
+
+proc model_library {mode corner} {
+  set corner_lc [string tolower $corner]
+  return [expr {$mode eq "func" ? "krosnova_cnm_$corner_lc" : "krosnova_cnm_${mode}_$corner_lc"}]
+}

@@ -72,3 +72,7 @@ followed by ``signoff run --release`` on the same build. It rebuilt the
 layout of run 6 byte for byte, both sign-offs ended with ``SIGNOFF PASS``,
 and every own check passed, so commit e7d548a is release 1.0 (record
 ``release``).
+
+The hand-off targets of release 1.1 were tried on the 1.0 layout and its
+sign-off run before the ECO layout existed, with the constraints of 1.1
+and the new shift-mode timing models (record ``eco1_handoff``).

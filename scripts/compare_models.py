@@ -11,14 +11,22 @@ from pathlib import Path
 
 LIMIT_PS = 2.0
 
-# Port groups of the comparison, with the checks that each must have
-GROUPS = (
+# Port groups of the comparison in each mode, each of which must have
+# setup and hold. The scan ports are timed in shift mode alone.
+FUNC_GROUPS = (
     ("west in", "input", re.compile(r"^(arr|dep)_")),
     ("apb in", "input", re.compile(r"^apb_")),
     ("east out", "output", re.compile(r"^(mark|pfc)_")),
     ("apb out", "output", re.compile(r"^apb_")),
     ("temp_alarm", "output", re.compile(r"^temp_alarm$")),
 )
+GROUPS = {
+    "func": FUNC_GROUPS,
+    "shift": FUNC_GROUPS + (
+        ("scan in", "input", re.compile(r"^scan_in\[")),
+        ("scan out", "output", re.compile(r"^scan_out\[")),
+    ),
+}
 CHECKS = {"max": "setup", "min": "hold"}
 CLOCKS = ("clk", "pclk", "sens_clk")
 
@@ -62,12 +70,12 @@ def read_view(path):
     return ports, insertion
 
 
-def compare_corner(corner, flat_path, model_path, rows, wide_ports):
+def compare_corner(mode, corner, flat_path, model_path, rows, wide_ports):
     flat_ports, flat_insertion = read_view(flat_path)
     model_ports, model_insertion = read_view(model_path)
     failures = 0
 
-    for group, direction, pattern in GROUPS:
+    for group, direction, pattern in GROUPS[mode]:
         for check in ("setup", "hold"):
             keys = [key for key in flat_ports if key[1] == direction and key[2] == check and pattern.match(key[0])]
             if not keys:
@@ -124,6 +132,7 @@ def number(value):
 
 def main():
     parser = argparse.ArgumentParser()
+    parser.add_argument("--mode", choices=sorted(GROUPS), default="func", help="mode of the model and its constraints")
     parser.add_argument("--view", nargs=3, action="append", required=True,
                         metavar=("CORNER", "FLAT", "MODEL"), help="a corner with its flat and model reports")
     parser.add_argument("--report", required=True, type=Path)
@@ -134,12 +143,13 @@ def main():
     failures = 0
     try:
         for corner, flat, model in args.view:
-            failures += compare_corner(corner, Path(flat), Path(model), rows, wide_ports)
+            failures += compare_corner(args.mode, corner, Path(flat), Path(model), rows, wide_ports)
     except CompareError as error:
         print(f"compare_models: {error}", file=sys.stderr)
         return 1
 
-    lines = ["Worst slack of each port group under the model's constraints, flat and through the model,",
+    model = "model" if args.mode == "func" else f"{args.mode} model"
+    lines = [f"Worst slack of each port group under the {model}'s constraints, flat and through the model,",
              "and clock insertion without derates (ps)",
              "",
              f"{'corner':<6} {'group':<20} {'check':<8} {'flat':>10} {'model':>10} {'diff':>8}  {'largest at one port':<28} result"]

@@ -98,6 +98,7 @@ only its verdict SIGNOFF PASS counts as signed off.
 | `make place`, `make route`, `make final` | layout to placement, detailed routing and the ECO database |
 | `make handoff` | the hand-off views in `build/krosnova_cnm/handoff` (above) |
 | `make check_handoff` | the hand-off constraints against the sign-off's port slack, the models against flat timing, the abstract against the floorplan |
+| `make eco1_handoff`, `make check_eco1_handoff` | the same for release 1.1 from the ECO layout into `build/krosnova_cnm/eco1/handoff`, with shift-mode timing models, and the abstract and pin order against those of 1.0 |
 | `make report_paths`, `make report_exceptions` | the twenty worst hold and setup paths, and the endpoints of every timing exception |
 | `make signoff` | every stage from a clean build to GDS, the hand-off, the whole sign-off, and the project's own measurements, hand-off checks and reports |
 

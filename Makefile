@@ -813,7 +813,7 @@ eco1_ci_bench: $(ECO1_DESIGN)
 ECO1_SIGNOFF_OUT ?= $(BUILD)/signoff/eco1
 ECO1_MEASURE_DIR := $(ECO1_DIR)/measure
 
-.PHONY: eco1_signoff eco1_checks eco1_measure eco1_layout_checks eco1_report_checks
+.PHONY: eco1_signoff eco1_checks eco1_measure eco1_layout_checks eco1_report_checks eco1_scan_enable
 
 # The sign-off run, then the project's own checks on the ECO layout. Every
 # step runs, and the target fails if any of them failed.
@@ -823,7 +823,16 @@ eco1_signoff: $(ECO1_DB) $(ECO1_NETLIST) eco1_handoff eco1_equiv
 	$(MAKE) --no-print-directory --keep-going eco1_checks || status=1; \
 	exit $$status
 
-eco1_checks: eco1_measure eco1_layout_checks eco1_xcheck check_eco1_handoff check_eco1_handoff_cases eco1_report_checks
+eco1_checks: eco1_measure eco1_layout_checks eco1_xcheck eco1_scan_enable check_eco1_handoff check_eco1_handoff_cases eco1_report_checks
+
+# Delay from scan_en to every scan output at SS, which neither mode times
+# because scan_en is static. It goes into the integration notes.
+eco1_scan_enable:
+	@mkdir -p $(ECO1_MEASURE_DIR)
+	@rm -f $(ECO1_MEASURE_DIR)/scan_enable.rpt
+	@FINAL_STAGE=$(ECO1_STAGE) CORNER=SS SPEF=$(ECO1_SIGNOFF_OUT)/parasitics/SS.spef REPORT=$(ECO1_MEASURE_DIR)/scan_enable.rpt \
+		$(call timing_session,flow/scan_enable_delay.tcl,$(ECO1_MEASURE_DIR)/scan_enable.log) || { tail -n 20 $(ECO1_MEASURE_DIR)/scan_enable.log; exit 1; }
+	@cat $(ECO1_MEASURE_DIR)/scan_enable.rpt
 
 # Each sub-make below names only the ECO's files, and its targets build
 # nothing of 1.0 with them.

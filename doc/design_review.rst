@@ -261,3 +261,88 @@ are listed below.
        ``CORE_READY`` at 1)
 
 None of the fixes relaxes a requirement.
+
+3 Review of release 1.1
+=======================
+
+The change of release 1.1 (interface 5 and 7) was reviewed the same way,
+from the requirements, the plan, the specification of 1.1, the RTL and
+constraint patches and the description of the layout change, before the
+ECO layout was built. Its findings are listed below.
+
+.. list-table:: Release 1.1 review findings
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The 1.0 ``sensor`` run sets ``T`` = 0x800, then stores 0x7FE and
+       expects the alarm to clear. In 1.1 the code is in the hold band and
+       the alarm stays set, so the 1.0 testbench fails on the patched RTL,
+       and no run covers the new rows of the alarm table.
+     - high
+     - The testbench and the reference model of 1.1 are patches. The
+       ``sensor`` run expects the hold, and a new ``alarm`` run covers every
+       row of the table and the cases of interface 5.
+     - ``sensor`` and ``alarm`` runs of the 1.1 testbench
+   * - E2
+     - The path from ``scan_en`` through the new gate to ``scan_out`` is
+       timed in no mode, since ``scan_en`` is held at 0 in ``func`` and at
+       1 in ``shift``. It sets how long after ``scan_en`` rises the first
+       unload bit is valid.
+     - medium
+     - None in the design: ``scan_en`` is a static pin (interface 2), as it
+       was for every scan flip-flop's ``SE`` pin in 1.0. The integration
+       notes give the delay from ``scan_en`` to ``scan_out``, measured on
+       the ECO layout.
+     - Integration notes, section 4
+   * - E3
+     - The functional timing model has no arcs to ``scan_out``, which is
+       constant in ``func`` once it is gated, while the 1.0 model had them.
+     - medium
+     - Shift-mode timing models for each corner carry the scan ports' arcs
+       (interface 7, integration notes section 4).
+     - ``make check_eco1_handoff`` (shift models against flat timing)
+   * - E4
+     - A gate placed after a chain's last register rather than at the
+       output buffer's input would gate functional data where that
+       register also feeds logic (chain 9), and 42 nets of the ``scan_en``
+       tree carry its complement.
+     - low
+     - The gate breaks only the output buffer's input, and its enable is
+       taken from a tree net of true polarity, which the ECO script checks.
+     - ``equiv`` of the 1.1 sign-off and ``make eco1_equiv`` (``scan_out``
+       compared with ``scan_en`` at 0), ``make scan_check`` on the ECO
+       netlist
+   * - E5
+     - The chain trace of ``check_floorplan`` follows only buffers and
+       inverters, so on the ECO layout it would report every chain as cut.
+     - low
+     - None. ``check_floorplan`` holds the placed 1.0 design to its plan,
+       and the chains of the ECO layout are checked by the scan shift
+       simulation.
+     - ``make scan_check`` on the ECO netlist
+   * - E6
+     - The specification said that a threshold below 64 has no code under
+       its clear level, but at ``T`` = 64 the clear level is 0 as well.
+     - low
+     - Interface 5 says "``T`` of 64 or less".
+     - ``alarm`` run (``T`` = 64 and 0)
+   * - E7
+     - The specification said that ``temp_alarm`` changes only when a
+       channel 0 code is stored, and later that a sensor reset clears it.
+     - low
+     - Interface 5 names the reset in that sentence.
+     - ``alarm`` run (sensor reset with the alarm set)
+   * - E8
+     - A channel 0 code stored at the edge at which the sensor domain
+       captures a new set is compared with the old threshold, which
+       interface 6.3 left open (1.0 had the same gap).
+     - low
+     - Interface 5 and 6.5 state it.
+     - By review of the RTL only, no run
+

@@ -1,6 +1,6 @@
 # ============================================================================
 # design.patch
-# Design description with the hysteresis module
+# Design description with the hysteresis module and alarm run
 # ============================================================================
 
 --- a/design.json
@@ -13,3 +13,12 @@
      "rtl/cnm_sensor_if.sv",
      "rtl/krosnova_cnm.sv"
    ],
+@@ -57,7 +58,7 @@
+       "+test=loop",
+       "+test=core_reset",
+       "+test=apb_reset",
+-      "+test=sens_reset",
++      "+test=alarm",
+       "+test=reset_hold",
+       "+test=apb_map",
+       "+test=sensor",

@@ -67,9 +67,11 @@ shift mode besides (section 4), which are listed below.
    ``model_shift.sdc``                 constraints from which the shift models are written
    ==================================  ==========================================================
 
-The abstract and the pin order of release 1.1 must equal those of 1.0
-exactly, past the comment line that names the writer (``make
-check_eco1_handoff``).
+The abstract and the pin order of release 1.1 equal those of 1.0 exactly,
+past the comment line that names the writer (``make check_eco1_handoff``,
+run 8). A chip that has placed release 1.0 therefore keeps its placement,
+pins and grid, and replaces only the GDS, the netlist, the SPEF files, the
+timing models and the constraints.
 
 The kit's extraction rules hold one model, so the three SPEF files carry
 equal parasitics. They are extracted as sign-off extracts the block, and
@@ -165,6 +167,10 @@ finds about 23 ps less slack at the east outputs. Timed with OpenSTA on the
 routed block and the hand-off parasitics, each file gives the sign-off's
 worst slack of every port group at its corner (``make
 check_handoff_sdc``).
+
+The functional files of release 1.1 have no false path to ``scan_out``.
+Each scan output is gated by ``scan_en``, which the case analysis holds at 0
+in ``func``, so no path reaches it there.
 
 In shift mode ``scan_en`` and ``test_mode`` are held at 1. The kit's clock
 gates pass the clock under a condition on ``ENA`` and ``SE`` that OpenSTA
@@ -331,3 +337,16 @@ In shift mode (``test_mode`` and ``scan_en`` at 1) every clock runs at
 flip-flops have an inverting output, so a chain inverts its pattern when it
 holds an odd number of flip-flops. The resets follow their pins in test
 mode, and the sensor's clock is stopped.
+
+In release 1.1 each ``scan_out`` is the last register of its chain gated by
+``scan_en``, and reads 0 while ``scan_en`` is 0. ``scan_en`` is a static pin
+and is timed in neither mode. From ``scan_en`` to the scan outputs the
+delay is 582.5 to 972.8 ps at SS on the ECO layout (``make
+eco1_scan_enable``, run 8), so the tester must wait at least 1 ns after
+raising ``scan_en`` before it samples the first unload bit.
+
+A pattern can leave the alarm register at 1. With the hysteresis of release
+1.1 it then stays set until a channel 0 code below ``ALARM_THRESHOLD - 64``
+is stored, or for good at a threshold of 64 or less. The chip must
+therefore reset the sensor domain (``sens_rst_n``) after test mode, as it
+resets the other domains.

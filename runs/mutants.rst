@@ -186,3 +186,18 @@ mutant 90 now has one of its own.
                                               start. The hold and the zeroed XOFF bits give the same XOFF
                                               and event without the flag.
    =======  ================================  ============================================================
+
+Release 1.1
+===========
+
+The mutant run of release 1.1 (``make eco1_bench``, and the sign-off of run
+8) draws its mutants from the patched RTL and runs them against the patched
+testbench. It catches 29 of 30 and 18 of 20, with the same three survivors
+and reasons as above. One drawn mutant falls in the changed logic, a bit of
+the constant 64 of ``cnm_alarm_hold``, and the ``alarm`` run catches it.
+Because so few fall there, ten more of the hold module were written by hand
+in a scratch copy of the patched RTL and each run once: clear offsets of 63
+and 65, a 12-bit sum, ``>`` in place of ``>=`` in either comparison, the
+hold term without the reset, the alarm or the comparison, the set term
+alone, and the set term without the reset. The ``alarm`` run caught all
+ten. They are not part of the project and are not rerun.

@@ -39,6 +39,8 @@ that decided something is linked in the last column.
    6     0431e1a   3           ECO          +22.10   0        +8.82     0         0      51,552  13,433    closure
    6     0431e1a   3           sign-off     +29.5    0        +8.3      0         0      51,552  13,312    closure
    7     e7d548a   3           sign-off     +29.5    0        +8.3      0         0      51,552  13,312    release
+   8     6f0edce   3           ECO 1.1      +22.06   0        +8.82     0         0      51,598  13,437    eco1
+   8     6f0edce   3           sign-off     +29.5    0        +8.4      0         0      51,598  13,317    eco1
    ====  ========  ==========  ===========  =======  =======  ========  ========  =====  ======  ========  =========================
 
 Runs that decided something outside the layout are recorded too. Run 2
@@ -73,6 +75,9 @@ layout of run 6 byte for byte, both sign-offs ended with ``SIGNOFF PASS``,
 and every own check passed, so commit e7d548a is release 1.0 (record
 ``release``).
 
-The hand-off targets of release 1.1 were tried on the 1.0 layout and its
-sign-off run before the ECO layout existed, with the constraints of 1.1
-and the new shift-mode timing models (record ``eco1_handoff``).
+Run 8 is ``make eco1_signoff THREADS=4 SIGNOFF_ARGS=--record`` in the
+working checkout of commit 6f0edce: the ECO of release 1.1 on the layout of
+run 7, its hand-off and the sign-off of ``krosnova_cnm-eco1``, with the ECO's
+row of ``signoff.csv`` written. Its ECO row gives the flow's own figures
+after the ECO stage. Record ``eco1`` gives its figures, and
+``eco1_handoff`` its hand-off checks.

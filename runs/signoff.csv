@@ -16,3 +16,20 @@ krosnova_cnm,setup_slack_ns,0.029523
 krosnova_cnm,synth_cells,44486
 krosnova_cnm,timed_endpoints,48799
 krosnova_cnm,wire_length_um,328961
+krosnova_cnm-eco1,bench_loop_settle_sweeps,25
+krosnova_cnm-eco1,bench_mark_latency_cycles,4
+krosnova_cnm-eco1,bench_mark_latency_spread_cycles,0
+krosnova_cnm-eco1,bench_records_per_cycle,6
+krosnova_cnm-eco1,cell_area_um2,8030.02
+krosnova_cnm-eco1,core_area_um2,23542.6
+krosnova_cnm-eco1,die_area_um2,24914.3
+krosnova_cnm-eco1,excepted_endpoints,8332
+krosnova_cnm-eco1,exceptions,33
+krosnova_cnm-eco1,hold_slack_ns,0.008441
+krosnova_cnm-eco1,max_delays_ns,30.941
+krosnova_cnm-eco1,period_ns,0.941
+krosnova_cnm-eco1,power_mw,66.9591
+krosnova_cnm-eco1,setup_slack_ns,0.029497
+krosnova_cnm-eco1,synth_cells,43854
+krosnova_cnm-eco1,timed_endpoints,48799
+krosnova_cnm-eco1,wire_length_um,329899

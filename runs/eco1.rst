@@ -81,8 +81,9 @@ ring, the other cells are locked, and only the touched nets are rerouted.
 
 The stage removed 71 fill cells (35 of them decaps) under the new cells and
 closed the gaps with 15 new ones, rerouted 103 nets with no router or
-antenna violation, and ran in 96 s. ``pnr/reports/13_eco1_changes.rpt``
-lists every cell with its place, the fill removed and the nets rerouted.
+antenna violation, and ran in 96 s. ``runs/reports/eco1_changes.rpt``, a
+copy of the stage's report, lists every cell with its place, the fill
+removed and the nets rerouted.
 The cone spans about 35 x 33 um between the code registers and the
 threshold registers, which the 20 ns sensor clock allows.
 
@@ -158,7 +159,9 @@ setup at SS and +68.3 ps of hold at FF in the flow's timer, and the
 ``scan_out``, since the case analysis of ``scan_en`` makes it constant, and
 the constrained check found no unconstrained end. The exceptions fell from
 34 to 33, and the excepted checks from 8,348 to 8,332, the 16 of
-``scan_out``.
+``scan_out``. The exception table of run 8
+(``runs/reports/eco1_exceptions.rpt``) has no statement on ``scan_out``,
+where that of run 6 listed ``func.sdc:102``, a false path to 16 endpoints.
 
 ``scan_en`` is static and timed in neither mode. With its case analysis
 lifted, ``make eco1_scan_enable`` measures the delay from ``scan_en`` to
@@ -215,7 +218,11 @@ part of the project.
 6 Verdict
 =========
 
-The sign-off of run 8 ended as below.
+The sign-off of run 8 ended as below, and ``make eco1_signoff`` exited 0,
+so every own check on the ECO layout passed as well: the Vt share, sensor
+ring and sensor-pin IR measurements, the clock report, the scan shift check,
+the four-state check, the ``scan_en`` delay report, the hand-off checks and
+their failing cases, the exception report and the path report.
 
 .. code-block:: text
 

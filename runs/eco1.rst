@@ -1,11 +1,11 @@
 .. ==========================================================================
 .. eco1.rst
-.. Run 8: release 1.1, the alarm and scan-out ECO
+.. Runs 8 and 9: release 1.1, the alarm and scan-out ECO
 .. ==========================================================================
 
-==============================================
-Run 8: release 1.1, the alarm and scan-out ECO
-==============================================
+=====================================================
+Runs 8 and 9: release 1.1, the alarm and scan-out ECO
+=====================================================
 
 Release 1.1 changes two behaviours of release 1.0 (interface 7). The
 temperature alarm gains a fixed hysteresis of 64 codes, and each
@@ -16,7 +16,8 @@ routed 1.0 database. The 1.0 sources and layout scripts are unchanged, so
 configuration, ``krosnova_cnm-eco1``, with the same locked limits.
 
 Run 8 is ``make eco1_signoff THREADS=4 SIGNOFF_ARGS=--record`` in the
-working checkout of commit 6f0edce, on the 1.0 layout that run 7 rebuilt.
+working checkout of commit 6f0edce, on the 1.0 layout of that checkout's
+build, whose sign-off figures equal those of runs 6 and 7.
 It wrote the ECO's row of ``signoff.csv``. Figures below are those of run 8
 unless another run is named.
 
@@ -243,7 +244,43 @@ synthesis, since synthesis of the whole design takes other choices once the
 hold module is added. The layout keeps the 1.0 netlist and its 46 added
 cells (51,598 placed).
 
-7 Not checked
+The release bars were also applied to the build of run 8:
+``signoff run signoff/krosnova_cnm_eco1.toml -j 4 --release`` ended with
+``SIGNOFF PASS krosnova_cnm-eco1: 30 passed``, the record check passing
+against the row that run 8 wrote.
+
+7 Release run
+=============
+
+Run 9 took a clean checkout of commit 83df9e7 with an empty build folder
+and ran ``make signoff THREADS=4``. It rebuilt release 1.0 from synthesis,
+signed it off, ran its own checks, then built the ECO on that layout and
+signed it off with its own checks. Both sign-offs ended as below.
+
+.. code-block:: text
+
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   figures: synth_cells=44486 die_area_um2=24914 core_area_um2=23543 cell_area_um2=8025.7
+   power_mw=66.963 period_ns=0.941 setup_slack_ns=0.029523 hold_slack_ns=0.008317
+   timed_endpoints=48799 exceptions=34 excepted_endpoints=8348 max_delays_ns=30.941
+   SIGNOFF PASS krosnova_cnm: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+   PASS  frozen       5 of 5 items passed, 1005 s
+   PASS  goals        11 of 11 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   figures: synth_cells=43854 die_area_um2=24914 core_area_um2=23543 cell_area_um2=8030
+   power_mw=66.959 period_ns=0.941 setup_slack_ns=0.029497 hold_slack_ns=0.008441
+   timed_endpoints=48799 exceptions=33 excepted_endpoints=8332 max_delays_ns=30.941
+   SIGNOFF PASS krosnova_cnm-eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+``make signoff`` exited 0, so every own check of both releases passed. The
+1.0 record check passed against the row of run 6, so ``make signoff`` still
+rebuilds the 1.0 layout figure for figure, and the 1.1 record check passed
+against the row of run 8. The synthesized netlist, the final 1.0 DEF, the
+cone netlist and the ECO DEF of run 9 equal those of run 8 byte for byte.
+
+8 Not checked
 =============
 
 - The exact ``sens_clk`` edge at which a code is stored is not checked by

@@ -41,6 +41,8 @@ that decided something is linked in the last column.
    7     e7d548a   3           sign-off     +29.5    0        +8.3      0         0      51,552  13,312    release
    8     6f0edce   3           ECO 1.1      +22.06   0        +8.82     0         0      51,598  13,437    eco1
    8     6f0edce   3           sign-off     +29.5    0        +8.4      0         0      51,598  13,317    eco1
+   9     83df9e7   3           sign-off     +29.5    0        +8.3      0         0      51,552  13,312    eco1
+   9     83df9e7   3           sign-off     +29.5    0        +8.4      0         0      51,598  13,317    eco1
    ====  ========  ==========  ===========  =======  =======  ========  ========  =====  ======  ========  =========================
 
 Runs that decided something outside the layout are recorded too. Run 2
@@ -81,3 +83,12 @@ run 7, its hand-off and the sign-off of ``krosnova_cnm-eco1``, with the ECO's
 row of ``signoff.csv`` written. Its ECO row gives the flow's own figures
 after the ECO stage. Record ``eco1`` gives its figures, and
 ``eco1_handoff`` its hand-off checks.
+
+Run 9 is ``make signoff THREADS=4`` on a clean checkout of commit 83df9e7.
+It rebuilt release 1.0 and signed it off (first row, ``SIGNOFF PASS
+krosnova_cnm: 29 passed``, record passing against run 6), then built the ECO
+of release 1.1 on that layout and signed it off (second row, ``SIGNOFF PASS
+krosnova_cnm-eco1: 30 passed``, record passing against run 8), and every own
+check of both passed. Its layouts equal those of run 8 byte for byte, so
+commit 83df9e7 is release 1.1 (record ``eco1``).
+

@@ -11,7 +11,7 @@ register-file macros and a thermal and voltage sensor at its centre.
 
 ![Placed and routed layout](runs/layout.png)
 
-**Status: release 1.1.** Release 1.1 is a
+**Status: release 1.1, signed off.** Release 1.1 is a
 functional ECO on the routed layout of release 1.0. The temperature alarm
 gains a fixed hysteresis of 64 codes, and every `scan_out` is gated by
 `scan_en`, so that the functional constraints need no false path to it
@@ -20,10 +20,12 @@ and layout scripts are unchanged, and `make` still rebuilds the 1.0 layout;
 the changes to sources are patches in `eco/eco1`, and the layout change is
 the ECO stage `flow/eco1.tcl` on the 1.0 database.
 
-Run 8, the ECO's sign-off in the working checkout of commit 6f0edce, ended
-with `SIGNOFF PASS krosnova_cnm-eco1` and every own check passed. The
-release run of both configurations, `make signoff THREADS=4` on a clean
-checkout, follows, and its verdicts go into [runs/eco1.rst](runs/eco1.rst).
+Release 1.1 is commit 83df9e7. Run 9, `make signoff THREADS=4` on a clean
+checkout of it, rebuilt release 1.0 and ended with `SIGNOFF PASS
+krosnova_cnm` (its record check passing against the 1.0 row), then built
+the ECO and ended with `SIGNOFF PASS krosnova_cnm-eco1`, and every
+measurement script and check of the project passed for both. Later commits
+change only records and documents.
 
 ## Targets and results
 
@@ -101,7 +103,7 @@ Open:
   the edge that captures a new sensor set, are not checked by a run; the
   gated scan outputs at `scan_en` = 0 rest on the equivalence proofs, since
   the scan shift simulation holds `scan_en` at 1 (record
-  [runs/eco1.rst](runs/eco1.rst), section 7).
+  [runs/eco1.rst](runs/eco1.rst), section 8).
 
 ## Hand-off
 

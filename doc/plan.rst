@@ -1086,3 +1086,138 @@ output is 218 ps typical and 196 ps with the early derate, and they hold
 about 198 ps at FF. The kit's own flip-flops switch in 0.71 of their typical
 delay at FF (33.3 against 47.2 ps for ``SDFHx1``), and the same ratio would
 take about 40 ps of that.
+
+12 The 1,250 MHz grade
+======================
+
+The grade ``krosnova_cnm_1250`` is the block of release 1.1 with ``clk`` at
+800 ps at SS. Its function, ports, pin order, outline, register files,
+sensor, modes and every other limit are those of ``krosnova_cnm``, to the
+cycle. ``RATE_LANES`` stays 3, so a sweep is 171 cycles, and the PFC
+events at ``Sn + 32 + s``, the probability writes at ``Wn(w)`` and the marks
+at ``t + 3`` keep their edges. The grade is a full layout from retimed RTL
+on the outline, floorplan, macro placement, power grid and clock tree of
+release 1.0.
+
+12.1 Timing budget at 800 ps
+----------------------------
+
+The budget below comes from the final layout of release 1.0 (run 6, which
+run 9 rebuilt unchanged) timed at SS with its own parasitics and the
+grade's constraints (run 10). Release 1.1 (run 8) changed only the alarm
+path, whose slack is counted against the sensor clock. Each setup class is
+a register or macro pin with its bits and lanes counted together.
+
+.. table:: Setup classes at SS, release 1.0 layout
+
+   =====================================================  ===========  ===========  =========
+   Class                                                  941 ps       800 ps       Endpoints
+                                                          (run 6)      (run 10)     failing
+   =====================================================  ===========  ===========  =========
+   Rate lane products ``Kp * e``, ``Ki * e`` (stage 5)    +29.5        -111.5       128
+   Rate lane divider, two quotient bits a stage           +35.9        -105.1       210
+   Rate lane clamp of ``J + I + P`` (stage 6)             +36.3        -104.7       54
+   Rate lane ``F'`` and ``J'`` (stage 7)                  +45.7        -95.3        54
+   Rate lane error and event flag (stage 4)               +53.3        -87.7        40
+   Rate lane ``A - F'``, ``D'`` and ``A - C``             +86.2        -54.8        18
+   Drain step sums (``arr_low``, ``dep_low``, carries)    +53.3        -87.7        115
+   Counter bank write-first data                          +65.8        -75.2        536
+   Counter and state bank write data and address          +87.4        -53.6        137
+   Counter lane carry logs, update word, clock gates      +108.3       -32.7        48
+   Sweep counter, probability write, mark enable          +106.7       -34.3        11
+   Probability copy read into the mark register           +240.7       about +100   0
+   West inputs, 380 ps budget                             +284.6       about +144   0
+   East outputs, 470 ps budget                            +237.8       +96.8        0
+   =====================================================  ===========  ===========  =========
+
+The figures at 941 ps are those at 800 ps plus 141 ps, because the layout,
+clock tree and parasitics are the same. Every class of the rate lane, the
+drain and the counter banks misses at 800 ps, by up to 111.5 ps, so the
+grade first retimes the rate lane (section 12.2). The drain and the counter
+banks are synthesized and sized for 941 ps in release 1.0, and at 800 ps the
+synthesis and the repairs can use the faster flavours on them, so whether
+they need a change of their own is judged at the grade's first placement.
+The clock tree of release 1.0 has 25.5 ps of skew and 256.8 ps of insertion
+at SS, and skew within 5% of the period (40 ps) needs no change to it.
+
+12.2 Rate lane pipeline
+-----------------------
+
+The rate lane pays for its new stages from its delay line, which lies
+between the divider and the result stage. Each stage added ahead of the
+delay line takes one delay register out of it, so the result stage (26) and
+every event edge stay where they are. The grade changes the lane as
+follows.
+
+.. table:: Rate lane stages of the grade
+
+   ==========  ===================  =================================================================
+   Stage       Edge                 Work
+   ==========  ===================  =================================================================
+   0 to 4      ``Sn + 4 + s`` to    as release 1.0 (section 6.4)
+               ``Sn + 8 + s``
+   5           ``Sn + 9 + s``       partial products of ``Kp * e`` and ``Ki * e`` registered
+   6           ``Sn + 10 + s``      ``P = (Kp * e) >>> 8`` and ``I = (Ki * e) >>> 8`` completed,
+                                    and ``Fmax - P`` formed
+   7           ``Sn + 11 + s``      ``clamp(J + I + P, 0, Fmax)``, with both bounds compared
+                                    beside the add, and ``F'`` at either integral limit formed
+   8           ``Sn + 12 + s``      ``J'`` within its 21-bit range, and ``F'``
+   9           ``Sn + 13 + s``      state word written back, ``A - F'`` and ``A`` registered
+   10 to 17    ``Sn + 14 + s`` to   divider, one quotient bit a stage
+               ``Sn + 21 + s``
+   18 to 26    ``Sn + 22 + s`` to   nine delay registers for ``p``, ``X'`` and the event flag
+               ``Sn + 30 + s``
+   27, 28      ``Sn + 31 + s``,     as release 1.0
+               ``Sn + 32 + s``
+   ==========  ===================  =================================================================
+
+The stage that registers the new state word (8, 7 in release 1.0) is one
+constant of the package, ``RATE_WRITE_STAGE``. The lane derives from it its
+write enable and the divider's input stage, and the engine derives the
+state write address, so the two can't disagree. The delay line is the
+result stage less the divider's input stage and the divider's depth, nine
+registers in the grade, and elaboration stops if it would be shorter than
+one.
+
+Every event edge is kept, for these reasons.
+
+- Stages 0 to 4 are unchanged, so the class configuration is sampled at
+  ``Sn + 8 + s`` as before, and a new class set and ``RELEASE`` take effect
+  at the same step (section 6.4).
+- The result stage is unchanged at 26, since the one stage added by the
+  products and the four added by the divider come out of the delay line
+  (14 registers less 5 leaves 9). The PFC events therefore still leave at
+  ``Sn + 32 + s`` and probability word ``w`` is written at ``Wn(w)``.
+- A queue's state word is read at stage 1 and written at stage 9, eight
+  edges later, and is next read a whole sweep (171 edges) after the first
+  read. A read and a write of one word never meet, and the deeper update
+  needs no forwarding, as long as the write stays within a sweep.
+- The event flag, ``X'`` and the probability travel with the step through
+  every added stage, so the step that made them is the step whose result
+  leaves at stage 26.
+- The marker reads the probability copies, whose write edges are those of
+  release 1.0, so a mark still leaves at ``t + 3``.
+
+12.3 Size and utilization
+-------------------------
+
+The outline is the slot's and stays fixed, so the grade's start utilization
+follows from its cells. The product split adds about 100 flip-flops a lane
+and the one-bit divider about 260, less the five delay registers of 10 bits,
+so about 1,000 in all at three lanes. The figure is taken from the grade's
+first synthesis and set beside release 1.0's 50.36%, with the fixed outline
+as the reason for the difference, and ``make check_utilization`` holds each
+configuration to the bound derived from its own synthesis. The floorplan
+derives the middle band's regions from the cells of each unit, so the band
+boundaries move with the netlist. A region above the plan's 60% at the
+first placement moves its boundary.
+
+12.4 Constraints
+----------------
+
+The grade's constraints are those of release 1.1 with ``clk`` at 800 ps. The
+reset bound from ``rst_n`` and the bounds of the crossings from ``clk`` to
+``pclk`` and from ``pclk`` to ``clk`` are written as the ``clk`` period
+variable, so they are 800 ps in the grade. ``make report_exceptions`` fails on
+a bound longer than the faster clock's period. Every other exception is
+checked again against the retimed pipeline.

@@ -11,7 +11,7 @@ include tools/tools.mk
 include tools/eco1.mk
 
 .DELETE_ON_ERROR:
-.PHONY: all versions views synth floorplan place cts route finish final handoff equiv early check_floorplan check_floorplan_case bench signoff ci clean FORCE
+.PHONY: all versions views synth floorplan place cts route finish final handoff equiv equiv_final early check_floorplan check_floorplan_case bench signoff ci clean FORCE
 
 all: place
 
@@ -52,7 +52,8 @@ MACRO_LEFS      := $(REGFILES:%=$(KIT_LEF)/%.lef) views/tvsensor.lef
 # Design
 # ----------------------------------------------------------------------------
 
-RTL_FILES      := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+DESIGN         ?= design.json
+RTL_FILES      := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["files"]))' 2>/dev/null)
 FUNC_SDC       := constraints/func.sdc
 SHIFT_SDC      := constraints/shift.sdc
 SDC_HELPER_DIR := /opt/signoff
@@ -87,9 +88,9 @@ UNITS := cnm_lane cnm_drain cnm_sweep_ctrl cnm_rate_engine cnm_prob_store cnm_pf
 synth: $(NETLIST)
 
 $(SYNTH_DIR)/inputs.stamp: $(REGFILE_LIBS) FORCE
-	@$(call require,RTL_FILES,synth: design.json lists no RTL files)
+	@$(call require,RTL_FILES,synth: $(DESIGN) lists no RTL files)
 	@test $(words $(CELL_LIBS_SLOW)) -eq 15 || { echo 'synth: the kit has not the 15 slow Liberty files under $(KIT_LIB)'; exit 1; }
-	@scripts/stamp.sh $@ design.json $(RTL_FILES) $(CELL_LIBS_SLOW) $(MACRO_LIBS_SLOW) \
+	@scripts/stamp.sh $@ $(DESIGN) $(RTL_FILES) $(CELL_LIBS_SLOW) $(MACRO_LIBS_SLOW) \
 		$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(FUNC_SDC) tools/synth.tcl tools/tools.mk -- '$(DONT_USE)' '$(UNITS)'
 
 $(NETLIST): $(SYNTH_DIR)/inputs.stamp
@@ -245,24 +246,37 @@ handoff: $(FINAL_DB) $(GATE_LIBS) $(REGFILE_LIBS)
 # Equivalence of the placed netlist with the RTL
 # ----------------------------------------------------------------------------
 
-EQUIV_DIR := $(BUILD)/equiv
+EQUIV_DIR       := $(BUILD)/equiv
+EQUIV_FINAL_DIR := $(BUILD)/equiv_final
+
+# Release 1.0 drives scan_out from the chains in every mode, so its proof
+# leaves the port out. A configuration that gates it sets both to keep it.
+EQUIV_DROP_PORTS ?= scan_out*
+EQUIV_REFERENCE  ?= equivalence_reference
 
 equiv: $(EQUIV_DIR)/passed
+equiv_final: $(EQUIV_FINAL_DIR)/passed
 
-$(EQUIV_DIR)/inputs.stamp: $(PLACED_DB) $(NETLIST) FORCE
-	@scripts/stamp.sh $@ $(PLACED_DB) $(NETLIST) design.json $(RTL_FILES) $(CELL_LIBS_SLOW) $(MACRO_LIBS_SLOW) \
-		tools/equivalence.yaml tools/tools.mk scripts/export_netlist.tcl
+# $(call equivalence_stage,JOB_DIR,DATABASE)
+define equivalence_stage
+$(1)/inputs.stamp: $(2) $(NETLIST) FORCE
+	@scripts/stamp.sh $$@ $(2) $(NETLIST) $(DESIGN) $(RTL_FILES) $(CELL_LIBS_SLOW) $(MACRO_LIBS_SLOW) \
+		tools/equivalence.yaml tools/tools.mk tools/eco1.mk scripts/export_netlist.tcl -- '$(EQUIV_DROP_PORTS)' '$(EQUIV_REFERENCE)'
 
-$(EQUIV_DIR)/passed: $(EQUIV_DIR)/inputs.stamp
-	@echo "equiv: $(EQUIV_DIR)"
-	@rm -rf $@ $(EQUIV_DIR)/in
-	@mkdir -p $(EQUIV_DIR)/in
-	@$(call export_netlist,$(PLACED_DB),$(EQUIV_DIR)/in/placed.v,scan_out*,$(EQUIV_DIR)/export.log) || { tail -n 20 $(EQUIV_DIR)/export.log; exit 1; }
-	@$(call equivalence_reference,$(EQUIV_DIR),$(EQUIV_DIR)/reference.log) || { tail -n 20 $(EQUIV_DIR)/reference.log; exit 1; }
-	@$(call equivalence_job,$(EQUIV_DIR),$(SYNTH_DIR)/stages)
-	@$(call equivalence,$(EQUIV_DIR),$(EQUIV_DIR)/equivalence.log) || { tail -n 20 $(EQUIV_DIR)/equivalence.log; exit 1; }
-	@tail -n 2 $(EQUIV_DIR)/equivalence.log
-	@touch $@
+$(1)/passed: $(1)/inputs.stamp
+	@echo "equiv: $(1)"
+	@rm -rf $$@ $(1)/in
+	@mkdir -p $(1)/in
+	@$$(call export_netlist,$(2),$(1)/in/placed.v,$(EQUIV_DROP_PORTS),$(1)/export.log) || { tail -n 20 $(1)/export.log; exit 1; }
+	@$$(call $(EQUIV_REFERENCE),$(1),$(1)/reference.log,$(RTL_FILES)) || { tail -n 20 $(1)/reference.log; exit 1; }
+	@$$(call equivalence_job,$(1),$(SYNTH_DIR)/stages)
+	@$$(call equivalence,$(1),$(1)/equivalence.log) || { tail -n 20 $(1)/equivalence.log; exit 1; }
+	@tail -n 2 $(1)/equivalence.log
+	@touch $$@
+endef
+
+$(eval $(call equivalence_stage,$(EQUIV_DIR),$(PLACED_DB)))
+$(eval $(call equivalence_stage,$(EQUIV_FINAL_DIR),$(FINAL_DB)))
 
 # ----------------------------------------------------------------------------
 # Scan shift and four-state reset checks
@@ -388,8 +402,12 @@ define measure_layout
 	test $$status -eq 0 -a -s $(MEASURE_DIR)/$(1).rpt
 endef
 
+# Start utilization is held to the figure derived for each configuration
+# from its own synthesis, within one point.
+UTILIZATION_TARGET ?= 50.0
+
 check_utilization:
-	$(call measure_layout,utilization,scripts/check_utilization.tcl,FLOORPLAN=$(FLOORPLAN_DEF) PLACED=$(PLACED_DEF))
+	$(call measure_layout,utilization,scripts/check_utilization.tcl,UTILIZATION_TARGET=$(UTILIZATION_TARGET) FLOORPLAN=$(FLOORPLAN_DEF) PLACED=$(PLACED_DEF))
 
 check_vt_share:
 	$(call measure_layout,vt_share,scripts/check_vt_share.tcl,LAYOUT=$(FINAL_DEF))
@@ -424,7 +442,7 @@ endef
 
 check_utilization_case:
 	$(call make_case,dense_floorplan,FLOORPLAN=$(FLOORPLAN_DEF))
-	$(call expect_failure,utilization,scripts/check_utilization.tcl,FLOORPLAN=$(CASE_DIR)/dense_floorplan.def PLACED=$(PLACED_DEF))
+	$(call expect_failure,utilization,scripts/check_utilization.tcl,UTILIZATION_TARGET=$(UTILIZATION_TARGET) FLOORPLAN=$(CASE_DIR)/dense_floorplan.def PLACED=$(PLACED_DEF))
 
 check_vt_share_case:
 	$(call make_case,slvt_swap,LAYOUT=$(FINAL_DEF))
@@ -465,7 +483,7 @@ report_exceptions:
 	test $$status -eq 0 -a -s $(EXCEPTIONS_DIR)/exceptions.rpt
 
 # The report must fail on a copy of func.sdc whose clk to pclk bound is
-# given between whole clocks.
+# given between whole clocks, and on one whose bound exceeds the clk period.
 report_exceptions_case:
 	@mkdir -p $(CASE_DIR)/exceptions
 	@rm -f $(CASE_DIR)/exceptions/exceptions.rpt
@@ -474,6 +492,14 @@ report_exceptions_case:
 	@if $(call report_exceptions,func=$(CASE_DIR)/broad_crossing.sdc,$(CASE_DIR)/exceptions,$(CASE_DIR)/report_exceptions.log); then \
 		echo "report_exceptions_case: the report passed a bound between whole clocks"; exit 1; \
 	elif ! grep 'FAIL.*between whole clocks' $(CASE_DIR)/exceptions/exceptions.rpt; then \
+		echo "report_exceptions_case: the report stopped without a finding"; tail -n 20 $(CASE_DIR)/report_exceptions.log; exit 1; \
+	fi
+	@rm -f $(CASE_DIR)/exceptions/exceptions.rpt
+	@sed -f tests/cases/long_crossing_bound.sed $(FUNC_SDC) >$(CASE_DIR)/long_crossing_bound.sdc
+	@! cmp -s $(FUNC_SDC) $(CASE_DIR)/long_crossing_bound.sdc || { echo "report_exceptions_case: the edit changed nothing in $(FUNC_SDC)"; exit 1; }
+	@if $(call report_exceptions,func=$(CASE_DIR)/long_crossing_bound.sdc,$(CASE_DIR)/exceptions,$(CASE_DIR)/report_exceptions.log); then \
+		echo "report_exceptions_case: the report passed a bound longer than the clk period"; exit 1; \
+	elif ! grep 'FAIL.*longer than the' $(CASE_DIR)/exceptions/exceptions.rpt; then \
 		echo "report_exceptions_case: the report stopped without a finding"; tail -n 20 $(CASE_DIR)/report_exceptions.log; exit 1; \
 	fi
 
@@ -886,6 +912,64 @@ check_eco1_handoff_cases:
 		check_handoff_sdc_case check_handoff_models_case check_abstract_case check_frozen_abstract_case
 
 # ----------------------------------------------------------------------------
+# 1,250 MHz grade
+# ----------------------------------------------------------------------------
+
+# The grade is release 1.1 with the rate lane retimed for clk at 800 ps. Its
+# sources are the patched copy of release 1.1 with the whole modules of
+# grade1250/rtl put in place and the patches of grade1250 applied, and its
+# design description is 1.1's with the clk period and the changed modules'
+# files alone replaced. Its flow is the one above, run by a make of its own
+# on its own build folder.
+GRADE_BUILD    := build/$(TOP)_1250
+GRADE_SRC      := $(GRADE_BUILD)/src
+GRADE_DESIGN   := $(GRADE_BUILD)/design.json
+GRADE_CONFIG   := signoff/$(TOP)_1250.toml
+GRADE_MODULES  := $(sort $(wildcard grade1250/rtl/*.sv))
+GRADE_PATCHES  := $(sort $(wildcard grade1250/*.patch))
+GRADE_PERIOD   := 0.8
+GRADE_THREADS  ?= $(THREADS)
+
+# Start utilization of the grade, derived in the plan from its first
+# synthesis on the fixed outline
+GRADE_UTILIZATION := 50.0
+
+GRADE_MAKE = $(MAKE) --no-print-directory BUILD=$(GRADE_BUILD) THREADS=$(GRADE_THREADS) \
+	DESIGN=$(GRADE_DESIGN) FUNC_SDC=$(GRADE_SRC)/constraints/func.sdc SHIFT_SDC=$(GRADE_SRC)/constraints/shift.sdc \
+	SIGNOFF_CONFIG=$(GRADE_CONFIG) MODEL_MODES='func shift' UTILIZATION_TARGET=$(GRADE_UTILIZATION) \
+	EQUIV_DROP_PORTS= EQUIV_REFERENCE=equivalence_reference_all_ports LEVEL_PROOFS='equiv equiv_final' \
+	FROZEN_HANDOFF_DIR=$(BUILD)/handoff
+
+.PHONY: grade_sources grade_signoff grade_frozen_checks grade_ci
+
+grade_sources: $(GRADE_DESIGN)
+
+$(GRADE_BUILD)/sources.stamp: $(ECO1_DESIGN) FORCE
+	@scripts/stamp.sh $@ $(ECO1_DESIGN) $(ECO1_RTL_FILES) $(wildcard $(ECO1_SRC)/constraints/*.sdc) \
+		$(GRADE_MODULES) $(GRADE_PATCHES) scripts/grade_design.py -- '$(GRADE_PERIOD)'
+
+$(GRADE_DESIGN): $(GRADE_BUILD)/sources.stamp
+	@echo "grade: $(GRADE_SRC)"
+	@rm -rf $(GRADE_SRC) $@
+	@mkdir -p $(GRADE_SRC)
+	@cp -r $(ECO1_SRC)/rtl $(ECO1_SRC)/constraints $(GRADE_SRC)/
+	@$(if $(GRADE_MODULES),cp $(GRADE_MODULES) $(GRADE_SRC)/rtl/)
+	@for patch in $(GRADE_PATCHES); do \
+		patch -p1 --quiet --forward --no-backup-if-mismatch -d $(GRADE_SRC) <$$patch || { echo "grade: $$patch does not apply"; exit 1; }; \
+	done
+	@python3 scripts/grade_design.py $(ECO1_DESIGN) $(ECO1_SRC) $(GRADE_SRC) $(GRADE_PERIOD) $@
+
+# Any other grade_TARGET runs TARGET of the flow on the grade.
+grade_%: $(GRADE_DESIGN) FORCE
+	@$(GRADE_MAKE) $*
+
+grade_signoff: $(GRADE_DESIGN)
+	@$(GRADE_MAKE) level_signoff
+
+grade_frozen_checks: $(GRADE_DESIGN)
+	@$(GRADE_MAKE) --keep-going check_frozen_abstract check_frozen_abstract_case
+
+# ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 
@@ -895,17 +979,35 @@ bench:
 early: $(PLACED_DB)
 	$(SIGNOFF_RUN) --early $(PLACED_DEF) --out $(BUILD)/signoff/early
 
-# The whole sign-off of release 1.0, then the project's own checks of what
-# it does not measure, then the same for the ECO of release 1.1. Every step
-# runs, and the target fails if any of them failed. SIGNOFF_ARGS passes more
-# options to both runs, such as --record.
-SIGNOFF_ARGS ?=
+# The whole sign-off of one configuration, then the project's own checks of
+# what it does not measure. Every step runs, and the target fails if any of
+# them failed. SIGNOFF_ARGS passes more options to the run, such as --record.
+SIGNOFF_ARGS  ?=
+LEVEL_PROOFS  ?= equiv
+LEVEL_CHECKS  ?=
 
-signoff: final handoff equiv check_floorplan
+.PHONY: level_signoff release_signoff
+
+level_signoff: final handoff $(LEVEL_PROOFS) check_floorplan
 	@status=0; \
 	$(SIGNOFF_RUN) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) || status=1; \
-	$(MAKE) --no-print-directory --keep-going measure check_clock scan_check xcheck check_handoff report_exceptions report_exceptions_case report_paths || status=1; \
+	$(MAKE) --no-print-directory --keep-going measure check_clock scan_check xcheck check_handoff report_exceptions \
+		report_exceptions_case report_paths $(LEVEL_CHECKS) || status=1; \
+	exit $$status
+
+# Release 1.0, then its ECO, release 1.1
+release_signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory level_signoff || status=1; \
 	$(MAKE) --no-print-directory eco1_signoff || status=1; \
+	exit $$status
+
+# Releases 1.0 and 1.1 and the grade side by side, each at THREADS, then the
+# grade's abstract against 1.0's, which needs both.
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory --keep-going -j2 release_signoff grade_signoff || status=1; \
+	$(MAKE) --no-print-directory grade_frozen_checks || status=1; \
 	exit $$status
 
 # Clock skew and insertion of the final layout at SS and FF

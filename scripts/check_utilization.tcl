@@ -10,7 +10,7 @@ set placed      [env_or PLACED $pnr_dir/7_detail_place.def]
 set report_file [env_or REPORT $build/measure/utilization.rpt]
 set physical    [env_or PHYSICAL_CELLS {TAPCELL* FILLER* DECAP*}]
 
-set target_utilization 50.0
+set target_utilization [env_or UTILIZATION_TARGET 50.0]
 set utilization_margin 1.0
 
 proc read_layout {path} {

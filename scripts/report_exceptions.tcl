@@ -420,6 +420,38 @@ proc exc::groups {covered} {
   return [lsort -stride 2 -index 0 $counts]
 }
 
+# Clocks that launch from the statement's start points and capture at its
+# covered endpoints. An input port launches nothing.
+proc exc::joined_clocks {mode ends spec covered} {
+  variable launch_of
+  if {![info exists launch_of($mode)]} {
+    set launch_of($mode) {}
+    foreach clock [all_clocks] {
+      foreach pin [all_registers -clock [get_name $clock] -output_pins] {
+        dict lappend launch_of($mode) [get_full_name $pin] [get_name $clock]
+      }
+    }
+  }
+  set clocks {}
+  foreach object [dict get $spec from] {
+    lassign $object type handle
+    if {$type eq "Clock"} {
+      lappend clocks [get_name $handle]
+      continue
+    }
+    foreach pin [starts $mode $type $handle] {
+      set name [get_full_name $pin]
+      if {[dict exists $launch_of($mode) $name]} {
+        lappend clocks {*}[dict get $launch_of($mode) $name]
+      }
+    }
+  }
+  dict for {name -} $covered {
+    lappend clocks {*}[dict get $ends $name]
+  }
+  return [lsort -unique $clocks]
+}
+
 # ----------------------------------------------------------------------------
 # Source text and written reason
 # ----------------------------------------------------------------------------
@@ -532,6 +564,18 @@ foreach mode $mode_names {
     }
     if {!$named} {
       lappend failures "$mode $site: $kind is given between whole clocks and covers [dict size $covered] endpoints"
+    }
+    # A bound on a crossing or a reset is at most the faster clock's period.
+    if {$command eq "set_max_delay" && [dict size $covered] > 0} {
+      set periods [lmap clock [exc::joined_clocks $mode $ends $spec $covered] {
+        list $clock [get_property [get_clocks $clock] period]
+      }]
+      set fastest [lindex [lsort -real -index 1 $periods] 0]
+      if {[llength $fastest] == 0} {
+        lappend failures "$mode $site: $kind joins no clock"
+      } elseif {[dict get $spec value] > [lindex $fastest 1] + 1e-3} {
+        lappend failures "$mode $site: $kind is longer than the [format %g [lindex $fastest 1]] ps period of [lindex $fastest 0], the faster clock that it joins"
+      }
     }
     if {[dict size $covered] == 0} {
       lappend failures "$mode $site: $kind covers no endpoint"

@@ -934,6 +934,8 @@ GRADE_THREADS  ?= $(THREADS)
 # synthesis on the fixed outline
 GRADE_UTILIZATION := 50.0
 
+GRADE_SIGNOFF = $(SIGNOFF) run $(GRADE_CONFIG) -D build=$(GRADE_BUILD) -j $(GRADE_THREADS)
+
 GRADE_MAKE = $(MAKE) --no-print-directory BUILD=$(GRADE_BUILD) THREADS=$(GRADE_THREADS) \
 	DESIGN=$(GRADE_DESIGN) FUNC_SDC=$(GRADE_SRC)/constraints/func.sdc SHIFT_SDC=$(GRADE_SRC)/constraints/shift.sdc \
 	SIGNOFF_CONFIG=$(GRADE_CONFIG) MODEL_MODES='func shift' UTILIZATION_TARGET=$(GRADE_UTILIZATION) \
@@ -1020,10 +1022,25 @@ check_clock_case: $(FINAL_DB)
 	$(call expect_failure,clock,tests/cases/tight_clock_skew.tcl,LAYOUT=$(FINAL_DEF))
 
 # The continuous integration run: every step is tried, and a step whose
-# input failed is left out.
+# input failed is left out. The bench checks of the three configurations
+# run beside the grade's flow through placement and its checks, which one
+# make runs in order. Release 1.0's placement is left to make signoff,
+# since 1.0 and 1.1 are frozen.
 ci:
-	$(MAKE) --no-print-directory --keep-going versions bench eco1_ci_bench equiv early check_floorplan check_floorplan_case \
-		check_utilization check_utilization_case scan_check scan_check_case xcheck xcheck_case
+	$(MAKE) --no-print-directory --keep-going -j2 versions ci_benches grade_ci_flow
+
+.PHONY: ci_benches grade_ci_flow
+
+ci_benches: $(GRADE_DESIGN)
+	@status=0; \
+	$(SIGNOFF_RUN) --only lock,design,bench --out $(BUILD)/signoff/ci_bench || status=1; \
+	$(ECO1_SIGNOFF) --only lock,design,bench --out $(BUILD)/signoff/eco1_ci_bench || status=1; \
+	$(GRADE_SIGNOFF) --only lock,design,bench,coverage,mutants --out $(GRADE_BUILD)/signoff/bench || status=1; \
+	exit $$status
+
+grade_ci_flow: $(GRADE_DESIGN)
+	@$(GRADE_MAKE) -j1 --keep-going early equiv check_floorplan check_floorplan_case check_utilization \
+		check_utilization_case scan_check scan_check_case xcheck xcheck_case
 
 versions:
 	@$(TOOL_VERSIONS)

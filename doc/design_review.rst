@@ -346,3 +346,135 @@ ECO layout was built. Its findings are listed below.
      - Interface 5 and 6.5 state it.
      - By review of the RTL only, no run
 
+
+4 Review of the 1,250 MHz grade
+===============================
+
+The plan of the grade (plan 12) was reviewed twice from the requirements and
+the plan. The first review (G1 to G5) covered the plan as a whole. The
+second (P1 to P7) covered the pipeline change from the requirements, the
+plan and the interface specification alone, before the grade's RTL was
+written, by working through the forwarding and swap edges at the new depth,
+the delay line, the commit and pause-hold timing of interface 6, hold at FF
+with the new registers and the budgets. Plan 12 was fixed as given below
+before the RTL.
+
+.. list-table:: Grade review findings
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - With a ``tb/pending`` and a ``signoff/pending`` both present, the
+       sign-off stops every run, ``--only`` and ``--early`` included, so CI
+       and ``make signoff`` fail on all three configurations.
+     - high
+     - One list of open items, ``signoff/pending``.
+     - CI's lock and bench checks on every landing
+   * - G2
+     - The run lists live in the design descriptions. A grade description
+       without ``+test=core_reset`` would pass with eleven runs.
+     - medium
+     - The grade's description is made by ``scripts/grade_design.py`` from
+       1.1's, changing only the ``clk`` period and the changed modules'
+       files, and the script stops if the bench entry differs.
+     - The grade's bench (twelve runs) in CI
+   * - G3
+     - On the fixed outline the retimed lanes take start utilization to
+       about 52%, outside ``check_utilization``'s 49 to 51%, and the center
+       band toward 60%.
+     - medium
+     - Utilization and region fill derived from the grade's first
+       synthesis and reported beside 1.0's with the fixed outline as the
+       reason. ``check_utilization`` has a bound for each configuration, and
+       the floorplan derives the band regions from the cells.
+     - The grade's first placement and ``make grade_check_utilization`` in
+       CI
+   * - G4
+     - The bounds of ``rst_n`` and of the crossings between ``clk`` and
+       ``pclk`` were typed as 941 ps. At 800 ps they exceed the period.
+     - low
+     - They are written as the ``clk`` period variable, and
+       ``make report_exceptions`` fails on a bound longer than the faster
+       clock's period.
+     - ``make report_exceptions`` and its case ``long_crossing_bound``
+   * - G5
+     - ``WRITE_STAGE`` was set in both the lane and the engine. Splitting the
+       products would move the lane's write while the engine's address
+       stayed, so queue 0's state would land in queue 3's word, and a
+       hand-set divider input would lengthen the delay line and move every
+       event by one cycle.
+     - low
+     - One package constant, ``RATE_WRITE_STAGE``, from which the lane and
+       the engine derive their stages.
+     - The locked bench at 800 ps (``counting``, ``loop``, ``workload``)
+   * - P1
+     - Stage 4 (class configuration, ``e``, ``X'`` and the event flag) and
+       ``A - F'`` were left as in 1.0, while they miss by 87.7 and 54.8 ps
+       at 800 ps (40 and 18 endpoints).
+     - high
+     - Stage 4 registers the selected configuration at the same edge, and
+       ``e``, ``X'`` and the event flag are computed one stage later, so the
+       activation edge of a class set is unchanged. ``A - F'`` is judged at
+       the first placement.
+     - Setup by class at the grade's first placement, and the locked
+       bench's ``core_reset`` and ``loop`` runs (commits and ``RELEASE``)
+   * - P2
+     - Five classes outside the rate lane (drain, counter bank write data,
+       bank write data and address, carry logs, sweep counter) miss at
+       800 ps without a design. A register ahead of a counter bank's write
+       would move the swap edge: a record sampled at ``Sn - 2`` would be
+       written after the drain's read and on its clear.
+     - medium
+     - Plan 12.1 gives them to synthesis and sizing at 800 ps first, within
+       the 35% SLVT share, and keeps their edges. A change of their own
+       follows only from the first placement.
+     - Setup by class at the grade's first placement, and
+       ``make check_vt_share``
+   * - P3
+     - Completing ``P`` and then forming ``Fmax - P`` in one stage chains two
+       carry-propagate adds, as did the stages of 1.0 that were about
+       870 ps long.
+     - medium
+     - No stage chains two such adds. The limit values of ``F'`` are formed
+       in carry-save form at stage 8, and ``J'`` is compared beside its
+       subtraction at stage 9.
+     - The grade's synthesis estimate and setup by class at placement, and
+       the locked bench's ``arith`` and ``loop`` runs
+   * - P4
+     - The product split carries every value of the step, about 200
+       flip-flops a lane rather than 100, and the center band would reach
+       about 61 to 63% at placement.
+     - medium
+     - Plan 12.3 counts about 400 flip-flops a lane. The band regions are
+       derived from the cells, and a region above 55% at the first
+       placement moves its boundary.
+     - Region fill of the grade's first placement (``regions.rpt``)
+   * - P5
+     - The grade starts at about 52% against the specification's 50%, and a
+       bound taken from its own synthesis can't fail.
+     - medium
+     - The difference stands as an open item with its figure and cause.
+       ``check_utilization`` holds the grade to its derived figure within
+       one point, and fails on a denser floorplan.
+     - ``make grade_check_utilization`` and its case, and the open item in
+       ``signoff/pending``
+   * - P6
+     - The plan called ``RATE_WRITE_STAGE`` the stage that registers the
+       word while its table wrote one stage later, and the delay line came
+       out right only with an unstated offset. A write address one stage
+       late would put queue ``q``'s state into queue ``q - 4``'s word.
+     - low
+     - Plan 12.2 states the divider input as ``RATE_WRITE_STAGE + 1``, and
+       the engine takes the address, enable, bank and data from one stage.
+     - The locked bench at 800 ps (``counting``, ``loop``, ``workload``)
+   * - P7
+     - The plan said that reads and writes are safe while the write stays
+       within a sweep, but the last steps of a sweep write in the next one.
+     - low
+     - Plan 12.2 states the real condition, read to write below 171 edges.
+     - None beyond the bench's runs across sweep boundaries

@@ -1134,9 +1134,14 @@ The figures at 941 ps are those at 800 ps plus 141 ps, because the layout,
 clock tree and parasitics are the same. Every class of the rate lane, the
 drain and the counter banks misses at 800 ps, by up to 111.5 ps, so the
 grade first retimes the rate lane (section 12.2). The drain and the counter
-banks are synthesized and sized for 941 ps in release 1.0, and at 800 ps the
-synthesis and the repairs can use the faster flavours on them, so whether
-they need a change of their own is judged at the grade's first placement.
+banks are synthesized and sized for 941 ps in release 1.0. A register ahead
+of a counter bank's write would move the swap edge: a record sampled at
+``Sn - 2`` would then be written after the drain has read and cleared its
+word at ``Sn + 1`` and ``Sn + 2``. Their classes are therefore given first
+to synthesis and sizing at 800 ps, which may use the faster flavours up to
+the specification's 35% SLVT share (release 1.0 used 3.8%), and a change of
+their own is made only if the grade's first placement still shows them
+short.
 The clock tree of release 1.0 has 25.5 ps of skew and 256.8 ps of insertion
 at SS, and skew within 5% of the period (40 ps) needs no change to it.
 
@@ -1146,52 +1151,68 @@ at SS, and skew within 5% of the period (40 ps) needs no change to it.
 The rate lane pays for its new stages from its delay line, which lies
 between the divider and the result stage. Each stage added ahead of the
 delay line takes one delay register out of it, so the result stage (26) and
-every event edge stay where they are. The grade changes the lane as
-follows.
+every event edge stay where they are. No stage of the grade chains two
+carry-propagate adds, and the class configuration is still sampled at
+stage 4.
 
 .. table:: Rate lane stages of the grade
 
    ==========  ===================  =================================================================
    Stage       Edge                 Work
    ==========  ===================  =================================================================
-   0 to 4      ``Sn + 4 + s`` to    as release 1.0 (section 6.4)
-               ``Sn + 8 + s``
-   5           ``Sn + 9 + s``       partial products of ``Kp * e`` and ``Ki * e`` registered
-   6           ``Sn + 10 + s``      ``P = (Kp * e) >>> 8`` and ``I = (Ki * e) >>> 8`` completed,
-                                    and ``Fmax - P`` formed
-   7           ``Sn + 11 + s``      ``clamp(J + I + P, 0, Fmax)``, with both bounds compared
-                                    beside the add, and ``F'`` at either integral limit formed
-   8           ``Sn + 12 + s``      ``J'`` within its 21-bit range, and ``F'``
-   9           ``Sn + 13 + s``      state word written back, ``A - F'`` and ``A`` registered
-   10 to 17    ``Sn + 14 + s`` to   divider, one quotient bit a stage
-               ``Sn + 21 + s``
-   18 to 26    ``Sn + 22 + s`` to   nine delay registers for ``p``, ``X'`` and the event flag
+   0 to 3      ``Sn + 4 + s`` to    as release 1.0 (section 6.4)
+               ``Sn + 7 + s``
+   4           ``Sn + 8 + s``       class configuration, refresh flag and pause hold sampled into
+                                    registers
+   5           ``Sn + 9 + s``       ``e``, ``X'`` and the event flag
+   6           ``Sn + 10 + s``      partial products of ``Kp * e`` and ``Ki * e``
+   7           ``Sn + 11 + s``      ``P = (Kp * e) >>> 8`` and ``I = (Ki * e) >>> 8`` completed
+   8           ``Sn + 12 + s``      ``clamp(J + I + P, 0, Fmax)`` with both bounds compared beside
+                                    the add, ``F'`` at either integral limit, and the integral
+                                    limits offset by ``P``
+   9           ``Sn + 13 + s``      ``J'`` within its 21-bit range and ``F'``, compared beside
+                                    ``J + I`` and selected
+   10          ``Sn + 14 + s``      state word written back, ``A - F'`` and ``A`` registered
+   11 to 18    ``Sn + 15 + s`` to   divider, one quotient bit a stage
+               ``Sn + 22 + s``
+   19 to 26    ``Sn + 23 + s`` to   eight delay registers for ``p``, ``X'`` and the event flag
                ``Sn + 30 + s``
    27, 28      ``Sn + 31 + s``,     as release 1.0
                ``Sn + 32 + s``
    ==========  ===================  =================================================================
 
-The stage that registers the new state word (8, 7 in release 1.0) is one
-constant of the package, ``RATE_WRITE_STAGE``. The lane derives from it its
-write enable and the divider's input stage, and the engine derives the
-state write address, so the two can't disagree. The delay line is the
-result stage less the divider's input stage and the divider's depth, nine
-registers in the grade, and elaboration stops if it would be shorter than
-one.
+Release 1.0's stage 4 selects the class configuration and computes ``e``,
+``X'`` and the event flag from it in one cycle (87.7 ps short at 800 ps). The
+grade registers the selected configuration at the same edge and computes
+from it one stage later, so a new class set and ``RELEASE`` still take
+effect at step 0 of the sweep that uses them.
+
+The package constant ``RATE_WRITE_STAGE`` (9 in the grade, 7 in release
+1.0) is the stage whose registers hold the new state word, which the bank
+takes at the next edge. The lane derives from it its write enable and the
+divider's input stage (``RATE_WRITE_STAGE + 1``), and the engine derives
+the state write address, so the two can't disagree. The delay line is the
+result stage less the divider's input stage and the divider's depth,
+26 - 10 - 8 = 8 registers, and an assertion fails if it is shorter than
+one or if the lane's stages disagree with the constant.
 
 Every event edge is kept, for these reasons.
 
-- Stages 0 to 4 are unchanged, so the class configuration is sampled at
-  ``Sn + 8 + s`` as before, and a new class set and ``RELEASE`` take effect
-  at the same step (section 6.4).
-- The result stage is unchanged at 26, since the one stage added by the
-  products and the four added by the divider come out of the delay line
-  (14 registers less 5 leaves 9). The PFC events therefore still leave at
-  ``Sn + 32 + s`` and probability word ``w`` is written at ``Wn(w)``.
-- A queue's state word is read at stage 1 and written at stage 9, eight
-  edges later, and is next read a whole sweep (171 edges) after the first
-  read. A read and a write of one word never meet, and the deeper update
-  needs no forwarding, as long as the write stays within a sweep.
+- The class configuration, the refresh flag and the pause hold are sampled
+  at ``Sn + 8 + s`` as before, so a new class set and ``RELEASE`` take
+  effect at the same step (section 6.4).
+- The result stage is unchanged at 26, since the split of stage 4 (one),
+  the products (one) and the divider (four) come out of the delay line,
+  and 14 registers less 6 leaves 8. The bounds beside the adds cost no
+  stage. The PFC events
+  therefore still leave at ``Sn + 32 + s`` and probability word ``w`` is
+  written at ``Wn(w)``.
+- A queue's state word is read at stage 1 and written at stage 10, nine
+  edges later, and is next read 171 edges after the first read. The last
+  steps of a sweep write after the next sweep has begun, which is harmless
+  because only the gap from read to write (9) has to stay below the sweep
+  (171). A read and a write of one word never meet, and the deeper update
+  needs no forwarding.
 - The event flag, ``X'`` and the probability travel with the step through
   every added stage, so the step that made them is the step whose result
   leaves at stage 26.
@@ -1202,15 +1223,22 @@ Every event edge is kept, for these reasons.
 -------------------------
 
 The outline is the slot's and stays fixed, so the grade's start utilization
-follows from its cells. The product split adds about 100 flip-flops a lane
-and the one-bit divider about 260, less the five delay registers of 10 bits,
-so about 1,000 in all at three lanes. The figure is taken from the grade's
-first synthesis and set beside release 1.0's 50.36%, with the fixed outline
-as the reason for the difference, and ``make check_utilization`` holds each
-configuration to the bound derived from its own synthesis. The floorplan
-derives the middle band's regions from the cells of each unit, so the band
-boundaries move with the netlist. A region above the plan's 60% at the
-first placement moves its boundary.
+follows from its cells. A new stage boundary in the lane carries every
+value of the step (about 90 bits after stage 4) besides the new terms, so
+the stage split, the partial products and the one-bit divider add about 400
+flip-flops a lane, less 60 for the six delay registers of 10 bits, and
+about 1,000 to 1,250 at three lanes. That takes the start utilization from
+release 1.0's 50.36% to about 52%, beside the specification's 50%, with the
+fixed outline as the reason. The figure is taken from the grade's first
+synthesis, ``make check_utilization`` holds the grade to it within one
+point, and the difference from 50% stands as an open item.
+
+The floorplan derives the middle band's regions from the cells of each
+unit, with equal fill in the west, center and east regions, so the band
+boundaries move with the netlist and the retimed lanes widen the center
+region. The placer spreads cells to 55%. A region above 55% at the first
+placement, or one that the clock tree and repairs would take past 60%,
+moves its boundary.
 
 12.4 Constraints
 ----------------

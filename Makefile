@@ -108,18 +108,25 @@ $(NETLIST): $(SYNTH_DIR)/inputs.stamp
 PNR_DIR := $(BUILD)/pnr
 LOG_DIR := $(BUILD)/logs
 
+# Layout settings are NAME=VALUE words put into the environment of every
+# layout step, such as SCAN_OUT_GATE=AND2x2_ASAP7_75t_R. They join the
+# stamps only when given, so the stamps of a build without them stay as
+# they were.
+LAYOUT_SETTINGS ?=
+
 # Each step runs flow/SCRIPT.tcl on the database of the step before and
 # writes $(PNR_DIR)/DATABASE.odb and .def.
 # $(call layout_step,SCRIPT,DATABASE,INPUT)
 define layout_step
 $(PNR_DIR)/$(2).stamp: $(3) FORCE
-	@scripts/stamp.sh $$@ $(3) flow/setup.tcl flow/$(1).tcl $(FUNC_SDC) $(SHIFT_SDC) $(MACRO_LIBS_SLOW) $(MACRO_LEFS)
+	@scripts/stamp.sh $$@ $(3) flow/setup.tcl flow/$(1).tcl $(FUNC_SDC) $(SHIFT_SDC) $(MACRO_LIBS_SLOW) $(MACRO_LEFS) \
+		$$(if $$(LAYOUT_SETTINGS),-- '$$(LAYOUT_SETTINGS)')
 
 $(PNR_DIR)/$(2).odb: $(PNR_DIR)/$(2).stamp
 	@echo "$(1): $$@"
 	@mkdir -p $(LOG_DIR)
 	@rm -f $$@ $(PNR_DIR)/$(2).def
-	@$$(call layout,flow/$(1).tcl,$(LOG_DIR)/$(2).log) || { tail -n 40 $(LOG_DIR)/$(2).log; exit 1; }
+	@$$(LAYOUT_SETTINGS) $$(call layout,flow/$(1).tcl,$(LOG_DIR)/$(2).log) || { tail -n 40 $(LOG_DIR)/$(2).log; exit 1; }
 	@test -s $$@ -a -s $(PNR_DIR)/$(2).def || { echo "$(1): flow/$(1).tcl wrote no $$@ and .def"; exit 1; }
 endef
 
@@ -153,7 +160,7 @@ PLACED_DEF := $(PNR_DIR)/7_detail_place.def
 
 check_floorplan: $(PLACED_DB)
 	@mkdir -p $(LOG_DIR)
-	@PLACED=$(PLACED_DB) $(call layout,flow/check_floorplan.tcl,$(LOG_DIR)/check_floorplan.log) || { tail -n 40 $(LOG_DIR)/check_floorplan.log; exit 1; }
+	@PLACED=$(PLACED_DB) UTILIZATION_TARGET=$(UTILIZATION_TARGET) $(LAYOUT_SETTINGS) $(call layout,flow/check_floorplan.tcl,$(LOG_DIR)/check_floorplan.log) || { tail -n 40 $(LOG_DIR)/check_floorplan.log; exit 1; }
 	@tail -n 5 $(LOG_DIR)/check_floorplan.log
 
 # The check must fail on a placed design with one macro moved off its edge.
@@ -839,7 +846,8 @@ eco1_ci_bench: $(ECO1_DESIGN)
 ECO1_SIGNOFF_OUT ?= $(BUILD)/signoff/eco1
 ECO1_MEASURE_DIR := $(ECO1_DIR)/measure
 
-.PHONY: eco1_signoff eco1_checks eco1_measure eco1_layout_checks eco1_report_checks eco1_scan_enable
+.PHONY: eco1_signoff eco1_checks eco1_measure eco1_layout_checks eco1_report_checks eco1_scan_enable \
+	eco1_check_floorplan check_floorplan_gate_case
 
 # The sign-off run, then the project's own checks on the ECO layout. Every
 # step runs, and the target fails if any of them failed.
@@ -849,7 +857,7 @@ eco1_signoff: $(ECO1_DB) $(ECO1_NETLIST) eco1_handoff eco1_equiv
 	$(MAKE) --no-print-directory --keep-going eco1_checks || status=1; \
 	exit $$status
 
-eco1_checks: eco1_measure eco1_layout_checks eco1_xcheck eco1_scan_enable check_eco1_handoff check_eco1_handoff_cases eco1_report_checks
+eco1_checks: eco1_measure eco1_layout_checks eco1_check_floorplan check_floorplan_gate_case eco1_xcheck eco1_scan_enable check_eco1_handoff check_eco1_handoff_cases eco1_report_checks
 
 # Delay from scan_en to every scan output at SS, which neither mode times
 # because scan_en is static. It goes into the integration notes.
@@ -870,6 +878,26 @@ eco1_layout_checks: $(ECO1_DB)
 	@$(MAKE) --no-print-directory --keep-going check_clock scan_check \
 		FINAL_DB=$(ECO1_DB) FINAL_DEF=$(ECO1_DEF) SCAN_NETLIST=$(ECO1_FINAL_NETLIST) \
 		MEASURE_DIR=$(ECO1_MEASURE_DIR) CHECK_DIR=$(ECO1_CHECK_DIR)
+
+# The floorplan and scan targets on the ECO layout, whose chains end
+# through the scan output gates
+eco1_check_floorplan: $(ECO1_DB)
+	@mkdir -p $(LOG_DIR)
+	@PLACED=$(ECO1_DB) SCAN_OUT_GATE=AND2x2_ASAP7_75t_R $(call layout,flow/check_floorplan.tcl,$(LOG_DIR)/eco1_check_floorplan.log) || { tail -n 40 $(LOG_DIR)/eco1_check_floorplan.log; exit 1; }
+	@tail -n 5 $(LOG_DIR)/eco1_check_floorplan.log
+
+# The check must fail on a gated layout, by default the ECO layout, with
+# the gate of scan_out[5] enabled by a tie-high cell.
+GATE_CASE_DB ?= $(ECO1_DB)
+
+check_floorplan_gate_case: $(GATE_CASE_DB)
+	@mkdir -p $(LOG_DIR)
+	@LAYOUT=$(GATE_CASE_DB) $(call layout,tests/cases/ungated_scan_out.tcl,$(LOG_DIR)/ungated_scan_out.log) || { tail -n 40 $(LOG_DIR)/ungated_scan_out.log; exit 1; }
+	@if PLACED=$(BUILD)/cases/ungated_scan_out.def $(call layout,flow/check_floorplan.tcl,$(LOG_DIR)/check_ungated_scan_out.log); then \
+		echo "check_floorplan_gate_case: the check passed a scan output gate without scan_en"; exit 1; \
+	elif ! grep '^FAIL.*chain 5' $(LOG_DIR)/check_ungated_scan_out.log; then \
+		echo "check_floorplan_gate_case: the check stopped without a finding on chain 5"; tail -n 20 $(LOG_DIR)/check_ungated_scan_out.log; exit 1; \
+	fi
 
 # These two read the layout and the run and have no prerequisites, so the
 # patched constraints can be passed to them.
@@ -940,7 +968,8 @@ GRADE_MAKE = $(MAKE) --no-print-directory BUILD=$(GRADE_BUILD) THREADS=$(GRADE_T
 	DESIGN=$(GRADE_DESIGN) FUNC_SDC=$(GRADE_SRC)/constraints/func.sdc SHIFT_SDC=$(GRADE_SRC)/constraints/shift.sdc \
 	SIGNOFF_CONFIG=$(GRADE_CONFIG) MODEL_MODES='func shift' UTILIZATION_TARGET=$(GRADE_UTILIZATION) \
 	EQUIV_DROP_PORTS= EQUIV_REFERENCE=equivalence_reference_all_ports LEVEL_PROOFS='equiv equiv_final' \
-	FROZEN_HANDOFF_DIR=$(BUILD)/handoff
+	LAYOUT_SETTINGS=SCAN_OUT_GATE=AND2x2_ASAP7_75t_R GATE_CASE_DB=$(GRADE_BUILD)/pnr/7_detail_place.odb \
+	LEVEL_CHECKS=check_floorplan_gate_case FROZEN_HANDOFF_DIR=$(BUILD)/handoff
 
 .PHONY: grade_sources grade_signoff grade_frozen_checks grade_ci
 
@@ -1039,7 +1068,7 @@ ci_benches: $(GRADE_DESIGN)
 	exit $$status
 
 grade_ci_flow: $(GRADE_DESIGN)
-	@$(GRADE_MAKE) -j1 --keep-going early equiv check_floorplan check_floorplan_case check_utilization \
+	@$(GRADE_MAKE) -j1 --keep-going early equiv check_floorplan check_floorplan_case check_floorplan_gate_case check_utilization \
 		check_utilization_case scan_check scan_check_case xcheck xcheck_case
 
 versions:

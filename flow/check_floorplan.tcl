@@ -18,7 +18,7 @@ set dbu   [$block getDbUnitsPerMicron]
 set core  [$block getCoreArea]
 set die   [$block getDieArea]
 
-set target_utilization 50.0
+set target_utilization [env_or UTILIZATION_TARGET 50.0]
 set utilization_margin 1.0
 set ring_width         4.0
 set center_margin      0.5
@@ -323,6 +323,43 @@ check "west pins in lane order" $ordered [join $order " > "]
 
 # A chain is followed from its scan input through buffers to exactly one
 # scan pin at each step, and must end on the scan output of the same index.
+# A two-input AND whose output reaches a scan output through buffers is a
+# stop of its own, so the loop below can check its other input.
+proc reaches_scan_out {net} {
+  set seen [dict create]
+  set pending [list $net]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    if {$net eq "NULL" || [dict exists $seen $net]} {
+      continue
+    }
+    dict set seen $net 1
+    foreach bterm [$net getBTerms] {
+      if {[string match scan_out* [$bterm getName]]} {
+        return 1
+      }
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+        lappend pending {*}[lmap output [$inst getITerms] {
+          expr {[$output isOutputSignal] ? [$output getNet] : [continue]}
+        }]
+      }
+    }
+  }
+  return 0
+}
+
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
 proc next_stop {net} {
   set stops {}
   set pending [list $net]
@@ -348,10 +385,39 @@ proc next_stop {net} {
             lappend pending [$output getNet]
           }
         }
+      } elseif {[string match AND2x* $master] && [reaches_scan_out [output_net $inst]]} {
+        lappend stops $iterm
       }
     }
   }
   return $stops
+}
+
+# A gate's enable must be scan_en itself, through buffers and an even
+# number of inverters.
+proc carries_scan_en {net} {
+  set inverted 0
+  for {set step 0} {$step < 32 && $net ne "NULL"} {incr step} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq "scan_en"} {
+        return [expr {!$inverted}]
+      }
+    }
+    set source [driver $net]
+    if {$source eq "NULL"} {
+      return 0
+    }
+    set inst [$source getInst]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(BUF|INV|HB)} $master]} {
+      return 0
+    }
+    if {[string match INV* $master]} {
+      set inverted [expr {!$inverted}]
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return 0
 }
 
 set synchronizer [synchronizer_registers $block]
@@ -370,6 +436,7 @@ dict for {clock count} $scan_clocks {
 }
 set chains {}
 set problems {}
+set gates [dict create]
 set index 0
 while {[$block findBTerm "scan_in\[$index\]"] ne "NULL"} {
   set net [[$block findBTerm "scan_in\[$index\]"] getNet]
@@ -387,6 +454,19 @@ while {[$block findBTerm "scan_in\[$index\]"] ne "NULL"} {
     if {[string match *dbBTerm* $stop]} {
       set end [$stop getName]
       break
+    }
+    if {![string match SDFH* [[[$stop getInst] getMaster] getName]]} {
+      set gate [$stop getInst]
+      set enables [lmap iterm [$gate getITerms] {
+        expr {[$iterm isInputSignal] && $iterm ne $stop ? [$iterm getNet] : [continue]}
+      }]
+      if {[llength $enables] != 1 || ![carries_scan_en [lindex $enables 0]]} {
+        lappend problems "chain $index ends through [$gate getName], whose other input is not scan_en"
+        break
+      }
+      dict set gates $index $gate
+      set net [output_net $gate]
+      continue
     }
     set last [$stop getInst]
     incr length
@@ -424,6 +504,36 @@ dict for {clock values} $lengths {
   set spread [expr {max($spread, [lindex $values end] - [lindex $values 0])}]
 }
 check "balanced chains per clock" [expr {$spread <= 1}] "lengths $lengths"
+
+# With SCAN_OUT_GATE set, every chain must end through that cell, and
+# without it the outputs are gated all alike or not at all.
+set scan_out_gate [env_or SCAN_OUT_GATE ""]
+set ungated {}
+set gate_masters [dict create]
+for {set index 0} {$index < [llength $chains]} {incr index} {
+  if {[dict exists $gates $index]} {
+    dict lappend gate_masters [[[dict get $gates $index] getMaster] getName] $index
+  } else {
+    lappend ungated $index
+  }
+}
+set gated [dict size $gates]
+if {$scan_out_gate ne ""} {
+  set gates_ok [expr {[dict keys $gate_masters] eq [list $scan_out_gate] && [llength $ungated] == 0}]
+} else {
+  set gates_ok [expr {[dict size $gate_masters] <= 1 && ($gated == 0 || [llength $ungated] == 0)}]
+}
+set detail "$gated of [llength $chains]"
+if {$gated > 0} {
+  append detail " through [join [dict keys $gate_masters] {, }] on scan_en"
+}
+if {$gated > 0 && [llength $ungated] > 0} {
+  append detail ", not chain [lindex $ungated 0]"
+}
+if {$scan_out_gate ne ""} {
+  append detail ", $scan_out_gate set"
+}
+check "scan output gates" $gates_ok $detail
 
 # ----------------------------------------------------------------------------
 # Routing layers

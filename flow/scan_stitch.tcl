@@ -153,6 +153,26 @@ proc prune {net} {
   }
 }
 
+# ----------------------------------------------------------------------------
+# Scan output gate
+# ----------------------------------------------------------------------------
+
+# With SCAN_OUT_GATE set, each chain end reaches its scan output through a
+# two-input AND of that cell whose other input is scan_en, so the output
+# stays low in functional mode. The gate starts on its last register and
+# is legalized in detail placement.
+set gate_name [env_or SCAN_OUT_GATE ""]
+if {$gate_name ne ""} {
+  set gate_master [[ord::get_db] findMaster $gate_name]
+  if {$gate_master eq "NULL" || ![string match AND2x* $gate_name]} {
+    error "SCAN_OUT_GATE=$gate_name is no two-input AND cell of the kit"
+  }
+  set enable_net [[$block findBTerm scan_en] getNet]
+  if {$enable_net eq "NULL"} {
+    error "scan_en has no net to enable the scan output gates"
+  }
+}
+
 set report [open $report_dir/scan_chains.rpt w]
 puts $report [format "%-6s %-9s %7s %10s %10s  %s" chain clock length "pin x" "wire um" "last register"]
 set index -1
@@ -171,6 +191,17 @@ foreach chain $chains {
     set wire [expr {$wire + abs([lindex $xy 0] - [lindex $last_xy 0]) + abs([lindex $xy 1] - [lindex $last_xy 1])}]
     set last_xy $xy
   }
+  if {$gate_name ne ""} {
+    set last [lindex $order end]
+    set gate [odb::dbInst_create $block $gate_master scan_out_gate_$index]
+    [$gate findITerm A] connect $previous
+    [$gate findITerm B] connect $enable_net
+    set previous [odb::dbNet_create $block scan_out_gated_$index]
+    [$gate findITerm Y] connect $previous
+    $gate setOrient [$last getOrient]
+    $gate setLocation {*}[$last getLocation]
+    $gate setPlacementStatus PLACED
+  }
   set out_port [$block findBTerm "scan_out\[$index\]"]
   set old_net [$out_port getNet]
   $out_port disconnect
@@ -188,11 +219,18 @@ puts $report ""
 puts $report [format "%-28s %d" "chains" [llength $chains]]
 puts $report [format "%-28s %d" "scan registers" [tcl::mathop::+ {*}$lengths]]
 puts $report [format "%-28s %d" "synchronizer registers" [dict size $synchronizer]]
+if {$gate_name ne ""} {
+  puts $report [format "%-28s %d  %s, enable scan_en" "chain end gates" [llength $chains] $gate_name]
+}
 close $report
 puts [exec cat $report_dir/scan_chains.rpt]
 
 if {[$block findInst scan_tie] ne "NULL"} {
   error "scan inputs are still tied after stitching"
+}
+
+if {$gate_name ne ""} {
+  connect_supplies
 }
 
 save_stage 6_scan_stitch

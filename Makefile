@@ -511,6 +511,26 @@ report_exceptions_case:
 	fi
 
 # ----------------------------------------------------------------------------
+# Setup classes
+# ----------------------------------------------------------------------------
+
+.PHONY: report_setup_classes
+
+# Setup slack at SS by endpoint class on a placed or routed layout, by
+# default the placed one with ideal clocks. With CLASS_SPEF the clocks are
+# propagated and the parasitics read. Like the measurements it builds
+# nothing.
+CLASS_LAYOUT ?= $(PLACED_DB)
+CLASS_SPEF   ?=
+CLASS_REPORT ?= $(PNR_DIR)/reports/setup_classes.rpt
+
+report_setup_classes:
+	@mkdir -p $(dir $(CLASS_REPORT))
+	@LAYOUT=$(CLASS_LAYOUT) SPEF=$(CLASS_SPEF) REPORT=$(CLASS_REPORT) \
+		$(call layout,scripts/report_setup_classes.tcl,$(basename $(CLASS_REPORT)).log) || { tail -n 20 $(basename $(CLASS_REPORT)).log; exit 1; }
+	@head -n 30 $(CLASS_REPORT)
+
+# ----------------------------------------------------------------------------
 # Worst paths
 # ----------------------------------------------------------------------------
 

@@ -366,13 +366,14 @@ xcheck: $(XCHECK_NETLIST) $(GATE_MODELS)
 # The check must fail on RTL whose sensor code gates ignore the sensor
 # reset.
 XCHECK_CASE_DIR := $(CHECK_DIR)/cases/clock_gate_without_reset
+SENSOR_IF_RTL    = $(filter %/cnm_sensor_if.sv,$(RTL_FILES))
 
 xcheck_case:
-	@$(call require,RTL_FILES,xcheck_case: design.json lists no RTL files)
+	@$(call require,SENSOR_IF_RTL,xcheck_case: $(DESIGN) lists no cnm_sensor_if.sv)
 	@mkdir -p $(XCHECK_CASE_DIR)
-	@sed -f tests/cases/clock_gate_without_reset.sed rtl/cnm_sensor_if.sv >$(XCHECK_CASE_DIR)/cnm_sensor_if.sv
-	@! cmp -s rtl/cnm_sensor_if.sv $(XCHECK_CASE_DIR)/cnm_sensor_if.sv || { echo "xcheck_case: the edit changed nothing in rtl/cnm_sensor_if.sv"; exit 1; }
-	@if $(call rtl_run,$(XCHECK_CASE_DIR),reset_xcheck_tb,xcheck,$(patsubst rtl/cnm_sensor_if.sv,$(XCHECK_CASE_DIR)/cnm_sensor_if.sv,$(RTL_FILES)) $(XCHECK_FILES)); then \
+	@sed -f tests/cases/clock_gate_without_reset.sed $(SENSOR_IF_RTL) >$(XCHECK_CASE_DIR)/cnm_sensor_if.sv
+	@! cmp -s $(SENSOR_IF_RTL) $(XCHECK_CASE_DIR)/cnm_sensor_if.sv || { echo "xcheck_case: the edit changed nothing in $(SENSOR_IF_RTL)"; exit 1; }
+	@if $(call rtl_run,$(XCHECK_CASE_DIR),reset_xcheck_tb,xcheck,$(patsubst $(SENSOR_IF_RTL),$(XCHECK_CASE_DIR)/cnm_sensor_if.sv,$(RTL_FILES)) $(XCHECK_FILES)); then \
 		echo "xcheck_case: the check passed a clock gate without reset"; exit 1; \
 	elif ! grep -q 'temp_alarm is' $(XCHECK_CASE_DIR)/sim.log; then \
 		echo "xcheck_case: the check stopped without finding temp_alarm unknown"; tail -n 20 $(XCHECK_CASE_DIR)/sim.log; exit 1; \
@@ -978,9 +979,9 @@ GRADE_PATCHES  := $(sort $(wildcard grade1250/*.patch))
 GRADE_PERIOD   := 0.8
 GRADE_THREADS  ?= $(THREADS)
 
-# Start utilization of the grade, derived in the plan from its first
-# synthesis on the fixed outline
-GRADE_UTILIZATION := 50.0
+# Start utilization of the grade from its first synthesis on the fixed
+# outline (plan 12.3)
+GRADE_UTILIZATION := 53.7
 
 GRADE_SIGNOFF = $(SIGNOFF) run $(GRADE_CONFIG) -D build=$(GRADE_BUILD) -j $(GRADE_THREADS)
 

@@ -322,10 +322,12 @@ ECO layout was built. Its findings are listed below.
      - The chain trace of ``check_floorplan`` follows only buffers and
        inverters, so on the ECO layout it would report every chain as cut.
      - low
-     - None. ``check_floorplan`` holds the placed 1.0 design to its plan,
-       and the chains of the ECO layout are checked by the scan shift
-       simulation.
-     - ``make scan_check`` on the ECO netlist
+     - The trace follows a two-input AND whose other input is ``scan_en``
+       and fails a gate enabled by anything else. This was done after
+       release 1.1, together with the 1,250 MHz grade.
+     - ``make eco1_check_floorplan`` and its case
+       ``check_floorplan_gate_case``, ``make scan_check`` on the ECO
+       netlist
    * - E6
      - The specification said that a threshold below 64 has no code under
        its clear level, but at ``T`` = 64 the clear level is 0 as well.
@@ -421,8 +423,10 @@ before the RTL.
        ``e``, ``X'`` and the event flag are computed one stage later, so the
        activation edge of a class set is unchanged. ``A - F'`` is judged at
        the first placement.
-     - Setup by class at the grade's first placement, and the locked
-       bench's ``core_reset`` and ``loop`` runs (commits and ``RELEASE``)
+     - Setup by class at the grade's first placement (run 12: stage 5 at
+       +31.8 ps, the event flag at +39.1 ps, ``A - F'`` at +65.0 ps), and
+       the locked bench's ``core_reset`` and ``loop`` runs (commits and
+       ``RELEASE``)
    * - P2
      - Five classes outside the rate lane (drain, counter bank write data,
        bank write data and address, carry logs, sweep counter) miss at
@@ -433,8 +437,9 @@ before the RTL.
      - Plan 12.1 gives them to synthesis and sizing at 800 ps first, within
        the 35% SLVT share, and keeps their edges. A change of their own
        follows only from the first placement.
-     - Setup by class at the grade's first placement, and
-       ``make check_vt_share``
+     - Setup by class at placement: run 11 (release 1.1's RTL synthesized
+       at 800 ps) placed every one of these classes with positive slack,
+       and ``make check_vt_share``
    * - P3
      - Completing ``P`` and then forming ``Fmax - P`` in one stage chains two
        carry-propagate adds, as did the stages of 1.0 that were about
@@ -453,7 +458,8 @@ before the RTL.
      - Plan 12.3 counts about 400 flip-flops a lane. The band regions are
        derived from the cells, and a region above 55% at the first
        placement moves its boundary.
-     - Region fill of the grade's first placement (``regions.rpt``)
+     - Region fill of the grade's first placement (run 12, plan 12.3): the
+       retiming added 1,819 flip-flops, and the fullest region was 54.6%
    * - P5
      - The grade starts at about 52% against the specification's 50%, and a
        bound taken from its own synthesis can't fail.
@@ -478,3 +484,38 @@ before the RTL.
      - low
      - Plan 12.2 states the real condition, read to write below 171 edges.
      - None beyond the bench's runs across sweep boundaries
+
+Two faults were found by the locked testbench at 800 ps, after the review.
+
+.. list-table:: Faults found by the grade's runs
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - ``CORE_READY`` waited for a status snapshot taken with the core
+       ready. After power-up the APB reset ends about 65 ns before ``S0``
+       at 800 ps, its repeated snapshot is still in flight at ``S0``, and
+       ``CORE_READY`` rose a whole handshake later than the three ``pclk``
+       periods of interface 4.2. Ten of the twelve runs failed on release
+       1.1's RTL. Releases 1.0 and 1.1 have the same logic, and their runs
+       at 941 ps don't reach the case.
+     - high
+     - In the grade ``CORE_READY`` is the synchronized flag alone. A
+       ``SWEEP_COUNT`` read after it is held to the eight ``pclk`` periods
+       of interface 4.2, as before. Releases 1.0 and 1.1 stay as they are,
+       with the fault listed as open.
+     - The locked bench at 800 ps (eleven runs)
+   * - F2
+     - The ``reset_hold`` run of the locked bench completes a commit 5.2
+       ``clk`` periods before sweep 5 at 800 ps, inside the window in which
+       interface 6.3 leaves the sweep undefined. The model flags its own
+       stimulus and expects the set from sweep 6.
+     - medium
+     - None in the design, which may take the set at either sweep. The run
+       stays failing and is listed as open.
+     - ``reset_hold`` of the locked bench (listed miss)

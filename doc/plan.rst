@@ -1223,22 +1223,49 @@ Every event edge is kept, for these reasons.
 -------------------------
 
 The outline is the slot's and stays fixed, so the grade's start utilization
-follows from its cells. A new stage boundary in the lane carries every
-value of the step (about 90 bits after stage 4) besides the new terms, so
-the stage split, the partial products and the one-bit divider add about 400
-flip-flops a lane, less 60 for the six delay registers of 10 bits, and
-about 1,000 to 1,250 at three lanes. That takes the start utilization from
-release 1.0's 50.36% to about 52%, beside the specification's 50%, with the
-fixed outline as the reason. The figure is taken from the grade's first
-synthesis, ``make check_utilization`` holds the grade to it within one
-point, and the difference from 50% stands as an open item.
+follows from its cells. Every new stage boundary in the lane carries all
+values of the step, so the retiming adds more flip-flops than its new terms
+alone. The grade's first synthesis (run 12) is set beside release 1.1's RTL
+synthesized at the same period (run 11) and release 1.0 below.
+
+.. table:: Grade size from its first synthesis
+
+   =====================================  ============  ============  ============
+   Figure                                 Release 1.0   1.1 RTL at    Grade
+                                          (run 6)       800 ps        (run 12)
+                                                        (run 11)
+   =====================================  ============  ============  ============
+   Cells after synthesis                  44,505        45,102        48,418
+   Flip-flops                             11,416        11,416        13,235
+   Standard cell area (um2)               6,569.8       6,701.0       7,359.5
+   Start utilization                      50.36%        50.9%         53.72%
+   =====================================  ============  ============  ============
+
+The retiming adds 1,819 flip-flops, about 606 a lane, and 658.5 um2 of cells
+over the same RTL without it. The start utilization of 53.72% stands beside
+the specification's 50% with the fixed outline as its reason, and
+``make check_utilization`` holds the grade to 53.7% within one point. The
+difference from 50% is an open item.
 
 The floorplan derives the middle band's regions from the cells of each
 unit, with equal fill in the west, center and east regions, so the band
-boundaries move with the netlist and the retimed lanes widen the center
-region. The placer spreads cells to 55%. A region above 55% at the first
-placement, or one that the clock tree and repairs would take past 60%,
-moves its boundary.
+boundaries move with the netlist. In the grade the center region widens by
+8.2 um to the west. The placer spreads cells to 55%, and no region passed it
+at the grade's first placement (run 12).
+
+.. table:: Region fill at placement
+
+   ==================  ==============  ==============
+   Region              Run 11          Run 12
+   ==================  ==============  ==============
+   Band west           46.8%           50.1%
+   Band center         53.8%           54.6%
+   Band east           36.3%           47.0%
+   Bus gap             43.6%           50.5%
+   North macro row     40.4%           46.4%
+   South macro row     38.5%           45.8%
+   Densest 10 um       57.3%           58.6%
+   ==================  ==============  ==============
 
 12.4 Constraints
 ----------------

@@ -41,3 +41,22 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*"]
 stage  = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and the chains are stitched after global placement"
+
+# ----------------------------------------------------------------------------
+# Grade bench
+# ----------------------------------------------------------------------------
+
+# Limits of the rate update, state words at the retimed write stage, the
+# sweep boundary and commits that complete just before a sweep start. The
+# reference model is 1.1's patched copy, as in the grade's own bench.
+[[extra_bench]]
+top       = "krosnova_cnm_grade_tb"
+files     = ["views/fakeregfile_128x64.v",
+             "views/fakeregfile_64x64.v",
+             "views/tvsensor_pkg.sv",
+             "views/tvsensor_model.sv",
+             "$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v",
+             "build/krosnova_cnm/eco1/src/model/cnm_model_pkg.sv",
+             "tests/grade/krosnova_cnm_grade_tb.sv"]
+timescale = "1ns/1ps"
+plusargs  = ["+test=rate_limits", "+test=state_address", "+test=sweep_edge", "+test=commit_edge"]

@@ -992,7 +992,7 @@ GRADE_MAKE = $(MAKE) --no-print-directory BUILD=$(GRADE_BUILD) THREADS=$(GRADE_T
 	LAYOUT_SETTINGS=SCAN_OUT_GATE=AND2x2_ASAP7_75t_R GATE_CASE_DB=$(GRADE_BUILD)/pnr/7_detail_place.odb \
 	LEVEL_CHECKS=check_floorplan_gate_case FROZEN_HANDOFF_DIR=$(BUILD)/handoff
 
-.PHONY: grade_sources grade_signoff grade_frozen_checks grade_ci
+.PHONY: grade_sources grade_signoff grade_frozen_checks grade_stand_in grade_ci
 
 grade_sources: $(GRADE_DESIGN)
 
@@ -1017,6 +1017,20 @@ grade_%: $(GRADE_DESIGN) FORCE
 
 grade_signoff: $(GRADE_DESIGN)
 	@$(GRADE_MAKE) level_signoff
+
+# The locked testbench's reset_hold run fails at 800 ps by its own stimulus
+# check (signoff/pending), and coverage and mutants need every run to pass.
+# As a stand-in for those two open items, they run on a copy of the design
+# description without that run. This is not the sign-off of the grade.
+GRADE_STAND_IN := $(GRADE_BUILD)/design_stand_in.json
+
+$(GRADE_STAND_IN): $(GRADE_DESIGN)
+	@python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); runs = d["bench"]["plusargs"]; \
+		runs.remove("+test=reset_hold"); json.dump(d, open(sys.argv[2], "w"), indent=2)' $< $@
+
+grade_stand_in: $(GRADE_STAND_IN)
+	$(GRADE_SIGNOFF) -D design_file=$(notdir $(GRADE_STAND_IN)) --only lock,design,bench,coverage,mutants \
+		--out $(GRADE_BUILD)/signoff/stand_in
 
 grade_frozen_checks: $(GRADE_DESIGN)
 	@$(GRADE_MAKE) --keep-going check_frozen_abstract check_frozen_abstract_case
@@ -1073,20 +1087,19 @@ check_clock_case: $(FINAL_DB)
 
 # The continuous integration run: every step is tried, and a step whose
 # input failed is left out. The bench checks of the three configurations
-# run beside the grade's flow through placement and its checks, which one
-# make runs in order. Release 1.0's placement is left to make signoff,
-# since 1.0 and 1.1 are frozen.
+# run beside each other and beside the grade's flow through placement and
+# its checks, which one make runs in order. Release 1.0's placement is left
+# to make signoff, since 1.0 and 1.1 are frozen.
 ci:
-	$(MAKE) --no-print-directory --keep-going -j2 versions ci_benches grade_ci_flow
+	$(MAKE) --no-print-directory --keep-going -j4 versions ci_bench eco1_ci_bench grade_ci_bench grade_ci_flow
 
-.PHONY: ci_benches grade_ci_flow
+.PHONY: ci_bench grade_ci_bench grade_ci_flow
 
-ci_benches: $(GRADE_DESIGN)
-	@status=0; \
-	$(SIGNOFF_RUN) --only lock,design,bench --out $(BUILD)/signoff/ci_bench || status=1; \
-	$(ECO1_SIGNOFF) --only lock,design,bench --out $(BUILD)/signoff/eco1_ci_bench || status=1; \
-	$(GRADE_SIGNOFF) --only lock,design,bench,coverage,mutants --out $(GRADE_BUILD)/signoff/bench || status=1; \
-	exit $$status
+ci_bench:
+	$(SIGNOFF_RUN) --only lock,design,bench --out $(BUILD)/signoff/ci_bench
+
+grade_ci_bench: $(GRADE_DESIGN)
+	$(GRADE_SIGNOFF) --only lock,design,bench,coverage,mutants --out $(GRADE_BUILD)/signoff/bench
 
 grade_ci_flow: $(GRADE_DESIGN)
 	@$(GRADE_MAKE) -j1 --keep-going early equiv check_floorplan check_floorplan_case check_floorplan_gate_case check_utilization \

@@ -105,6 +105,15 @@ foreach row $rows {
 }
 lappend lines [format "%-6s %6s %9s %10.1f %7.1f" limit "" "" $insertion_limit $skew_limit]
 lappend lines ""
+
+# Against the period
+set period [get_property [get_clocks clk] period]
+foreach row $rows {
+  lassign $row corner - - insertion skew
+  lappend lines [format "%-6s skew %.1f%% and insertion %.1f%% of the %.0f ps period" $corner \
+    [expr {100.0 * $skew / $period}] [expr {100.0 * $insertion / $period}] $period]
+}
+lappend lines ""
 foreach row $rows {
   lassign $row corner - - - - - first last
   lappend lines [format "%-6s earliest %s" $corner $first]

@@ -167,6 +167,7 @@ if {$gate_name ne ""} {
   if {$gate_master eq "NULL" || ![string match AND2x* $gate_name]} {
     error "SCAN_OUT_GATE=$gate_name is no two-input AND cell of the kit"
   }
+  set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
   set enable_net [[$block findBTerm scan_en] getNet]
   if {$enable_net eq "NULL"} {
     error "scan_en has no net to enable the scan output gates"
@@ -201,6 +202,16 @@ foreach chain $chains {
     $gate setOrient [$last getOrient]
     $gate setLocation {*}[$last getLocation]
     $gate setPlacementStatus PLACED
+
+    # buffer_ports leaves out an output that case analysis holds constant,
+    # as func holds the gated scan outputs, so the port buffer is added here.
+    set buffer [odb::dbInst_create $block $buffer_master scan_out_buffer_$index]
+    [$buffer findITerm A] connect $previous
+    set previous [odb::dbNet_create $block scan_out_buffered_$index]
+    [$buffer findITerm Y] connect $previous
+    $buffer setOrient [$last getOrient]
+    $buffer setLocation {*}[$last getLocation]
+    $buffer setPlacementStatus PLACED
   }
   set out_port [$block findBTerm "scan_out\[$index\]"]
   set old_net [$out_port getNet]

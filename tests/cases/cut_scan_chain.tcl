@@ -37,6 +37,7 @@ close $file
 set register_of [dict create]
 set scan_input  [dict create]
 set feed        [dict create]
+set gate_inputs [dict create]
 
 set index 0
 foreach statement $statements {
@@ -54,6 +55,11 @@ foreach statement $statements {
       if {[regexp {\.A\(([^()]*)\)} $pins -> from] && [regexp {\.Y\(([^()]*)\)} $pins -> to]} {
         dict set feed [string trim $to] [string trim $from]
       }
+    } elseif {[regexp {^AND2} $cell]} {
+      if {[regexp {\.A\(([^()]*)\)} $pins -> first] && [regexp {\.B\(([^()]*)\)} $pins -> second] &&
+          [regexp {\.Y\(([^()]*)\)} $pins -> to]} {
+        dict set gate_inputs [string trim $to] [list [string trim $first] [string trim $second]]
+      }
     }
   }
   incr index
@@ -63,10 +69,10 @@ foreach statement $statements {
 # Chain trace
 # ----------------------------------------------------------------------------
 
-# Registers from scan input to scan output
-proc chain_registers {chain} {
+# Registers from scan input to scan output. A scan output gate has the
+# chain on one input and scan_en on the other, so both are tried.
+proc trace_back {net chain} {
   set order {}
-  set net   "scan_out\[$chain\]"
   set steps 0
   while {$net ne "scan_in\[$chain\]"} {
     if {[dict exists $::register_of $net]} {
@@ -75,14 +81,29 @@ proc chain_registers {chain} {
       set net      [string trim [lindex [dict get $::scan_input $register] 1]]
     } elseif {[dict exists $::feed $net]} {
       set net [dict get $::feed $net]
+    } elseif {[llength $order] == 0 && [dict exists $::gate_inputs $net]} {
+      foreach input [dict get $::gate_inputs $net] {
+        set found [trace_back $input $chain]
+        if {$found ne ""} {
+          return $found
+        }
+      }
+      return ""
     } else {
-      puts stderr "cut_scan_chain: chain $chain stops at net '$net', which nothing drives"
-      exit 1
+      return ""
     }
     if {[incr steps] > 1000000} {
-      puts stderr "cut_scan_chain: chain $chain loops"
-      exit 1
+      return ""
     }
+  }
+  return $order
+}
+
+proc chain_registers {chain} {
+  set order [trace_back "scan_out\[$chain\]" $chain]
+  if {$order eq ""} {
+    puts stderr "cut_scan_chain: chain $chain does not lead back to scan_in\[$chain\]"
+    exit 1
   }
   return $order
 }

@@ -50,8 +50,9 @@ reason = "scan flip-flops are swapped in after the floorplan and the chains are 
 # ----------------------------------------------------------------------------
 
 # Limits of the rate update, state words at the retimed write stage, the
-# sweep boundary and commits that complete just before a sweep start. The
-# reference model is 1.1's patched copy, as in the grade's own bench.
+# sweep boundary, commits that complete just before a sweep start and the
+# SWEEP_COUNT snapshot repeated after an APB reset. The reference model is
+# 1.1's patched copy, as in the grade's own bench.
 [[extra_bench]]
 top       = "krosnova_cnm_grade_tb"
 files     = ["views/fakeregfile_128x64.v",
@@ -62,4 +63,5 @@ files     = ["views/fakeregfile_128x64.v",
              "build/krosnova_cnm/eco1/src/model/cnm_model_pkg.sv",
              "tests/grade/krosnova_cnm_grade_tb.sv"]
 timescale = "1ns/1ps"
-plusargs  = ["+test=rate_limits", "+test=state_address", "+test=sweep_edge", "+test=commit_edge"]
+plusargs  = ["+test=rate_limits", "+test=state_address", "+test=sweep_edge", "+test=commit_edge",
+             "+test=snapshot_resend"]

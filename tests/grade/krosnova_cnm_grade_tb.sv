@@ -1,6 +1,6 @@
 // ============================================================================
 // krosnova_cnm_grade_tb.sv
-// Rate update corners, state words and commit edges
+// Rate update corners, state words, commit edges and snapshots
 // ============================================================================
 
 `timescale 1ns/1ps
@@ -1049,6 +1049,79 @@ module krosnova_cnm_grade_tb;
   endtask
 
   // ==========================================================================
+  // Run: snapshot_resend
+  // ==========================================================================
+
+  // presetn falls at these offsets in ns from a sweep start, so that the APB
+  // reset meets the new SWEEP_COUNT on its way. It is released at the falling
+  // pclk edge after it is first sampled, so that the read at the end of the
+  // resync window still comes before the next sweep's snapshot, which would
+  // hide a lost one.
+  real resend_offsets[6] = '{0.4, -1.2, -2.8, -4.4, -6.0, -7.6};
+
+  task automatic resync_read(int n);
+    real target;
+    longint old_count = model.sweep_trace.at(model.sweep_time(n) - period_ns);
+
+    // Setup phase so that the read completes as the resync window closes
+    target = model.apb_reset_end + SNAPSHOT_RESYNC * PCLK_PERIOD;
+    forever begin
+      @(negedge pclk);
+      if ($realtime + 1.5 * PCLK_PERIOD >= target - 1.0)
+        break;
+    end
+    apb_idle_at = $realtime;
+    apb_read(ADDR_SWEEP_COUNT);
+
+    if (apb_err)
+      fail($sformatf("SWEEP_COUNT read with apb_pslverr %0.1f ns after the APB reset [4.1, 6.4]",
+                     apb_done - model.apb_reset_end));
+    else if (verbose)
+      $display("sweep %0d: SWEEP_COUNT %0d, reset from %0.1f to %0.1f ns from its start", n,
+               apb_data, model.apb_reset_start - model.sweep_time(n),
+               model.apb_reset_end - model.sweep_time(n));
+    if (model.apb_reset_end > apb_done - SNAPSHOT_RESYNC * PCLK_PERIOD ||
+        model.sweep_trace.seen(apb_done - 8.0 * PCLK_PERIOD - 2.0 * period_ns, apb_done, old_count))
+      stimulus_fail($sformatf("read at %0.3f ns still accepts the count %0d of sweep %0d", apb_done,
+                              old_count, n - 1));
+
+    // The count of sweep n + 1 needs two pclk edges to cross, and a read
+    // sampled later could show it even with the repeated snapshot lost.
+    if (apb_started > model.sweep_time(n + 1) + 2.0 * PCLK_PERIOD)
+      stimulus_fail($sformatf("read sampled %0.3f ns after the start of sweep %0d",
+                              apb_started - model.sweep_time(n + 1), n + 1));
+  endtask
+
+  task automatic test_snapshot_resend();
+    power_up();
+    wait_core_ready();
+
+    foreach (resend_offsets[i]) begin
+      int n = model.sweeps_started + 2;
+      real fall = model.sweep_time(n) + resend_offsets[i];
+
+      // Steady count in the sweep before
+      wait_edge(model.sweep_start(n - 1) + SWEEP / 2);
+      apb_read(ADDR_SWEEP_COUNT);
+
+      // APB reset alone around the start of sweep n
+      if ($realtime >= fall)
+        stimulus_fail($sformatf("APB reset for sweep %0d already late", n));
+      else
+        #(fall - $realtime);
+      presetn = 0;
+      @(posedge pclk);
+      @(negedge pclk);
+      presetn = 1;
+      while (model.apb_reset || model.apb_reset_end < fall)
+        @(negedge pclk);
+
+      resync_read(n);
+    end
+    wait_edge(model.edge_count + 8);
+  endtask
+
+  // ==========================================================================
   // Run selection
   // ==========================================================================
 
@@ -1077,11 +1150,12 @@ module krosnova_cnm_grade_tb;
     join_none
 
     case (test_name)
-      "rate_limits":   test_rate_limits();
-      "state_address": test_state_address();
-      "sweep_edge":    test_sweep_edge();
-      "commit_edge":   test_commit_edge();
-      default:         fail($sformatf("no run named %s", test_name));
+      "rate_limits":     test_rate_limits();
+      "state_address":   test_state_address();
+      "sweep_edge":      test_sweep_edge();
+      "commit_edge":     test_commit_edge();
+      "snapshot_resend": test_snapshot_resend();
+      default:           fail($sformatf("no run named %s", test_name));
     endcase
     finish_run();
   end

@@ -114,12 +114,15 @@ LOG_DIR := $(BUILD)/logs
 # they were.
 LAYOUT_SETTINGS ?=
 
+# Files that the settings name, stamped with every stage only when given
+LAYOUT_INPUTS ?=
+
 # Each step runs flow/SCRIPT.tcl on the database of the step before and
 # writes $(PNR_DIR)/DATABASE.odb and .def.
 # $(call layout_step,SCRIPT,DATABASE,INPUT)
 define layout_step
 $(PNR_DIR)/$(2).stamp: $(3) FORCE
-	@scripts/stamp.sh $$@ $(3) flow/setup.tcl flow/$(1).tcl $(FUNC_SDC) $(SHIFT_SDC) $(MACRO_LIBS_SLOW) $(MACRO_LEFS) \
+	@scripts/stamp.sh $$@ $(3) flow/setup.tcl flow/$(1).tcl $(FUNC_SDC) $(SHIFT_SDC) $(MACRO_LIBS_SLOW) $(MACRO_LEFS) $$(LAYOUT_INPUTS) \
 		$$(if $$(LAYOUT_SETTINGS),-- '$$(LAYOUT_SETTINGS)')
 
 $(PNR_DIR)/$(2).odb: $(PNR_DIR)/$(2).stamp
@@ -979,6 +982,9 @@ GRADE_PATCHES  := $(sort $(wildcard grade1250/*.patch))
 GRADE_PERIOD   := 0.8
 GRADE_THREADS  ?= $(THREADS)
 
+# The grade is a drop-in, so its pins are copied from release 1.0's layout.
+GRADE_PIN_SOURCE := $(PNR_DIR)/3_pins.def
+
 # Start utilization of the grade from its first synthesis on the fixed
 # outline (plan 12.3)
 GRADE_UTILIZATION := 53.7
@@ -989,7 +995,8 @@ GRADE_MAKE = $(MAKE) --no-print-directory BUILD=$(GRADE_BUILD) THREADS=$(GRADE_T
 	DESIGN=$(GRADE_DESIGN) FUNC_SDC=$(GRADE_SRC)/constraints/func.sdc SHIFT_SDC=$(GRADE_SRC)/constraints/shift.sdc \
 	SIGNOFF_CONFIG=$(GRADE_CONFIG) MODEL_MODES='func shift' UTILIZATION_TARGET=$(GRADE_UTILIZATION) \
 	EQUIV_DROP_PORTS= EQUIV_REFERENCE=equivalence_reference_all_ports LEVEL_PROOFS='equiv equiv_final' \
-	LAYOUT_SETTINGS=SCAN_OUT_GATE=AND2x2_ASAP7_75t_R GATE_CASE_DB=$(GRADE_BUILD)/pnr/7_detail_place.odb \
+	LAYOUT_SETTINGS='SCAN_OUT_GATE=AND2x2_ASAP7_75t_R PIN_SOURCE=$(GRADE_PIN_SOURCE)' LAYOUT_INPUTS=$(GRADE_PIN_SOURCE) \
+	GATE_CASE_DB=$(GRADE_BUILD)/pnr/7_detail_place.odb \
 	LEVEL_CHECKS=check_floorplan_gate_case FROZEN_HANDOFF_DIR=$(BUILD)/handoff
 
 .PHONY: grade_sources grade_signoff grade_frozen_checks grade_stand_in grade_ci
@@ -1012,10 +1019,10 @@ $(GRADE_DESIGN): $(GRADE_BUILD)/sources.stamp
 	@python3 scripts/grade_design.py $(ECO1_DESIGN) $(ECO1_SRC) $(GRADE_SRC) $(GRADE_PERIOD) $@
 
 # Any other grade_TARGET runs TARGET of the flow on the grade.
-grade_%: $(GRADE_DESIGN) FORCE
+grade_%: $(GRADE_DESIGN) $(PNR_DIR)/3_pins.odb FORCE
 	@$(GRADE_MAKE) $*
 
-grade_signoff: $(GRADE_DESIGN)
+grade_signoff: $(GRADE_DESIGN) $(PNR_DIR)/3_pins.odb
 	@$(GRADE_MAKE) level_signoff
 
 # The locked testbench's reset_hold run fails at 800 ps by its own stimulus
@@ -1061,8 +1068,9 @@ level_signoff: final handoff $(LEVEL_PROOFS) check_floorplan
 		report_exceptions_case report_paths $(LEVEL_CHECKS) || status=1; \
 	exit $$status
 
-# Release 1.0, then its ECO, release 1.1
-release_signoff:
+# Release 1.0, then its ECO, release 1.1. The grade copies 1.0's pins, so
+# both wait for them.
+release_signoff: $(PNR_DIR)/3_pins.odb
 	@status=0; \
 	$(MAKE) --no-print-directory level_signoff || status=1; \
 	$(MAKE) --no-print-directory eco1_signoff || status=1; \
@@ -1101,7 +1109,7 @@ ci_bench:
 grade_ci_bench: $(GRADE_DESIGN)
 	$(GRADE_SIGNOFF) --only lock,design,bench,coverage,mutants --out $(GRADE_BUILD)/signoff/bench
 
-grade_ci_flow: $(GRADE_DESIGN)
+grade_ci_flow: $(GRADE_DESIGN) $(PNR_DIR)/3_pins.odb
 	@$(GRADE_MAKE) -j1 --keep-going early equiv check_floorplan check_floorplan_case check_floorplan_gate_case check_utilization \
 		check_utilization_case scan_check scan_check_case xcheck xcheck_case
 

@@ -98,8 +98,58 @@ dict for {clock count} $scan_clocks {
   }
 }
 
-place_pins -hor_layers M4 -ver_layers M5 \
-  -exclude bottom:* -corner_avoidance $corner -min_distance 2 -min_distance_in_tracks
+# A drop-in configuration takes every signal pin from the layout whose
+# pins it must equal, named by PIN_SOURCE (a DEF), instead of placing them
+# by its own netlist.
+proc copy_pins {def} {
+  set channel [open $def]
+  set text [read $channel]
+  close $channel
+  if {![regexp {\nPINS [0-9]+ ;(.*)\nEND PINS} $text -> section]} {
+    error "$def has no PINS section"
+  }
+  set tech [ord::get_db_tech]
+  set copied 0
+  foreach statement [split $section ";"] {
+    if {![regexp {^\s*-\s+(\S+)\s} $statement -> name] || [string match *SPECIAL* $statement]} {
+      continue
+    }
+    if {![regexp {LAYER\s+(\S+)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)} $statement \
+          -> layer x1 y1 x2 y2] ||
+        ![regexp {PLACED\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+N\M} $statement -> x y]} {
+      error "$def: pin $name is not one placed box in orientation N"
+    }
+    set bterm [$::block findBTerm $name]
+    if {$bterm eq "NULL"} {
+      error "$def has pin $name, which this netlist lacks"
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [$tech findLayer $layer] [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]
+    $bpin setPlacementStatus PLACED
+    incr copied
+  }
+  set signals 0
+  foreach bterm [$::block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND}} {
+      incr signals
+      if {[llength [$bterm getBPins]] == 0} {
+        error "$def gives no pin for [$bterm getName]"
+      }
+    }
+  }
+  if {$copied != $signals} {
+    error "$def gives $copied pins for $signals signal ports"
+  }
+  puts "pins: $copied pins copied from $def"
+}
+
+set pin_source [env_or PIN_SOURCE ""]
+if {$pin_source eq ""} {
+  place_pins -hor_layers M4 -ver_layers M5 \
+    -exclude bottom:* -corner_avoidance $corner -min_distance 2 -min_distance_in_tracks
+} else {
+  copy_pins $pin_source
+}
 
 # ----------------------------------------------------------------------------
 # Report

@@ -980,7 +980,9 @@ GRADE_CONFIG   := signoff/$(TOP)_1250.toml
 GRADE_MODULES  := $(sort $(wildcard grade1250/rtl/*.sv))
 GRADE_PATCHES  := $(sort $(wildcard grade1250/*.patch))
 GRADE_PERIOD   := 0.8
-GRADE_THREADS  ?= $(THREADS)
+# Results repeat only at one thread count, so the grade's is pinned, as
+# release 1.0's is by make signoff THREADS=4.
+GRADE_THREADS  := 4
 
 # The grade is a drop-in, so its pins are copied from release 1.0's layout.
 GRADE_PIN_SOURCE := $(PNR_DIR)/3_pins.def

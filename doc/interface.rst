@@ -474,3 +474,19 @@ release 1.1 have no arcs to it, and the shift-mode views carry them.
    ``scan_out``     Last register of each chain, in every mode  Last register of each chain while
                                                                 ``scan_en`` is 1, otherwise 0 (section 2)
    ===============  ==========================================  ==========================================
+
+8 The 1,250 MHz grade
+=====================
+
+The grade ``krosnova_cnm_1250`` runs ``clk`` at 1.25 GHz (800 ps) and is
+otherwise release 1.1. Its ports, pin order, registers, reset values and
+every timing given in ``clk`` cycles are those of release 1.1, so a sweep
+lasts 171 cycles and the events keep their edges (sections 3 and 6). Times
+given in ns, such as the bound of section 6.3, are counted in ``clk``
+periods of 800 ps.
+
+``STATUS.CORE_READY`` of the grade lags the core by at most three ``pclk``
+periods in every case, as section 4.2 states. In releases 1.0 and 1.1 it
+also waits for a ``SWEEP_COUNT`` snapshot, and when a snapshot is in flight
+as the core becomes ready, such as the one repeated after an APB reset, it
+can rise up to one transfer later.

@@ -870,7 +870,7 @@ eco1_ci_bench: $(ECO1_DESIGN)
 ECO1_SIGNOFF_OUT ?= $(BUILD)/signoff/eco1
 ECO1_MEASURE_DIR := $(ECO1_DIR)/measure
 
-.PHONY: eco1_signoff eco1_checks eco1_measure eco1_layout_checks eco1_report_checks eco1_scan_enable \
+.PHONY: eco1_signoff eco1_checks eco1_measure eco1_layout_checks eco1_report_checks eco1_scan_enable scan_enable_delay \
 	eco1_check_floorplan check_floorplan_gate_case
 
 # The sign-off run, then the project's own checks on the ECO layout. Every
@@ -891,6 +891,14 @@ eco1_scan_enable:
 	@FINAL_STAGE=$(ECO1_STAGE) CORNER=SS SPEF=$(ECO1_SIGNOFF_OUT)/parasitics/SS.spef REPORT=$(ECO1_MEASURE_DIR)/scan_enable.rpt \
 		$(call timing_session,flow/scan_enable_delay.tcl,$(ECO1_MEASURE_DIR)/scan_enable.log) || { tail -n 20 $(ECO1_MEASURE_DIR)/scan_enable.log; exit 1; }
 	@cat $(ECO1_MEASURE_DIR)/scan_enable.rpt
+
+# The same on a configuration's own final layout, for the grade
+scan_enable_delay:
+	@mkdir -p $(MEASURE_DIR)
+	@rm -f $(MEASURE_DIR)/scan_enable.rpt
+	@CORNER=SS SPEF=$(SIGNOFF_OUT)/parasitics/SS.spef REPORT=$(MEASURE_DIR)/scan_enable.rpt \
+		$(call timing_session,flow/scan_enable_delay.tcl,$(MEASURE_DIR)/scan_enable.log) || { tail -n 20 $(MEASURE_DIR)/scan_enable.log; exit 1; }
+	@cat $(MEASURE_DIR)/scan_enable.rpt
 
 # Each sub-make below names only the ECO's files, and its targets build
 # nothing of 1.0 with them.
@@ -999,7 +1007,7 @@ GRADE_MAKE = $(MAKE) --no-print-directory BUILD=$(GRADE_BUILD) THREADS=$(GRADE_T
 	EQUIV_DROP_PORTS= EQUIV_REFERENCE=equivalence_reference_all_ports LEVEL_PROOFS='equiv equiv_final' \
 	LAYOUT_SETTINGS='SCAN_OUT_GATE=AND2x2_ASAP7_75t_R PIN_SOURCE=$(GRADE_PIN_SOURCE)' LAYOUT_INPUTS=$(GRADE_PIN_SOURCE) \
 	GATE_CASE_DB=$(GRADE_BUILD)/pnr/7_detail_place.odb \
-	LEVEL_CHECKS=check_floorplan_gate_case FROZEN_HANDOFF_DIR=$(BUILD)/handoff
+	LEVEL_CHECKS='check_floorplan_gate_case scan_enable_delay' FROZEN_HANDOFF_DIR=$(BUILD)/handoff
 
 .PHONY: grade_sources grade_signoff grade_frozen_checks grade_stand_in grade_ci
 

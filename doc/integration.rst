@@ -350,3 +350,113 @@ A pattern can leave the alarm register at 1. With the hysteresis of release
 is stored, or for good at a threshold of 64 or less. The chip must
 therefore reset the sensor domain (``sens_rst_n``) after test mode, as it
 resets the other domains.
+
+9 The 1,250 MHz grade
+=====================
+
+The grade ``krosnova_cnm_1250`` takes the slot of release 1.1 in a chip
+whose switch core runs at 1.25 GHz. ``make grade_handoff`` writes its views
+from its final layout into ``build/krosnova_cnm_1250/handoff``: the files of
+release 1.1 (section 1), with the functional and shift-mode timing models of
+each corner, under the same file names. The cell keeps the name
+``krosnova_cnm``, and each library is named after its file, as in release
+1.1. Every timing model is written in a session of its own
+with its corner alone loaded, so a fast-corner model holds no slow-corner
+delay.
+
+The abstract and the pin order equal those of release 1.0 exactly, past the
+comment line that names the writer (``make grade_frozen_checks``,
+run 18). A chip that has placed release 1.1 therefore keeps its
+placement, pins and supply grid, and replaces only the GDS, the netlist, the
+SPEF files, the timing models and the constraints. What else changes for
+integration is listed below.
+
+- ``clk`` runs at 800 ps. The port budgets stay as they are in absolute
+  terms (380 ps west, 470 ps east, 4.5 ns APB), with the same uncertainty
+  and derates. The bound on ``rst_n`` to the first stage of its
+  synchronizer is 800 ps in the grade's constraints, against 941 ps in
+  release 1.1, and the chip holds its reset path into the block to it. The
+  bounds of the block's internal crossings between ``clk`` and ``pclk``
+  follow the period in the same way.
+- The chip balances each clock to the grade's own mean arrival, listed
+  below. ``clk`` arrives 4.7 ps later than in release 1.0 at SS.
+- ``STATUS.CORE_READY`` lags the core by at most three ``pclk`` periods in
+  every case (interface specification, section 8). Software that waits for
+  ``CORE_READY`` needs no change.
+- The figures of the bring-up sequence (section 6), the resets (section 5)
+  and the test mode (section 8) are those of release 1.1.
+
+.. table:: Grade: mean clock arrival at the registers (ps), run 18
+
+   ==========  ======  ======  ======
+   Clock       SS      TT      FF
+   ==========  ======  ======  ======
+   clk         244.6   182.8   148.7
+   pclk        179.2   128.3   100.5
+   sens_clk    140.5   101.0   79.9
+   ==========  ======  ======  ======
+
+The grade's timing models are written as those of release 1.1 (section 4),
+from ``model.sdc`` and ``model_shift.sdc`` with the grade's constraints.
+Timed in a top of their own with the block's budgets, drivers and loads,
+they give the flat block's worst slack of every port group within 0.62 ps
+at each corner in both modes, and their clock tree figures within 0.09 ps
+(``make grade_check_handoff``, run 18). The APB address inputs are again
+the exception: up to 6.0 ps less setup slack and, at single ports, up to
+26.9 ps less hold slack than the flat block, on the pessimistic side. The
+clock tree figures of the models, without derates and from an ideal edge
+at the port, are listed below.
+
+.. table:: Grade: clock insertion from an ideal edge, without derates (ps), run 18
+
+   ==========  ======  ===============  ===============  ===================
+   Clock       Corner  Earliest (min)   Latest (max)     Register mean, flat
+   ==========  ======  ===============  ===============  ===================
+   clk         SS      222.6            265.4            234.5
+   clk         TT      166.8            198.7            176.2
+   clk         FF      134.4            162.5            144.1
+   pclk        SS      142.5            164.3            153.0
+   pclk        TT      105.7            120.7            112.8
+   pclk        FF      84.6             99.0             90.3
+   sens_clk    SS      109.8            125.1            117.9
+   sens_clk    TT      81.3             93.0             87.6
+   sens_clk    FF      65.4             76.9             70.9
+   ==========  ======  ===============  ===============  ===================
+
+The latest ``clk`` sink is the clock pin of a register file of the arrival
+counters.
+
+.. table:: Grade: measured block figures, run 18 (record ``grade``)
+
+   ====================================  ====================  ===========================
+   Figure                                Value                 Source
+   ====================================  ====================  ===========================
+   Setup slack, ``func``, SS             +28.3 ps at 800 ps    sign-off ``slack``
+   Hold slack, FF                        +3.5 ps (``shift``),  sign-off ``slack``
+                                         +5.0 ps (``func``)
+   Static IR drop, ``VDD``               0.81% (5.67 mV)       sign-off ``ir``, TT, 0.70 V
+   Static IR drop, ``VSS``               0.88% (6.16 mV)       sign-off ``ir``
+   IR drop at the sensor pins, ``VDD``   0.087% (0.61 mV)      ``make check_sensor_ir``
+   IR drop at the sensor pins, ``VSS``   0.038% (0.26 mV)      ``make check_sensor_ir``
+   Cells in the sensor's 4 um ring       0                     ``make check_sensor_ring``
+   Power at TT on the workload           76.4 mW               sign-off ``power``
+   of which register files and sensor    43.6 mW               stated macro power
+   of which clock network                6.7 mW                sign-off ``power``
+   ``clk`` skew and insertion, SS        29.4 ps, 266.3 ps     ``make check_clock``
+   ``clk`` skew and insertion, FF        20.4 ps, 161.6 ps     ``make check_clock``
+   ====================================  ====================  ===========================
+
+Hold at FF is thinner than in release 1.1 (+8.4 ps). The worst hold paths
+run from the input ports, ``scan_in`` in shift mode and ``arr_bytes`` in
+``func`` (record ``grade``), so their margin rests on
+the budgets' driving cell and on the chip's clock balance to the mean
+arrival above; the chip's own timing should confirm them first.
+
+The scan outputs are gated by ``scan_en`` as in release 1.1. From
+``scan_en`` to the scan outputs the delay is 299.8 to 1,327.7 ps at SS on
+the grade's layout (``make grade_scan_enable_delay``, run 18), against
+582.5 to 972.8 ps in release 1.1; the longest are those of chains 0 and
+1. The tester must therefore wait at least 1.4 ns after raising
+``scan_en`` before it samples the first unload bit. The shift
+mode, chains and clocks are those of section 8, with 13,235 scan
+flip-flops in the 16 chains.

@@ -1,10 +1,10 @@
 .. ==========================================================================
 .. grade.rst
-.. Runs 10 to 16: the 1,250 MHz grade
+.. Runs 10 to 18: the 1,250 MHz grade
 .. ==========================================================================
 
 ======================================
-Runs 10 to 16: the 1,250 MHz grade
+Runs 10 to 18: the 1,250 MHz grade
 ======================================
 
 The grade ``krosnova_cnm_1250`` is release 1.1 with ``clk`` at 800 ps at SS
@@ -133,3 +133,194 @@ Survivors 9, 90 and 104 are those of releases 1.0 and 1.1 (record
 new. Before fault F1 was fixed, a status snapshot lost in an APB reset also
 held ``CORE_READY`` low, and the bench caught it there. In the grade only
 ``SWEEP_COUNT`` shows it.
+
+6 Repeated status snapshot (run 16)
+===================================
+
+Survivor 12 of run 15 changes the status link's ``dirty`` flag, which marks
+a ``SWEEP_COUNT`` snapshot that an APB reset dropped in flight. The grade's
+extra bench gained the run ``snapshot_resend`` (commit 4d9eac7): an APB
+reset at six offsets around a sweep start, after which the repeated
+snapshot must land within the reference model's resync window. The run was
+seen to fail with the mutant on. Run 16 is ``make grade_stand_in`` at that
+commit (its commit message calls it run 17, before the runs were
+numbered here).
+
+.. code-block:: text
+
+   all: 96.667 % (at least 85), 29 of 30 caught
+   control: 90 % (at least 70), 18 of 20 caught
+
+Survivors 9, 90 and 104 remain, those of releases 1.0 and 1.1, none
+observable at a port (record ``mutants``).
+
+7 Pins from release 1.0 and the pinned thread count
+===================================================
+
+The first ``make grade_frozen_checks`` failed: the pin placer follows the
+netlist, and with the grade's netlist it moved 196 of the 303 pins, so the
+abstract and the pin order differed from release 1.0's. A drop-in needs
+1.0's pins, so the grade's pin stage now copies them from 1.0's pin-stage
+DEF (``flow/pins.tcl`` with ``PIN_SOURCE``, commit ae719dc), and that DEF is
+an input of every grade stage. ``make signoff`` therefore builds 1.0's pins
+before both chains start.
+
+With the copied pins the grade placed at -6.7 ps against 800 ps (5% allows
+-40 ps) and ended the ECO stage at +22.7 ps setup and +12.5 ps hold in the
+layout tool's estimate. The layout repeats exactly only at one thread
+count, so the grade's is pinned at 4, as release 1.0's is by ``make signoff
+THREADS=4`` (commit ae62a0e). Rebuilt at 4 threads, the grade gave the same
+stage figures as at 8 (rows of run 17 in the run table).
+
+8 The locked testbench at 800 ps
+================================
+
+Eleven of the locked testbench's twelve runs pass on the grade's RTL and
+on its synthesized and final netlists, each against the locked reference
+model at the grade's period (runs 17 and 18). The twelfth, ``reset_hold``,
+fails by its own stimulus check (fault F2, design review 4): its commit
+completes 4.183 ns, 5.2 ``clk`` periods, before sweep 5, inside the window
+of interface 6.3 in which the sweep that takes a set is not defined. The
+model then expects the set from sweep 6, while the core takes it at sweep
+5, and marks on queues 216 and 456 follow. The stimulus times are fixed in
+the locked testbench, so the run stays failing and is listed as open.
+
+The figure of the closed-loop run is 37 sweeps to settle at 800 ps,
+against 25 at 941 ps in releases 1.0 and 1.1, within the bench's bound of
+40. The run compares the core with the model's own prediction from the
+same stimulus, which gave 37 as well, so the figure is the model's and not
+a change of function. The testbench times its APB writes in ns, so at 800
+ps the loop starts at a later ``clk`` edge, and each marker's random
+generator, which advances every edge from reset (interface 3.6), gives
+other draws to the loop's departures. This is reasoning from the bench and
+the specification; the draws of the two periods were not compared.
+
+9 Sign-off of the grade (runs 17 and 18)
+========================================
+
+Run 17 is ``make grade_signoff SIGNOFF_ARGS=--record`` at commit ae62a0e,
+at four threads throughout, on the layout of section 7. It wrote the
+grade's row of ``signoff.csv``. Run 18 is ``make signoff THREADS=4`` on a
+clean checkout of commit bb154cd (section 10); its grade chain rebuilt the
+grade from its sources and gave every figure of run 17 again, the layout
+picture byte for byte, and its ``record`` check passed against run 17's
+row. The verdict lines of run 18 are these.
+
+.. code-block:: text
+
+   SIGNOFF OPEN krosnova_cnm_1250 (not signed off): 25 passed; open: bench,
+   coverage, mutants, gatesim; not applicable: frozen, antenna, rebuilt,
+   levels, faults
+
+Run 17 counted 24 passed checks. The one more of run 18 is taken to be
+``record``, which compared run 18's figures with the row that run 17
+wrote; run 17's own list of checks was not kept. Every open item is the locked ``reset_hold`` run (section 8):
+``bench`` fails that run alone, ``gatesim`` fails it alone on the
+synthesized and on the final netlist from each of its four starting
+states, and ``coverage`` and ``mutants`` can't be judged while it fails.
+
+.. table:: Worst slack by mode and corner, run 18 (ps)
+
+   =====  ======  ========  ======  ============  ===========
+   Mode   Corner  Setup     Hold    Output setup  Output hold
+   =====  ======  ========  ======  ============  ===========
+   func   SS      +28.3     +36.7   +115.8        +124.1
+   func   TT      +246.2    +18.3   +176.1        +82.6
+   func   FF      +288.1    +5.0    +210.5        +58.6
+   shift  SS      +4008.8   +25.8   +4728.1       +124.1
+   shift  TT      +4494.9   +13.3   +4814.6       +82.6
+   shift  FF      +4765.9   +3.5    +4861.4       +58.6
+   =====  ======  ========  ======  ============  ===========
+
+The worst setup path at SS runs from ``kp_term_s7`` to ``bounded_s8`` of
+lane 2, the clamp of ``J + I + P`` (595 ps of delay in 18 cells); the next
+class is the low half of ``Ki * e`` at stage 6, +30.6 ps. The worst hold
+paths at FF are input paths: ``scan_in[10]`` to the first stage of a
+synchronizer in shift mode (+3.5 ps) and ``arr_bytes[34]`` in ``func``
+(+5.0 ps), each through the hold buffers of the ECO stage. The excerpts
+``grade_setup_func_SS``, ``grade_hold_func_FF`` and ``grade_hold_shift_FF``
+in ``runs/reports`` list the first ten endpoints of each.
+
+The project's own checks of the grade, all run in run 18 and all passing:
+
+.. table:: Own checks of the grade, run 18
+
+   ==========================================  ==========================================
+   Check                                       Result
+   ==========================================  ==========================================
+   ``make check_utilization``                  53.72% at the start, bound 53 to 55%;
+                                               58.83% after placement
+   ``make check_vt_share``                     SLVT 4.59% of 55,909 cells (limit 35%)
+   ``make check_sensor_ring``                  0 cells, 0 M1 to M4 shapes
+   ``make check_sensor_ir``                    0.087% VDD, 0.038% VSS (limit 1.5%)
+   ``make check_clock``                        SS skew 29.4 ps (3.7% of 800 ps),
+                                               insertion 266.3 ps; FF 20.4 ps, 161.6 ps
+   ``make scan_check``                         16 chains, 13,235 scan registers
+   ``make xcheck``                             no control output unknown after reset,
+                                               RTL and final netlist
+   ``make check_floorplan``, gate case         pass; the case fails as intended
+   ``make check_handoff``                      constraints 0.00 ps in every port group of
+                                               both modes at SS, TT and FF; models within
+                                               0.62 ps a group and 0.09 ps on the clock
+                                               tree (APB address inputs flagged
+                                               pessimistic, up to 6.0 ps setup and 26.9 ps
+                                               hold at one port); abstract 19 of 19
+   ``make report_exceptions``, case            33 exceptions, every statement matched; the
+                                               800 ps bounds cover 1, 37 and 852
+                                               endpoints; the case with a 1,000 ps bound
+                                               fails as intended
+   ``make scan_enable_delay``                  299.8 to 1,327.7 ps at SS
+   ``make equiv``, ``make equiv_final``        placed and final netlists equivalent to
+                                               the RTL
+   ``make grade_frozen_checks``                abstract and pin order equal 1.0's, 8 of
+                                               8; the moved-pin case fails as intended
+   ==========================================  ==========================================
+
+The excerpts ``grade_measure``, ``grade_handoff_checks``,
+``grade_exceptions``, ``grade_scan_enable`` and ``grade_frozen_abstract``
+in ``runs/reports`` hold these reports as run 18 wrote them.
+
+10 Release run (run 18)
+=======================
+
+Run 18 is ``make signoff THREADS=4`` on a clean checkout of commit bb154cd,
+with ``build`` an empty folder, on a machine that held no earlier build. It
+built release 1.0's pins first, then release 1.0 with its ECO of release
+1.1 beside the grade, each at four threads, and last the grade's abstract
+against 1.0's. It took 2 h 41 min and ended with exit status 0. Its verdict
+lines are these.
+
+.. code-block:: text
+
+   SIGNOFF PASS krosnova_cnm: 29 passed; not applicable: frozen, antenna,
+   rebuilt, levels, faults
+   SIGNOFF OPEN krosnova_cnm_1250 (not signed off): 25 passed; open: bench,
+   coverage, mutants, gatesim; not applicable: frozen, antenna, rebuilt,
+   levels, faults
+   SIGNOFF PASS krosnova_cnm-eco1: 30 passed; not applicable: antenna,
+   rebuilt, levels, faults
+
+Each ``record`` check passed against the configuration's row of
+``signoff.csv``: release 1.0 at +29.5 ps setup and +8.3 ps hold, release
+1.1 at +29.5 ps and +8.4 ps, and the grade at +28.3 ps and +3.5 ps, so
+``signoff.csv`` was not changed. Every own check of the three
+configurations passed, and each failing case failed as intended. The
+grade's layout stages gave the figures of run 17 (run table), and its
+layout picture, ``runs/grade_layout.png``, equals run 17's byte for byte.
+
+Commits after bb154cd change only records and documents, so run 18 stands
+for them.
+
+Not checked, or not passed:
+
+- The grade is not signed off: the locked ``reset_hold`` run fails at 800
+  ps by its own stimulus check, and with it coverage, mutants and the
+  netlist runs of that test (section 8). The stand-in figures of runs 15
+  and 16 are not the sign-off's.
+- The grade's start utilization of 53.72% is above the specification's
+  50%, from the fixed outline and the retiming's flip-flops (plan 12.3).
+- Hold at FF is +3.5 ps, on an input path from ``scan_in``.
+- ``signoff run --release`` was not run on the grade, since its sign-off
+  is not a pass.
+- The grade's abstract and timing models were not read in a chip, as for
+  releases 1.0 and 1.1.

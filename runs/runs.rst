@@ -43,6 +43,22 @@ that decided something is linked in the last column.
    8     6f0edce   3           sign-off     +29.5    0        +8.4      0         0      51,598  13,317    eco1
    9     83df9e7   3           sign-off     +29.5    0        +8.3      0         0      51,552  13,312    eco1
    9     83df9e7   3           sign-off     +29.5    0        +8.4      0         0      51,598  13,317    eco1
+   11    52be711   3           placement    -51.0    n/a      +9.73     n/a       n/a    n/a     13,199    grade
+   12    db6ae58   3           placement    -7.56    -129.1   +9.83     n/a       n/a    52,131  13,980    grade
+   12    db6ae58   3           clock tree   +20.59   0        +9.84     n/a       n/a    54,994  14,331    grade
+   12    db6ae58   3           global rte   +27.21   0        +4.57     0         n/a    55,004  14,331    grade
+   12    db6ae58   3           detail rte   +32.17   0        +5.48     0         0      55,004  14,331    grade
+   12    db6ae58   3           ECO          +31.83   0        +10.62    0         0      56,130  14,417    grade
+   14    bdc1a41   3           sign-off     +37.7    0        +8.9      0         0      n/a     n/a       grade
+   17    ae62a0e   3           placement    -6.70    -6.70    +9.71     n/a       n/a    52,086  13,970    grade
+   17    ae62a0e   3           clock tree   +25.24   0        +9.36     n/a       n/a    54,741  14,305    grade
+   17    ae62a0e   3           global rte   +19.99   0        +1.76     0         n/a    54,766  14,305    grade
+   17    ae62a0e   3           detail rte   +22.67   0        +3.95     0         0      54,766  14,305    grade
+   17    ae62a0e   3           ECO          +22.68   0        +12.53    0         0      55,909  14,390    grade
+   17    ae62a0e   3           sign-off     +28.3    0        +3.5      0         0      55,909  14,270    grade
+   18    bb154cd   3           sign-off     +29.5    0        +8.3      0         0      51,552  13,312    grade
+   18    bb154cd   3           sign-off     +29.5    0        +8.4      0         0      51,598  13,317    grade
+   18    bb154cd   3           sign-off     +28.3    0        +3.5      0         0      55,909  14,270    grade
    ====  ========  ==========  ===========  =======  =======  ========  ========  =====  ======  ========  =========================
 
 Runs that decided something outside the layout are recorded too. Run 2
@@ -92,3 +108,27 @@ krosnova_cnm-eco1: 30 passed``, record passing against run 8), and every own
 check of both passed. Its layouts equal those of run 8 byte for byte, so
 commit 83df9e7 is release 1.1 (record ``eco1``).
 
+
+Runs 10 to 18 belong to the 1,250 MHz grade ``krosnova_cnm_1250`` (record
+``grade``), whose rows give the layout tool's slack against its 800 ps
+period. Run 10 timed release 1.0's final layout at 800 ps to derive the
+grade's budget (worst setup -111.48 ps). Run 11 placed release 1.1's RTL
+at 800 ps (worst register class, the divider, -51.0 ps). Run 12 built the
+retimed rate lane to the ECO stage: 48,418 cells at synthesis, 1,819
+flip-flops more than run 11, and placed timing within 5% of the period.
+Run 13 stopped with ``SIGNOFF ERROR`` on the key of an open item. Run 14,
+the first whole sign-off of the grade, failed ``electrical`` on the 16
+gated scan outputs, which then gained port buffers. Runs 15 and 16 are the
+stand-in runs of coverage and mutants without the locked ``reset_hold``
+run, which fails at 800 ps by its own stimulus check. Run 17 is ``make
+grade_signoff SIGNOFF_ARGS=--record`` at commit ae62a0e, with the grade's
+pins copied from release 1.0's layout and its thread count pinned at 4: it
+ended with ``SIGNOFF OPEN krosnova_cnm_1250: 24 passed; open: bench,
+coverage, mutants, gatesim`` and wrote the grade's row of ``signoff.csv``.
+Run 18 is ``make signoff THREADS=4`` on a clean checkout of commit bb154cd
+on a machine with no earlier build. Its three sign-off rows are release
+1.0 (``SIGNOFF PASS krosnova_cnm: 29 passed``), the ECO of release 1.1
+(``SIGNOFF PASS krosnova_cnm-eco1: 30 passed``) and the grade
+(``SIGNOFF OPEN krosnova_cnm_1250: 25 passed; open: bench, coverage,
+mutants, gatesim``), each with its ``record`` check passing against its row
+of ``signoff.csv``, and every own check of the three passed.

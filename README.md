@@ -11,99 +11,185 @@ register-file macros and a thermal and voltage sensor at its centre.
 
 ![Placed and routed layout](runs/layout.png)
 
-**Status: release 1.1, signed off.** Release 1.1 is a
-functional ECO on the routed layout of release 1.0. The temperature alarm
-gains a fixed hysteresis of 64 codes, and every `scan_out` is gated by
-`scan_en`, so that the functional constraints need no false path to it
-([interface specification, section 7](doc/interface.rst)). The 1.0 sources
-and layout scripts are unchanged, and `make` still rebuilds the 1.0 layout;
-the changes to sources are patches in `eco/eco1`, and the layout change is
-the ECO stage `flow/eco1.tcl` on the 1.0 database.
+**Status: release 1.2 adds the 1,250 MHz grade, which is built to GDS with
+its hand-off and meets timing at its period, but is not signed off.
+Releases 1.0 and 1.1 are signed off and stay buildable.** The grade
+`krosnova_cnm_1250` is the block of release 1.1 with `clk` at 800 ps at SS,
+for a second product that takes the same block in the same slot: same
+ports, pin order, outline, register files, sensor and function to the cycle
+([interface specification, section 8](doc/interface.rst)). Its sign-off run
+ends with SIGNOFF OPEN: every check of the command passes but the locked
+testbench's `reset_hold` run, which fails at 800 ps by its own stimulus
+check, and the coverage, mutant and netlist runs that need it to pass.
+Those items stand in `signoff/pending` (below). The figures
+here come from run 18, `make signoff THREADS=4` on a clean checkout of
+commit bb154cd: SIGNOFF PASS for `krosnova_cnm` and `krosnova_cnm-eco1`,
+SIGNOFF OPEN for `krosnova_cnm_1250`, and every own check of all three
+passing. Later commits change only records and documents.
 
-Release 1.1 is commit 83df9e7. Run 9, `make signoff THREADS=4` on a clean
-checkout of it, rebuilt release 1.0 and ended with `SIGNOFF PASS
-krosnova_cnm` (its record check passing against the 1.0 row), then built
-the ECO and ended with `SIGNOFF PASS krosnova_cnm-eco1`, and every
-measurement script and check of the project passed for both. Later commits
-change only records and documents.
+Release 1.1 is a functional ECO on the routed layout of release 1.0. The
+temperature alarm gains a fixed hysteresis of 64 codes, and every
+`scan_out` is gated by `scan_en`. Release 1.1 is commit 83df9e7 (run 9, a
+clean `make signoff THREADS=4`, SIGNOFF PASS for `krosnova_cnm` and
+`krosnova_cnm-eco1`). The 1.0 sources and layout scripts keep their
+behaviour, and the changes of 1.1 and of the grade are patches and files
+that make applies to copies.
+
+## Release 1.2: the 1,250 MHz grade
+
+![Grade layout, written by flow/finish.tcl](runs/grade_layout.png)
+
+The grade's sources are release 1.1's patched copy with the files of
+`grade1250` put in place by make into `build/krosnova_cnm_1250/src`
+(plan 12, record [runs/grade.rst](runs/grade.rst)):
+
+- `grade1250/rtl/cnm_rate_lane.sv`: the rate lane retimed for 800 ps. The
+  class configuration is sampled at stage 4 as before and used at stage 5,
+  each product `Kp * e` and `Ki * e` takes two stages, the clamp bounds are
+  compared beside the integral's add, `J'` is compared beside its
+  subtraction, and the divider retires one quotient bit a stage. The delay
+  line gives up the six added stages, so every event keeps its edge.
+- `grade1250/rtl.patch`: the package constant `RATE_WRITE_STAGE`, from which
+  the lane's write and divider input and the engine's state write address
+  are derived.
+- `grade1250/status.patch`: `CORE_READY` from its synchronized flag alone,
+  since waiting also for a status snapshot made it lag the core by a whole
+  transfer after an APB reset, beyond the three `pclk` periods of interface
+  4.2 (fault F1 of [doc/design_review.rst](doc/design_review.rst)). Releases
+  1.0 and 1.1 keep that fault.
+- `grade1250/constraints.patch`: `clk` at 800 ps, with the reset and
+  crossing bounds written as the period.
+
+The grade's design description is 1.1's with only the `clk` period and the
+changed modules replaced (`scripts/grade_design.py`), so its twelve runs are
+1.1's. Its layout is release 1.0's flow on 1.0's outline, floorplan, macro
+placement, power grid and clock tree, with the scan outputs gated in the
+flow and the pins copied from 1.0's layout.
+
+Run 17, `make grade_signoff SIGNOFF_ARGS=--record` at commit ae62a0e,
+ended with `SIGNOFF OPEN krosnova_cnm_1250: 24 passed; open: bench,
+coverage, mutants, gatesim`, and wrote the grade's row of
+`runs/signoff.csv`. Setup slack at SS is +28.3 ps in `func` (the clamp of
+stage 8 of a rate lane) and +4.0 ns in `shift`; hold at FF is +3.5 ps in
+`shift` (a `scan_in` path) and +5.0 ps in `func`. In run 18 every own
+check of the grade passed: utilization against its derived bound, SLVT
+share, sensor ring and sensor-pin IR, clock skew and insertion against the
+period, the scan shift check through all 16 chains, the four-state check,
+the floorplan check with its gate-aware chain trace, the exception report
+with its failing case, the hand-off constraints and models against flat
+timing, and the abstract and pin order against release 1.0's
+(`make grade_frozen_checks`). Run 18 rebuilt the grade from its sources on a
+clean checkout and gave every figure of run 17 again. The locked testbench's eleven other runs pass on the grade's RTL
+and on its synthesized and final netlists at 800 ps. The records are
+[runs/grade.rst](runs/grade.rst) and its excerpts in `runs/reports`
+(`grade_*`).
 
 ## Targets and results
 
-Each figure below comes from run 8, `make eco1_signoff THREADS=4
-SIGNOFF_ARGS=--record` at commit 6f0edce, which built the ECO of release
-1.1 on the layout of release 1.0 and signed it off as `krosnova_cnm-eco1`
-(record [runs/eco1.rst](runs/eco1.rst)). Figures of the floorplan and of
-placement are those of release 1.0 (run 6, record
-[runs/closure.rst](runs/closure.rst)), which the ECO keeps. The RTL of 1.0
-is frozen from commit 51ebc68, with one change after freeze for fault C3
-(commit 1cce22d), and release 1.1 changes it only through `eco/eco1`.
+The table sets the grade beside release 1.1. Figures of 1.1 come from run
+8 (`make eco1_signoff`, commit 6f0edce, record [runs/eco1.rst](runs/eco1.rst)),
+with those of the floorplan and placement from release 1.0 (run 6, record
+[runs/closure.rst](runs/closure.rst)). Figures of the grade come from run 18,
+`make signoff THREADS=4` on a clean checkout of commit bb154cd, whose grade
+sign-off gave every figure of run 17 (`make grade_signoff
+SIGNOFF_ARGS=--record` at commit ae62a0e) again, and from its own checks
+(record [runs/grade.rst](runs/grade.rst)). The RTL of 1.0 is frozen
+from commit 51ebc68, with one change after freeze for fault C3 (commit
+1cce22d); releases 1.1 and 1.2 change it only through `eco/eco1` and
+`grade1250`.
 
-| Target (requirements) | Required | Measured | Check |
-|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 941 ps, setup slack >= 0 | +29.5 ps (func), +4.0 ns (shift) | sign-off slack |
-| Hold at FF (and SS, TT) | >= 0 | +8.4 ps | sign-off slack |
-| APB and sensor clocks | 100 MHz, 50 MHz, asynchronous | timed, crossings clean | sign-off slack, crossings |
-| Uncertainty setup and hold | 28 ps, 8 ps | as required | sign-off sdc |
-| West input, east output, APB budgets | 380 ps, 470 ps, 4.5 ns | met | sign-off sdc, slack |
-| Mark latency, equal for every packet | at most 4 cycles, spread 0 | 4 cycles, spread 0 | bench goals |
-| Records accepted a cycle | 6 | 6.0 | bench goals |
-| Standard cells as placed | about 50,000 | 51,598 at `RATE_LANES` = 3 | sign-off placement |
-| Outline fixed at RTL freeze | die 24,914 to 24,915 um2 | 24,914.3 um2 (192.24 x 129.60 um) | sign-off goals |
-| Start utilization, outline | 50%, 1.5 : 1 | 50.36%, core 187.92 x 125.28 um (run 6) | `make check_utilization` |
-| Signal and supply layers | M1 to M7, M8 and M9 for power | signals on M2 to M7; supply on M1, M2 and M5 to M9, supply pins on M9 | sign-off routing |
-| SLVT share | at most 35% | 3.78% | `make check_vt_share` |
-| Static IR drop per rail | at most 3% | 0.93% VDD, 0.87% VSS (estimate) | sign-off ir |
-| IR drop at the sensor's pins | at most 1.5% | 0.083% VDD, 0.036% VSS (estimate) | `make check_sensor_ir` |
-| Sensor ring | no cell within 4 um, no M1 to M4 signal over it | 0 cells, 0 shapes | `make check_sensor_ring` |
-| Sensor interface timing and crossings | closed against its views | closed, clean | sign-off slack, crossings |
-| Clock skew and insertion (plan) | 40 ps, 300 ps at SS | 25.5 ps, 256.8 ps | `make check_clock` |
-| Scan | 16 chains, full scan | 16 chains, 11,416 flip-flops | `make scan_check` |
-| No control output unknown after reset | none | none | `make eco1_xcheck` |
-| DRC and LVS | no error beyond a stock block's | 0, pass | sign-off drc, lvs |
-| Mutants, coverage | 85% and 70%; 90% | 29 of 30, 18 of 20; 99.7% lines | sign-off mutants, coverage |
-| Power at TT on the workload | reported | 67.0 mW, 43.6 mW of it in the macros (estimate) | sign-off power |
-| Alarm hysteresis, gated `scan_out` | interface 5 and 7 | `alarm` and `sensor` runs pass; `scan_out` proved 0 at `scan_en` = 0 | sign-off bench, equiv; `make eco1_equiv` |
-| ECO: no start cell moved or removed | 0 | 0 moved, 0 removed, 0 resized | sign-off frozen, goals |
-| ECO: cells added, nets rerouted | 46, at most 120 | 46, 111 | sign-off frozen, goals |
-| Abstract and pin order as 1.0 | identical | identical | `make check_eco1_handoff` |
-| Hand-off constraints against sign-off | within 1 ps a port group | 0.00 ps, 78 group figures | `make check_eco1_handoff` |
-| Timing models against flat timing | within 2 ps, or explained | func and shift groups within 1.07 ps; APB address up to 4.7 ps pessimistic | `make check_eco1_handoff` |
+| Target (requirements) | Required | Release 1.1 | Grade | Check |
+|---|---|---|---|---|
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 941 ps (1.1), 800 ps (grade), setup slack >= 0 | +29.5 ps (func), +4.0 ns (shift) | +28.3 ps (func), +4.0 ns (shift) | sign-off slack |
+| Hold at FF (and SS, TT) | >= 0 | +8.4 ps | +3.5 ps (shift, `scan_in`), +5.0 ps (func) | sign-off slack |
+| Placed timing within 5% of the period | -40 ps at 800 ps | n/a | -6.70 ps, ideal clocks | layout report |
+| APB and sensor clocks | 100 MHz, 50 MHz, asynchronous | timed, crossings clean | timed, crossings clean | sign-off slack, crossings |
+| Uncertainty setup and hold | 28 ps, 8 ps | as required | as required | sign-off sdc |
+| West input, east output, APB budgets | 380 ps, 470 ps, 4.5 ns | met | met | sign-off sdc, slack |
+| Mark latency, equal for every packet | at most 4 cycles, spread 0 | 4 cycles, spread 0 | 4 cycles, spread 0 | bench goals |
+| Records accepted a cycle | 6 | 6.0 | 6.0 | bench goals |
+| Standard cells | about 50,000 | 51,598 placed | 48,225 counted by sign-off (buffers and ties aside), 55,909 after the ECO stage | sign-off size; layout report |
+| Outline fixed at RTL freeze | die 24,914 to 24,915 um2 | 24,914.3 um2 (192.24 x 129.60 um) | the same | sign-off goals |
+| Start utilization, outline | 50%, 1.5 : 1 | 50.36%, core 187.92 x 125.28 um | 53.72% on the same core (open, below) | `make check_utilization` |
+| Pins and abstract | grade equal to 1.0 | equal | equal | `make grade_frozen_checks` |
+| Signal and supply layers | M1 to M7, M8 and M9 for power | as 1.0 | as 1.0 | sign-off routing |
+| SLVT share | at most 35% | 3.78% | 4.59% | `make check_vt_share` |
+| Static IR drop per rail | at most 3% | 0.93% VDD, 0.87% VSS (estimate) | 0.81% VDD, 0.88% VSS (estimate) | sign-off ir |
+| IR drop at the sensor's pins | at most 1.5% | 0.083% VDD, 0.036% VSS (estimate) | 0.087% VDD, 0.038% VSS (estimate) | `make check_sensor_ir` |
+| Sensor ring | no cell within 4 um, no M1 to M4 signal over it | 0 cells, 0 shapes | 0 cells, 0 shapes | `make check_sensor_ring` |
+| Clock skew and insertion at SS (plan) | 40 ps (5% of 800 ps), 300 ps | 25.5 ps, 256.8 ps | 29.4 ps (3.7%), 266.3 ps | `make check_clock` |
+| Scan | 16 chains, full scan | 16 chains, 11,416 flip-flops | 16 chains, 13,235 flip-flops | `make scan_check` |
+| No control output unknown after reset | none | none | none (RTL and final netlist) | `make xcheck` |
+| Equivalence with the RTL | proved | sign-off equiv, `make eco1_equiv` | sign-off equiv and rtl, `make grade_equiv` (placed) and `grade_equiv_final` (final) | eqcheck |
+| DRC and LVS | no error beyond a stock block's | 0, pass | 0, pass | sign-off drc, lvs |
+| Locked testbench at the period | 12 runs pass | 12 of 12 | 11 of 12, `reset_hold` open | sign-off bench |
+| Mutants, coverage | 85% and 70%; 90% | 29 of 30, 18 of 20; 99.7% lines | open; stand-in without `reset_hold` (run 16): 29 of 30, 18 of 20; 100% lines and branches | sign-off mutants, coverage |
+| Power at TT on the workload | reported | 67.0 mW, 43.6 mW of it in the macros (estimate) | 76.4 mW (estimate) | sign-off power |
+| Hand-off constraints against sign-off | within 1 ps a port group | 0.00 ps | 0.00 ps, every group, both modes, three corners | `make check_handoff` |
 
 IR figures rest on the register-file and sensor power that the requirements
 state, and timing through the register files rests on their typical-only
-view, so both are estimates. Slack per mode and corner against release 1.0
-is in the record of run 8: no slack of 1.0 moves by more than 1.0 ps but
-the shift-mode output setup at `temp_alarm` (-18.4 ps, to 4.70 ns), whose
-register now also drives the hysteresis cone.
+view, so both are estimates. The grade's worst setup path at SS is the
+clamp of `J + I + P` in stage 8 of a rate lane.
 
 ## Closed and open
 
-Closed in release 1.1: the alarm hysteresis and the gated scan outputs,
-specified, patched into the RTL, model and testbench with their cases, and
-made on the 1.0 layout by an ECO stage that adds 46 cells and moves none;
-the false path to `scan_out` removed from the functional constraints; the
-ECO's sign-off configuration with the frozen layout and its goals; the
-proofs of the ECO netlist against the patched RTL; the hand-off of 1.1 with
-shift-mode timing models; and the review of the change (findings E1 to E8
-in [doc/design_review.rst](doc/design_review.rst)). Release 1.0 stays
-buildable and is signed off again by the same `make signoff`.
+Closed in release 1.2: the grade's plan with its budget from the 1.0 layout
+and its review before the RTL (findings G1 to G5 and P1 to P7); the retimed
+rate lane with the write stage derived from one package constant; the
+grade's constraints with the reset and crossing bounds at the `clk` period,
+and `make report_exceptions` failing on a bound longer than the faster
+clock's period; the layout on 1.0's outline, pins, floorplan, grid and
+clock tree, with gated scan outputs and their port buffers made in the
+flow; setup +28.3 ps at 800 ps and every check of the sign-off command
+passing but those that the locked `reset_hold` run holds open; the grade's
+hand-off; `check_floorplan` following each chain through its scan output
+gate, on the 1.1 ECO layout and on the grade; and an extra bench of the
+grade (five runs) for the rate update's limits, the retimed write stage,
+the sweep edge, commits just before a sweep and the repeated status
+snapshot.
 
-Open:
+Open: the first two items stand for the rows of `signoff/pending`, each with its
+figure and cause there; the others are weaknesses that runs or reasoning
+found.
 
-- Three mutants survive in both releases, and none can be seen at any
-  port; the reasons are in [runs/mutants.rst](runs/mutants.rst).
-- The timing models are pessimistic on the APB address inputs, by up to
-  4.7 ps for the group's worst setup, and at single ports by up to 7.1 ps
-  (setup) and 25 ps (hold), because the model's timer gives some complex
-  gates other delays than the sign-off's
-  ([runs/handoff.rst](runs/handoff.rst)).
-- The abstract has not been placed in a chip, and the shift-mode models
-  have not been read in one.
-- The exact `sens_clk` edge at which a code is stored, and a code stored at
-  the edge that captures a new sensor set, are not checked by a run; the
-  gated scan outputs at `scan_en` = 0 rest on the equivalence proofs, since
-  the scan shift simulation holds `scan_en` at 1 (record
-  [runs/eco1.rst](runs/eco1.rst), section 8).
+- The grade is not signed off. The locked testbench's `reset_hold` run
+  completes a commit 5.2 `clk` periods before a sweep start at 800 ps,
+  inside the window of interface 6.3 in which the sweep that takes a set is
+  undefined, and its own stimulus check fails the run (fault F2). The
+  testbench is locked, so the run stays failing, and with it the sign-off's
+  coverage, mutants and the netlist runs of `reset_hold`, which need every
+  run to pass. A stand-in run without `reset_hold` (`make grade_stand_in`,
+  not part of the sign-off) gives the figures in the table.
+- The grade starts at 53.72% utilization against the specification's 50%,
+  because the outline is the slot's, fixed at 1.0's RTL freeze, and the
+  retiming adds 1,819 flip-flops. `make check_utilization` holds the grade
+  to 53.7% within one point.
+- Releases 1.0 and 1.1 keep fault F1: `CORE_READY` can lag the core by a
+  whole status transfer when a snapshot is in flight as the core becomes
+  ready, beyond the three `pclk` periods of interface 4.2. Their runs at
+  941 ps don't reach the case; the grade fixes it.
+- Hold at FF in the grade is +3.5 ps (a `scan_in` path in shift mode) and
+  +5.0 ps in `func` (an `arr_bytes` input), thinner than 1.0's +8.3 ps.
+  Both are input paths whose margin rests on the budgets' driving cell and
+  the chip's clock balance.
+- In the grade, `scan_en` reaches the scan outputs in up to 1,327.7 ps at
+  SS, against 972.8 ps in release 1.1, so the tester waits 1.4 ns after
+  raising it (integration notes, section 9).
+- The locked closed-loop run settles in 37 sweeps at 800 ps, against 25
+  at 941 ps and within the bench's bound of 40; the model predicts the
+  same figure, and the difference is taken to come from the bench's APB
+  writes timed in ns, which start the loop at another edge of the marks'
+  random generators (record [runs/grade.rst](runs/grade.rst), section 8).
+- Three mutants survive in every configuration, and none can be seen at any
+  port ([runs/mutants.rst](runs/mutants.rst)).
+- The timing models are pessimistic on the APB address inputs
+  ([runs/handoff.rst](runs/handoff.rst)), and the abstract and the models
+  have not been read in a chip.
+- In release 1.1, the exact `sens_clk` edge at which a code is stored, and a
+  code stored at the edge that captures a new sensor set, are not checked by
+  a run, and the gated scan outputs at `scan_en` = 0 rest on the
+  equivalence proofs ([runs/eco1.rst](runs/eco1.rst), section 8).
 
 ## Hand-off
 
@@ -114,8 +200,14 @@ corner, and the sensor views. `make eco1_handoff` writes those of release
 1.1 into `build/krosnova_cnm/eco1/handoff`, with a timing model of shift
 mode for each corner besides. The abstract and pin order of 1.1 are those
 of 1.0, so integration replaces only the GDS, netlist, SPEF, timing models
-and constraints. [doc/integration.rst](doc/integration.rst) lists every
-file and the measured figures that integration needs, each with its run.
+and constraints. `make grade_handoff` writes those of the grade into
+`build/krosnova_cnm_1250/handoff` from its final layout, with timing models
+of both modes for each corner, and `make grade_check_handoff` and
+`make grade_frozen_checks` check them, the last against 1.0's abstract and
+pin order. Each timing model is written in a session with its corner
+alone loaded. [doc/integration.rst](doc/integration.rst) lists every file
+and the measured figures that integration needs, each with its run, and
+what integration changes to use the grade (section 9).
 
 ## Building
 
@@ -126,7 +218,7 @@ only its verdict SIGNOFF PASS counts as signed off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, design and bench checks with mutants, the lock, design and bench checks of release 1.1 on the patched sources, synthesis, layout through placement, equivalence of the placed netlist with the RTL, the early sign-off on the placed design, and the floorplan, utilization, scan and four-state checks with their failing cases |
+| `make ci` | the test command (below) |
 | `make place`, `make route`, `make final` | layout to placement, detailed routing and the final database of release 1.0 |
 | `make eco1_sources`, `make eco1_bench` | the sources of release 1.1 patched into `build/krosnova_cnm/eco1/src`, and their lock, design, bench, coverage and mutant checks |
 | `make eco1_layout`, `make eco1_equiv` | the ECO stage of release 1.1 on the final 1.0 database, and the equivalence of its netlist with the patched RTL |
@@ -134,13 +226,29 @@ only its verdict SIGNOFF PASS counts as signed off.
 | `make check_handoff` | the hand-off constraints against the sign-off's port slack, the models against flat timing, the abstract against the floorplan |
 | `make eco1_handoff`, `make check_eco1_handoff` | the same for release 1.1 from the ECO layout into `build/krosnova_cnm/eco1/handoff`, with shift-mode timing models, and the abstract and pin order against those of 1.0 |
 | `make report_paths`, `make report_exceptions` | the twenty worst hold and setup paths, and the endpoints of every timing exception |
-| `make signoff` | every stage of release 1.0 from a clean build to GDS, its hand-off, its whole sign-off and the project's own measurements, hand-off checks and reports, then the same for the ECO of release 1.1 (`make eco1_signoff`) |
+| `make grade_sources`, `make grade_ci_bench` | the grade's sources in `build/krosnova_cnm_1250/src` (release 1.1's patched copy with `grade1250` applied) and its design description, and their lock, design, bench, coverage and mutant checks with the grade's extra bench |
+| `make grade_place`, `make grade_final`, `make grade_handoff` | the grade's layout to placement and to the final database, and its hand-off views, in `build/krosnova_cnm_1250`; any other `make grade_TARGET` runs `TARGET` of the flow on the grade, such as `grade_equiv`, `grade_equiv_final`, `grade_check_handoff` or `grade_report_setup_classes` |
+| `make grade_signoff` | the grade from its sources to GDS, its hand-off, its whole sign-off and every own check (`signoff/krosnova_cnm_1250.toml`) |
+| `make grade_frozen_checks` | the grade's abstract and pin order against release 1.0's, with its failing case |
+| `make grade_stand_in` | coverage and mutants of the grade on its design description without the `reset_hold` run: a stand-in for two open items, not part of the sign-off |
+| `make signoff` | every stage of release 1.0 from a clean build to GDS, its hand-off, its whole sign-off and the project's own measurements, hand-off checks and reports, then the same for the ECO of release 1.1 (`make eco1_signoff`); beside them the same for the grade (`make grade_signoff`), then `make grade_frozen_checks` |
 
 A release is signed off by `make signoff THREADS=4` on a clean checkout,
-which signs off both `signoff/krosnova_cnm.toml` and
-`signoff/krosnova_cnm_eco1.toml`. Release 1.0 also passed `signoff run
-signoff/krosnova_cnm.toml -j 4 --release` on such a build. The thread count is pinned, because the layout repeats exactly only
-at a fixed count.
+which runs the sign-off of `signoff/krosnova_cnm.toml`,
+`signoff/krosnova_cnm_eco1.toml` and `signoff/krosnova_cnm_1250.toml`.
+Release 1.0 also passed `signoff run signoff/krosnova_cnm.toml -j 4
+--release` on such a build. The thread count is pinned, because the layout
+repeats exactly only at a fixed count: 1.0 and 1.1 take THREADS, which
+releases use at 4, and the grade is pinned at 4 in the Makefile. The two
+chains run side by side, so `make signoff` uses about eight cores.
+
+`make ci` runs the lock, design and bench checks of releases 1.0 and 1.1,
+the grade's lock, design and bench checks with coverage and mutants, and
+the grade's flow through placement with the early sign-off, the
+equivalence proof, and the floorplan, utilization, scan and four-state
+checks with their failing cases. Release 1.0's own layout is left to
+`make signoff`, since 1.0 and 1.1 are frozen; CI therefore no longer places
+release 1.0 beyond its pin stage, which the grade copies.
 
 `build/` is made by the first command. Results of long runs can be kept
 elsewhere by making `build` a link before the first build.
@@ -151,4 +259,4 @@ elsewhere by making `build` a link before the first build.
 - [doc/plan.rst](doc/plan.rst): the design plan with floorplan, clocking and the derivation of sizes and margins
 - [doc/design_review.rst](doc/design_review.rst): review findings and the runs that cover them
 - [doc/integration.rst](doc/integration.rst): notes for chip integration
-- [runs/runs.rst](runs/runs.rst): the run table and the record of each run that decided something, among them [runs/closure.rst](runs/closure.rst) (fault C3, hold, worst paths, exceptions), [runs/handoff.rst](runs/handoff.rst) (hand-off checks), [runs/release.rst](runs/release.rst) (release 1.0), [runs/eco1.rst](runs/eco1.rst) (release 1.1) and [runs/eco1_handoff.rst](runs/eco1_handoff.rst) (its hand-off); `runs/reports` holds excerpts of the reports of runs 6 and 8
+- [runs/runs.rst](runs/runs.rst): the run table and the record of each run that decided something, among them [runs/closure.rst](runs/closure.rst) (fault C3, hold, worst paths, exceptions), [runs/handoff.rst](runs/handoff.rst) (hand-off checks), [runs/release.rst](runs/release.rst) (release 1.0), [runs/eco1.rst](runs/eco1.rst) (release 1.1), [runs/eco1_handoff.rst](runs/eco1_handoff.rst) (its hand-off) and [runs/grade.rst](runs/grade.rst) (the 1,250 MHz grade, runs 10 to 18); `runs/reports` holds excerpts of the reports of runs 6 and 8, and those of the grade (`grade_*`) from run 18

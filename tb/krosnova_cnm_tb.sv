@@ -1817,8 +1817,15 @@ module krosnova_cnm_tb;
       apb_write(class_addr(k, REG_FMAX), 1111 * (k + 1));
       apb_read(class_addr(k, REG_FMAX));
       apb_read(ADDR_SWEEP_COUNT);
-      apb_write(ADDR_COMMAND, CMD_COMMIT_CORE);
-      apb_write(ADDR_COMMAND, CMD_RELEASE);
+      // With rst_n low the core refuses its commands. Out of reset it takes
+      // them, so they go through the commit window, as in the other runs.
+      if (core_side) begin
+        apb_write(ADDR_COMMAND, CMD_COMMIT_CORE);
+        apb_write(ADDR_COMMAND, CMD_RELEASE);
+      end else begin
+        commit_core(0);
+        commit_core(1);
+      end
       apb_read(ADDR_STATUS);
       apb_read(ADDR_ID);
       apb_write(ADDR_SENSOR_CTRL, 32'h21);
@@ -1830,6 +1837,9 @@ module krosnova_cnm_tb;
         wait_edge(model.edge_count + 4);
         commit_core(0);
       end
+      // The traffic completes inside the reset that refuses it
+      assert (core_side || sens_rst_n === 1'b0)
+        else fail($sformatf("refused traffic pass %0d completed at %0.3f ns, after sens_rst_n rose", k, apb_done));
     end
   endtask
 

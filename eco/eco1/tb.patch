@@ -252,7 +252,7 @@
    // Run: reset_hold
    // ==========================================================================
  
-@@ -2006,6 +2201,7 @@
+@@ -2016,6 +2211,7 @@
      case (test_name)
        "loop":       return 90000.0;
        "sensor":     return 60000.0;
@@ -260,7 +260,7 @@
        "core_reset": return 60000.0;
        default:      return 40000.0;
      endcase
-@@ -2050,6 +2246,7 @@
+@@ -2060,6 +2256,7 @@
        "apb_map":    test_apb_map();
        "pin_reset":  test_pin_reset();
        "sensor":     test_sensor();

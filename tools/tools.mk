@@ -89,6 +89,12 @@ equivalence = cd '$(realpath $(1))' && $(EQUIV_TOOL) --config job.yaml >'$(notdi
 # $(call simulate,FILE_LIST,TOP,SEED,LOG)
 simulate = $(SIM_TOOL) sim -f '$(1)' --top $(2) --seed $(3) >'$(4)' 2>&1
 
+# A bench run with a second top beside the bench, which reads the bench's
+# instance, and the run's options
+# $(call simulate_traced,FILE_LIST,TOP,SECOND_TOP,OPTIONS,LOG), the paths may
+# hold shell variables
+simulate_traced = $(SIM_TOOL) sim -f "$(1)" --top $(2) --top $(3) --seed 1 $(4) >"$(5)" 2>&1
+
 # ----------------------------------------------------------------------------
 # Gate-level simulation
 # ----------------------------------------------------------------------------

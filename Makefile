@@ -1009,7 +1009,7 @@ GRADE_MAKE = $(MAKE) --no-print-directory BUILD=$(GRADE_BUILD) THREADS=$(GRADE_T
 	GATE_CASE_DB=$(GRADE_BUILD)/pnr/7_detail_place.odb \
 	LEVEL_CHECKS='check_floorplan_gate_case scan_enable_delay' FROZEN_HANDOFF_DIR=$(BUILD)/handoff
 
-.PHONY: grade_sources grade_signoff grade_frozen_checks grade_stand_in grade_ci
+.PHONY: grade_sources grade_signoff grade_frozen_checks grade_ci
 
 grade_sources: $(GRADE_DESIGN)
 
@@ -1035,19 +1035,182 @@ grade_%: $(GRADE_DESIGN) $(PNR_DIR)/3_pins.odb FORCE
 grade_signoff: $(GRADE_DESIGN) $(PNR_DIR)/3_pins.odb
 	@$(GRADE_MAKE) level_signoff
 
-# The locked testbench's reset_hold run fails at 800 ps by its own stimulus
-# check (signoff/pending), and coverage and mutants need every run to pass.
-# As a stand-in for those two open items, they run on a copy of the design
-# description without that run. This is not the sign-off of the grade.
-GRADE_STAND_IN := $(GRADE_BUILD)/design_stand_in.json
+# ----------------------------------------------------------------------------
+# The grade's function against release 1.1, by trace
+# ----------------------------------------------------------------------------
 
-$(GRADE_STAND_IN): $(GRADE_DESIGN)
-	@python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); runs = d["bench"]["plusargs"]; \
-		runs.remove("+test=reset_hold"); json.dump(d, open(sys.argv[2], "w"), indent=2)' $< $@
+# The grade's RTL and release 1.1's with grade1250/status.patch applied run
+# the same bench runs at the same period, each with a trace of every output
+# port at every rising edge of its clock (tests/trace/output_trace.sv), and
+# the traces must be equal, at 941 ps and at 800 ps. The case compares the
+# grade with release 1.1 without status.patch at 800 ps, where fault F1
+# moves CORE_READY, and must fail.
+TRACE_DIR         := $(BUILD)/trace
+TRACE_PERIODS     := 0.941 0.8
+TRACE_CASE_PERIOD := 0.8
+TRACE_BASE_SRC    := $(TRACE_DIR)/base/src
+TRACE_BASE_DESIGN := $(TRACE_DIR)/base/design.json
+STATUS_PATCH      := grade1250/status.patch
 
-grade_stand_in: $(GRADE_STAND_IN)
-	$(GRADE_SIGNOFF) -D design_file=$(notdir $(GRADE_STAND_IN)) --only lock,design,bench,coverage,mutants \
-		--out $(GRADE_BUILD)/signoff/stand_in
+.PHONY: trace_compare trace_compare_case
+
+$(TRACE_DIR)/base/sources.stamp: $(ECO1_DESIGN) FORCE
+	@scripts/stamp.sh $@ $(ECO1_DESIGN) $(ECO1_RTL_FILES) $(STATUS_PATCH) scripts/relocate_design.py
+
+$(TRACE_BASE_DESIGN): $(TRACE_DIR)/base/sources.stamp
+	@echo "trace: release 1.1 with $(STATUS_PATCH) in $(TRACE_BASE_SRC)"
+	@rm -rf $(TRACE_BASE_SRC) $@
+	@mkdir -p $(TRACE_BASE_SRC)
+	@cp -r $(ECO1_SRC)/rtl $(ECO1_SRC)/tb $(ECO1_SRC)/model $(ECO1_SRC)/constraints $(ECO1_SRC)/design.json $(TRACE_BASE_SRC)/
+	@patch -p1 --quiet --forward --no-backup-if-mismatch -d $(TRACE_BASE_SRC) <$(STATUS_PATCH) || { echo "trace: $(STATUS_PATCH) does not apply"; exit 1; }
+	@python3 scripts/relocate_design.py $(TRACE_BASE_SRC)/design.json $(TRACE_BASE_SRC) $@
+
+# Every run of a design's bench at one period, each in its own folder with
+# its trace, log and the simulator's exit status.
+# The runs take seconds, so they are run each time.
+# $(call trace_runs,DESIGN,PERIOD,OUT_DIR)
+define trace_runs
+@rm -rf $(3)
+@mkdir -p $(3)
+@runs=$$(python3 scripts/trace_files.py $(1) runs) || exit 1; \
+python3 scripts/trace_files.py $(1) files >$(3)/files.f || exit 1; \
+for run in $$runs; do \
+	mkdir -p $(3)/$$run; \
+	$(call simulate_traced,$(3)/files.f,krosnova_cnm_tb,krosnova_cnm_output_trace,+test=$$run +period_ns=$(2) +trace_file=$(3)/$$run/$$run.trace,$(3)/$$run/sim.log); \
+	echo $$? >$(3)/$$run/status; \
+done; \
+echo "trace: $(1) at $(2) ns, runs $$runs in $(3)"
+endef
+
+$(TRACE_DIR)/grade_%/done: $(GRADE_DESIGN) FORCE
+	$(call trace_runs,$(GRADE_DESIGN),$*,$(@D))
+	@touch $@
+
+$(TRACE_DIR)/base_%/done: $(TRACE_BASE_DESIGN) FORCE
+	$(call trace_runs,$(TRACE_BASE_DESIGN),$*,$(@D))
+	@touch $@
+
+$(TRACE_DIR)/eco1_%/done: $(ECO1_DESIGN) FORCE
+	$(call trace_runs,$(ECO1_DESIGN),$*,$(@D))
+	@touch $@
+
+TRACE_RUNS = $$(python3 scripts/trace_files.py $(GRADE_DESIGN) runs)
+
+trace_compare: $(foreach period,$(TRACE_PERIODS),$(TRACE_DIR)/grade_$(period)/done $(TRACE_DIR)/base_$(period)/done)
+	@status=0; \
+	for period in $(TRACE_PERIODS); do \
+		echo "trace_compare: grade against release 1.1 with $(STATUS_PATCH) at $$period ns"; \
+		python3 scripts/compare_traces.py --runs $(TRACE_RUNS) --report $(TRACE_DIR)/compare_$$period.rpt \
+			$(TRACE_DIR)/base_$$period $(TRACE_DIR)/grade_$$period || status=1; \
+	done; \
+	exit $$status
+
+trace_compare_case: $(TRACE_DIR)/grade_$(TRACE_CASE_PERIOD)/done $(TRACE_DIR)/eco1_$(TRACE_CASE_PERIOD)/done
+	@if python3 scripts/compare_traces.py --runs $(TRACE_RUNS) --report $(TRACE_DIR)/compare_case.rpt \
+		$(TRACE_DIR)/eco1_$(TRACE_CASE_PERIOD) $(TRACE_DIR)/grade_$(TRACE_CASE_PERIOD); then \
+		echo "trace_compare_case: the comparison passed release 1.1 without $(STATUS_PATCH)"; exit 1; \
+	elif ! grep -q 'first difference at pclk edge .*apb_prdata' $(TRACE_DIR)/compare_case.rpt; then \
+		echo "trace_compare_case: the comparison failed without a difference on apb_prdata"; exit 1; \
+	fi
+	@echo "trace_compare_case: release 1.1 without $(STATUS_PATCH) differs on apb_prdata at $(TRACE_CASE_PERIOD) ns, as it must"
+	@rm -rf $(TRACE_DIR)/cut
+	@cp -r $(TRACE_DIR)/grade_$(TRACE_CASE_PERIOD) $(TRACE_DIR)/cut
+	@head -n -2 $(TRACE_DIR)/grade_$(TRACE_CASE_PERIOD)/loop/loop.trace >$(TRACE_DIR)/cut/loop/loop.trace
+	@grep -v '^BENCH ' $(TRACE_DIR)/grade_$(TRACE_CASE_PERIOD)/wrap/sim.log >$(TRACE_DIR)/cut/wrap/sim.log
+	@rm -r $(TRACE_DIR)/cut/arith
+	@if python3 scripts/compare_traces.py --runs $(TRACE_RUNS) --report $(TRACE_DIR)/compare_cut.rpt \
+		$(TRACE_DIR)/grade_$(TRACE_CASE_PERIOD) $(TRACE_DIR)/cut >/dev/null; then \
+		echo "trace_compare_case: the comparison passed a cut trace, an unfinished run and a missing run"; exit 1; \
+	elif ! grep -q '^loop .*cut short' $(TRACE_DIR)/compare_cut.rpt || ! grep -q '^wrap .*did not finish' $(TRACE_DIR)/compare_cut.rpt \
+		|| ! grep -q '^arith .*missing' $(TRACE_DIR)/compare_cut.rpt; then \
+		echo "trace_compare_case: the comparison did not name the cut trace, the unfinished run and the missing run"; \
+		cat $(TRACE_DIR)/compare_cut.rpt; exit 1; \
+	fi
+	@echo "trace_compare_case: a cut trace, an unfinished run and a missing run fail, as they must"
+
+# The closed-loop run's figure at both periods: the grade's RTL at 941 ps
+# and at 800 ps, and release 1.1's at 941 ps, each with a probe of the loop's
+# start, its marker's random draws and its sweeps (tests/trace/loop_probe.sv).
+# The report gives the cause of the two figures from the runs; the check
+# fails unless the grade at 941 ps gives release 1.1's figure, each figure
+# agrees with the run's depths and each run's draws give its marks. The case
+# asks the 800 ps run for the 941 ps figure, and must fail.
+LOOP_TRACE_DIR  := $(TRACE_DIR)/loop
+LOOP_TRACE_RUNS  = grade_0.941:$(GRADE_DESIGN):0.941 eco1_0.941:$(ECO1_DESIGN):0.941 grade_0.8:$(GRADE_DESIGN):0.8
+LOOP_PROBES      = $(foreach run,$(LOOP_TRACE_RUNS),$(word 1,$(subst :, ,$(run))):$(LOOP_TRACE_DIR)/$(word 1,$(subst :, ,$(run)))/loop.probe:$(LOOP_TRACE_DIR)/$(word 1,$(subst :, ,$(run)))/sim.log)
+
+.PHONY: loop_trace loop_trace_case loop_trace_runs
+
+loop_trace_runs: $(GRADE_DESIGN) $(ECO1_DESIGN)
+	@rm -rf $(LOOP_TRACE_DIR)
+	@status=0; \
+	for run in $(LOOP_TRACE_RUNS); do \
+		name=$${run%%:*}; rest=$${run#*:}; design=$${rest%%:*}; period=$${rest#*:}; \
+		mkdir -p $(LOOP_TRACE_DIR)/$$name; \
+		python3 scripts/trace_files.py $$design files tests/trace/loop_probe.sv >$(LOOP_TRACE_DIR)/$$name/files.f || exit 1; \
+		$(call simulate_traced,$(LOOP_TRACE_DIR)/$$name/files.f,krosnova_cnm_tb,krosnova_cnm_loop_probe,+test=loop +period_ns=$$period +probe_file=$(LOOP_TRACE_DIR)/$$name/loop.probe,$(LOOP_TRACE_DIR)/$$name/sim.log) \
+			|| { echo "loop_trace: the run $$name ended with status $$?"; status=1; }; \
+	done; \
+	exit $$status
+
+loop_trace: loop_trace_runs
+	@python3 scripts/loop_trace.py --same eco1_0.941 --report $(TRACE_DIR)/loop_trace.rpt $(LOOP_PROBES)
+
+loop_trace_case: loop_trace_runs
+	@if python3 scripts/loop_trace.py --same grade_0.8 --report $(TRACE_DIR)/loop_trace_case.rpt $(LOOP_PROBES) >/dev/null; then \
+		echo "loop_trace_case: the check passed the 800 ps run with the 941 ps figure"; exit 1; \
+	elif ! grep 'FAIL grade_0.8: figure' $(TRACE_DIR)/loop_trace_case.rpt; then \
+		echo "loop_trace_case: the check failed without naming the figure"; exit 1; \
+	fi
+	@echo "loop_trace_case: the 800 ps run fails against the 941 ps figure, as it must"
+
+# Where every core command of the bench lands in its sweep: each run of
+# release 1.0 and 1.1 at 941 ps and of the grade at 941 and 800 ps, with the
+# commit probe (tests/trace/commit_probe.sv). A report, not a check: the
+# reference model itself reports a command too near a sweep start.
+COMMIT_LANDING_DIR  := $(TRACE_DIR)/commit_landing
+COMMIT_LANDING_SETS  = release_1.0:design.json:0.941 release_1.1:$(ECO1_DESIGN):0.941 \
+	grade:$(GRADE_DESIGN):0.941 grade:$(GRADE_DESIGN):0.8
+
+.PHONY: commit_landing
+
+commit_landing: $(GRADE_DESIGN) $(ECO1_DESIGN)
+	@rm -rf $(COMMIT_LANDING_DIR)
+	@status=0; folders=; \
+	for set in $(COMMIT_LANDING_SETS); do \
+		name=$${set%%:*}; rest=$${set#*:}; design=$${rest%%:*}; period=$${rest#*:}; \
+		dir=$(COMMIT_LANDING_DIR)/$${name}_$$period; folders="$$folders $${name}_$$period:$$dir"; \
+		mkdir -p $$dir; \
+		python3 scripts/trace_files.py $$design files tests/trace/commit_probe.sv >$$dir/files.f || exit 1; \
+		for run in $$(python3 scripts/trace_files.py $$design runs); do \
+			mkdir -p $$dir/$$run; \
+			$(call simulate_traced,$$dir/files.f,krosnova_cnm_tb,krosnova_cnm_commit_probe,+test=$$run +period_ns=$$period +probe_file=$$dir/$$run/commit.probe,$$dir/$$run/sim.log) \
+				|| { echo "commit_landing: $$name $$run at $$period ns ended with status $$?"; status=1; }; \
+		done; \
+	done; \
+	python3 scripts/commit_landing.py --report $(TRACE_DIR)/commit_landing.rpt $$folders || status=1; \
+	exit $$status
+
+# The bench's assertion that reset_hold's sensor traffic completes while
+# sens_rst_n is low must fail on a copy of the bench that releases it first.
+RESET_HOLD_CASE_DIR := $(CASE_DIR)/early_sensor_release
+
+.PHONY: reset_hold_case
+
+reset_hold_case: tests/trace/output_trace.sv
+	@rm -rf $(RESET_HOLD_CASE_DIR)
+	@mkdir -p $(RESET_HOLD_CASE_DIR)
+	@sed -f tests/cases/early_sensor_release.sed tb/krosnova_cnm_tb.sv >$(RESET_HOLD_CASE_DIR)/krosnova_cnm_tb.sv
+	@! cmp -s tb/krosnova_cnm_tb.sv $(RESET_HOLD_CASE_DIR)/krosnova_cnm_tb.sv || { echo "reset_hold_case: the edit changed nothing"; exit 1; }
+	@python3 scripts/trace_files.py design.json files | sed 's|^tb/krosnova_cnm_tb.sv$$|$(RESET_HOLD_CASE_DIR)/krosnova_cnm_tb.sv|' >$(RESET_HOLD_CASE_DIR)/files.f
+	@$(call simulate_traced,$(RESET_HOLD_CASE_DIR)/files.f,krosnova_cnm_tb,krosnova_cnm_output_trace,+test=reset_hold +trace_file=$(RESET_HOLD_CASE_DIR)/reset_hold.trace,$(RESET_HOLD_CASE_DIR)/sim.log) \
+		|| { echo "reset_hold_case: the simulator ended with status $$?"; exit 1; }
+	@if grep -q '^BENCH PASS$$' $(RESET_HOLD_CASE_DIR)/sim.log; then \
+		echo "reset_hold_case: the bench passed a sensor reset released before its traffic"; exit 1; \
+	elif ! grep 'refused traffic pass 0 completed .* after sens_rst_n rose' $(RESET_HOLD_CASE_DIR)/sim.log; then \
+		echo "reset_hold_case: the bench failed without the assertion's report"; tail -n 20 $(RESET_HOLD_CASE_DIR)/sim.log; exit 1; \
+	fi
+	@echo "reset_hold_case: the assertion reports a sensor reset released before its traffic, as it must"
 
 grade_frozen_checks: $(GRADE_DESIGN)
 	@$(GRADE_MAKE) --keep-going check_frozen_abstract check_frozen_abstract_case
@@ -1106,12 +1269,15 @@ check_clock_case: $(FINAL_DB)
 # The continuous integration run: every step is tried, and a step whose
 # input failed is left out. The bench checks of the three configurations
 # run beside each other and beside the grade's flow through placement and
-# its checks, which one make runs in order. Release 1.0's placement is left
-# to make signoff, since 1.0 and 1.1 are frozen.
+# its checks, which one make runs in order, and beside the traced runs and
+# their failing cases. Release 1.0's placement is left to make signoff,
+# since 1.0 and 1.1 are frozen.
 ci:
-	$(MAKE) --no-print-directory --keep-going -j4 versions ci_bench eco1_ci_bench grade_ci_bench grade_ci_flow
+	$(MAKE) --no-print-directory --keep-going -j4 versions ci_bench eco1_ci_bench grade_ci_bench grade_ci_flow ci_traces
 
-.PHONY: ci_bench grade_ci_bench grade_ci_flow
+.PHONY: ci_bench grade_ci_bench grade_ci_flow ci_traces
+
+ci_traces: reset_hold_case trace_compare trace_compare_case loop_trace loop_trace_case commit_landing
 
 ci_bench:
 	$(SIGNOFF_RUN) --only lock,design,bench --out $(BUILD)/signoff/ci_bench

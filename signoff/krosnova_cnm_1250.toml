@@ -7,14 +7,11 @@ include = ["signoff/krosnova_cnm_1250.limits.toml", "signoff/krosnova_cnm_block.
 name    = "krosnova_cnm_1250"
 
 # The grade's sources are a copy that make writes into its build folder.
-# Only the stand-in run of coverage and mutants passes another design file,
-# whose run list leaves out reset_hold (make grade_stand_in).
-design = "$build/$design_file"
+design = "$build/design.json"
 
 # make passes its own build folder with -D build=...
 [vars]
-build       = "build/krosnova_cnm_1250"
-design_file = "design.json"
+build = "build/krosnova_cnm_1250"
 
 [files]
 synth = "$build/synth/krosnova_cnm.v"

@@ -486,6 +486,7 @@ before the RTL.
      - None beyond the bench's runs across sweep boundaries
 
 Two faults were found by the locked testbench at 800 ps, after the review.
+F2 was a fault of the bench's stimulus, not of the design.
 
 .. list-table:: Faults found by the grade's runs
    :header-rows: 1
@@ -516,6 +517,14 @@ Two faults were found by the locked testbench at 800 ps, after the review.
        interface 6.3 leaves the sweep undefined. The model flags its own
        stimulus and expects the set from sweep 6.
      - medium
-     - None in the design, which may take the set at either sweep. The run
-       stays failing and is listed as open.
-     - ``reset_hold`` of the locked bench (listed miss)
+     - None in the design, which may take the set at either sweep. The
+       fault lay in the stimulus: in the sensor-reset half, the bench sent
+       ``COMMIT_CORE`` and ``RELEASE`` to a core out of reset without the
+       commit window of the other runs, so their landing followed the
+       ``clk`` period (4.183 ns before sweep 5 at 800 ps, runs 17 and 18).
+       Commit ea57e81 sends them through the window and asserts that the
+       half's traffic completes while ``sens_rst_n`` is low; the core-reset
+       half stays unwindowed (record ``reset_hold``).
+     - ``reset_hold`` at 941 ps on releases 1.0 and 1.1 and at 800 ps on
+       the grade, each with no ``STIMULUS`` line (runs 20 and 21, and the
+       sign-off run 23); ``make reset_hold_case`` for the assertion

@@ -1,10 +1,10 @@
 .. ==========================================================================
 .. grade.rst
-.. Runs 10 to 18: the 1,250 MHz grade
+.. Runs 10 to 23: the 1,250 MHz grade
 .. ==========================================================================
 
 ======================================
-Runs 10 to 18: the 1,250 MHz grade
+Runs 10 to 23: the 1,250 MHz grade
 ======================================
 
 The grade ``krosnova_cnm_1250`` is release 1.1 with ``clk`` at 800 ps at SS
@@ -324,3 +324,110 @@ Not checked, or not passed:
   is not a pass.
 - The grade's abstract and timing models were not read in a chip, as for
   releases 1.0 and 1.1.
+
+11 The commit window in the bench's run reset_hold (runs 19 and 20)
+===================================================================
+
+The cause of section 8 lay in the stimulus: in the sensor-reset half of
+``reset_hold``, the bench wrote ``COMMIT_CORE`` and ``RELEASE`` directly to
+a core out of reset, without the commit window that every other run uses,
+so the command's landing followed the ``clk`` period. Commit ea57e81 sends
+those two commands through ``commit_core`` and asserts that the half's
+traffic completes while ``sens_rst_n`` is low; ``eco/eco1/tb.patch`` only
+follows the base file's line numbers. Record ``reset_hold`` gives the
+cause from the log, the whole diff, the runs before and after at both
+periods, and every other direct core command of the bench with the reason
+why its sweep doesn't matter.
+
+Run 20 is the sign-off's lock, design, bench, coverage and mutant checks of
+the three configurations at commit ea57e81 (``make bench``, ``make
+eco1_bench``, ``make grade_ci_bench``, four threads each). ``reset_hold``
+passed in each, at 941 ps for releases 1.0 and 1.1 and at 800 ps for the
+grade, with no ``STIMULUS`` line.
+
+12 The grade against release 1.1 by trace (run 21)
+==================================================
+
+The grade is to do what release 1.1 does, to the cycle, apart from the
+``CORE_READY`` fix of fault F1. ``make trace_compare`` shows it by
+simulation: it runs the grade's RTL and release 1.1's RTL with
+``grade1250/status.patch`` applied under the same twelve bench runs at the
+same period, once at 941 ps and once at 800 ps, each with a second top,
+``tests/trace/output_trace.sv``, that records every output port at every
+rising edge of its own clock (``clk`` for the mark, PFC and 14 scan
+outputs, ``pclk`` for the APB outputs and ``scan_out[14]``, ``sens_clk``
+for ``temp_alarm`` and ``scan_out[15]``, as in the functional
+constraints). ``scripts/compare_traces.py`` then requires, run by run,
+equal edge counts for each clock and the same value of every port at every
+edge; it fails on a difference, on a missing or cut trace, on a simulator
+exit status other than 0 and on a log without one bench verdict.
+
+Run 21 is ``make ci_traces`` at commit a520064 (1 min 5 s). At both
+periods all twelve runs are equal, and every run passed the bench on both
+RTLs:
+
+.. code-block:: text
+
+   at 941 ps: trace_compare: 12 of 12 runs equal (e.g. alarm: clk 35,404,
+              pclk 3,332, sens_clk 1,666 edges, 31,415 changes)
+   at 800 ps: trace_compare: 12 of 12 runs equal (alarm: clk 41,593,
+              pclk 3,328, sens_clk 1,664 edges, 36,840 changes)
+
+``make trace_compare_case`` compares the grade with release 1.1 without
+``status.patch`` at 800 ps, where F1 moves ``CORE_READY``. It fails, as it
+must: ten of the twelve runs differ, first at ``pclk`` edge 18 (173.217
+ns), where ``apb_prdata`` reads ``STATUS`` as 0000001a against the grade's
+0000001b (bit 0, ``CORE_READY``), and the bench fails on release 1.1 in
+those runs. It also fails on a copy of the grade's runs with one trace cut,
+one log without its verdict and one run removed, naming each. The whole
+report is ``runs/reports/grade_trace_compare.rpt``.
+
+13 The closed-loop figure traced (run 21)
+=========================================
+
+Section 8 took the closed-loop figure of 37 sweeps at 800 ps, against 25
+at 941 ps, to come from the bench's APB writes timed in ns, by reasoning.
+``make loop_trace`` traces it. It runs the bench's run ``loop`` on the
+grade's RTL at 941 and 800 ps and on release 1.1's at 941 ps, each with
+``tests/trace/loop_probe.sv`` beside the bench, which records the end of
+each ``COMMAND`` write, every mark decision of marker 0 (the loop's
+departure lane) with its random byte and probability, and the loop
+sender's sent bytes, departures counted and marks with the model's depth
+for every sweep. ``scripts/loop_trace.py`` checks that each figure equals
+the one recomputed from the depths, that each sweep's draws give the
+sender's counts and marks, and that the grade at 941 ps gives release
+1.1's figure. In run 21 (excerpt ``runs/reports/grade_loop_trace.rpt``):
+
+.. code-block:: text
+
+   Run               last COMMAND write       loop start   figure  recomputed  bench
+   grade_0.941         653.217 ns, edge   694   sweep  5 (edge  1015)    25      25      PASS
+   eco1_0.941          653.217 ns, edge   694   sweep  5 (edge  1015)    25      25      PASS
+   grade_0.8           693.217 ns, edge   866   sweep  6 (edge  1186)    37      37      PASS
+
+The grade's RTL gives 25 at 941 ps, as release 1.1, with every sweep of the
+loop equal. The cause of 37 at 800 ps, from the runs:
+
+- The stimulus is timed in ns. The last ``COMMAND`` write before the loop
+  (the ``RELEASE`` of its set) completes at 653.217 ns at 941 ps, ``clk``
+  edge 694, and at 693.217 ns at 800 ps, edge 866: the same APB traffic
+  spans more ``clk`` edges at the shorter period. The loop starts at the
+  sweep after the one that takes that command, so it starts at sweep 5
+  (edge 1,015) at 941 ps and at sweep 6 (edge 1,186) at 800 ps, 171 edges,
+  one sweep, later.
+- The marker's random byte follows the edge count from reset alone: at
+  each of the 16,252 ``clk`` edges at which both runs decide a mark, the
+  byte is the same. Starting one sweep later, each sweep of the loop meets
+  the draws of other edges.
+- Loop sweeps 0 to 10 are equal at both periods in sent bytes, counts,
+  marks and depth: the queue's probability is 0 in each, so no draw marks.
+  At loop sweep 11 the probability is 54 at both periods, and 35 of
+  the 131 departures counted draw a byte under it at 941 ps against 27 at
+  800 ps. The sender's next rate then differs (49,075 against 53,165
+  bytes), and the two loops part: the depth first stays within 16,384 of
+  ``Dref`` after 25 sweeps at 941 ps and after 37 at 800 ps.
+
+So the figure is the bench's and the model's, from the loop's start edge
+and the marker's draws, and not a change of function; the bound of 40
+holds at both periods. ``make loop_trace_case`` asks the 800 ps run for the
+941 ps figure and fails, as it must.

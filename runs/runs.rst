@@ -132,3 +132,19 @@ on a machine with no earlier build. Its three sign-off rows are release
 (``SIGNOFF OPEN krosnova_cnm_1250: 25 passed; open: bench, coverage,
 mutants, gatesim``), each with its ``record`` check passing against its row
 of ``signoff.csv``, and every own check of the three passed.
+
+Runs 19 to 21 correct the bench's run ``reset_hold`` and trace the grade
+against release 1.1 (records ``reset_hold`` and ``grade``, sections 11 to
+13). Run 19 ran ``reset_hold`` by hand before and after the bench change of
+commit ea57e81, with the commit probe on the bench of commit 15bf3b6 for
+the figures before it: the first core command of the sensor-reset half had
+landed 24.3 ``clk`` periods before a sweep start at 941 ps and 5.2 at 800
+ps. Run 20 is the sign-off's lock, design, bench, coverage and mutant
+checks of releases 1.0 and 1.1 and of the grade at commit ea57e81, in
+which ``reset_hold`` passed on all three with no ``STIMULUS`` line. Run 21
+is ``make ci_traces`` at commit a520064: the output traces of the grade and
+of release 1.1 with ``status.patch`` equal in all twelve runs at 941 and at
+800 ps, the closed-loop figure traced (25 at 941 ps on the grade as on
+release 1.1, 37 at 800 ps from a loop start one sweep later), the landing
+of every core command (nearest 52.7 periods before a sweep start), and
+the failing cases of the three.

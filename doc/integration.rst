@@ -364,9 +364,13 @@ each corner, under the same file names. The cell keeps the name
 with its corner alone loaded, so a fast-corner model holds no slow-corner
 delay.
 
+The grade is signed off at commit a0743b8 (run 23, record ``grade``,
+section 14). Its figures below are those of run 18, which run 23 gave
+again from a clean build, with the same layout.
+
 The abstract and the pin order equal those of release 1.0 exactly, past the
 comment line that names the writer (``make grade_frozen_checks``,
-run 18). A chip that has placed release 1.1 therefore keeps its
+runs 18 and 23). A chip that has placed release 1.1 therefore keeps its
 placement, pins and supply grid, and replaces only the GDS, the netlist, the
 SPEF files, the timing models and the constraints. What else changes for
 integration is listed below.

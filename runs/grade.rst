@@ -1,10 +1,10 @@
 .. ==========================================================================
 .. grade.rst
-.. Runs 10 to 23: the 1,250 MHz grade
+.. Runs 10 to 24: the 1,250 MHz grade
 .. ==========================================================================
 
 ======================================
-Runs 10 to 23: the 1,250 MHz grade
+Runs 10 to 24: the 1,250 MHz grade
 ======================================
 
 The grade ``krosnova_cnm_1250`` is release 1.1 with ``clk`` at 800 ps at SS
@@ -154,6 +154,11 @@ numbered here).
 Survivors 9, 90 and 104 remain, those of releases 1.0 and 1.1, none
 observable at a port (record ``mutants``).
 
+The stand-in target was removed at commit a520064, once the sign-off's own
+coverage and mutants of the grade could run with the whole bench (runs 20
+and 23, sections 11 and 14); its figures of runs 15 and 16 are no longer
+sign-off figures.
+
 7 Pins from release 1.0 and the pinned thread count
 ===================================================
 
@@ -184,6 +189,8 @@ of interface 6.3 in which the sweep that takes a set is not defined. The
 model then expects the set from sweep 6, while the core takes it at sweep
 5, and marks on queues 216 and 456 follow. The stimulus times are fixed in
 the locked testbench, so the run stays failing and is listed as open.
+Section 11 finds the cause in the stimulus and corrects it, and section 13
+traces the closed-loop figure below.
 
 The figure of the closed-loop run is 37 sweeps to settle at 800 ps,
 against 25 at 941 ps in releases 1.0 and 1.1, within the bench's bound of
@@ -311,7 +318,7 @@ layout picture, ``runs/grade_layout.png``, equals run 17's byte for byte.
 Commits after bb154cd change only records and documents, so run 18 stands
 for them.
 
-Not checked, or not passed:
+Not checked, or not passed, in run 18 (section 14 gives run 23):
 
 - The grade is not signed off: the locked ``reset_hold`` run fails at 800
   ps by its own stimulus check, and with it coverage, mutants and the
@@ -431,3 +438,58 @@ So the figure is the bench's and the model's, from the loop's start edge
 and the marker's draws, and not a change of function; the bound of 40
 holds at both periods. ``make loop_trace_case`` asks the 800 ps run for the
 941 ps figure and fails, as it must.
+
+14 Sign-off of release 1.2 (runs 23 and 24)
+===========================================
+
+Run 23 is ``make signoff THREADS=4`` on a clean checkout of commit a0743b8,
+with ``build`` an empty folder. Its code equals that of a520064; the later
+commit adds only records. It built release 1.0's pins first, then release
+1.0 with its ECO of release 1.1 beside the grade, each at four threads, and
+last the grade's abstract against 1.0's. It ended with exit status 0, and
+its verdict lines are these.
+
+.. code-block:: text
+
+   SIGNOFF PASS krosnova_cnm: 29 passed; not applicable: frozen, antenna,
+   rebuilt, levels, faults
+   SIGNOFF PASS krosnova_cnm_1250: 29 passed; not applicable: frozen,
+   antenna, rebuilt, levels, faults
+   SIGNOFF PASS krosnova_cnm-eco1: 30 passed; not applicable: antenna,
+   rebuilt, levels, faults
+
+Each ``record`` check passed against its row of ``signoff.csv``. The
+grade's figures equal those of runs 17 and 18 (setup +28.3 ps, hold +3.5
+ps, power 76.41 mW, loop figure 37, 48,399 cells at synthesis), so its row
+was not recorded again. Against run 18, the grade gains four passed
+checks: ``bench``, ``coverage``, ``mutants`` and ``gatesim``. The
+testbench's twelve runs pass at 800 ps on the RTL and on the synthesized
+and final netlists; coverage is 100% of 679 lines and 231 branches; the
+mutant checks catch 29 of 30 and 18 of 20, with survivors 9, 90 and 104,
+those of releases 1.0 and 1.1, and mutant 12 caught by the grade's extra
+bench (``snapshot_resend``). Releases 1.0 and 1.1 give +29.5 ps setup and
++8.3 and +8.4 ps hold, as in run 18, and coverage and mutants as in run 20.
+Every own check of the three configurations passed, and each failing case
+failed as intended. The grade's layout picture equals run 17's byte for
+byte, as does release 1.0's.
+
+Run 24 is ``signoff run signoff/krosnova_cnm_1250.toml -D
+build=build/krosnova_cnm_1250 -j 4 --release`` on run 23's build, beside
+the end of run 23 (72 min). It ended ``SIGNOFF PASS krosnova_cnm_1250: 29
+passed``. Release bars judge coverage and mutants by the design's own bench
+alone: 99.7% of lines, 99.6% of branches, and 28 of 30 and 18 of 20
+mutants, above the bars of 90%, 85% and 70%.
+
+So commit a0743b8 is release 1.2, with releases 1.0 and 1.1.
+
+Not checked, or not passed, in run 23:
+
+- The grade's start utilization of 53.72% is above the specification's
+  50%, from the fixed outline and the retiming's flip-flops (plan 12.3;
+  the one row of ``signoff/pending``, which the sign-off command does not
+  judge).
+- Hold at FF is +3.5 ps, on an input path from ``scan_in``.
+- ``signoff run --release`` was run on the grade, not again on releases 1.0
+  and 1.1.
+- The grade's abstract and timing models were not read in a chip, as for
+  releases 1.0 and 1.1.

@@ -59,6 +59,9 @@ that decided something is linked in the last column.
    18    bb154cd   3           sign-off     +29.5    0        +8.3      0         0      51,552  13,312    grade
    18    bb154cd   3           sign-off     +29.5    0        +8.4      0         0      51,598  13,317    grade
    18    bb154cd   3           sign-off     +28.3    0        +3.5      0         0      55,909  14,270    grade
+   23    a0743b8   3           sign-off     +29.5    0        +8.3      0         0      51,552  13,312    grade
+   23    a0743b8   3           sign-off     +29.5    0        +8.4      0         0      51,598  13,317    grade
+   23    a0743b8   3           sign-off     +28.3    0        +3.5      0         0      55,909  14,270    grade
    ====  ========  ==========  ===========  =======  =======  ========  ========  =====  ======  ========  =========================
 
 Runs that decided something outside the layout are recorded too. Run 2
@@ -148,3 +151,15 @@ of release 1.1 with ``status.patch`` equal in all twelve runs at 941 and at
 release 1.1, 37 at 800 ps from a loop start one sweep later), the landing
 of every core command (nearest 52.7 periods before a sweep start), and
 the failing cases of the three.
+
+Run 22 is ``.ci/run`` in a fresh clone of commit a520064, beside runs 20
+and 23: ``CI PASS`` in 21 min 47 s. Run 23 is ``make signoff THREADS=4`` on
+a clean checkout of commit a0743b8 with an empty build. Its three sign-off
+rows are release 1.0 (``SIGNOFF PASS krosnova_cnm: 29 passed``), the ECO of
+release 1.1 (``SIGNOFF PASS krosnova_cnm-eco1: 30 passed``) and the grade
+(``SIGNOFF PASS krosnova_cnm_1250: 29 passed``), each with its ``record``
+check passing against its row of ``signoff.csv``, and every own check of
+the three passed; it took 3 h 22 min beside run 24 and ended with exit
+status 0. Run 24 is ``signoff run`` of the grade with ``--release`` on run
+23's build: ``SIGNOFF PASS krosnova_cnm_1250: 29 passed``. Commit a0743b8
+is release 1.2 (record ``grade``, section 14).

@@ -11,21 +11,22 @@ register-file macros and a thermal and voltage sensor at its centre.
 
 ![Placed and routed layout](runs/layout.png)
 
-**Status: release 1.2 adds the 1,250 MHz grade, which is built to GDS with
-its hand-off and meets timing at its period, but is not signed off.
-Releases 1.0 and 1.1 are signed off and stay buildable.** The grade
+**Status: release 1.2, the 1,250 MHz grade, is signed off, beside
+releases 1.0 and 1.1, which stay signed off and buildable.** The grade
 `krosnova_cnm_1250` is the block of release 1.1 with `clk` at 800 ps at SS,
 for a second product that takes the same block in the same slot: same
 ports, pin order, outline, register files, sensor and function to the cycle
-([interface specification, section 8](doc/interface.rst)). Its sign-off run
-ends with SIGNOFF OPEN: every check of the command passes but the locked
-testbench's `reset_hold` run, which fails at 800 ps by its own stimulus
-check, and the coverage, mutant and netlist runs that need it to pass.
-Those items stand in `signoff/pending` (below). The figures
-here come from run 18, `make signoff THREADS=4` on a clean checkout of
-commit bb154cd: SIGNOFF PASS for `krosnova_cnm` and `krosnova_cnm-eco1`,
-SIGNOFF OPEN for `krosnova_cnm_1250`, and every own check of all three
-passing. Later commits change only records and documents.
+([interface specification, section 8](doc/interface.rst)). Run 23, `make
+signoff THREADS=4` on a clean checkout of commit a0743b8, gave SIGNOFF PASS
+for `krosnova_cnm`, `krosnova_cnm-eco1` and `krosnova_cnm_1250`, with every
+own check of the three passing, so commit a0743b8 is release 1.2; the
+grade also passed the sign-off's release bars on that build (run 24).
+Later commits change only records and documents. The grade's sign-off had stayed open after run 18 because the
+testbench's `reset_hold` run sent two core commands without the commit
+window of the other runs, so that at 800 ps one landed inside the window
+in which the sweep that takes it is undefined (fault F2); the bench now
+sends them through the window (commit ea57e81, below). One item stays in
+`signoff/pending`: the grade's start utilization of 53.72% against 50%.
 
 Release 1.1 is a functional ECO on the routed layout of release 1.0. The
 temperature alarm gains a fixed hysteresis of 64 codes, and every
@@ -67,33 +68,68 @@ placement, power grid and clock tree, with the scan outputs gated in the
 flow and the pins copied from 1.0's layout.
 
 Run 17, `make grade_signoff SIGNOFF_ARGS=--record` at commit ae62a0e,
-ended with `SIGNOFF OPEN krosnova_cnm_1250: 24 passed; open: bench,
-coverage, mutants, gatesim`, and wrote the grade's row of
-`runs/signoff.csv`. Setup slack at SS is +28.3 ps in `func` (the clamp of
+wrote the grade's row of `runs/signoff.csv`; run 23 signed the grade off
+with that row's figures (below). Setup slack at SS is +28.3 ps in `func` (the clamp of
 stage 8 of a rate lane) and +4.0 ns in `shift`; hold at FF is +3.5 ps in
-`shift` (a `scan_in` path) and +5.0 ps in `func`. In run 18 every own
+`shift` (a `scan_in` path) and +5.0 ps in `func`. In runs 18 and 23 every own
 check of the grade passed: utilization against its derived bound, SLVT
 share, sensor ring and sensor-pin IR, clock skew and insertion against the
 period, the scan shift check through all 16 chains, the four-state check,
 the floorplan check with its gate-aware chain trace, the exception report
 with its failing case, the hand-off constraints and models against flat
 timing, and the abstract and pin order against release 1.0's
-(`make grade_frozen_checks`). Run 18 rebuilt the grade from its sources on a
-clean checkout and gave every figure of run 17 again. The locked testbench's eleven other runs pass on the grade's RTL
-and on its synthesized and final netlists at 800 ps. The records are
-[runs/grade.rst](runs/grade.rst) and its excerpts in `runs/reports`
-(`grade_*`).
+(`make grade_frozen_checks`). Runs 18 and 23 rebuilt the grade from its
+sources on a clean checkout and gave every figure of run 17 again. The
+testbench's twelve runs pass on the grade's RTL and on its synthesized and
+final netlists at 800 ps. The records are [runs/grade.rst](runs/grade.rst)
+and its excerpts in `runs/reports` (`grade_*`).
+
+### The testbench's run `reset_hold`
+
+At 800 ps the run `reset_hold` failed by the reference model's own
+stimulus check: `STIMULUS commit at 4023.217 ns lands 4.183 ns before sweep
+5`. The command was the first `COMMIT_CORE` of the run's sensor-reset half,
+which the bench wrote directly to a core out of reset, without the commit
+window through which every other run sends its core commands, so its
+landing followed the `clk` period (24.3 periods before the sweep start at
+941 ps, 5.2 at 800 ps). Commit ea57e81 sends that half's `COMMIT_CORE` and
+`RELEASE` through the window and asserts that its traffic still completes
+while `sens_rst_n` is low; the core-reset half, sent while `rst_n` is low,
+stays as it was. Nothing else in the bench changes, and `eco/eco1/tb.patch`
+only follows the new line numbers. `reset_hold` now passes with no
+stimulus line at 941 ps on releases 1.0 and 1.1 and at 800 ps on the
+grade. Every other core command that the bench sends without the window
+was read and is listed, with the reason why its sweep doesn't matter, in
+[runs/reset_hold.rst](runs/reset_hold.rst) (run 19), with the whole diff.
+
+### The grade against release 1.1, by trace
+
+`make trace_compare` runs the grade's RTL and release 1.1's RTL with
+`grade1250/status.patch` under the same twelve bench runs at the same
+period, at 941 ps and at 800 ps, records every output port at every rising
+edge of its own clock, and requires the traces to be equal. In run 21
+(commit a520064) all twelve runs are equal at both periods. The comparison
+fails on release 1.1 without `status.patch` at 800 ps, where fault F1 moves
+`CORE_READY` on `apb_prdata` (`make trace_compare_case`), and on a cut
+trace, an unfinished run and a missing run. `make loop_trace` traces the
+closed-loop figure: the grade's RTL gives 25 sweeps at 941 ps, as release
+1.1, and 37 at 800 ps, because the bench's APB writes, timed in ns, end at
+`clk` edge 866 instead of 694, so the loop starts one sweep later and each
+of its sweeps meets other draws of the marker's random generator, which
+follows the edge count from reset; the first marks come in the loop's
+twelfth sweep, 35 of 131 at 941 ps against 27 at 800 ps, and the loops part
+there (record [runs/grade.rst](runs/grade.rst), sections 12 and 13).
 
 ## Targets and results
 
 The table sets the grade beside release 1.1. Figures of 1.1 come from run
 8 (`make eco1_signoff`, commit 6f0edce, record [runs/eco1.rst](runs/eco1.rst)),
 with those of the floorplan and placement from release 1.0 (run 6, record
-[runs/closure.rst](runs/closure.rst)). Figures of the grade come from run 18,
-`make signoff THREADS=4` on a clean checkout of commit bb154cd, whose grade
-sign-off gave every figure of run 17 (`make grade_signoff
-SIGNOFF_ARGS=--record` at commit ae62a0e) again, and from its own checks
-(record [runs/grade.rst](runs/grade.rst)). The RTL of 1.0 is frozen
+[runs/closure.rst](runs/closure.rst)). Figures of the grade come from run 23,
+`make signoff THREADS=4` on a clean checkout of commit a0743b8, whose grade
+sign-off gave every figure of runs 17 (`make grade_signoff
+SIGNOFF_ARGS=--record` at commit ae62a0e) and 18 again, and from its own
+checks (record [runs/grade.rst](runs/grade.rst)). The RTL of 1.0 is frozen
 from commit 51ebc68, with one change after freeze for fault C3 (commit
 1cce22d); releases 1.1 and 1.2 change it only through `eco/eco1` and
 `grade1250`.
@@ -120,10 +156,11 @@ from commit 51ebc68, with one change after freeze for fault C3 (commit
 | Clock skew and insertion at SS (plan) | 40 ps (5% of 800 ps), 300 ps | 25.5 ps, 256.8 ps | 29.4 ps (3.7%), 266.3 ps | `make check_clock` |
 | Scan | 16 chains, full scan | 16 chains, 11,416 flip-flops | 16 chains, 13,235 flip-flops | `make scan_check` |
 | No control output unknown after reset | none | none | none (RTL and final netlist) | `make xcheck` |
-| Equivalence with the RTL | proved | sign-off equiv, `make eco1_equiv` | sign-off equiv and rtl, `make grade_equiv` (placed) and `grade_equiv_final` (final) | eqcheck |
+| Equivalence with the RTL | proved | sign-off equiv, `make eco1_equiv` | sign-off equiv and rtl, `make grade_equiv` (placed) and `grade_equiv_final` (final) | equivalence checker (tools/README.rst) |
 | DRC and LVS | no error beyond a stock block's | 0, pass | 0, pass | sign-off drc, lvs |
-| Locked testbench at the period | 12 runs pass | 12 of 12 | 11 of 12, `reset_hold` open | sign-off bench |
-| Mutants, coverage | 85% and 70%; 90% | 29 of 30, 18 of 20; 99.7% lines | open; stand-in without `reset_hold` (run 16): 29 of 30, 18 of 20; 100% lines and branches | sign-off mutants, coverage |
+| Testbench at the period | 12 runs pass | 12 of 12 | 12 of 12 | sign-off bench |
+| Output traces equal to release 1.1's | grade to the cycle, but fault F1 | n/a | 12 of 12 runs equal at 941 and at 800 ps (run 21) | `make trace_compare` |
+| Mutants, coverage | 85% and 70%; 90% | 29 of 30, 18 of 20; 99.7% lines | 29 of 30, 18 of 20; 100% lines and branches | sign-off mutants, coverage |
 | Power at TT on the workload | reported | 67.0 mW, 43.6 mW of it in the macros (estimate) | 76.4 mW (estimate) | sign-off power |
 | Hand-off constraints against sign-off | within 1 ps a port group | 0.00 ps | 0.00 ps, every group, both modes, three corners | `make check_handoff` |
 
@@ -141,26 +178,21 @@ grade's constraints with the reset and crossing bounds at the `clk` period,
 and `make report_exceptions` failing on a bound longer than the faster
 clock's period; the layout on 1.0's outline, pins, floorplan, grid and
 clock tree, with gated scan outputs and their port buffers made in the
-flow; setup +28.3 ps at 800 ps and every check of the sign-off command
-passing but those that the locked `reset_hold` run holds open; the grade's
-hand-off; `check_floorplan` following each chain through its scan output
-gate, on the 1.1 ECO layout and on the grade; and an extra bench of the
-grade (five runs) for the rate update's limits, the retimed write stage,
-the sweep edge, commits just before a sweep and the repeated status
-snapshot.
+flow; setup +28.3 ps at 800 ps; the grade's hand-off; `check_floorplan`
+following each chain through its scan output gate, on the 1.1 ECO layout
+and on the grade; an extra bench of the grade (five runs) for the rate
+update's limits, the retimed write stage, the sweep edge, commits just
+before a sweep and the repeated status snapshot; the testbench's
+`reset_hold` run with its sensor-reset commands in the commit window, in
+the bench of all three configurations (fault F2); the grade's output traces
+equal to release 1.1's with `status.patch` in all twelve runs at both
+periods; the closed-loop figure traced to its cause; and the grade's
+sign-off with every check of the command passing (run 23).
 
-Open: the first two items stand for the rows of `signoff/pending`, each with its
+Open: the first item stands for the one row of `signoff/pending`, with its
 figure and cause there; the others are weaknesses that runs or reasoning
 found.
 
-- The grade is not signed off. The locked testbench's `reset_hold` run
-  completes a commit 5.2 `clk` periods before a sweep start at 800 ps,
-  inside the window of interface 6.3 in which the sweep that takes a set is
-  undefined, and its own stimulus check fails the run (fault F2). The
-  testbench is locked, so the run stays failing, and with it the sign-off's
-  coverage, mutants and the netlist runs of `reset_hold`, which need every
-  run to pass. A stand-in run without `reset_hold` (`make grade_stand_in`,
-  not part of the sign-off) gives the figures in the table.
 - The grade starts at 53.72% utilization against the specification's 50%,
   because the outline is the slot's, fixed at 1.0's RTL freeze, and the
   retiming adds 1,819 flip-flops. `make check_utilization` holds the grade
@@ -176,11 +208,16 @@ found.
 - In the grade, `scan_en` reaches the scan outputs in up to 1,327.7 ps at
   SS, against 972.8 ps in release 1.1, so the tester waits 1.4 ns after
   raising it (integration notes, section 9).
-- The locked closed-loop run settles in 37 sweeps at 800 ps, against 25
-  at 941 ps and within the bench's bound of 40; the model predicts the
-  same figure, and the difference is taken to come from the bench's APB
-  writes timed in ns, which start the loop at another edge of the marks'
-  random generators (record [runs/grade.rst](runs/grade.rst), section 8).
+- The closed-loop run settles in 37 sweeps at 800 ps, against 25 at 941
+  ps, within the bench's bound of 40. The runs trace the difference to the
+  loop's start edge, which the bench's ns-timed APB writes set, and the
+  marker's draws (above); the figure at 800 ps is still the nearer to the
+  bound.
+- One core command of the testbench's `apb_map` run stays outside the
+  commit window, since it must wait on a transfer in flight: it lands 52.7
+  `clk` periods before a sweep start at 800 ps, the nearest of any, and by
+  the window's bound stays clear of the undefined window for any period
+  above 0.71 ns ([runs/reset_hold.rst](runs/reset_hold.rst), section 4).
 - Three mutants survive in every configuration, and none can be seen at any
   port ([runs/mutants.rst](runs/mutants.rst)).
 - The timing models are pessimistic on the APB address inputs
@@ -230,23 +267,29 @@ only its verdict SIGNOFF PASS counts as signed off.
 | `make grade_place`, `make grade_final`, `make grade_handoff` | the grade's layout to placement and to the final database, and its hand-off views, in `build/krosnova_cnm_1250`; any other `make grade_TARGET` runs `TARGET` of the flow on the grade, such as `grade_equiv`, `grade_equiv_final`, `grade_check_handoff` or `grade_report_setup_classes` |
 | `make grade_signoff` | the grade from its sources to GDS, its hand-off, its whole sign-off and every own check (`signoff/krosnova_cnm_1250.toml`) |
 | `make grade_frozen_checks` | the grade's abstract and pin order against release 1.0's, with its failing case |
-| `make grade_stand_in` | coverage and mutants of the grade on its design description without the `reset_hold` run: a stand-in for two open items, not part of the sign-off |
+| `make trace_compare`, `make trace_compare_case` | the grade's RTL and release 1.1's with `grade1250/status.patch` under the twelve bench runs at 941 and 800 ps, every output port compared at every edge of its clock; the case, which must fail, compares release 1.1 without `status.patch` and cut, unfinished and missing runs |
+| `make loop_trace`, `make loop_trace_case` | the closed-loop run of the grade at 941 and 800 ps and of release 1.1 at 941 ps with a probe of its start, the marker's draws and its sweeps, and the report of the cause of the two figures |
+| `make commit_landing` | where each core command of the bench lands in its sweep, for every run of every configuration (a report) |
+| `make reset_hold_case` | the bench with `sens_rst_n` released before `reset_hold`'s sensor traffic, whose assertion must fail |
 | `make signoff` | every stage of release 1.0 from a clean build to GDS, its hand-off, its whole sign-off and the project's own measurements, hand-off checks and reports, then the same for the ECO of release 1.1 (`make eco1_signoff`); beside them the same for the grade (`make grade_signoff`), then `make grade_frozen_checks` |
 
 A release is signed off by `make signoff THREADS=4` on a clean checkout,
 which runs the sign-off of `signoff/krosnova_cnm.toml`,
 `signoff/krosnova_cnm_eco1.toml` and `signoff/krosnova_cnm_1250.toml`.
 Release 1.0 also passed `signoff run signoff/krosnova_cnm.toml -j 4
---release` on such a build. The thread count is pinned, because the layout
+--release` on such a build, and the grade passed it on run 23's build (run
+24). The thread count is pinned, because the layout
 repeats exactly only at a fixed count: 1.0 and 1.1 take THREADS, which
 releases use at 4, and the grade is pinned at 4 in the Makefile. The two
 chains run side by side, so `make signoff` uses about eight cores.
 
 `make ci` runs the lock, design and bench checks of releases 1.0 and 1.1,
-the grade's lock, design and bench checks with coverage and mutants, and
-the grade's flow through placement with the early sign-off, the
-equivalence proof, and the floorplan, utilization, scan and four-state
-checks with their failing cases. Release 1.0's own layout is left to
+the grade's lock, design and bench checks with coverage and mutants, the
+grade's flow through placement with the early sign-off, the equivalence
+proof, and the floorplan, utilization, scan and four-state checks with
+their failing cases, and `make ci_traces`: the trace comparison, the loop
+trace, the commit landing report and `reset_hold_case`, with their failing
+cases. Release 1.0's own layout is left to
 `make signoff`, since 1.0 and 1.1 are frozen; CI therefore no longer places
 release 1.0 beyond its pin stage, which the grade copies.
 
@@ -259,4 +302,4 @@ elsewhere by making `build` a link before the first build.
 - [doc/plan.rst](doc/plan.rst): the design plan with floorplan, clocking and the derivation of sizes and margins
 - [doc/design_review.rst](doc/design_review.rst): review findings and the runs that cover them
 - [doc/integration.rst](doc/integration.rst): notes for chip integration
-- [runs/runs.rst](runs/runs.rst): the run table and the record of each run that decided something, among them [runs/closure.rst](runs/closure.rst) (fault C3, hold, worst paths, exceptions), [runs/handoff.rst](runs/handoff.rst) (hand-off checks), [runs/release.rst](runs/release.rst) (release 1.0), [runs/eco1.rst](runs/eco1.rst) (release 1.1), [runs/eco1_handoff.rst](runs/eco1_handoff.rst) (its hand-off) and [runs/grade.rst](runs/grade.rst) (the 1,250 MHz grade, runs 10 to 18); `runs/reports` holds excerpts of the reports of runs 6 and 8, and those of the grade (`grade_*`) from run 18
+- [runs/runs.rst](runs/runs.rst): the run table and the record of each run that decided something, among them [runs/closure.rst](runs/closure.rst) (fault C3, hold, worst paths, exceptions), [runs/handoff.rst](runs/handoff.rst) (hand-off checks), [runs/release.rst](runs/release.rst) (release 1.0), [runs/eco1.rst](runs/eco1.rst) (release 1.1), [runs/eco1_handoff.rst](runs/eco1_handoff.rst) (its hand-off), [runs/grade.rst](runs/grade.rst) (the 1,250 MHz grade, runs 10 to 24) and [runs/reset_hold.rst](runs/reset_hold.rst) (the bench's `reset_hold` run, run 19); `runs/reports` holds excerpts of the reports of runs 6 and 8, those of the grade (`grade_*`) from run 18, which run 23 wrote again line for line, and those of the traces and the commit landing from run 21

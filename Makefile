@@ -972,6 +972,246 @@ check_eco1_handoff_cases:
 		check_handoff_sdc_case check_handoff_models_case check_abstract_case check_frozen_abstract_case
 
 # ----------------------------------------------------------------------------
+# Release 1.3 metal-only ECO
+# ----------------------------------------------------------------------------
+
+# Release 1.3 changes a copy of release 1.1's patched sources by the patches
+# in eco/eco2, and 1.1's routed layout by a rewire alone.
+ECO2_DIR        := $(BUILD)/eco2
+ECO2_SRC        := $(ECO2_DIR)/src
+ECO2_PATCHES    := $(sort $(wildcard eco/eco2/*.patch))
+ECO2_DESIGN     := $(ECO2_DIR)/design.json
+ECO2_FUNC_SDC   := $(ECO2_SRC)/constraints/func.sdc
+ECO2_SHIFT_SDC  := $(ECO2_SRC)/constraints/shift.sdc
+ECO2_RTL_FILES   = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO2_DESIGN)"))["files"]))')
+
+.PHONY: eco2_sources
+
+eco2_sources: $(ECO2_DESIGN)
+
+$(ECO2_DIR)/sources.stamp: $(ECO1_DESIGN) FORCE
+	@scripts/stamp.sh $@ $(SOURCE_FILES) $(ECO1_PATCHES) $(ECO2_PATCHES) scripts/relocate_design.py
+
+$(ECO2_DESIGN): $(ECO2_DIR)/sources.stamp
+	@$(call require,ECO2_PATCHES,eco2: eco/eco2 holds no patch)
+	@echo "eco2: $(ECO2_SRC)"
+	@rm -rf $(ECO2_SRC) $@
+	@mkdir -p $(ECO2_SRC)
+	@cp -r $(ECO1_SRC)/rtl $(ECO1_SRC)/tb $(ECO1_SRC)/model $(ECO1_SRC)/constraints $(ECO1_SRC)/design.json $(ECO2_SRC)/
+	@for patch in $(ECO2_PATCHES); do \
+		patch -p1 --quiet --forward --no-backup-if-mismatch -d $(ECO2_SRC) <$$patch || { echo "eco2: $$patch does not apply"; exit 1; }; \
+	done
+	@python3 scripts/relocate_design.py $(ECO2_SRC)/design.json $(ECO2_SRC) $@
+
+# Synthesis of the patched sources, which the ECO's netlist is proved equal
+# to
+ECO2_SYNTH_DIR  := $(ECO2_DIR)/synth
+ECO2_NETLIST    := $(ECO2_SYNTH_DIR)/$(TOP).v
+
+.PHONY: eco2_synth
+
+eco2_synth: $(ECO2_NETLIST)
+
+$(ECO2_SYNTH_DIR)/inputs.stamp: $(ECO2_DESIGN) $(REGFILE_LIBS) FORCE
+	@scripts/stamp.sh $@ $(ECO2_DESIGN) $(ECO2_RTL_FILES) $(CELL_LIBS_SLOW) $(MACRO_LIBS_SLOW) \
+		$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(ECO2_FUNC_SDC) tools/synth.tcl tools/tools.mk -- '$(DONT_USE)'
+
+$(ECO2_NETLIST): private RTL_FILES = $(ECO2_RTL_FILES)
+$(ECO2_NETLIST): private FUNC_SDC = $(ECO2_FUNC_SDC)
+$(ECO2_NETLIST): $(ECO2_SYNTH_DIR)/inputs.stamp
+	@echo "eco2 synth: $(ECO2_SYNTH_DIR)"
+	@rm -rf $@ $(ECO2_SYNTH_DIR)/stages
+	@$(call synthesize,$(ECO2_SYNTH_DIR),$(ECO2_SYNTH_DIR)/synth.log) || { tail -n 40 $(ECO2_SYNTH_DIR)/synth.log; exit 1; }
+
+# ECO layout, built from the 1.1 final database by moving the snapshot
+# bit's functional loads to the flag's net
+ECO2_START_DB      := $(ECO1_DB)
+ECO2_STAGE         := 14_eco2
+ECO2_DB            := $(PNR_DIR)/$(ECO2_STAGE).odb
+ECO2_DEF           := $(PNR_DIR)/$(ECO2_STAGE).def
+ECO2_GDS           := $(PNR_DIR)/$(ECO2_STAGE).gds
+ECO2_FINAL_NETLIST := $(PNR_DIR)/$(ECO2_STAGE).v
+
+.PHONY: eco2_layout
+
+eco2_layout: $(ECO2_DB)
+
+$(PNR_DIR)/$(ECO2_STAGE).stamp: $(ECO2_START_DB) $(ECO2_DESIGN) FORCE
+	@scripts/stamp.sh $@ $(ECO2_START_DB) $(PNR_DIR)/$(ECO1_STAGE).spef flow/setup.tcl flow/eco2.tcl \
+		$(ECO2_FUNC_SDC) $(ECO2_SHIFT_SDC) $(MACRO_LIBS_SLOW) $(MACRO_LEFS)
+
+$(ECO2_DB): private FUNC_SDC = $(ECO2_FUNC_SDC)
+$(ECO2_DB): private SHIFT_SDC = $(ECO2_SHIFT_SDC)
+$(ECO2_DB): $(PNR_DIR)/$(ECO2_STAGE).stamp
+	@echo "eco2: $@"
+	@mkdir -p $(LOG_DIR)
+	@rm -f $@ $(ECO2_DEF)
+	@$(call layout,flow/eco2.tcl,$(LOG_DIR)/$(ECO2_STAGE).log) || { tail -n 40 $(LOG_DIR)/$(ECO2_STAGE).log; exit 1; }
+	@for file in $(ECO2_STAGE).def $(ECO2_STAGE).v $(ECO2_STAGE).gds $(ECO2_STAGE).spef; do \
+		test -s $(PNR_DIR)/$$file || { echo "eco2: flow/eco2.tcl wrote no $(PNR_DIR)/$$file"; exit 1; }; \
+	done
+
+# Equivalence of the ECO netlist with the patched RTL, as for release 1.1
+ECO2_EQUIV_DIR := $(ECO2_DIR)/equiv
+
+.PHONY: eco2_equiv eco2_xcheck eco2_bench eco2_ci_bench
+
+eco2_equiv: $(ECO2_EQUIV_DIR)/passed
+
+$(ECO2_EQUIV_DIR)/inputs.stamp: $(ECO2_DB) $(ECO2_DESIGN) $(ECO2_NETLIST) FORCE
+	@scripts/stamp.sh $@ $(ECO2_DB) $(ECO2_DESIGN) $(ECO2_RTL_FILES) $(ECO2_NETLIST) $(CELL_LIBS_SLOW) $(MACRO_LIBS_SLOW) \
+		tools/equivalence.yaml tools/tools.mk tools/eco1.mk scripts/export_netlist.tcl
+
+$(ECO2_EQUIV_DIR)/passed: $(ECO2_EQUIV_DIR)/inputs.stamp
+	@echo "eco2 equiv: $(ECO2_EQUIV_DIR)"
+	@rm -rf $@ $(ECO2_EQUIV_DIR)/in
+	@mkdir -p $(ECO2_EQUIV_DIR)/in
+	@$(call export_netlist,$(ECO2_DB),$(ECO2_EQUIV_DIR)/in/placed.v,,$(ECO2_EQUIV_DIR)/export.log) || { tail -n 20 $(ECO2_EQUIV_DIR)/export.log; exit 1; }
+	@$(call equivalence_reference_all_ports,$(ECO2_EQUIV_DIR),$(ECO2_EQUIV_DIR)/reference.log,$(ECO2_RTL_FILES)) || { tail -n 20 $(ECO2_EQUIV_DIR)/reference.log; exit 1; }
+	@$(call equivalence_job,$(ECO2_EQUIV_DIR),$(ECO2_SYNTH_DIR)/stages)
+	@$(call equivalence,$(ECO2_EQUIV_DIR),$(ECO2_EQUIV_DIR)/equivalence.log) || { tail -n 20 $(ECO2_EQUIV_DIR)/equivalence.log; exit 1; }
+	@tail -n 2 $(ECO2_EQUIV_DIR)/equivalence.log
+	@touch $@
+
+# The four-state reset check on the patched RTL and the ECO netlist
+ECO2_CHECK_DIR := $(ECO2_DIR)/checks
+
+eco2_xcheck: $(ECO2_DESIGN) $(ECO2_DB) $(GATE_MODELS)
+	@echo "eco2 xcheck: RTL"
+	@$(call rtl_run,$(ECO2_CHECK_DIR)/xcheck_rtl,reset_xcheck_tb,xcheck,$(ECO2_RTL_FILES) $(XCHECK_FILES))
+	@echo "eco2 xcheck: $(ECO2_FINAL_NETLIST)"
+	@$(call gate_run,$(ECO2_CHECK_DIR)/xcheck_gates,reset_xcheck_tb,xcheck,$(GATE_MODELS) $(ECO2_FINAL_NETLIST) tests/xcheck/reset_xcheck_tb.sv)
+
+ECO2_CONFIG  := signoff/$(TOP)_eco2.toml
+ECO2_SIGNOFF  = $(SIGNOFF) run $(ECO2_CONFIG) -D build=$(BUILD) -j $(THREADS)
+
+eco2_bench: $(ECO2_DESIGN)
+	$(ECO2_SIGNOFF) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/eco2_bench
+
+eco2_ci_bench: $(ECO2_DESIGN)
+	$(ECO2_SIGNOFF) --only lock,design,bench --out $(BUILD)/signoff/eco2_ci_bench
+
+# ----------------------------------------------------------------------------
+# Sign-off of release 1.3
+# ----------------------------------------------------------------------------
+
+ECO2_SIGNOFF_OUT ?= $(BUILD)/signoff/eco2
+ECO2_MEASURE_DIR := $(ECO2_DIR)/measure
+
+.PHONY: eco2_signoff eco2_checks eco2_measure eco2_layout_checks eco2_report_checks eco2_scan_enable eco2_check_floorplan
+
+# The sign-off run, then the project's own checks on the ECO layout. Every
+# step runs, and the target fails if any of them failed.
+eco2_signoff: $(ECO2_DB) $(ECO2_NETLIST) eco2_handoff eco2_equiv
+	@status=0; \
+	$(ECO2_SIGNOFF) $(SIGNOFF_ARGS) --out $(ECO2_SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory --keep-going eco2_checks || status=1; \
+	exit $$status
+
+eco2_checks: eco2_measure eco2_layout_checks eco2_check_floorplan eco2_xcheck eco2_scan_enable check_eco2_handoff \
+	check_eco2_handoff_cases eco2_report_checks compare_masks compare_masks_case eco2_timing_table
+
+eco2_scan_enable:
+	@mkdir -p $(ECO2_MEASURE_DIR)
+	@rm -f $(ECO2_MEASURE_DIR)/scan_enable.rpt
+	@FINAL_STAGE=$(ECO2_STAGE) CORNER=SS SPEF=$(ECO2_SIGNOFF_OUT)/parasitics/SS.spef REPORT=$(ECO2_MEASURE_DIR)/scan_enable.rpt \
+		$(call timing_session,flow/scan_enable_delay.tcl,$(ECO2_MEASURE_DIR)/scan_enable.log) || { tail -n 20 $(ECO2_MEASURE_DIR)/scan_enable.log; exit 1; }
+	@cat $(ECO2_MEASURE_DIR)/scan_enable.rpt
+
+eco2_measure:
+	@$(MAKE) --no-print-directory --keep-going check_vt_share check_sensor_ring check_sensor_ir \
+		FINAL_DEF=$(ECO2_DEF) SIGNOFF_OUT=$(ECO2_SIGNOFF_OUT) MEASURE_DIR=$(ECO2_MEASURE_DIR)
+
+eco2_layout_checks: $(ECO2_DB)
+	@$(MAKE) --no-print-directory --keep-going check_clock scan_check \
+		FINAL_DB=$(ECO2_DB) FINAL_DEF=$(ECO2_DEF) SCAN_NETLIST=$(ECO2_FINAL_NETLIST) \
+		MEASURE_DIR=$(ECO2_MEASURE_DIR) CHECK_DIR=$(ECO2_CHECK_DIR)
+
+eco2_check_floorplan: $(ECO2_DB)
+	@mkdir -p $(LOG_DIR)
+	@PLACED=$(ECO2_DB) SCAN_OUT_GATE=AND2x2_ASAP7_75t_R $(call layout,flow/check_floorplan.tcl,$(LOG_DIR)/eco2_check_floorplan.log) || { tail -n 40 $(LOG_DIR)/eco2_check_floorplan.log; exit 1; }
+	@tail -n 5 $(LOG_DIR)/eco2_check_floorplan.log
+
+eco2_report_checks:
+	@$(MAKE) --no-print-directory --keep-going report_exceptions report_paths \
+		FINAL_DB=$(ECO2_DB) FINAL_DEF=$(ECO2_DEF) FUNC_SDC=$(ECO2_FUNC_SDC) SIGNOFF_OUT=$(ECO2_SIGNOFF_OUT) \
+		EXCEPTIONS_DIR=$(ECO2_DIR)/exceptions PATHS_DIR=$(ECO2_DIR)/paths
+
+# Setup and hold of every mode and corner against release 1.1's sign-off
+# run, with the worst paths through each rerouted net in both layouts,
+# timed with each release's hand-off constraints and sign-off parasitics
+ECO2_CHANGES := $(PNR_DIR)/reports/$(ECO2_STAGE)_changes.rpt
+ECO2_NETS     = $(shell sed -n '/^Nets rerouted/,/^$$/s/^  //p' $(ECO2_CHANGES))
+
+# Each session loads the whole layout, so the twelve run side by side at
+# one thread each.
+ECO2_PATH_RUNS = $(foreach stage,$(ECO1_STAGE) $(ECO2_STAGE),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(stage)_$(mode)_$(corner))))
+ECO2_PATH_FILES = $(foreach run,$(ECO2_PATH_RUNS),$(ECO2_MEASURE_DIR)/paths_$(run).tsv)
+
+path_stage   = $(word 1,$(subst _, ,$(1)))_$(word 2,$(subst _, ,$(1)))
+path_mode    = $(word 3,$(subst _, ,$(1)))
+path_corner  = $(word 4,$(subst _, ,$(1)))
+path_handoff = $(if $(filter $(ECO1_STAGE),$(call path_stage,$(1))),$(ECO1_HANDOFF_DIR),$(ECO2_HANDOFF_DIR))
+path_signoff = $(if $(filter $(ECO1_STAGE),$(call path_stage,$(1))),$(ECO1_SIGNOFF_OUT),$(ECO2_SIGNOFF_OUT))
+
+.PHONY: eco2_timing_table eco2_path_files
+
+$(ECO2_MEASURE_DIR)/paths_%.tsv: FORCE
+	@mkdir -p $(ECO2_MEASURE_DIR)
+	@rm -f $@
+	@FINAL_STAGE=$(call path_stage,$*) MODE=$(call path_mode,$*) CORNER=$(call path_corner,$*) NETS='$(ECO2_NETS)' \
+		CONSTRAINTS=$(call path_handoff,$*)/$(TOP)_$(call path_mode,$*)_$(call lower,$(call path_corner,$*)).sdc \
+		SPEF=$(call path_signoff,$*)/parasitics/$(call path_corner,$*).spef REPORT=$@ \
+		$(call timing_session,flow/eco2_paths.tcl,$(ECO2_MEASURE_DIR)/paths_$*.log) || { tail -n 20 $(ECO2_MEASURE_DIR)/paths_$*.log; exit 1; }
+
+eco2_path_files: $(ECO2_PATH_FILES)
+
+eco2_timing_table:
+	@test -n '$(ECO2_NETS)' || { echo "eco2_timing_table: no rerouted net in $(ECO2_CHANGES)"; exit 1; }
+	@$(MAKE) --no-print-directory -j6 eco2_path_files THREADS=1
+	@python3 scripts/compare_slack.py --before $(ECO1_SIGNOFF_OUT)/report.json --after $(ECO2_SIGNOFF_OUT)/report.json \
+		--paths $(ECO2_PATH_FILES) --report $(ECO2_MEASURE_DIR)/timing_table.rpt
+
+# ----------------------------------------------------------------------------
+# Release 1.3 hand-off
+# ----------------------------------------------------------------------------
+
+# As for release 1.1, with the abstract and the pin order held to 1.1's
+ECO2_HANDOFF_DIR := $(ECO2_DIR)/handoff
+ECO2_HANDOFF      = FINAL_STAGE=$(ECO2_STAGE) \
+	HANDOFF_DIR=$(ECO2_HANDOFF_DIR) \
+	HANDOFF_LOG_DIR=$(ECO2_DIR)/logs \
+	HANDOFF_FUNC_SDC=$(ECO2_FUNC_SDC) \
+	HANDOFF_SHIFT_SDC=$(ECO2_SHIFT_SDC) \
+	MODEL_MODES='func shift' \
+	SIGNOFF_OUT=$(ECO2_SIGNOFF_OUT) \
+	MEASURE_DIR=$(ECO2_MEASURE_DIR) \
+	CASE_DIR=$(ECO2_DIR)/cases \
+	FROZEN_HANDOFF_DIR=$(ECO1_HANDOFF_DIR)
+
+.PHONY: eco2_handoff check_eco2_handoff check_eco2_handoff_cases eco2_models_against_eco1
+
+eco2_handoff: $(ECO2_DESIGN)
+	@$(MAKE) --no-print-directory $(ECO2_HANDOFF) handoff
+
+check_eco2_handoff:
+	@$(MAKE) --no-print-directory --keep-going $(ECO2_HANDOFF) \
+		check_handoff_sdc check_handoff_models check_abstract check_frozen_abstract eco2_models_against_eco1
+
+check_eco2_handoff_cases:
+	@$(MAKE) --no-print-directory --keep-going $(ECO2_HANDOFF) \
+		check_handoff_sdc_case check_handoff_models_case check_abstract_case check_frozen_abstract_case
+
+# Each model of 1.3 against the same model of 1.1, by port group and clock
+# insertion, with the tolerances of the model check
+eco2_models_against_eco1:
+	@status=0; \
+	$(foreach mode,$(MODEL_MODES),python3 scripts/compare_models.py --mode $(mode) \
+		$(foreach corner,$(HANDOFF_CORNERS),--view $(corner) $(ECO1_DIR)/measure/models/$(call model_prefix,$(mode))$(corner)_model.tsv $(ECO2_MEASURE_DIR)/models/$(call model_prefix,$(mode))$(corner)_model.tsv) \
+		--report $(ECO2_MEASURE_DIR)/models_against_eco1$(call model_suffix,$(mode)).rpt || status=1; ) \
+	exit $$status
+
+# ----------------------------------------------------------------------------
 # 1,250 MHz grade
 # ----------------------------------------------------------------------------
 
@@ -1127,6 +1367,36 @@ trace_compare_case: $(TRACE_DIR)/grade_$(TRACE_CASE_PERIOD)/done $(TRACE_DIR)/ec
 		cat $(TRACE_DIR)/compare_cut.rpt; exit 1; \
 	fi
 	@echo "trace_compare_case: a cut trace, an unfinished run and a missing run fail, as they must"
+
+# Release 1.3 against the grade: the grade's RTL runs 1.3's bench, whose
+# thirteenth run reaches fault F1, and both must trace equal at 941 ps and
+# at 800 ps.
+TRACE_GRADE13_DESIGN := $(TRACE_DIR)/grade13/design.json
+
+.PHONY: trace_compare_eco2
+
+$(TRACE_GRADE13_DESIGN): $(GRADE_DESIGN) $(ECO2_DESIGN) scripts/bench_design.py
+	@mkdir -p $(@D)
+	@python3 scripts/bench_design.py $(GRADE_DESIGN) $(ECO2_DESIGN) $@
+
+$(TRACE_DIR)/grade13_%/done: $(TRACE_GRADE13_DESIGN) FORCE
+	$(call trace_runs,$(TRACE_GRADE13_DESIGN),$*,$(@D))
+	@touch $@
+
+$(TRACE_DIR)/eco2_%/done: $(ECO2_DESIGN) FORCE
+	$(call trace_runs,$(ECO2_DESIGN),$*,$(@D))
+	@touch $@
+
+TRACE_ECO2_RUNS = $$(python3 scripts/trace_files.py $(ECO2_DESIGN) runs)
+
+trace_compare_eco2: $(foreach period,$(TRACE_PERIODS),$(TRACE_DIR)/grade13_$(period)/done $(TRACE_DIR)/eco2_$(period)/done)
+	@status=0; \
+	for period in $(TRACE_PERIODS); do \
+		echo "trace_compare_eco2: release 1.3 against the grade under 1.3's bench at $$period ns"; \
+		python3 scripts/compare_traces.py --runs $(TRACE_ECO2_RUNS) --report $(TRACE_DIR)/compare_eco2_$$period.rpt \
+			$(TRACE_DIR)/grade13_$$period $(TRACE_DIR)/eco2_$$period || status=1; \
+	done; \
+	exit $$status
 
 # The closed-loop run's figure at both periods: the grade's RTL at 941 ps
 # and at 800 ps, and release 1.1's at 941 ps, each with a probe of the loop's

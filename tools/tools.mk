@@ -95,6 +95,10 @@ simulate = $(SIM_TOOL) sim -f '$(1)' --top $(2) --seed $(3) >'$(4)' 2>&1
 # hold shell variables
 simulate_traced = $(SIM_TOOL) sim -f "$(1)" --top $(2) --top $(3) --seed 1 $(4) >"$(5)" 2>&1
 
+# One bench run with its options
+# $(call simulate_run,FILE_LIST,TOP,OPTIONS,LOG)
+simulate_run = $(SIM_TOOL) sim -f '$(1)' --top $(2) --seed 1 $(3) >'$(4)' 2>&1
+
 # ----------------------------------------------------------------------------
 # Gate-level simulation
 # ----------------------------------------------------------------------------
@@ -102,3 +106,7 @@ simulate_traced = $(SIM_TOOL) sim -f "$(1)" --top $(2) --top $(3) --seed 1 $(4) 
 # Netlists run from X with the kit's cell models, whose timing is left out.
 # $(call simulate_gates,FILE_LIST,TOP,SEED,LOG)
 simulate_gates = $(SIM_TOOL) sim -nospecify --threads $(THREADS) -f '$(1)' --top $(2) --seed $(3) >'$(4)' 2>&1
+
+# One bench run on a netlist, with its options
+# $(call simulate_gates_run,FILE_LIST,TOP,OPTIONS,LOG)
+simulate_gates_run = $(SIM_TOOL) sim -nospecify --threads $(THREADS) -f '$(1)' --top $(2) --seed 1 $(3) >'$(4)' 2>&1

@@ -1051,15 +1051,17 @@ $(ECO2_DB): $(PNR_DIR)/$(ECO2_STAGE).stamp
 		test -s $(PNR_DIR)/$$file || { echo "eco2: flow/eco2.tcl wrote no $(PNR_DIR)/$$file"; exit 1; }; \
 	done
 
-# Equivalence of the ECO netlist with the patched RTL, as for release 1.1
+# Equivalence of the ECO netlist with the patched RTL, as for release 1.1.
+# The hints are those of 1.1's synthesis, whose netlist the rewired layout
+# still holds: with 1.3's, 140 points were left undecided at the time limit.
 ECO2_EQUIV_DIR := $(ECO2_DIR)/equiv
 
 .PHONY: eco2_equiv eco2_xcheck eco2_bench eco2_ci_bench
 
 eco2_equiv: $(ECO2_EQUIV_DIR)/passed
 
-$(ECO2_EQUIV_DIR)/inputs.stamp: $(ECO2_DB) $(ECO2_DESIGN) $(ECO2_NETLIST) FORCE
-	@scripts/stamp.sh $@ $(ECO2_DB) $(ECO2_DESIGN) $(ECO2_RTL_FILES) $(ECO2_NETLIST) $(CELL_LIBS_SLOW) $(MACRO_LIBS_SLOW) \
+$(ECO2_EQUIV_DIR)/inputs.stamp: $(ECO2_DB) $(ECO2_DESIGN) $(ECO1_NETLIST) FORCE
+	@scripts/stamp.sh $@ $(ECO2_DB) $(ECO2_DESIGN) $(ECO2_RTL_FILES) $(ECO1_NETLIST) $(CELL_LIBS_SLOW) $(MACRO_LIBS_SLOW) \
 		tools/equivalence.yaml tools/tools.mk tools/eco1.mk scripts/export_netlist.tcl
 
 $(ECO2_EQUIV_DIR)/passed: $(ECO2_EQUIV_DIR)/inputs.stamp
@@ -1068,7 +1070,7 @@ $(ECO2_EQUIV_DIR)/passed: $(ECO2_EQUIV_DIR)/inputs.stamp
 	@mkdir -p $(ECO2_EQUIV_DIR)/in
 	@$(call export_netlist,$(ECO2_DB),$(ECO2_EQUIV_DIR)/in/placed.v,,$(ECO2_EQUIV_DIR)/export.log) || { tail -n 20 $(ECO2_EQUIV_DIR)/export.log; exit 1; }
 	@$(call equivalence_reference_all_ports,$(ECO2_EQUIV_DIR),$(ECO2_EQUIV_DIR)/reference.log,$(ECO2_RTL_FILES)) || { tail -n 20 $(ECO2_EQUIV_DIR)/reference.log; exit 1; }
-	@$(call equivalence_job,$(ECO2_EQUIV_DIR),$(ECO2_SYNTH_DIR)/stages)
+	@$(call equivalence_job,$(ECO2_EQUIV_DIR),$(ECO1_SYNTH_DIR)/stages)
 	@$(call equivalence,$(ECO2_EQUIV_DIR),$(ECO2_EQUIV_DIR)/equivalence.log) || { tail -n 20 $(ECO2_EQUIV_DIR)/equivalence.log; exit 1; }
 	@tail -n 2 $(ECO2_EQUIV_DIR)/equivalence.log
 	@touch $@
@@ -1090,6 +1092,75 @@ eco2_bench: $(ECO2_DESIGN)
 
 eco2_ci_bench: $(ECO2_DESIGN)
 	$(ECO2_SIGNOFF) --only lock,design,bench --out $(BUILD)/signoff/eco2_ci_bench
+
+# ----------------------------------------------------------------------------
+# Release 1.3 bench run at S0
+# ----------------------------------------------------------------------------
+
+# The run ready_lag releases presetn at offsets around S0, so that the
+# snapshot that an APB reset repeats can be in flight as the core becomes
+# ready. The sign-off's bench and gate-level checks take the design file's
+# twelve runs, so this run is an extra bench there, which counts for
+# coverage and mutants only. It is run here on 1.3's RTL and on its
+# synthesized and final netlists, and it must fail on release 1.1's RTL.
+READY_LAG_DIR    := $(ECO2_DIR)/ready_lag
+READY_LAG_PERIOD := 0.941
+READY_LAG_BENCH   = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO2_DESIGN)"))["bench"]["files"]))')
+
+# On a netlist the cell and macro models come with the gate models.
+READY_LAG_GATE_BENCH = $(filter-out $(MACRO_MODELS) $(ICG_MODEL) $$FLOW_HOME/%,$(READY_LAG_BENCH))
+
+.PHONY: ready_lag ready_lag_case
+
+# $(call ready_lag_verdict,RUN_DIR)
+define ready_lag_verdict
+if ! grep -q '^BENCH PASS$$' $(1)/sim.log || grep -q '^BENCH FAIL\|^MISMATCH \|^STIMULUS ' $(1)/sim.log; then \
+	echo "ready_lag: $(1) did not pass"; tail -n 20 $(1)/sim.log; exit 1; \
+fi
+endef
+
+# $(call ready_lag_run,RUN_DIR,SIMULATE_MACRO,FILES)
+define ready_lag_run
+@rm -rf $(1)
+@mkdir -p $(1)
+@printf '%s\n' $(3) >$(1)/files.f
+@echo "ready_lag: $(1)"
+@$(call $(2),$(1)/files.f,krosnova_cnm_tb,+test=ready_lag +period_ns=$(READY_LAG_PERIOD),$(1)/sim.log) \
+	|| { echo "ready_lag: the simulator ended with status $$?"; tail -n 20 $(1)/sim.log; exit 1; }
+@$(call ready_lag_verdict,$(1))
+@grep ' clk edges, .* events checked$$' $(1)/sim.log
+endef
+
+ready_lag: $(ECO2_DESIGN) $(ECO2_NETLIST) $(ECO2_DB) $(GATE_MODELS)
+	$(call ready_lag_run,$(READY_LAG_DIR)/rtl,simulate_run,$(ECO2_RTL_FILES) $(READY_LAG_BENCH))
+	$(call ready_lag_run,$(READY_LAG_DIR)/synth,simulate_gates_run,$(GATE_MODELS) $(ECO2_NETLIST) $(READY_LAG_GATE_BENCH))
+	$(call ready_lag_run,$(READY_LAG_DIR)/final,simulate_gates_run,$(GATE_MODELS) $(ECO2_FINAL_NETLIST) $(READY_LAG_GATE_BENCH))
+
+# Release 1.3's bench on release 1.1's RTL must fail on CORE_READY alone.
+READY_LAG_CASE_DIR := $(ECO2_DIR)/cases/ready_lag_release_1.1
+
+ready_lag_case: $(ECO2_DESIGN)
+	@rm -rf $(READY_LAG_CASE_DIR)
+	@mkdir -p $(READY_LAG_CASE_DIR)
+	@python3 scripts/trace_files.py $(ECO2_DESIGN) files \
+		| sed 's|^$(ECO2_SRC)/rtl/|$(ECO1_SRC)/rtl/|' >$(READY_LAG_CASE_DIR)/files.f
+	@grep -q '^$(ECO2_SRC)/tb/' $(READY_LAG_CASE_DIR)/files.f && grep -q '^$(ECO1_SRC)/rtl/' $(READY_LAG_CASE_DIR)/files.f \
+		&& ! grep -q '^$(ECO2_SRC)/rtl/' $(READY_LAG_CASE_DIR)/files.f \
+		|| { echo "ready_lag_case: the file list is not release 1.3's bench on release 1.1's RTL"; exit 1; }
+	@! cmp -s $(ECO1_SRC)/rtl/cnm_config_sync.sv $(ECO2_SRC)/rtl/cnm_config_sync.sv \
+		|| { echo "ready_lag_case: releases 1.1 and 1.3 have the same CORE_READY logic"; exit 1; }
+	@$(call simulate_traced,$(READY_LAG_CASE_DIR)/files.f,krosnova_cnm_tb,krosnova_cnm_output_trace,+test=ready_lag +period_ns=$(READY_LAG_PERIOD) +trace_file=$(READY_LAG_CASE_DIR)/ready_lag.trace,$(READY_LAG_CASE_DIR)/sim.log) \
+		|| { echo "ready_lag_case: the simulator ended with status $$?"; tail -n 20 $(READY_LAG_CASE_DIR)/sim.log; exit 1; }
+	@if grep -q '^BENCH PASS$$' $(READY_LAG_CASE_DIR)/sim.log; then \
+		echo "ready_lag_case: the bench passed release 1.1's CORE_READY"; exit 1; \
+	elif ! grep -q '^BENCH FAIL$$' $(READY_LAG_CASE_DIR)/sim.log || grep -q '^watchdog: ' $(READY_LAG_CASE_DIR)/sim.log \
+		|| ! grep -q ' clk edges, .* events checked$$' $(READY_LAG_CASE_DIR)/sim.log; then \
+		echo "ready_lag_case: the run did not finish with its verdict"; tail -n 20 $(READY_LAG_CASE_DIR)/sim.log; exit 1; \
+	elif grep '^MISMATCH \|^STIMULUS ' $(READY_LAG_CASE_DIR)/sim.log | grep -v ': APB read 004 data [0-9a-f]*: STATUS bit 0 is 0, expected 1; core ready changed [0-9.]* ns before; \[4\.2\]$$'; then \
+		echo "ready_lag_case: the bench failed for another reason than CORE_READY's lag"; exit 1; \
+	fi
+	@grep -m 1 'STATUS bit 0 is 0, expected 1' $(READY_LAG_CASE_DIR)/sim.log
+	@echo "ready_lag_case: release 1.1 reads CORE_READY 0 past its lag after S0, as it must"
 
 # ----------------------------------------------------------------------------
 # Sign-off of release 1.3
@@ -1308,11 +1379,11 @@ $(TRACE_BASE_DESIGN): $(TRACE_DIR)/base/sources.stamp
 # Every run of a design's bench at one period, each in its own folder with
 # its trace, log and the simulator's exit status.
 # The runs take seconds, so they are run each time.
-# $(call trace_runs,DESIGN,PERIOD,OUT_DIR)
+# $(call trace_runs,DESIGN,PERIOD,OUT_DIR[,MORE_RUNS])
 define trace_runs
 @rm -rf $(3)
 @mkdir -p $(3)
-@runs=$$(python3 scripts/trace_files.py $(1) runs) || exit 1; \
+@runs=$$(python3 scripts/trace_files.py $(1) runs) || exit 1; runs="$$runs $(4)"; \
 python3 scripts/trace_files.py $(1) files >$(3)/files.f || exit 1; \
 for run in $$runs; do \
 	mkdir -p $(3)/$$run; \
@@ -1368,9 +1439,9 @@ trace_compare_case: $(TRACE_DIR)/grade_$(TRACE_CASE_PERIOD)/done $(TRACE_DIR)/ec
 	fi
 	@echo "trace_compare_case: a cut trace, an unfinished run and a missing run fail, as they must"
 
-# Release 1.3 against the grade: the grade's RTL runs 1.3's bench, whose
-# thirteenth run reaches fault F1, and both must trace equal at 941 ps and
-# at 800 ps.
+# Release 1.3 against the grade: the grade's RTL runs 1.3's bench, its
+# twelve runs and ready_lag, which reaches fault F1, and both must trace
+# equal at 941 ps and at 800 ps.
 TRACE_GRADE13_DESIGN := $(TRACE_DIR)/grade13/design.json
 
 .PHONY: trace_compare_eco2
@@ -1380,14 +1451,14 @@ $(TRACE_GRADE13_DESIGN): $(GRADE_DESIGN) $(ECO2_DESIGN) scripts/bench_design.py
 	@python3 scripts/bench_design.py $(GRADE_DESIGN) $(ECO2_DESIGN) $@
 
 $(TRACE_DIR)/grade13_%/done: $(TRACE_GRADE13_DESIGN) FORCE
-	$(call trace_runs,$(TRACE_GRADE13_DESIGN),$*,$(@D))
+	$(call trace_runs,$(TRACE_GRADE13_DESIGN),$*,$(@D),ready_lag)
 	@touch $@
 
 $(TRACE_DIR)/eco2_%/done: $(ECO2_DESIGN) FORCE
-	$(call trace_runs,$(ECO2_DESIGN),$*,$(@D))
+	$(call trace_runs,$(ECO2_DESIGN),$*,$(@D),ready_lag)
 	@touch $@
 
-TRACE_ECO2_RUNS = $$(python3 scripts/trace_files.py $(ECO2_DESIGN) runs)
+TRACE_ECO2_RUNS = $$(python3 scripts/trace_files.py $(ECO2_DESIGN) runs) ready_lag
 
 trace_compare_eco2: $(foreach period,$(TRACE_PERIODS),$(TRACE_DIR)/grade13_$(period)/done $(TRACE_DIR)/eco2_$(period)/done)
 	@status=0; \
@@ -1537,23 +1608,29 @@ check_clock_case: $(FINAL_DB)
 	$(call expect_failure,clock,tests/cases/tight_clock_skew.tcl,LAYOUT=$(FINAL_DEF))
 
 # The continuous integration run: every step is tried, and a step whose
-# input failed is left out. The bench checks of the three configurations
+# input failed is left out. The bench checks of the four configurations
 # run beside each other and beside the grade's flow through placement and
 # its checks, which one make runs in order, and beside the traced runs and
-# their failing cases. Release 1.0's placement is left to make signoff,
-# since 1.0 and 1.1 are frozen.
+# their failing cases. The layouts of releases 1.0, 1.1 and 1.3 are left to
+# make signoff, since they are frozen.
 ci:
-	$(MAKE) --no-print-directory --keep-going -j4 versions ci_bench eco1_ci_bench grade_ci_bench grade_ci_flow ci_traces
+	$(MAKE) --no-print-directory --keep-going -j5 versions grade_ci_bench ci_bench eco1_ci_bench eco2_ci_bench grade_ci_flow ci_traces
 
 .PHONY: ci_bench grade_ci_bench grade_ci_flow ci_traces
 
-ci_traces: reset_hold_case trace_compare trace_compare_case loop_trace loop_trace_case commit_landing
+ci_traces: reset_hold_case trace_compare trace_compare_case loop_trace loop_trace_case commit_landing \
+	ready_lag_case trace_compare_eco2
 
 ci_bench:
 	$(SIGNOFF_RUN) --only lock,design,bench --out $(BUILD)/signoff/ci_bench
 
+# The grade's mutants are the longest step, so they take more jobs than a
+# flow step. A mutant's verdict does not depend on how many run at once.
+GRADE_CI_JOBS := 8
+
 grade_ci_bench: $(GRADE_DESIGN)
-	$(GRADE_SIGNOFF) --only lock,design,bench,coverage,mutants --out $(GRADE_BUILD)/signoff/bench
+	$(SIGNOFF) run $(GRADE_CONFIG) -D build=$(GRADE_BUILD) -j $(GRADE_CI_JOBS) --only lock,design,bench,coverage,mutants \
+		--out $(GRADE_BUILD)/signoff/bench
 
 grade_ci_flow: $(GRADE_DESIGN) $(PNR_DIR)/3_pins.odb
 	@$(GRADE_MAKE) -j1 --keep-going early equiv check_floorplan check_floorplan_case check_floorplan_gate_case check_utilization \

@@ -1180,7 +1180,7 @@ eco2_signoff: $(ECO2_DB) $(ECO2_NETLIST) eco2_handoff eco2_equiv
 	exit $$status
 
 eco2_checks: eco2_measure eco2_layout_checks eco2_check_floorplan eco2_xcheck eco2_scan_enable check_eco2_handoff \
-	check_eco2_handoff_cases eco2_report_checks compare_masks compare_masks_case eco2_timing_table
+	check_eco2_handoff_cases eco2_report_checks compare_masks compare_masks_case ready_lag ready_lag_case trace_compare_eco2
 
 eco2_scan_enable:
 	@mkdir -p $(ECO2_MEASURE_DIR)
@@ -1242,6 +1242,30 @@ eco2_timing_table:
 	@$(MAKE) --no-print-directory -j6 eco2_path_files THREADS=1
 	@python3 scripts/compare_slack.py --before $(ECO1_SIGNOFF_OUT)/report.json --after $(ECO2_SIGNOFF_OUT)/report.json \
 		--paths $(ECO2_PATH_FILES) --report $(ECO2_MEASURE_DIR)/timing_table.rpt
+
+# 1.3's masks against 1.1's, layer by layer: only metal and via layers may
+# differ. The case moves one standard cell in 1.1's layout and must fail.
+PYTHON_EXE     ?= python3
+MASK_CHECK      = $(PYTHON_EXE) scripts/compare_masks.py --technology $(PLATFORM)/KLayout/asap7.lyt
+MASK_REFERENCE ?= $(PNR_DIR)/$(ECO1_STAGE).gds
+MASK_CHANGED   ?= $(ECO2_GDS)
+MASK_CASE_DIR  := $(ECO2_DIR)/cases
+
+.PHONY: compare_masks compare_masks_case
+
+compare_masks: $(ECO2_DB)
+	@mkdir -p $(ECO2_MEASURE_DIR)
+	@$(MASK_CHECK) $(MASK_REFERENCE) $(MASK_CHANGED) $(TOP) --report $(ECO2_MEASURE_DIR)/masks.rpt
+
+compare_masks_case: $(ECO1_DB)
+	@mkdir -p $(MASK_CASE_DIR)
+	@rm -f $(MASK_CASE_DIR)/moved_cell.gds $(MASK_CASE_DIR)/masks.rpt
+	@$(PYTHON_EXE) tests/cases/moved_cell_gds.py $(MASK_REFERENCE) $(MASK_CASE_DIR)/moved_cell.gds $(TOP)
+	@if $(MASK_CHECK) $(MASK_REFERENCE) $(MASK_CASE_DIR)/moved_cell.gds $(TOP) --report $(MASK_CASE_DIR)/masks.rpt >/dev/null; then \
+		echo "compare_masks_case: the comparison passed a moved cell"; exit 1; \
+	elif ! grep -s '^FAIL  base layers differ' $(MASK_CASE_DIR)/masks.rpt; then \
+		echo "compare_masks_case: the comparison stopped without a finding"; cat $(MASK_CASE_DIR)/masks.rpt; exit 1; \
+	fi
 
 # ----------------------------------------------------------------------------
 # Release 1.3 hand-off
@@ -1582,20 +1606,22 @@ level_signoff: final handoff $(LEVEL_PROOFS) check_floorplan
 		report_exceptions_case report_paths $(LEVEL_CHECKS) || status=1; \
 	exit $$status
 
-# Release 1.0, then its ECO, release 1.1. The grade copies 1.0's pins, so
-# both wait for them.
+# Release 1.0, then its ECOs, releases 1.1 and 1.3, side by side. The grade
+# copies 1.0's pins, so both wait for them.
 release_signoff: $(PNR_DIR)/3_pins.odb
 	@status=0; \
 	$(MAKE) --no-print-directory level_signoff || status=1; \
-	$(MAKE) --no-print-directory eco1_signoff || status=1; \
+	$(MAKE) --no-print-directory --keep-going -j2 eco1_signoff eco2_signoff || status=1; \
 	exit $$status
 
-# Releases 1.0 and 1.1 and the grade side by side, each at THREADS, then the
-# grade's abstract against 1.0's, which needs both.
+# Releases 1.0, 1.1 and 1.3 and the grade side by side, each at THREADS,
+# then the grade's abstract against 1.0's and the timing of 1.3 against
+# 1.1's, which need both of each pair.
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory --keep-going -j2 release_signoff grade_signoff || status=1; \
 	$(MAKE) --no-print-directory grade_frozen_checks || status=1; \
+	$(MAKE) --no-print-directory eco2_timing_table || status=1; \
 	exit $$status
 
 # Clock skew and insertion of the final layout at SS and FF

@@ -24,8 +24,10 @@ if (($#)); then
     shift
 fi
 
+# Two makes can stamp the same stage at once, so each writes a file of its
+# own and the rename is atomic.
 mkdir -p "$(dirname "$stamp")"
-next=$stamp.next
+next=$(mktemp "$stamp.XXXXXX")
 trap 'rm -f "$next"' EXIT
 {
     if ((${#files[@]})); then

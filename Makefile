@@ -9,6 +9,7 @@ THREADS ?= 4
 
 include tools/tools.mk
 include tools/eco1.mk
+include tools/eco2.mk
 
 .DELETE_ON_ERROR:
 .PHONY: all versions views synth floorplan place cts route finish final handoff equiv equiv_final early check_floorplan check_floorplan_case bench signoff ci clean FORCE
@@ -1051,18 +1052,17 @@ $(ECO2_DB): $(PNR_DIR)/$(ECO2_STAGE).stamp
 		test -s $(PNR_DIR)/$$file || { echo "eco2: flow/eco2.tcl wrote no $(PNR_DIR)/$$file"; exit 1; }; \
 	done
 
-# Equivalence of the ECO netlist with the patched RTL, as for release 1.1.
-# The hints are those of 1.1's synthesis, whose netlist the rewired layout
-# still holds: with 1.3's, 140 points were left undecided at the time limit.
+# Equivalence of the ECO netlist with the patched RTL, as for release 1.1
+# but without hints, which left points undecided at the time limit
 ECO2_EQUIV_DIR := $(ECO2_DIR)/equiv
 
 .PHONY: eco2_equiv eco2_xcheck eco2_bench eco2_ci_bench
 
 eco2_equiv: $(ECO2_EQUIV_DIR)/passed
 
-$(ECO2_EQUIV_DIR)/inputs.stamp: $(ECO2_DB) $(ECO2_DESIGN) $(ECO1_NETLIST) FORCE
-	@scripts/stamp.sh $@ $(ECO2_DB) $(ECO2_DESIGN) $(ECO2_RTL_FILES) $(ECO1_NETLIST) $(CELL_LIBS_SLOW) $(MACRO_LIBS_SLOW) \
-		tools/equivalence.yaml tools/tools.mk tools/eco1.mk scripts/export_netlist.tcl
+$(ECO2_EQUIV_DIR)/inputs.stamp: $(ECO2_DB) $(ECO2_DESIGN) FORCE
+	@scripts/stamp.sh $@ $(ECO2_DB) $(ECO2_DESIGN) $(ECO2_RTL_FILES) $(CELL_LIBS_SLOW) $(MACRO_LIBS_SLOW) \
+		tools/equivalence.yaml tools/tools.mk tools/eco1.mk tools/eco2.mk scripts/export_netlist.tcl
 
 $(ECO2_EQUIV_DIR)/passed: $(ECO2_EQUIV_DIR)/inputs.stamp
 	@echo "eco2 equiv: $(ECO2_EQUIV_DIR)"
@@ -1070,7 +1070,7 @@ $(ECO2_EQUIV_DIR)/passed: $(ECO2_EQUIV_DIR)/inputs.stamp
 	@mkdir -p $(ECO2_EQUIV_DIR)/in
 	@$(call export_netlist,$(ECO2_DB),$(ECO2_EQUIV_DIR)/in/placed.v,,$(ECO2_EQUIV_DIR)/export.log) || { tail -n 20 $(ECO2_EQUIV_DIR)/export.log; exit 1; }
 	@$(call equivalence_reference_all_ports,$(ECO2_EQUIV_DIR),$(ECO2_EQUIV_DIR)/reference.log,$(ECO2_RTL_FILES)) || { tail -n 20 $(ECO2_EQUIV_DIR)/reference.log; exit 1; }
-	@$(call equivalence_job,$(ECO2_EQUIV_DIR),$(ECO1_SYNTH_DIR)/stages)
+	@$(call equivalence_job_unguided,$(ECO2_EQUIV_DIR))
 	@$(call equivalence,$(ECO2_EQUIV_DIR),$(ECO2_EQUIV_DIR)/equivalence.log) || { tail -n 20 $(ECO2_EQUIV_DIR)/equivalence.log; exit 1; }
 	@tail -n 2 $(ECO2_EQUIV_DIR)/equivalence.log
 	@touch $@
@@ -1173,13 +1173,13 @@ ECO2_MEASURE_DIR := $(ECO2_DIR)/measure
 
 # The sign-off run, then the project's own checks on the ECO layout. Every
 # step runs, and the target fails if any of them failed.
-eco2_signoff: $(ECO2_DB) $(ECO2_NETLIST) eco2_handoff eco2_equiv
+eco2_signoff: $(ECO2_DB) $(ECO2_NETLIST) eco2_handoff
 	@status=0; \
 	$(ECO2_SIGNOFF) $(SIGNOFF_ARGS) --out $(ECO2_SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory --keep-going eco2_checks || status=1; \
 	exit $$status
 
-eco2_checks: eco2_measure eco2_layout_checks eco2_check_floorplan eco2_xcheck eco2_scan_enable check_eco2_handoff \
+eco2_checks: eco2_equiv eco2_measure eco2_layout_checks eco2_check_floorplan eco2_xcheck eco2_scan_enable check_eco2_handoff \
 	check_eco2_handoff_cases eco2_report_checks compare_masks compare_masks_case ready_lag ready_lag_case trace_compare_eco2
 
 eco2_scan_enable:

@@ -490,3 +490,31 @@ periods in every case, as section 4.2 states. In releases 1.0 and 1.1 it
 also waits for a ``SWEEP_COUNT`` snapshot, and when a snapshot is in flight
 as the core becomes ready, such as the one repeated after an APB reset, it
 can rise up to one transfer later.
+
+9 Changes in release 1.3
+========================
+
+Release 1.3 is release 1.1 with fault F1 of the design review fixed.
+``STATUS.CORE_READY`` is the synchronized ready flag alone and lags the
+core by at most three ``pclk`` periods in every case, as section 4.2
+states. In release 1.1 it also waited for a ``SWEEP_COUNT`` snapshot, and
+when a snapshot was in flight as the core became ready it could rise up to
+one transfer later. Ports, pin order, registers, reset values and every
+other behaviour and timing are those of release 1.1, including the
+refresh bound of ``SWEEP_COUNT`` in section 4.2.
+
+The table below gives the one change.
+
+.. table:: Changes from release 1.1
+
+   ===================  ===========================================  ===========================================
+   Item                 Release 1.1                                  Release 1.3
+   ===================  ===========================================  ===========================================
+   ``CORE_READY``       1 once the ready flag is set and a snapshot  1 once the ready flag is set, at most three
+                        taken with the core ready has arrived        ``pclk`` periods after the core is ready
+   ===================  ===========================================  ===========================================
+
+A change of the core's ready state still starts a status snapshot, so the
+timing of ``SWEEP_COUNT`` refreshes is that of release 1.1. Software that
+reads ``SWEEP_COUNT`` right after ``CORE_READY`` rises can read the count
+from before the first sweep, 0, within the refresh bound.

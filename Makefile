@@ -876,7 +876,7 @@ ECO1_MEASURE_DIR := $(ECO1_DIR)/measure
 
 # The sign-off run, then the project's own checks on the ECO layout. Every
 # step runs, and the target fails if any of them failed.
-eco1_signoff: $(ECO1_DB) $(ECO1_NETLIST) eco1_handoff eco1_equiv
+eco1_signoff: $(ECO1_DB) $(ECO1_NETLIST) eco1_handoff eco1_equiv handoff
 	@status=0; \
 	$(ECO1_SIGNOFF) $(SIGNOFF_ARGS) --out $(ECO1_SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory --keep-going eco1_checks || status=1; \
@@ -959,7 +959,7 @@ ECO1_HANDOFF      = FINAL_STAGE=$(ECO1_STAGE) \
 
 .PHONY: eco1_handoff check_eco1_handoff check_eco1_handoff_cases
 
-eco1_handoff: $(ECO1_DESIGN)
+eco1_handoff: $(ECO1_DESIGN) $(ECO1_DB)
 	@$(MAKE) --no-print-directory $(ECO1_HANDOFF) handoff
 
 # Besides the checks of 1.0, the abstract and the pin order must equal
@@ -1173,7 +1173,7 @@ ECO2_MEASURE_DIR := $(ECO2_DIR)/measure
 
 # The sign-off run, then the project's own checks on the ECO layout. Every
 # step runs, and the target fails if any of them failed.
-eco2_signoff: $(ECO2_DB) $(ECO2_NETLIST) eco2_handoff
+eco2_signoff: $(ECO2_DB) $(ECO2_NETLIST) eco2_handoff eco1_handoff
 	@status=0; \
 	$(ECO2_SIGNOFF) $(SIGNOFF_ARGS) --out $(ECO2_SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory --keep-going eco2_checks || status=1; \
@@ -1286,22 +1286,36 @@ ECO2_HANDOFF      = FINAL_STAGE=$(ECO2_STAGE) \
 
 .PHONY: eco2_handoff check_eco2_handoff check_eco2_handoff_cases eco2_models_against_eco1
 
-eco2_handoff: $(ECO2_DESIGN)
+eco2_handoff: $(ECO2_DESIGN) $(ECO2_DB)
 	@$(MAKE) --no-print-directory $(ECO2_HANDOFF) handoff
 
 check_eco2_handoff:
 	@$(MAKE) --no-print-directory --keep-going $(ECO2_HANDOFF) \
-		check_handoff_sdc check_handoff_models check_abstract check_frozen_abstract eco2_models_against_eco1
+		check_handoff_sdc check_handoff_models check_abstract check_frozen_abstract
 
 check_eco2_handoff_cases:
 	@$(MAKE) --no-print-directory --keep-going $(ECO2_HANDOFF) \
 		check_handoff_sdc_case check_handoff_models_case check_abstract_case check_frozen_abstract_case
 
 # Each model of 1.3 against the same model of 1.1, by port group and clock
-# insertion, with the tolerances of the model check
+# insertion, with the tolerances of the model check. Both releases' model
+# checks must have run. The case compares 1.1's model at SS with 1.3's
+# model written with a clock driver, from the model check's case, and must
+# fail at the clock.
+.PHONY: eco2_models_against_eco1_case
+
+eco2_models_against_eco1_case:
+	@test -s $(ECO2_DIR)/cases/model_clock_driver/SS_model.tsv || { echo "eco2_models_against_eco1_case: run check_eco2_handoff_cases first"; exit 1; }
+	@if python3 scripts/compare_models.py --two-models --mode func --view SS $(ECO1_DIR)/measure/models/SS_model.tsv \
+		$(ECO2_DIR)/cases/model_clock_driver/SS_model.tsv --report $(ECO2_DIR)/cases/models_against_eco1.rpt >/dev/null; then \
+		echo "eco2_models_against_eco1_case: the comparison passed a model with the clock driver"; exit 1; \
+	elif ! grep 'clk insertion .* FAIL$$' $(ECO2_DIR)/cases/models_against_eco1.rpt; then \
+		echo "eco2_models_against_eco1_case: the comparison failed without a finding at the clock"; exit 1; \
+	fi
+
 eco2_models_against_eco1:
 	@status=0; \
-	$(foreach mode,$(MODEL_MODES),python3 scripts/compare_models.py --mode $(mode) \
+	$(foreach mode,func shift,python3 scripts/compare_models.py --two-models --mode $(mode) \
 		$(foreach corner,$(HANDOFF_CORNERS),--view $(corner) $(ECO1_DIR)/measure/models/$(call model_prefix,$(mode))$(corner)_model.tsv $(ECO2_MEASURE_DIR)/models/$(call model_prefix,$(mode))$(corner)_model.tsv) \
 		--report $(ECO2_MEASURE_DIR)/models_against_eco1$(call model_suffix,$(mode)).rpt || status=1; ) \
 	exit $$status
@@ -1606,22 +1620,20 @@ level_signoff: final handoff $(LEVEL_PROOFS) check_floorplan
 		report_exceptions_case report_paths $(LEVEL_CHECKS) || status=1; \
 	exit $$status
 
-# Release 1.0, then its ECOs, releases 1.1 and 1.3, side by side. The grade
-# copies 1.0's pins, so both wait for them.
+# Releases 1.0, 1.1 and 1.3 side by side in one make, which builds the
+# layouts that they share once. The grade copies 1.0's pins, so both wait
+# for them.
 release_signoff: $(PNR_DIR)/3_pins.odb
-	@status=0; \
-	$(MAKE) --no-print-directory level_signoff || status=1; \
-	$(MAKE) --no-print-directory --keep-going -j2 eco1_signoff eco2_signoff || status=1; \
-	exit $$status
+	@$(MAKE) --no-print-directory --keep-going -j3 level_signoff eco1_signoff eco2_signoff
 
-# Releases 1.0, 1.1 and 1.3 and the grade side by side, each at THREADS,
-# then the grade's abstract against 1.0's and the timing of 1.3 against
+# The releases and the grade side by side, each at THREADS, then the
+# grade's abstract against 1.0's and the timing and models of 1.3 against
 # 1.1's, which need both of each pair.
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory --keep-going -j2 release_signoff grade_signoff || status=1; \
-	$(MAKE) --no-print-directory grade_frozen_checks || status=1; \
-	$(MAKE) --no-print-directory eco2_timing_table || status=1; \
+	$(MAKE) --no-print-directory --keep-going grade_frozen_checks eco2_models_against_eco1 eco2_models_against_eco1_case \
+		eco2_timing_table || status=1; \
 	exit $$status
 
 # Clock skew and insertion of the final layout at SS and FF

@@ -464,3 +464,37 @@ the grade's layout (``make grade_scan_enable_delay``, run 18), against
 ``scan_en`` before it samples the first unload bit. The shift
 mode, chains and clocks are those of section 8, with 13,235 scan
 flip-flops in the 16 chains.
+
+10 Release 1.3
+==============
+
+Release 1.3 is release 1.1 with ``CORE_READY`` taken from its synchronized
+flag alone (interface specification, section 9), made as a metal-only
+change on 1.1's routed layout. Every cell of 1.1, fill and decap included,
+keeps its master, place and orientation, and one input pin of one gate
+moves from one net to another.
+
+The masks that change are those of the layers below, from the comparison
+of 1.3's GDS with 1.1's (``make compare_masks``, run 26). Every base layer,
+from the wells to ``V0``, and ``M1`` and ``V5`` to ``M9`` are unchanged.
+
+.. table:: Layers that differ from release 1.1
+
+   =======  ========  ====================
+   Layer    GDS       Area differing um2
+   =======  ========  ====================
+   V1       21/0      0.0006
+   M2       20/0      0.0639
+   V2       25/0      0.0029
+   M3       30/0      0.0813
+   V3       35/0      0.0017
+   M4       40/0      0.4203
+   V4       45/0      0.0012
+   M5       50/0      0.0126
+   =======  ========  ====================
+
+A chip that has placed release 1.1 keeps its placement, pins, supply grid
+and abstract, which equal 1.1's exactly (``make check_eco2_handoff``), and
+replaces the GDS, the netlist, the SPEF files, the timing models and the
+constraints. @TIMING_NOTE@ Software that waits for ``CORE_READY`` needs no
+change.

@@ -70,7 +70,7 @@ def read_view(path):
     return ports, insertion
 
 
-def compare_corner(mode, corner, flat_path, model_path, rows, wide_ports):
+def compare_corner(mode, corner, flat_path, model_path, rows, wide_ports, two_models=False):
     flat_ports, flat_insertion = read_view(flat_path)
     model_ports, model_insertion = read_view(model_path)
     failures = 0
@@ -118,6 +118,8 @@ def compare_corner(mode, corner, flat_path, model_path, rows, wide_ports):
             failures += result != "pass"
             rows.append((corner, f"{clock} insertion", kind, flat, model, difference, "", result))
         mean = flat_insertion.get((clock, "mean"))
+        if two_models:
+            continue
         if mean is None:
             rows.append((corner, f"{clock} insertion", "mean", None, None, None, "", "FAIL"))
             failures += 1
@@ -136,6 +138,8 @@ def main():
     parser.add_argument("--view", nargs=3, action="append", required=True,
                         metavar=("CORNER", "FLAT", "MODEL"), help="a corner with its flat and model reports")
     parser.add_argument("--report", required=True, type=Path)
+    parser.add_argument("--two-models", action="store_true",
+                        help="the first report of each view is another model's, which has no flat mean")
     args = parser.parse_args()
 
     rows = []
@@ -143,7 +147,7 @@ def main():
     failures = 0
     try:
         for corner, flat, model in args.view:
-            failures += compare_corner(args.mode, corner, Path(flat), Path(model), rows, wide_ports)
+            failures += compare_corner(args.mode, corner, Path(flat), Path(model), rows, wide_ports, args.two_models)
     except CompareError as error:
         print(f"compare_models: {error}", file=sys.stderr)
         return 1

@@ -33,6 +33,23 @@ krosnova_cnm-eco1,setup_slack_ns,0.029497
 krosnova_cnm-eco1,synth_cells,43854
 krosnova_cnm-eco1,timed_endpoints,48799
 krosnova_cnm-eco1,wire_length_um,329899
+krosnova_cnm-eco2,bench_loop_settle_sweeps,25
+krosnova_cnm-eco2,bench_mark_latency_cycles,4
+krosnova_cnm-eco2,bench_mark_latency_spread_cycles,0
+krosnova_cnm-eco2,bench_records_per_cycle,6
+krosnova_cnm-eco2,cell_area_um2,8030.02
+krosnova_cnm-eco2,core_area_um2,23542.6
+krosnova_cnm-eco2,die_area_um2,24914.3
+krosnova_cnm-eco2,excepted_endpoints,8332
+krosnova_cnm-eco2,exceptions,33
+krosnova_cnm-eco2,hold_slack_ns,0.006147
+krosnova_cnm-eco2,max_delays_ns,30.941
+krosnova_cnm-eco2,period_ns,0.941
+krosnova_cnm-eco2,power_mw,66.959
+krosnova_cnm-eco2,setup_slack_ns,0.029497
+krosnova_cnm-eco2,synth_cells,43877
+krosnova_cnm-eco2,timed_endpoints,48799
+krosnova_cnm-eco2,wire_length_um,329882
 krosnova_cnm_1250,bench_loop_settle_sweeps,37
 krosnova_cnm_1250,bench_mark_latency_cycles,4
 krosnova_cnm_1250,bench_mark_latency_spread_cycles,0

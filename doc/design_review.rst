@@ -509,8 +509,14 @@ F2 was a fault of the bench's stimulus, not of the design.
      - In the grade ``CORE_READY`` is the synchronized flag alone. A
        ``SWEEP_COUNT`` read after it is held to the eight ``pclk`` periods
        of interface 4.2, as before. Releases 1.0 and 1.1 stay as they are,
-       with the fault listed as open.
-     - The locked bench at 800 ps (eleven runs)
+       with the fault listed as open. Release 1.3 fixes it in the 1,062.5
+       MHz block by a metal-only ECO on 1.1's layout: the OR2 input that
+       took the snapshot bit takes the flag's net (``eco/eco2``,
+       ``flow/eco2.tcl``, record ``eco2``).
+     - The locked bench at 800 ps (eleven runs). The run ``ready_lag`` of
+       release 1.3's bench, which fails on 1.1's RTL at 941 ps (40
+       mismatches, ``make ready_lag_case``) and passes on 1.3's RTL,
+       synthesized and final netlists (runs 25 to 27)
    * - F2
      - The ``reset_hold`` run of the locked bench completes a commit 5.2
        ``clk`` periods before sweep 5 at 800 ps, inside the window in which

@@ -496,5 +496,9 @@ from the wells to ``V0``, and ``M1`` and ``V5`` to ``M9`` are unchanged.
 A chip that has placed release 1.1 keeps its placement, pins, supply grid
 and abstract, which equal 1.1's exactly (``make check_eco2_handoff``), and
 replaces the GDS, the netlist, the SPEF files, the timing models and the
-constraints. @TIMING_NOTE@ Software that waits for ``CORE_READY`` needs no
-change.
+constraints. The timing models of 1.3 equal 1.1's within 0.02 ps at every
+port group and clock in both modes (``make eco2_models_against_eco1``,
+run 26), so the chip's timing at the block's ports does not move. Inside
+the block, hold at FF is +6.1 ps against 1.1's +8.4 ps, on the scan path
+from the snapshot bit's register, whose net the change shortened. Software
+that waits for ``CORE_READY`` needs no change.

@@ -879,7 +879,7 @@ ECO1_MEASURE_DIR := $(ECO1_DIR)/measure
 eco1_signoff: $(ECO1_DB) $(ECO1_NETLIST) eco1_handoff eco1_equiv handoff
 	@status=0; \
 	$(ECO1_SIGNOFF) $(SIGNOFF_ARGS) --out $(ECO1_SIGNOFF_OUT) || status=1; \
-	$(MAKE) --no-print-directory --keep-going eco1_checks || status=1; \
+	$(MAKE) --no-print-directory --keep-going -j1 eco1_checks || status=1; \
 	exit $$status
 
 eco1_checks: eco1_measure eco1_layout_checks eco1_check_floorplan check_floorplan_gate_case eco1_xcheck eco1_scan_enable check_eco1_handoff check_eco1_handoff_cases eco1_report_checks
@@ -1176,7 +1176,7 @@ ECO2_MEASURE_DIR := $(ECO2_DIR)/measure
 eco2_signoff: $(ECO2_DB) $(ECO2_NETLIST) eco2_handoff eco1_handoff
 	@status=0; \
 	$(ECO2_SIGNOFF) $(SIGNOFF_ARGS) --out $(ECO2_SIGNOFF_OUT) || status=1; \
-	$(MAKE) --no-print-directory --keep-going eco2_checks || status=1; \
+	$(MAKE) --no-print-directory --keep-going -j1 eco2_checks || status=1; \
 	exit $$status
 
 eco2_checks: eco2_equiv eco2_measure eco2_layout_checks eco2_check_floorplan eco2_xcheck eco2_scan_enable check_eco2_handoff \
@@ -1607,6 +1607,8 @@ early: $(PLACED_DB)
 # The whole sign-off of one configuration, then the project's own checks of
 # what it does not measure. Every step runs, and the target fails if any of
 # them failed. SIGNOFF_ARGS passes more options to the run, such as --record.
+# The own checks run one at a time (-j1), since some cases read what the
+# check before them wrote, while the releases themselves run side by side.
 SIGNOFF_ARGS  ?=
 LEVEL_PROOFS  ?= equiv
 LEVEL_CHECKS  ?=
@@ -1616,7 +1618,7 @@ LEVEL_CHECKS  ?=
 level_signoff: final handoff $(LEVEL_PROOFS) check_floorplan
 	@status=0; \
 	$(SIGNOFF_RUN) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) || status=1; \
-	$(MAKE) --no-print-directory --keep-going measure check_clock scan_check xcheck check_handoff report_exceptions \
+	$(MAKE) --no-print-directory --keep-going -j1 measure check_clock scan_check xcheck check_handoff report_exceptions \
 		report_exceptions_case report_paths $(LEVEL_CHECKS) || status=1; \
 	exit $$status
 
@@ -1632,7 +1634,7 @@ release_signoff: $(PNR_DIR)/3_pins.odb
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory --keep-going -j2 release_signoff grade_signoff || status=1; \
-	$(MAKE) --no-print-directory --keep-going grade_frozen_checks eco2_models_against_eco1 eco2_models_against_eco1_case \
+	$(MAKE) --no-print-directory --keep-going -j1 grade_frozen_checks eco2_models_against_eco1 eco2_models_against_eco1_case \
 		eco2_timing_table || status=1; \
 	exit $$status
 

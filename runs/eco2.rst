@@ -19,8 +19,9 @@ metal and via masks change. The sources and scripts of 1.0, 1.1 and the
 grade are unchanged, so ``make`` rebuilds each of their databases exactly.
 
 Run 25 is ``signoff run signoff/krosnova_cnm_eco2.toml --record`` on the
-working build at commit 0270dec, whose 1.0 and 1.1 layouts are those of
-run 23. It wrote the row of ``krosnova_cnm-eco2`` in ``runs/signoff.csv``.
+working build, launched at commit c2da24a, whose configuration, patches
+and stage script are those of the release commit, with the 1.0 and 1.1
+layouts of run 23. It wrote the row of ``krosnova_cnm-eco2`` in ``runs/signoff.csv``.
 Run 26 is ``make eco2_checks`` on the same build, every own check of 1.3.
 Run 27 is ``make signoff THREADS=4`` on a clean checkout of the release
 commit. Figures below are those of runs 25 and 26 unless another run is
@@ -175,8 +176,8 @@ offsets -92 to -32 at 941 ps. There 1.1's ``CORE_READY`` lagged by 3.11 to
 on 1.1 lie inside the model's allowance, which counts three periods from
 the access's setup edge, so 24 of those 32 trials fail on 1.1. The
 first ``SWEEP_COUNT`` read after ``CORE_READY`` gave 1 in all 68 trials on
-1.1, and 0 in 18 of them on 1.3, where the snapshot of sweep 0 was still on
-its way, within the refresh bound of interface 4.2.
+1.1, and 0 in 18 of them on 1.3, where the snapshot that counts sweep 0
+was still on its way, within the refresh bound of interface 4.2.
 
 The sign-off's bench and gate-level checks take at most twelve runs, the
 number in 1.1's design file. ``ready_lag`` is therefore listed in
@@ -199,7 +200,7 @@ the changed logic, 93 (``core_ready_flag``, which alone now makes
 
 Three proofs compare the final netlist, each with ``scan_en`` held at 0.
 
-.. table:: Proofs of the final netlist (runs 25 and 26)
+.. table:: Proofs of the final netlist (run 25 and commit d3072d6)
 
    ====================  ========================================  ====================================================
    Proof                 Against                                   Result
@@ -229,8 +230,9 @@ register keeps its load and is judged as before. This stays in
 
 The first runs of ``make eco2_equiv``, with the checker's budget of 900 s,
 ended with 140, 138 and 136 points undecided (hints of 1.3's synthesis, of
-1.1's, none). With 2,400 s and no hints the proof ended in about 150 s, in
-two runs, and in run 26 (``tools/README.rst``, section 5).
+1.1's, none). With 2,400 s and no hints the proof ended in about 150 s in
+two trial runs and in ``make eco2_equiv`` at commit d3072d6, whose result
+run 26 found up to date (``tools/README.rst``, section 5).
 
 7 Masks
 =======
@@ -365,8 +367,11 @@ The items below were not checked, or were checked only in part.
 - The offsets of ``ready_lag`` at which a snapshot was in flight, and the
   lags there, come from a probe that is not kept in the repository. The
   bench's own verdicts and mismatch lines are the checked results.
-- ``ready_lag`` on 1.1 was run in the simulator of the project, not in the
-  sign-off's simulator. On 1.3 both simulators ran it.
+- ``ready_lag`` on 1.1 fails in the sign-off's simulator too, but only by a
+  run with a configuration kept outside the repository (run 29: the
+  sign-off's bench check with 1.1's RTL and 1.3's bench, ``FAIL bench``
+  on the same first line as above). ``make ready_lag_case`` uses the
+  project's simulator.
 - ``--release`` of ``krosnova_cnm-eco2`` counts no extra bench, so there
   coverage and mutants rest on the design file's twelve runs alone.
 - The 1.3 views have not been read in a chip.

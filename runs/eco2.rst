@@ -1,10 +1,10 @@
 .. ==========================================================================
 .. eco2.rst
-.. Runs 25 to 27: release 1.3, the CORE_READY rewire
+.. Runs 25 to 31: release 1.3, the CORE_READY rewire
 .. ==========================================================================
 
 =================================================
-Runs 25 to 27: release 1.3, the CORE_READY rewire
+Runs 25 to 31: release 1.3, the CORE_READY rewire
 =================================================
 
 Release 1.3 fixes fault F1 of the design review in the 1,062.5 MHz block.
@@ -23,9 +23,9 @@ working build, launched at commit c2da24a, whose configuration, patches
 and stage script are those of the release commit, with the 1.0 and 1.1
 layouts of run 23. It wrote the row of ``krosnova_cnm-eco2`` in ``runs/signoff.csv``.
 Run 26 is ``make eco2_checks`` on the same build, every own check of 1.3.
-Run 27 is ``make signoff THREADS=4`` on a clean checkout of the release
-commit. Figures below are those of runs 25 and 26 unless another run is
-named.
+Run 27 is ``make signoff THREADS=4`` on a clean checkout of commit
+637b89e, which signed off all four configurations (section 11). Figures
+below are those of runs 25 and 26 unless another run is named.
 
 1 Netlist of release 1.1
 ========================
@@ -352,7 +352,34 @@ compares every output port at every rising edge of its own clock. All
 13 runs were equal at both periods. ``ready_lag`` covered 18,783 ``clk``
 edges at 941 ps and 20,718 at 800 ps.
 
-11 Not checked
+11 Sign-off
+===========
+
+Run 27, ``make signoff THREADS=4`` on a clean checkout of commit 637b89e
+with an empty build, took 2 h 11 min and ended with the four verdicts
+below, each with its ``record`` check passing against ``signoff.csv``.
+
+::
+
+   SIGNOFF PASS krosnova_cnm: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS krosnova_cnm-eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS krosnova_cnm_1250: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS krosnova_cnm-eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The DEF files of the four layouts equal those of runs 23 and 25 byte for
+byte, and 1.3's sign-off figures equal run 25's. Every own check of the
+four passed in run 27 but ``check_eco1_handoff_cases`` and
+``check_eco2_handoff_cases``, whose model cases stopped with ``run
+check_handoff_models first``: run 27 was the first to run the releases'
+sign-offs side by side in one ``make -j3``, whose jobs the sub-makes of
+the own checks inherited, so each case started before the check whose flat
+timing it reads. Run 31 ran the two targets and
+``eco2_models_against_eco1_case`` again in run 27's build, one at a time:
+every case failed as it must and the targets passed. Commit ebdd814 runs
+each release's own checks one at a time. Run 30, ``signoff run
+signoff/krosnova_cnm_eco2.toml --release`` on run 27's build, @RUN30@.
+
+12 Not checked
 ==============
 
 The items below were not checked, or were checked only in part.

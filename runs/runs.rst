@@ -62,6 +62,12 @@ that decided something is linked in the last column.
    23    a0743b8   3           sign-off     +29.5    0        +8.3      0         0      51,552  13,312    grade
    23    a0743b8   3           sign-off     +29.5    0        +8.4      0         0      51,598  13,317    grade
    23    a0743b8   3           sign-off     +28.3    0        +3.5      0         0      55,909  14,270    grade
+   25    c2da24a   3           ECO 1.3      +22.06   0        +6.28     0         0      51,598  13,437    eco2
+   25    c2da24a   3           sign-off     +29.5    0        +6.1      0         0      51,598  13,317    eco2
+   27    637b89e   3           sign-off     +29.5    0        +8.3      0         0      51,552  13,312    eco2
+   27    637b89e   3           sign-off     +29.5    0        +8.4      0         0      51,598  13,317    eco2
+   27    637b89e   3           sign-off     +28.3    0        +3.5      0         0      55,909  14,270    eco2
+   27    637b89e   3           sign-off     +29.5    0        +6.1      0         0      51,598  13,317    eco2
    ====  ========  ==========  ===========  =======  =======  ========  ========  =====  ======  ========  =========================
 
 Runs that decided something outside the layout are recorded too. Run 2
@@ -163,3 +169,40 @@ the three passed; it took 3 h 22 min beside run 24 and ended with exit
 status 0. Run 24 is ``signoff run`` of the grade with ``--release`` on run
 23's build: ``SIGNOFF PASS krosnova_cnm_1250: 29 passed``. Commit a0743b8
 is release 1.2 (record ``grade``, section 14).
+
+Runs 25 to 31 belong to release 1.3, the metal-only ECO that fixes fault
+F1 in the 1,062.5 MHz block (record ``eco2``). Run 25 is ``signoff run
+signoff/krosnova_cnm_eco2.toml --record`` on the working build, launched
+at commit c2da24a, whose configuration, patches and stage equal those of
+the release commit, on the 1.0 and 1.1 layouts of run 23. It ended with
+``SIGNOFF PASS krosnova_cnm-eco2: 29 passed`` and wrote the row of
+``signoff.csv``; its ECO row gives the layout tool's figures after stage
+14. Run 26 is ``make eco2_checks`` with the comparisons against 1.1 on the
+same build, every own check of release 1.3.
+
+Run 27 is ``make signoff THREADS=4`` on a clean checkout of commit 637b89e
+with an empty build; it took 2 h 11 min. Its four sign-off rows are
+release 1.0 (``SIGNOFF PASS krosnova_cnm: 29 passed``), release 1.1
+(``SIGNOFF PASS krosnova_cnm-eco1: 30 passed``), the grade (``SIGNOFF PASS
+krosnova_cnm_1250: 29 passed``) and release 1.3 (``SIGNOFF PASS
+krosnova_cnm-eco2: 30 passed``), each with its ``record`` check passing
+against its row of ``signoff.csv``, and the DEF files of all four layouts
+equal those of runs 23 and 25 byte for byte. Every own check passed but
+two: ``check_eco1_handoff_cases`` and ``check_eco2_handoff_cases`` stopped
+with ``run check_handoff_models first``, because the releases' sub-makes
+inherited the jobs of the new ``make -j3`` and each case started before the
+model check whose flat timing it reads. Commit ebdd814 runs each release's
+own checks one at a time. Run 31 is those two targets and
+``eco2_models_against_eco1_case`` run again in run 27's build: every case
+failed as it must, and the targets passed. The make of run 27 therefore
+ended with exit status 1, on that ordering alone.
+
+Run 28 is ``.ci/run`` in a fresh clone of commit 637b89e, beside run 27:
+``CI PASS`` in 18 min 10 s. Run 29 is the sign-off's bench check of
+``ready_lag`` on release 1.1's RTL, with a configuration kept outside the
+repository: ``FAIL bench`` on the same ``CORE_READY`` line as ``make
+ready_lag_case``. Run 30 is ``signoff run signoff/krosnova_cnm_eco2.toml
+--release`` on run 27's build: @RUN30@. Release 1.3 is the code of
+commit 637b89e, which run 27 signed off, with the order of the own checks
+of ebdd814 (record ``eco2``); later commits add records and documents.
+

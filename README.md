@@ -11,8 +11,27 @@ register-file macros and a thermal and voltage sensor at its centre.
 
 ![Placed and routed layout](runs/layout.png)
 
-**Status: release 1.2, the 1,250 MHz grade, is signed off, beside
-releases 1.0 and 1.1, which stay signed off and buildable.** The grade
+**Status: release 1.3, which fixes fault F1 in the 1,062.5 MHz block by
+a metal-only ECO on release 1.1's layout, is signed off, beside releases
+1.0, 1.1 and 1.2, which stay signed off and buildable.** Run 27, `make
+signoff THREADS=4` on a clean checkout of commit 637b89e, gave SIGNOFF PASS
+for `krosnova_cnm`, `krosnova_cnm-eco1`, `krosnova_cnm_1250` and
+`krosnova_cnm-eco2`, each with its record check passing, and every own
+check of the four passed; two of them, the hand-off cases of 1.1 and 1.3,
+passed only when run again in that build (run 31), because run 27 started
+them before the model checks whose output they read (commit ebdd814 runs
+each release's own checks in order). Run 30, the sign-off's release bars on
+`krosnova_cnm-eco2` in run 27's build, @RUN30@.
+In release 1.3 `STATUS.CORE_READY` is the synchronized ready flag alone, so
+it lags the core by at most three `pclk` periods in every case. The layout
+is 1.1's with one gate input moved from one net to another: every cell,
+fill and decap included, keeps its master and place, and only the masks
+of M2 to M5 and V1 to V4 change (below). Two items of the sign-off stay in
+`signoff/pending` with a reason that starts with `tool:`, and the grade's
+start utilization stays there as before.
+
+Release 1.2, the 1,250 MHz grade, is signed off beside releases 1.0 and
+1.1. The grade
 `krosnova_cnm_1250` is the block of release 1.1 with `clk` at 800 ps at SS,
 for a second product that takes the same block in the same slot: same
 ports, pin order, outline, register files, sensor and function to the cycle
@@ -35,6 +54,61 @@ clean `make signoff THREADS=4`, SIGNOFF PASS for `krosnova_cnm` and
 `krosnova_cnm-eco1`). The 1.0 sources and layout scripts keep their
 behaviour, and the changes of 1.1 and of the grade are patches and files
 that make applies to copies.
+
+## Release 1.3: fault F1 fixed by a metal-only ECO
+
+In releases 1.0 and 1.1, `CORE_READY` waits also for a `SWEEP_COUNT`
+snapshot taken with the core ready, so when a snapshot is in flight as
+the core becomes ready it rises up to one transfer later than the three
+`pclk` periods of interface 4.2 (fault F1 of
+[doc/design_review.rst](doc/design_review.rst)). Release 1.3 fixes it as
+a block owner would once masks are made (record
+[runs/eco2.rst](runs/eco2.rst)):
+
+- `eco/eco2/rtl.patch`, applied by make to a copy of 1.1's patched
+  sources in `build/krosnova_cnm/eco2/src`: `CORE_READY` from its flag
+  alone. The link keeps the snapshot bit, because its held copy still
+  starts a snapshot in 1.1's layout.
+- `flow/eco2.tcl`, stage 14 on 1.1's final database: in 1.1's netlist the
+  snapshot bit's register and the flag's each drive their complement into
+  one OR2 gate and the next scan flop. The stage finds both nets by query,
+  moves the OR2's snapshot input to the flag's net, keeps the scan load,
+  reroutes the two nets and stops if any cell changed.
+- `eco/eco2/tb.patch`: the bench run `ready_lag` releases `presetn` at 34
+  `clk` offsets around S0, so that a snapshot is in flight as the core
+  becomes ready. It fails on 1.1's RTL at 941 ps (40 mismatches, `STATUS
+  bit 0 is 0, expected 1`, `make ready_lag_case`) and passes on 1.3's RTL
+  and on its synthesized and final netlists (`make ready_lag`).
+- `signoff/krosnova_cnm_eco2.toml`, `krosnova_cnm-eco2`, with the locked
+  limits of `krosnova_cnm`, the frozen start at 1.1's final layout keeping
+  base layers, pins, pin order, outline, clock tree and placement, and
+  goals of no cell added, removed, resized or moved and at most 10 nets
+  rerouted (2 for the rewire, 8 for neighbours).
+
+| Item | Required | Release 1.3 | Check |
+|---|---|---|---|
+| Cells added, removed, resized, moved | 0 | 0, 0, 0, 0 | sign-off frozen, goals |
+| Base layers, pins, pin order, outline, clock tree, placement | as 1.1 | 0 changes each | sign-off frozen |
+| Nets rerouted | at most 10 | 2 | sign-off goals |
+| Masks that change | metal and via only | M2 to M5, V1 to V4 | `make compare_masks` |
+| Setup at SS, hold at FF | >= 0 | +29.5 ps, +6.1 ps (1.1: +29.5, +8.4) | sign-off slack |
+| Equivalence | proved | sign-off equiv (resynthesized 1.3 RTL) and rtl, `make eco2_equiv` | equivalence checker |
+| Testbench | 12 runs and `ready_lag` | 12 of 12 at 941 ps; `ready_lag` on RTL, synthesized and final netlists | sign-off bench, gatesim; `make ready_lag` |
+| `ready_lag` on release 1.1 | fails | 40 mismatches on `CORE_READY` | `make ready_lag_case` |
+| Output traces against the grade | equal | 13 of 13 runs at 941 and at 800 ps | `make trace_compare_eco2` |
+| Mutants, coverage | 85% and 70%; 90% | 29 of 30, 18 of 20; 99.7% lines | sign-off mutants, coverage |
+| Abstract and pin order | as 1.1 | equal | `make check_eco2_handoff` |
+| Timing models against 1.1's | within 2 ps | 48 and 60 rows, all within 2 ps | `make eco2_models_against_eco1` |
+
+Figures of release 1.3 come from runs 25 (`signoff run
+signoff/krosnova_cnm_eco2.toml --record`) and 26 (`make eco2_checks` and
+the comparisons with 1.1) on the working build, whose 1.0 and 1.1 layouts
+are those of run 23, and run 27 gave them again from a clean build, with
+the four layouts' DEF files equal byte for byte. The
+only timing path that the rewire moves is the scan hold path from the
+snapshot bit's register to the next scan flop, whose route got shorter:
++6.1 ps at FF, now the block's worst hold path, against +8.4 ps for the
+worst in 1.1. Setup is unchanged at +29.5 ps.
 
 ## Release 1.2: the 1,250 MHz grade
 
@@ -171,6 +245,16 @@ clamp of `J + I + P` in stage 8 of a rate lane.
 
 ## Closed and open
 
+Closed in release 1.3: fault F1 in the 1,062.5 MHz block, as a metal-only
+ECO on 1.1's layout with no cell added, removed, resized or moved; the bench
+run `ready_lag` that reaches the fault at 941 ps, failing on 1.1 and passing
+on 1.3's RTL and netlists; the proofs of the final netlist against the
+resynthesized 1.3 RTL and the 1.3 RTL; the mask comparison with its failing
+case; the timing table of 1.3 against 1.1; 1.3's hand-off with its abstract
+and pin order equal to 1.1's and its models within 2 ps of 1.1's; the trace
+comparison of 1.3 against the grade under 1.3's bench; and the sign-off of
+all four configurations on one clean build (run 27).
+
 Closed in release 1.2: the grade's plan with its budget from the 1.0 layout
 and its review before the RTL (findings G1 to G5 and P1 to P7); the retimed
 rate lane with the write stage derived from one package constant; the
@@ -189,18 +273,40 @@ equal to release 1.1's with `status.patch` in all twelve runs at both
 periods; the closed-loop figure traced to its cause; and the grade's
 sign-off with every check of the command passing (run 23).
 
-Open: the first item stands for the one row of `signoff/pending`, with its
-figure and cause there; the others are weaknesses that runs or reasoning
-found.
+Open: the first three items stand for the rows of `signoff/pending`, with
+their figures and causes there; the others are weaknesses that runs or
+reasoning found.
 
+- tool: the sign-off's bench and gate-level checks take at most twelve runs,
+  which 1.1's design file already holds, so `ready_lag` runs there as an
+  extra bench for coverage and mutants alone. `make ready_lag` stands in for
+  its runs on the netlists, from one start each where the sign-off would
+  take four.
+- tool: release 1.3 leaves the snapshot bit's register,
+  `u_sync.u_core_status.dst_data[32]`, without a functional load, by
+  necessity of a metal-only change. Both sign-off proofs list it as only in
+  the final netlist and judge neither its clock nor its reset; `make
+  eco2_equiv` holds it on both sides, and the scan shift check passes a
+  chain through it.
 - The grade starts at 53.72% utilization against the specification's 50%,
   because the outline is the slot's, fixed at 1.0's RTL freeze, and the
   retiming adds 1,819 flip-flops. `make check_utilization` holds the grade
   to 53.7% within one point.
 - Releases 1.0 and 1.1 keep fault F1: `CORE_READY` can lag the core by a
   whole status transfer when a snapshot is in flight as the core becomes
-  ready, beyond the three `pclk` periods of interface 4.2. Their runs at
-  941 ps don't reach the case; the grade fixes it.
+  ready, beyond the three `pclk` periods of interface 4.2. Their own runs
+  at 941 ps don't reach the case; the grade and release 1.3 fix it, and a
+  chip that takes 1.1 can take 1.3 in its place (integration notes,
+  section 10).
+- Hold at FF in release 1.3 is +6.1 ps, on the scan path from the
+  snapshot bit's register, whose net lost its functional load and part of
+  its route, against +8.4 ps in 1.1.
+- The order of the own checks in `make signoff` (commit ebdd814) has not
+  yet been run in a whole clean `make signoff`: run 27 predates it, and its
+  two hand-off case targets passed on their second run (run 31).
+- The offsets of `ready_lag` at which a snapshot is in flight come from a
+  probe outside the repository; the run's checked results are the bench's
+  own verdicts.
 - Hold at FF in the grade is +3.5 ps (a `scan_in` path in shift mode) and
   +5.0 ps in `func` (an `arr_bytes` input), thinner than 1.0's +8.3 ps.
   Both are input paths whose margin rests on the budgets' driving cell and
@@ -244,7 +350,12 @@ of both modes for each corner, and `make grade_check_handoff` and
 pin order. Each timing model is written in a session with its corner
 alone loaded. [doc/integration.rst](doc/integration.rst) lists every file
 and the measured figures that integration needs, each with its run, and
-what integration changes to use the grade (section 9).
+what integration changes to use the grade (section 9). `make
+eco2_handoff` writes those of release 1.3 into
+`build/krosnova_cnm/eco2/handoff`, and `make check_eco2_handoff` checks them
+and holds the abstract and pin order to 1.1's; a chip that takes 1.1
+replaces the GDS, netlist, SPEF, timing models and constraints (section
+10).
 
 ## Building
 
@@ -271,27 +382,38 @@ only its verdict SIGNOFF PASS counts as signed off.
 | `make loop_trace`, `make loop_trace_case` | the closed-loop run of the grade at 941 and 800 ps and of release 1.1 at 941 ps with a probe of its start, the marker's draws and its sweeps, and the report of the cause of the two figures |
 | `make commit_landing` | where each core command of the bench lands in its sweep, for every run of every configuration (a report) |
 | `make reset_hold_case` | the bench with `sens_rst_n` released before `reset_hold`'s sensor traffic, whose assertion must fail |
-| `make signoff` | every stage of release 1.0 from a clean build to GDS, its hand-off, its whole sign-off and the project's own measurements, hand-off checks and reports, then the same for the ECO of release 1.1 (`make eco1_signoff`); beside them the same for the grade (`make grade_signoff`), then `make grade_frozen_checks` |
+| `make eco2_sources`, `make eco2_bench` | the sources of release 1.3 patched into `build/krosnova_cnm/eco2/src`, and their lock, design, bench, coverage and mutant checks with `ready_lag` as an extra bench |
+| `make eco2_layout`, `make eco2_equiv` | stage 14, the rewire of release 1.3 on 1.1's final database, and the equivalence of its netlist with the 1.3 RTL |
+| `make ready_lag`, `make ready_lag_case` | the run `ready_lag` on 1.3's RTL, synthesized and final netlists; the case runs it on 1.1's RTL and must fail on `CORE_READY` |
+| `make compare_masks`, `make compare_masks_case` | 1.3's GDS against 1.1's layer by layer, failing if a layer below M1 differs; the case moves one cell and must fail |
+| `make eco2_handoff`, `make check_eco2_handoff`, `make eco2_models_against_eco1` | 1.3's hand-off, its checks with the abstract and pin order against 1.1's, and its timing models against 1.1's |
+| `make eco2_timing_table` | setup and hold of every mode and corner of 1.3 against 1.1, with the worst paths through the rerouted nets |
+| `make trace_compare_eco2` | 1.3's RTL against the grade's under 1.3's bench, its twelve runs and `ready_lag`, at 941 and 800 ps |
+| `make signoff` | every stage of release 1.0 from a clean build to GDS, then the sign-offs of releases 1.0, 1.1 and 1.3 side by side (`make level_signoff`, `eco1_signoff`, `eco2_signoff`), each with its hand-off and the project's own checks; beside them the same for the grade (`make grade_signoff`); then `make grade_frozen_checks`, 1.3's models against 1.1's and the timing table |
 
 A release is signed off by `make signoff THREADS=4` on a clean checkout,
 which runs the sign-off of `signoff/krosnova_cnm.toml`,
-`signoff/krosnova_cnm_eco1.toml` and `signoff/krosnova_cnm_1250.toml`.
+`signoff/krosnova_cnm_eco1.toml`, `signoff/krosnova_cnm_1250.toml` and
+`signoff/krosnova_cnm_eco2.toml`.
 Release 1.0 also passed `signoff run signoff/krosnova_cnm.toml -j 4
 --release` on such a build, and the grade passed it on run 23's build (run
 24). The thread count is pinned, because the layout
 repeats exactly only at a fixed count: 1.0 and 1.1 take THREADS, which
-releases use at 4, and the grade is pinned at 4 in the Makefile. The two
-chains run side by side, so `make signoff` uses about eight cores.
+releases use at 4, and the grade is pinned at 4 in the Makefile. Up to
+four sign-off runs go side by side, so `make signoff` uses most of a
+machine of 16 cores.
 
-`make ci` runs the lock, design and bench checks of releases 1.0 and 1.1,
-the grade's lock, design and bench checks with coverage and mutants, the
+`make ci` runs the lock, design and bench checks of releases 1.0, 1.1 and
+1.3, the grade's lock, design and bench checks with coverage and mutants, the
 grade's flow through placement with the early sign-off, the equivalence
 proof, and the floorplan, utilization, scan and four-state checks with
 their failing cases, and `make ci_traces`: the trace comparison, the loop
 trace, the commit landing report and `reset_hold_case`, with their failing
-cases. Release 1.0's own layout is left to
-`make signoff`, since 1.0 and 1.1 are frozen; CI therefore no longer places
-release 1.0 beyond its pin stage, which the grade copies.
+cases, and for release 1.3 `ready_lag_case` and `trace_compare_eco2`. The
+layouts of releases 1.0, 1.1 and 1.3 are left to `make signoff`, since they
+are frozen; CI therefore places release 1.0 no further than its pin stage,
+which the grade copies. The coverage and mutants of releases 1.0, 1.1 and
+1.3 run in `make signoff`.
 
 `build/` is made by the first command. Results of long runs can be kept
 elsewhere by making `build` a link before the first build.
@@ -302,4 +424,4 @@ elsewhere by making `build` a link before the first build.
 - [doc/plan.rst](doc/plan.rst): the design plan with floorplan, clocking and the derivation of sizes and margins
 - [doc/design_review.rst](doc/design_review.rst): review findings and the runs that cover them
 - [doc/integration.rst](doc/integration.rst): notes for chip integration
-- [runs/runs.rst](runs/runs.rst): the run table and the record of each run that decided something, among them [runs/closure.rst](runs/closure.rst) (fault C3, hold, worst paths, exceptions), [runs/handoff.rst](runs/handoff.rst) (hand-off checks), [runs/release.rst](runs/release.rst) (release 1.0), [runs/eco1.rst](runs/eco1.rst) (release 1.1), [runs/eco1_handoff.rst](runs/eco1_handoff.rst) (its hand-off), [runs/grade.rst](runs/grade.rst) (the 1,250 MHz grade, runs 10 to 24) and [runs/reset_hold.rst](runs/reset_hold.rst) (the bench's `reset_hold` run, run 19); `runs/reports` holds excerpts of the reports of runs 6 and 8, those of the grade (`grade_*`) from run 18, which run 23 wrote again line for line, and those of the traces and the commit landing from run 21
+- [runs/runs.rst](runs/runs.rst): the run table and the record of each run that decided something, among them [runs/closure.rst](runs/closure.rst) (fault C3, hold, worst paths, exceptions), [runs/handoff.rst](runs/handoff.rst) (hand-off checks), [runs/release.rst](runs/release.rst) (release 1.0), [runs/eco1.rst](runs/eco1.rst) (release 1.1), [runs/eco1_handoff.rst](runs/eco1_handoff.rst) (its hand-off), [runs/grade.rst](runs/grade.rst) (the 1,250 MHz grade, runs 10 to 24), [runs/reset_hold.rst](runs/reset_hold.rst) (the bench's `reset_hold` run, run 19) and [runs/eco2.rst](runs/eco2.rst) (release 1.3, runs 25 to 31); `runs/reports` holds excerpts of the reports of runs 6 and 8, those of the grade (`grade_*`) from run 18, which run 23 wrote again line for line, those of the traces and the commit landing from run 21, and those of release 1.3 (`eco2_*`) from run 26

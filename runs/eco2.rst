@@ -377,7 +377,7 @@ timing it reads. Run 31 ran the two targets and
 ``eco2_models_against_eco1_case`` again in run 27's build, one at a time:
 every case failed as it must and the targets passed. Commit ebdd814 runs
 each release's own checks one at a time. Run 30, ``signoff run
-signoff/krosnova_cnm_eco2.toml --release`` on run 27's build, @RUN30@.
+signoff/krosnova_cnm_eco2.toml --release`` on run 27's build, ended with ``SIGNOFF PASS krosnova_cnm-eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults`` in 1 h 0 min.
 
 12 Not checked
 ==============
@@ -399,6 +399,6 @@ The items below were not checked, or were checked only in part.
   sign-off's bench check with 1.1's RTL and 1.3's bench, ``FAIL bench``
   on the same first line as above). ``make ready_lag_case`` uses the
   project's simulator.
-- ``--release`` of ``krosnova_cnm-eco2`` counts no extra bench, so there
-  coverage and mutants rest on the design file's twelve runs alone.
+- ``--release`` of ``krosnova_cnm-eco2`` counts no extra bench, so in run
+  30 coverage and mutants rest on the design file's twelve runs alone.
 - The 1.3 views have not been read in a chip.

@@ -202,7 +202,10 @@ Run 28 is ``.ci/run`` in a fresh clone of commit 637b89e, beside run 27:
 ``ready_lag`` on release 1.1's RTL, with a configuration kept outside the
 repository: ``FAIL bench`` on the same ``CORE_READY`` line as ``make
 ready_lag_case``. Run 30 is ``signoff run signoff/krosnova_cnm_eco2.toml
---release`` on run 27's build: @RUN30@. Release 1.3 is the code of
+--release`` on run 27's build: ``SIGNOFF PASS krosnova_cnm-eco2: 30 passed``, its record check passing, in 1 h 0 min. Release 1.3 is the code of
 commit 637b89e, which run 27 signed off, with the order of the own checks
-of ebdd814 (record ``eco2``); later commits add records and documents.
+of ebdd814 (record ``eco2``); later commits add records and documents. Run
+32 is ``.ci/run`` in a fresh clone of commit e3ac643, which holds that
+code, beside run 30: ``CI PASS`` in 14 min 9 s, the grade's mutants taking
+798 s with eight jobs.
 

@@ -21,7 +21,7 @@ check of the four passed; two of them, the hand-off cases of 1.1 and 1.3,
 passed only when run again in that build (run 31), because run 27 started
 them before the model checks whose output they read (commit ebdd814 runs
 each release's own checks in order). Run 30, the sign-off's release bars on
-`krosnova_cnm-eco2` in run 27's build, @RUN30@.
+`krosnova_cnm-eco2` in run 27's build, ended with SIGNOFF PASS (30 passed).
 In release 1.3 `STATUS.CORE_READY` is the synchronized ready flag alone, so
 it lags the core by at most three `pclk` periods in every case. The layout
 is 1.1's with one gate input moved from one net to another: every cell,
@@ -40,12 +40,12 @@ signoff THREADS=4` on a clean checkout of commit a0743b8, gave SIGNOFF PASS
 for `krosnova_cnm`, `krosnova_cnm-eco1` and `krosnova_cnm_1250`, with every
 own check of the three passing, so commit a0743b8 is release 1.2; the
 grade also passed the sign-off's release bars on that build (run 24).
-Later commits change only records and documents. The grade's sign-off had stayed open after run 18 because the
+The grade's sign-off had stayed open after run 18 because the
 testbench's `reset_hold` run sent two core commands without the commit
 window of the other runs, so that at 800 ps one landed inside the window
 in which the sweep that takes it is undefined (fault F2); the bench now
-sends them through the window (commit ea57e81, below). One item stays in
-`signoff/pending`: the grade's start utilization of 53.72% against 50%.
+sends them through the window (commit ea57e81, below). The grade's start
+utilization of 53.72% against 50% stays in `signoff/pending`.
 
 Release 1.1 is a functional ECO on the routed layout of release 1.0. The
 temperature alarm gains a fixed hysteresis of 64 codes, and every

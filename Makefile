@@ -1595,6 +1595,30 @@ grade_frozen_checks: $(GRADE_DESIGN)
 	@$(GRADE_MAKE) --keep-going check_frozen_abstract check_frozen_abstract_case
 
 # ----------------------------------------------------------------------------
+# Area inventory
+# ----------------------------------------------------------------------------
+
+# Flip-flops and cell area by unit and rate lane stage of release 1.0, of
+# release 1.1's RTL synthesized at 800 ps and of the grade, side by side,
+# with the start utilization in the slot (plan 12.5). AREA_REFERENCES adds
+# columns as LABEL=SYNTH_DIR, such as an earlier grade's synthesis. Core and
+# macro areas are those of the slot's floorplan (check_utilization).
+AREA_BASE800     := $(GRADE_BUILD)/base800
+AREA_INVENTORY   := $(GRADE_BUILD)/measure/area_inventory.rpt
+AREA_CORE_UM2    := 23542.6
+AREA_MACROS_UM2  := 5286.5
+AREA_REFERENCES  ?=
+
+.PHONY: area_inventory
+
+area_inventory: $(NETLIST) $(GRADE_DESIGN) $(ECO1_DESIGN)
+	@$(MAKE) --no-print-directory BUILD=$(AREA_BASE800) THREADS=$(GRADE_THREADS) DESIGN=$(ECO1_DESIGN) \
+		FUNC_SDC=$(GRADE_SRC)/constraints/func.sdc synth
+	@$(GRADE_MAKE) synth
+	@python3 scripts/area_inventory.py --core $(AREA_CORE_UM2) --macros $(AREA_MACROS_UM2) --report $(AREA_INVENTORY) \
+		'1.0=$(SYNTH_DIR)' '1.1 at 800 ps=$(AREA_BASE800)/synth' $(AREA_REFERENCES) 'grade=$(GRADE_BUILD)/synth'
+
+# ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 

@@ -1276,3 +1276,134 @@ reset bound from ``rst_n`` and the bounds of the crossings from ``clk`` to
 variable, so they are 800 ps in the grade. ``make report_exceptions`` fails on
 a bound longer than the faster clock's period. Every other exception is
 checked again against the retimed pipeline.
+
+12.5 Area recovery
+------------------
+
+Release 1.2 starts at 53.72% of the slot's core against the specification's
+50%, so the grade's area is recovered in its RTL and synthesis for release
+1.4, on the same outline, pins, register files, sensor and clock period.
+One point of start utilization is 235 um2 of cells (core 23,542.6 um2,
+register files and sensor 5,286.5 um2), so 49% to 51% asks for 6,250 to
+6,720 um2, 640 um2 to 1,110 um2 less than release 1.2.
+
+The inventory below sets the grade's synthesized netlist (run 27, commit
+a0743b8) beside release 1.0's and beside release 1.1's RTL synthesized at
+800 ps (run 34, ``make area_inventory``, which also writes the tables by
+unit and by lane register).
+
+.. table:: Standard cells after synthesis
+
+   ============================  ===========  ============  ===========
+   Figure                        Release 1.0  1.1 RTL at    Release 1.2
+                                              800 ps
+   ============================  ===========  ============  ===========
+   Cells                         44,486       45,083        48,399
+   Cell area (um2)               6,569.8      6,701.0       7,359.5
+   Flip-flops                    11,416       11,416        13,235
+   Flip-flop area (um2)          3,329.4      3,329.9       3,860.4
+   Inverters (um2)               470.1        461.1         491.0
+   LVT and SLVT cells (um2)      829.7        1,327.7       1,113.9
+   Cells above x2 drive (um2)    31.7         43.5          39.6
+   Start utilization             50.36%       50.92%        53.72%
+   ============================  ===========  ============  ===========
+
+Every unit but the rate engine has the same flip-flops in all three,
+apart from two that the grade's fix of fault F1 takes out of the status
+link. The engine holds 3,190 flip-flops in release 1.0 and 5,011 in
+release 1.2, and its cell area grows by 689.6 um2. The drain grows by 57.0
+um2 of logic from sizing at 800 ps (76.9 um2 with release 1.1's RTL). The faster flavours have the footprint of RVT, so
+they cost no area. The table below counts the rate lanes' flip-flops by
+stage, three lanes together.
+
+.. table:: Rate lane flip-flops by stage, three lanes
+
+   ===========================  ===========  ===========
+   Stage                        Release 1.0  Release 1.2
+   ===========================  ===========  ===========
+   1 to 3                       606          606
+   4                            384          528
+   5                            411          384
+   6                            327          585
+   7                            261          411
+   8                            141          579
+   9                            0            261
+   10                           0            141
+   Divider, remainder, divisor  396          924
+   Divider, quotient, flags     96           180
+   Delay line                   420          240
+   Valid flags                  21           27
+   ===========================  ===========  ===========
+
+The area goes to these places.
+
+- Stage 4 of the grade registers the selected class set (dref, both XOFF
+  levels, Kp, Ki, Fmax, refresh and hold, 106 bits a lane) and carries every
+  value of the step one more edge. Release 1.1's RTL synthesized at 800 ps
+  met this stage with 30 ps to spare at placement (run 11), so the split
+  buys nothing that synthesis at 800 ps doesn't give.
+- Stages 6 and 7 carry four partial products of 29 bits instead of two
+  terms of 25, beside the whole step. The low four bits of each low
+  partial never reach a term. Release 1.1's products missed by 2.1 ps at
+  placement with ideal clocks (run 11).
+- Stage 8 carries both integral limits offset by ``P`` (2 x 26 bits) and
+  the limit rates (2 x 18 bits) so that stage 9 compares and selects only.
+  Release 1.1's ``F'`` missed by 1.0 ps at placement (run 11).
+- The divider takes one quotient bit a stage. Each in-flight step holds
+  its own remainder and divisor (44 bits a stage), and the divisor copies
+  belong to other steps than the lane's carried arrival rates, so no two
+  registers hold one value. Two bits a stage missed by 51.0 ps (run 11),
+  so the divider stays as it is. The delay line after it carries 10 bits a
+  stage, the narrowest point of the lane, so the edges that the shorter
+  update frees go to the delay line.
+- 2,915 flip-flops load through an enable multiplexer. The largest groups
+  share one enable: the drain's held words and carries (864 bits, loaded
+  with ``drain_we``) and the write-first words of the 14 counter and
+  probability register files (64 bits each, loaded on a collision).
+- Every flip-flop of the library has only an inverted output, and the
+  registers keep their polarity for the equivalence proofs, so about one
+  inverter stands behind each flip-flop (491 um2). No change is proposed
+  there.
+- Valid flags, refresh and hold are registered alike in all three lanes
+  (33 flip-flops). They are kept, since sharing them saves about 11 um2.
+- The lane's widths are those of the state word's fields and of the step
+  sums (section 6.4). None is narrowed here.
+
+Synthesis trials on these sources (run 33) gave the changes below. Each
+RTL change keeps every register that stays, every event edge and the
+class set's sampling edge ``Sn + 8 + s``, and the last row is a
+synthesis setting.
+
+.. table:: Proposed changes, each on top of the row above (run 33)
+
+   ==========================================  ===========  ==========  ===========
+   Change                                      Flip-flops   Cell area   Start
+                                                            (um2)       utilization
+   ==========================================  ===========  ==========  ===========
+   Release 1.2                                 13,235       7,359.5     53.72%
+   A. Class set used at stage 4                12,725       7,221.2     53.13%
+   B. Products in one stage                    12,158       6,914.2     51.82%
+   C. Limit rates beside the range test         11,906       6,825.8     51.45%
+      at stage 7
+   D. Clock gates for the drain's held words   11,906       6,585.1     50.43%
+      and the write-first words
+   E. Synthesis at high effort                 11,906       6,494.3     50.04%
+   ==========================================  ===========  ==========  ===========
+
+After A, B and C the lane is release 1.1's lane with the divider at one
+quotient bit a stage. The state word is then written from stage 7 as in
+release 1.0, ``RATE_WRITE_STAGE`` is 7, the divider takes stages 9 to 16
+and the delay line holds 26 - 8 - 8 = 10 registers. A gate of D holds its
+registers still in the cycles in which their enable was low, with
+``scan_en`` as its test enable as for every gate of release 1.0, so the
+chains still shift through them. Clock gates inferred by synthesis across
+the whole design saved 190 um2 on release 1.2's RTL (run 33), but put 596
+gates of four to seven flip-flops each into the tree with their test enable
+tied low, which would cut the scan chains, so they are not used.
+
+The risks of these changes are timing at 800 ps in the stages that lose
+their split (products and ``F'``, both within 2.1 ps at placement in run
+11), the enable timing of the new gates, and hold on the gated branches.
+They are judged at the grade's placement against the target of 5% of the
+period, and the function is held to release 1.3's RTL by trace under
+every bench run at 800 and 941 ps.

@@ -30,7 +30,7 @@ module cnm_rate_lane
   input  logic [CLASSES*DEPTH_BITS-1:0] cfg_xon,
   input  logic [CLASSES*RATE_BITS-1:0]  cfg_fmax,
 
-  // State write-back, registered at stage 9
+  // State write-back, registered at stage 8
   output logic                          state_we,
   output logic [WORD_BITS-1:0]          state_wdata,
 
@@ -69,7 +69,7 @@ module cnm_rate_lane
 
   // Stage of the state word registers as built below. The package constant
   // sets the engine's write address, so the two must agree.
-  localparam int UPDATE_STAGES = 9;
+  localparam int UPDATE_STAGES = 8;
 
   localparam int WRITE_STAGE   = RATE_WRITE_STAGE;
   localparam int DIVIDE_INPUT  = RATE_WRITE_STAGE + 1;
@@ -157,61 +157,58 @@ module cnm_rate_lane
   end
 
   // --------------------------------------------------------------------------
-  // Stage 4: class configuration sampled
+  // Stage 4: class configuration, error and XOFF state
   // --------------------------------------------------------------------------
 
-  // The set is sampled at Sn + 8 + s, one edge after a new set becomes
-  // active, so a new set and its release apply from step 0 of a sweep.
-  // Nothing is computed from it here, which leaves the class multiplexer
-  // alone in this stage.
-
-  logic [DEPTH_BITS-1:0]          dref_s4;
-  logic [DEPTH_BITS-1:0]          xoff_level_s4;
-  logic [DEPTH_BITS-1:0]          xon_level_s4;
-  logic [GAIN_BITS-1:0]           kp_s4;
-  logic [GAIN_BITS-1:0]           ki_s4;
-  logic [RATE_BITS-1:0]           fmax_s4;
-  logic                           refresh_s4;
-  logic                           hold_s4;
-  logic [DEPTH_BITS-1:0]          depth_s4;
-  logic signed [INTEG_BITS-1:0]   integral_s4;
-  logic                           xoff_s4;
-  logic [ARR_SUM_BITS-1:0]        arrival_s4;
-
-  always_ff @(posedge clk) begin
-    dref_s4       <= cfg_dref[queue_class*DEPTH_BITS +: DEPTH_BITS];
-    xoff_level_s4 <= cfg_xoff[queue_class*DEPTH_BITS +: DEPTH_BITS];
-    xon_level_s4  <= cfg_xon[queue_class*DEPTH_BITS +: DEPTH_BITS];
-    kp_s4         <= cfg_kp[queue_class*GAIN_BITS +: GAIN_BITS];
-    ki_s4         <= cfg_ki[queue_class*GAIN_BITS +: GAIN_BITS];
-    fmax_s4       <= cfg_fmax[queue_class*RATE_BITS +: RATE_BITS];
-    refresh_s4    <= refresh;
-    hold_s4       <= hold;
-    depth_s4      <= depth_s3;
-    integral_s4   <= integral_s3;
-    xoff_s4       <= xoff_s3;
-    arrival_s4    <= arrival_s3;
-  end
-
-  // --------------------------------------------------------------------------
-  // Stage 5: error and XOFF state
-  // --------------------------------------------------------------------------
-
+  logic [DEPTH_BITS-1:0]          dref;
+  logic [DEPTH_BITS-1:0]          xoff_level;
+  logic [DEPTH_BITS-1:0]          xon_level;
   logic                           xoff_next;
 
+  assign dref       = cfg_dref[queue_class*DEPTH_BITS +: DEPTH_BITS];
+  assign xoff_level = cfg_xoff[queue_class*DEPTH_BITS +: DEPTH_BITS];
+  assign xon_level  = cfg_xon[queue_class*DEPTH_BITS +: DEPTH_BITS];
+
   always_comb begin
-    if (refresh_s4 || hold_s4 || depth_s4 >= xoff_level_s4) begin
+    if (refresh || hold || depth_s3 >= xoff_level) begin
       xoff_next = 1'b1;
-    end else if (depth_s4 < xon_level_s4) begin
+    end else if (depth_s3 < xon_level) begin
       xoff_next = 1'b0;
     end else begin
-      xoff_next = xoff_s4;
+      xoff_next = xoff_s3;
     end
   end
 
-  logic signed [ERROR_BITS-1:0]   error_s5;
-  logic [GAIN_BITS-1:0]           kp_s5;
-  logic [GAIN_BITS-1:0]           ki_s5;
+  logic signed [ERROR_BITS-1:0]   error_s4;
+  logic [GAIN_BITS-1:0]           kp_s4;
+  logic [GAIN_BITS-1:0]           ki_s4;
+  logic [RATE_BITS-1:0]           fmax_s4;
+  logic [DEPTH_BITS-1:0]          depth_s4;
+  logic signed [INTEG_BITS-1:0]   integral_s4;
+  logic [ARR_SUM_BITS-1:0]        arrival_s4;
+  logic                           xoff_s4;
+  logic                           event_s4;
+
+  always_ff @(posedge clk) begin
+    error_s4    <= $signed({1'b0, depth_s3}) - $signed({1'b0, dref});
+    kp_s4       <= cfg_kp[queue_class*GAIN_BITS +: GAIN_BITS];
+    ki_s4       <= cfg_ki[queue_class*GAIN_BITS +: GAIN_BITS];
+    fmax_s4     <= cfg_fmax[queue_class*RATE_BITS +: RATE_BITS];
+    depth_s4    <= depth_s3;
+    integral_s4 <= integral_s3;
+    arrival_s4  <= arrival_s3;
+    xoff_s4     <= xoff_next;
+    event_s4    <= valid_s[3] && (refresh || xoff_next != xoff_s3);
+  end
+
+  // --------------------------------------------------------------------------
+  // Stage 5: partial products by gain nibble
+  // --------------------------------------------------------------------------
+
+  logic signed [PARTIAL_BITS-1:0] kp_low_s5;
+  logic signed [PARTIAL_BITS-1:0] kp_high_s5;
+  logic signed [PARTIAL_BITS-1:0] ki_low_s5;
+  logic signed [PARTIAL_BITS-1:0] ki_high_s5;
   logic [RATE_BITS-1:0]           fmax_s5;
   logic [DEPTH_BITS-1:0]          depth_s5;
   logic signed [INTEG_BITS-1:0]   integral_s5;
@@ -220,25 +217,30 @@ module cnm_rate_lane
   logic                           event_s5;
 
   always_ff @(posedge clk) begin
-    error_s5    <= $signed({1'b0, depth_s4}) - $signed({1'b0, dref_s4});
-    kp_s5       <= kp_s4;
-    ki_s5       <= ki_s4;
+    kp_low_s5   <= error_s4 * $signed({1'b0, kp_s4[NIBBLE_BITS-1:0]});
+    kp_high_s5  <= error_s4 * $signed({1'b0, kp_s4[GAIN_BITS-1:NIBBLE_BITS]});
+    ki_low_s5   <= error_s4 * $signed({1'b0, ki_s4[NIBBLE_BITS-1:0]});
+    ki_high_s5  <= error_s4 * $signed({1'b0, ki_s4[GAIN_BITS-1:NIBBLE_BITS]});
     fmax_s5     <= fmax_s4;
     depth_s5    <= depth_s4;
     integral_s5 <= integral_s4;
     arrival_s5  <= arrival_s4;
-    xoff_s5     <= xoff_next;
-    event_s5    <= valid_s[4] && (refresh_s4 || xoff_next != xoff_s4);
+    xoff_s5     <= xoff_s4;
+    event_s5    <= event_s4;
   end
 
   // --------------------------------------------------------------------------
-  // Stage 6: partial products by gain nibble
+  // Stage 6: gain terms
   // --------------------------------------------------------------------------
 
-  logic signed [PARTIAL_BITS-1:0] kp_low_s6;
-  logic signed [PARTIAL_BITS-1:0] kp_high_s6;
-  logic signed [PARTIAL_BITS-1:0] ki_low_s6;
-  logic signed [PARTIAL_BITS-1:0] ki_high_s6;
+  logic signed [PRODUCT_BITS-1:0] kp_product;
+  logic signed [PRODUCT_BITS-1:0] ki_product;
+
+  assign kp_product = (PRODUCT_BITS'(kp_high_s5) << NIBBLE_BITS) + PRODUCT_BITS'(kp_low_s5);
+  assign ki_product = (PRODUCT_BITS'(ki_high_s5) << NIBBLE_BITS) + PRODUCT_BITS'(ki_low_s5);
+
+  logic signed [TERM_BITS-1:0]    kp_term_s6;
+  logic signed [TERM_BITS-1:0]    ki_term_s6;
   logic [RATE_BITS-1:0]           fmax_s6;
   logic [DEPTH_BITS-1:0]          depth_s6;
   logic signed [INTEG_BITS-1:0]   integral_s6;
@@ -246,11 +248,11 @@ module cnm_rate_lane
   logic                           xoff_s6;
   logic                           event_s6;
 
+  // Dropping the low bits of the two's complement product rounds toward
+  // minus infinity.
   always_ff @(posedge clk) begin
-    kp_low_s6   <= error_s5 * $signed({1'b0, kp_s5[NIBBLE_BITS-1:0]});
-    kp_high_s6  <= error_s5 * $signed({1'b0, kp_s5[GAIN_BITS-1:NIBBLE_BITS]});
-    ki_low_s6   <= error_s5 * $signed({1'b0, ki_s5[NIBBLE_BITS-1:0]});
-    ki_high_s6  <= error_s5 * $signed({1'b0, ki_s5[GAIN_BITS-1:NIBBLE_BITS]});
+    kp_term_s6  <= kp_product[PRODUCT_BITS-1:GAIN_SHIFT];
+    ki_term_s6  <= ki_product[PRODUCT_BITS-1:GAIN_SHIFT];
     fmax_s6     <= fmax_s5;
     depth_s6    <= depth_s5;
     integral_s6 <= integral_s5;
@@ -260,68 +262,36 @@ module cnm_rate_lane
   end
 
   // --------------------------------------------------------------------------
-  // Stage 7: gain terms
-  // --------------------------------------------------------------------------
-
-  logic signed [PRODUCT_BITS-1:0] kp_product;
-  logic signed [PRODUCT_BITS-1:0] ki_product;
-
-  assign kp_product = (PRODUCT_BITS'(kp_high_s6) << NIBBLE_BITS) + PRODUCT_BITS'(kp_low_s6);
-  assign ki_product = (PRODUCT_BITS'(ki_high_s6) << NIBBLE_BITS) + PRODUCT_BITS'(ki_low_s6);
-
-  logic signed [TERM_BITS-1:0]    kp_term_s7;
-  logic signed [TERM_BITS-1:0]    ki_term_s7;
-  logic [RATE_BITS-1:0]           fmax_s7;
-  logic [DEPTH_BITS-1:0]          depth_s7;
-  logic signed [INTEG_BITS-1:0]   integral_s7;
-  logic [ARR_SUM_BITS-1:0]        arrival_s7;
-  logic                           xoff_s7;
-  logic                           event_s7;
-
-  // Dropping the low bits of the two's complement product rounds toward
-  // minus infinity.
-  always_ff @(posedge clk) begin
-    kp_term_s7  <= kp_product[PRODUCT_BITS-1:GAIN_SHIFT];
-    ki_term_s7  <= ki_product[PRODUCT_BITS-1:GAIN_SHIFT];
-    fmax_s7     <= fmax_s6;
-    depth_s7    <= depth_s6;
-    integral_s7 <= integral_s6;
-    arrival_s7  <= arrival_s6;
-    xoff_s7     <= xoff_s6;
-    event_s7    <= event_s6;
-  end
-
-  // --------------------------------------------------------------------------
-  // Stage 8: integral bounds and limit rates
+  // Stage 7: integral bounds and limit rates
   // --------------------------------------------------------------------------
 
   // clamp(J + I, -P, Fmax - P) equals clamp(J + I + P, 0, Fmax) - P, so the
-  // bounded sum is kept here and P is taken off at stage 9.
+  // bounded sum is kept here and P is taken off at stage 8.
 
   logic signed [WIDE_BITS-1:0]    fmax_wide;
   logic signed [WIDE_BITS-1:0]    integral_sum;
   logic signed [WIDE_BITS-1:0]    integral_excess;
   logic [RATE_BITS-1:0]           bounded;
 
-  assign fmax_wide = WIDE_BITS'($signed({1'b0, fmax_s7}));
+  assign fmax_wide = WIDE_BITS'($signed({1'b0, fmax_s6}));
 
   // Adding ~Fmax subtracts Fmax + 1, so the excess is negative exactly when
   // the sum is at most Fmax. The operands are ordered unlike the sum's, so
   // that synthesis builds two trees and shares no partial sum between them.
-  assign integral_sum    = WIDE_BITS'(integral_s7) + WIDE_BITS'(ki_term_s7) + WIDE_BITS'(kp_term_s7);
-  assign integral_excess = WIDE_BITS'(kp_term_s7) + WIDE_BITS'(ki_term_s7) + ~fmax_wide + WIDE_BITS'(integral_s7);
+  assign integral_sum    = WIDE_BITS'(integral_s6) + WIDE_BITS'(ki_term_s6) + WIDE_BITS'(kp_term_s6);
+  assign integral_excess = WIDE_BITS'(kp_term_s6) + WIDE_BITS'(ki_term_s6) + ~fmax_wide + WIDE_BITS'(integral_s6);
 
   always_comb begin
     if (integral_sum[WIDE_BITS-1]) begin
       bounded = '0;
     end else if (!integral_excess[WIDE_BITS-1]) begin
-      bounded = fmax_s7;
+      bounded = fmax_s6;
     end else begin
       bounded = integral_sum[RATE_BITS-1:0];
     end
   end
 
-  // Stage 9 compares the bounded sum X with P + INTEG_MAX and P + INTEG_MIN,
+  // Stage 8 compares the bounded sum X with P + INTEG_MAX and P + INTEG_MIN,
   // which is X - P against the integral's range. A limit below 0 also marks
   // the matching limit rate as above Fmax.
 
@@ -332,16 +302,16 @@ module cnm_rate_lane
   logic [RATE_BITS-1:0]           rate_above_bounded;
   logic [RATE_BITS-1:0]           rate_below_bounded;
 
-  assign limit_high = LIMIT_BITS'(kp_term_s7) + LIMIT_BITS'(INTEG_MAX);
-  assign limit_low  = LIMIT_BITS'(kp_term_s7) + LIMIT_BITS'(INTEG_MIN);
-  assign rate_above = fmax_wide - INTEG_MAX - WIDE_BITS'(kp_term_s7);
-  assign rate_below = fmax_wide - INTEG_MIN - WIDE_BITS'(kp_term_s7);
+  assign limit_high = LIMIT_BITS'(kp_term_s6) + LIMIT_BITS'(INTEG_MAX);
+  assign limit_low  = LIMIT_BITS'(kp_term_s6) + LIMIT_BITS'(INTEG_MIN);
+  assign rate_above = fmax_wide - INTEG_MAX - WIDE_BITS'(kp_term_s6);
+  assign rate_below = fmax_wide - INTEG_MIN - WIDE_BITS'(kp_term_s6);
 
   always_comb begin
     if (rate_above[WIDE_BITS-1]) begin
       rate_above_bounded = '0;
     end else if (limit_high[LIMIT_BITS-1]) begin
-      rate_above_bounded = fmax_s7;
+      rate_above_bounded = fmax_s6;
     end else begin
       rate_above_bounded = rate_above[RATE_BITS-1:0];
     end
@@ -349,40 +319,40 @@ module cnm_rate_lane
     if (rate_below[WIDE_BITS-1]) begin
       rate_below_bounded = '0;
     end else if (limit_low[LIMIT_BITS-1]) begin
-      rate_below_bounded = fmax_s7;
+      rate_below_bounded = fmax_s6;
     end else begin
       rate_below_bounded = rate_below[RATE_BITS-1:0];
     end
   end
 
-  logic [RATE_BITS-1:0]           bounded_s8;
-  logic signed [TERM_BITS-1:0]    kp_term_s8;
-  logic signed [LIMIT_BITS-1:0]   limit_high_s8;
-  logic signed [LIMIT_BITS-1:0]   limit_low_s8;
-  logic [RATE_BITS-1:0]           rate_above_s8;
-  logic [RATE_BITS-1:0]           rate_below_s8;
-  logic [RATE_BITS-1:0]           fmax_s8;
-  logic [DEPTH_BITS-1:0]          depth_s8;
-  logic [ARR_SUM_BITS-1:0]        arrival_s8;
-  logic                           xoff_s8;
-  logic                           event_s8;
+  logic [RATE_BITS-1:0]           bounded_s7;
+  logic signed [TERM_BITS-1:0]    kp_term_s7;
+  logic signed [LIMIT_BITS-1:0]   limit_high_s7;
+  logic signed [LIMIT_BITS-1:0]   limit_low_s7;
+  logic [RATE_BITS-1:0]           rate_above_s7;
+  logic [RATE_BITS-1:0]           rate_below_s7;
+  logic [RATE_BITS-1:0]           fmax_s7;
+  logic [DEPTH_BITS-1:0]          depth_s7;
+  logic [ARR_SUM_BITS-1:0]        arrival_s7;
+  logic                           xoff_s7;
+  logic                           event_s7;
 
   always_ff @(posedge clk) begin
-    bounded_s8    <= bounded;
-    kp_term_s8    <= kp_term_s7;
-    limit_high_s8 <= limit_high;
-    limit_low_s8  <= limit_low;
-    rate_above_s8 <= rate_above_bounded;
-    rate_below_s8 <= rate_below_bounded;
-    fmax_s8       <= fmax_s7;
-    depth_s8      <= depth_s7;
-    arrival_s8    <= arrival_s7;
-    xoff_s8       <= xoff_s7;
-    event_s8      <= event_s7;
+    bounded_s7    <= bounded;
+    kp_term_s7    <= kp_term_s6;
+    limit_high_s7 <= limit_high;
+    limit_low_s7  <= limit_low;
+    rate_above_s7 <= rate_above_bounded;
+    rate_below_s7 <= rate_below_bounded;
+    fmax_s7       <= fmax_s6;
+    depth_s7      <= depth_s6;
+    arrival_s7    <= arrival_s6;
+    xoff_s7       <= xoff_s6;
+    event_s7      <= event_s6;
   end
 
   // --------------------------------------------------------------------------
-  // Stage 9: new integral and fair rate
+  // Stage 8: new integral and fair rate
   // --------------------------------------------------------------------------
 
   // Within the integral's range F' is Fmax less the bounded sum. The range
@@ -395,72 +365,72 @@ module cnm_rate_lane
   logic signed [INTEG_BITS-1:0]   integral_next;
   logic [RATE_BITS-1:0]           rate_next;
 
-  assign bounded_limit = LIMIT_BITS'($signed({1'b0, bounded_s8}));
-  assign integral_raw  = WIDE_BITS'($signed({1'b0, bounded_s8})) - WIDE_BITS'(kp_term_s8);
-  assign integral_high = bounded_limit > limit_high_s8;
-  assign integral_low  = bounded_limit < limit_low_s8;
+  assign bounded_limit = LIMIT_BITS'($signed({1'b0, bounded_s7}));
+  assign integral_raw  = WIDE_BITS'($signed({1'b0, bounded_s7})) - WIDE_BITS'(kp_term_s7);
+  assign integral_high = bounded_limit > limit_high_s7;
+  assign integral_low  = bounded_limit < limit_low_s7;
 
   always_comb begin
     if (integral_high) begin
       integral_next = INTEG_MAX[INTEG_BITS-1:0];
-      rate_next     = rate_above_s8;
+      rate_next     = rate_above_s7;
     end else if (integral_low) begin
       integral_next = INTEG_MIN[INTEG_BITS-1:0];
-      rate_next     = rate_below_s8;
+      rate_next     = rate_below_s7;
     end else begin
       integral_next = integral_raw[INTEG_BITS-1:0];
-      rate_next     = fmax_s8 - bounded_s8;
+      rate_next     = fmax_s7 - bounded_s7;
     end
   end
 
-  logic signed [INTEG_BITS-1:0]   integral_s9;
-  logic [RATE_BITS-1:0]           rate_s9;
-  logic [DEPTH_BITS-1:0]          depth_s9;
-  logic [ARR_SUM_BITS-1:0]        arrival_s9;
-  logic                           xoff_s9;
-  logic                           event_s9;
+  logic signed [INTEG_BITS-1:0]   integral_s8;
+  logic [RATE_BITS-1:0]           rate_s8;
+  logic [DEPTH_BITS-1:0]          depth_s8;
+  logic [ARR_SUM_BITS-1:0]        arrival_s8;
+  logic                           xoff_s8;
+  logic                           event_s8;
 
   always_ff @(posedge clk) begin
-    integral_s9 <= integral_next;
-    rate_s9     <= rate_next;
-    depth_s9    <= depth_s8;
-    arrival_s9  <= arrival_s8;
-    xoff_s9     <= xoff_s8;
-    event_s9    <= event_s8;
+    integral_s8 <= integral_next;
+    rate_s8     <= rate_next;
+    depth_s8    <= depth_s7;
+    arrival_s8  <= arrival_s7;
+    xoff_s8     <= xoff_s7;
+    event_s8    <= event_s7;
   end
 
   assign state_we    = valid_s[WRITE_STAGE];
-  assign state_wdata = {xoff_s9, integral_s9, depth_s9, rate_s9};
+  assign state_wdata = {xoff_s8, integral_s8, depth_s8, rate_s8};
 
   // --------------------------------------------------------------------------
-  // Stage 10: numerator of the probability
+  // Stage 9: numerator of the probability
   // --------------------------------------------------------------------------
 
   // With F' at 0 the numerator equals the divisor, and the divider then
   // returns 255, the largest probability. With A at or below F' the quotient
   // is discarded, which also covers A = 0.
 
-  logic [ARR_SUM_BITS-1:0]        numerator_s10;
-  logic [ARR_SUM_BITS-1:0]        divisor_s10;
-  logic                           marked_s10;
-  logic                           xoff_s10;
-  logic                           event_s10;
+  logic [ARR_SUM_BITS-1:0]        numerator_s9;
+  logic [ARR_SUM_BITS-1:0]        divisor_s9;
+  logic                           marked_s9;
+  logic                           xoff_s9;
+  logic                           event_s9;
 
   always_ff @(posedge clk) begin
-    if (arrival_s9 > ARR_SUM_BITS'(rate_s9)) begin
-      numerator_s10 <= arrival_s9 - ARR_SUM_BITS'(rate_s9);
-      marked_s10    <= 1'b1;
+    if (arrival_s8 > ARR_SUM_BITS'(rate_s8)) begin
+      numerator_s9 <= arrival_s8 - ARR_SUM_BITS'(rate_s8);
+      marked_s9    <= 1'b1;
     end else begin
-      numerator_s10 <= '0;
-      marked_s10    <= 1'b0;
+      numerator_s9 <= '0;
+      marked_s9    <= 1'b0;
     end
-    divisor_s10 <= arrival_s9;
-    xoff_s10    <= xoff_s9;
-    event_s10   <= event_s9;
+    divisor_s9 <= arrival_s8;
+    xoff_s9    <= xoff_s8;
+    event_s9   <= event_s8;
   end
 
   // --------------------------------------------------------------------------
-  // Divider, from stage 11
+  // Divider, from stage 10
   // --------------------------------------------------------------------------
 
   logic [PROB_BITS-1:0]           quotient;
@@ -472,13 +442,13 @@ module cnm_rate_lane
     .STEP     (DIVIDE_STEP)
   ) u_divider (
     .clk       (clk),
-    .numerator (numerator_s10),
-    .divisor   (divisor_s10),
+    .numerator (numerator_s9),
+    .divisor   (divisor_s9),
     .quotient  (quotient)
   );
 
   always_ff @(posedge clk) begin
-    divide_flags[0] <= {marked_s10, xoff_s10, event_s10};
+    divide_flags[0] <= {marked_s9, xoff_s9, event_s9};
     for (int k = 1; k < DIVIDE_STAGES; k++) begin
       divide_flags[k] <= divide_flags[k-1];
     end

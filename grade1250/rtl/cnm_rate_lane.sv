@@ -30,7 +30,7 @@ module cnm_rate_lane
   input  logic [CLASSES*DEPTH_BITS-1:0] cfg_xon,
   input  logic [CLASSES*RATE_BITS-1:0]  cfg_fmax,
 
-  // State write-back, registered at stage 8
+  // State write-back, registered at stage 7
   output logic                          state_we,
   output logic [WORD_BITS-1:0]          state_wdata,
 
@@ -47,8 +47,6 @@ module cnm_rate_lane
   localparam int NET_BITS      = ARR_SUM_BITS + 1;
   localparam int SUM_BITS      = DEPTH_BITS + 2;
   localparam int ERROR_BITS    = DEPTH_BITS + 1;
-  localparam int NIBBLE_BITS   = GAIN_BITS / 2;
-  localparam int PARTIAL_BITS  = ERROR_BITS + NIBBLE_BITS;
   localparam int PRODUCT_BITS  = ERROR_BITS + GAIN_BITS;
   localparam int TERM_BITS     = PRODUCT_BITS - GAIN_SHIFT;
   localparam int LIMIT_BITS    = TERM_BITS + 1;
@@ -69,7 +67,7 @@ module cnm_rate_lane
 
   // Stage of the state word registers as built below. The package constant
   // sets the engine's write address, so the two must agree.
-  localparam int UPDATE_STAGES = 8;
+  localparam int UPDATE_STAGES = 7;
 
   localparam int WRITE_STAGE   = RATE_WRITE_STAGE;
   localparam int DIVIDE_INPUT  = RATE_WRITE_STAGE + 1;
@@ -202,13 +200,17 @@ module cnm_rate_lane
   end
 
   // --------------------------------------------------------------------------
-  // Stage 5: partial products by gain nibble
+  // Stage 5: gain terms
   // --------------------------------------------------------------------------
 
-  logic signed [PARTIAL_BITS-1:0] kp_low_s5;
-  logic signed [PARTIAL_BITS-1:0] kp_high_s5;
-  logic signed [PARTIAL_BITS-1:0] ki_low_s5;
-  logic signed [PARTIAL_BITS-1:0] ki_high_s5;
+  logic signed [PRODUCT_BITS-1:0] kp_product;
+  logic signed [PRODUCT_BITS-1:0] ki_product;
+
+  assign kp_product = error_s4 * $signed({1'b0, kp_s4});
+  assign ki_product = error_s4 * $signed({1'b0, ki_s4});
+
+  logic signed [TERM_BITS-1:0]    kp_term_s5;
+  logic signed [TERM_BITS-1:0]    ki_term_s5;
   logic [RATE_BITS-1:0]           fmax_s5;
   logic [DEPTH_BITS-1:0]          depth_s5;
   logic signed [INTEG_BITS-1:0]   integral_s5;
@@ -216,11 +218,11 @@ module cnm_rate_lane
   logic                           xoff_s5;
   logic                           event_s5;
 
+  // Dropping the low bits of the two's complement product rounds toward
+  // minus infinity.
   always_ff @(posedge clk) begin
-    kp_low_s5   <= error_s4 * $signed({1'b0, kp_s4[NIBBLE_BITS-1:0]});
-    kp_high_s5  <= error_s4 * $signed({1'b0, kp_s4[GAIN_BITS-1:NIBBLE_BITS]});
-    ki_low_s5   <= error_s4 * $signed({1'b0, ki_s4[NIBBLE_BITS-1:0]});
-    ki_high_s5  <= error_s4 * $signed({1'b0, ki_s4[GAIN_BITS-1:NIBBLE_BITS]});
+    kp_term_s5  <= kp_product[PRODUCT_BITS-1:GAIN_SHIFT];
+    ki_term_s5  <= ki_product[PRODUCT_BITS-1:GAIN_SHIFT];
     fmax_s5     <= fmax_s4;
     depth_s5    <= depth_s4;
     integral_s5 <= integral_s4;
@@ -230,68 +232,36 @@ module cnm_rate_lane
   end
 
   // --------------------------------------------------------------------------
-  // Stage 6: gain terms
-  // --------------------------------------------------------------------------
-
-  logic signed [PRODUCT_BITS-1:0] kp_product;
-  logic signed [PRODUCT_BITS-1:0] ki_product;
-
-  assign kp_product = (PRODUCT_BITS'(kp_high_s5) << NIBBLE_BITS) + PRODUCT_BITS'(kp_low_s5);
-  assign ki_product = (PRODUCT_BITS'(ki_high_s5) << NIBBLE_BITS) + PRODUCT_BITS'(ki_low_s5);
-
-  logic signed [TERM_BITS-1:0]    kp_term_s6;
-  logic signed [TERM_BITS-1:0]    ki_term_s6;
-  logic [RATE_BITS-1:0]           fmax_s6;
-  logic [DEPTH_BITS-1:0]          depth_s6;
-  logic signed [INTEG_BITS-1:0]   integral_s6;
-  logic [ARR_SUM_BITS-1:0]        arrival_s6;
-  logic                           xoff_s6;
-  logic                           event_s6;
-
-  // Dropping the low bits of the two's complement product rounds toward
-  // minus infinity.
-  always_ff @(posedge clk) begin
-    kp_term_s6  <= kp_product[PRODUCT_BITS-1:GAIN_SHIFT];
-    ki_term_s6  <= ki_product[PRODUCT_BITS-1:GAIN_SHIFT];
-    fmax_s6     <= fmax_s5;
-    depth_s6    <= depth_s5;
-    integral_s6 <= integral_s5;
-    arrival_s6  <= arrival_s5;
-    xoff_s6     <= xoff_s5;
-    event_s6    <= event_s5;
-  end
-
-  // --------------------------------------------------------------------------
-  // Stage 7: integral bounds and limit rates
+  // Stage 6: integral bounds and limit rates
   // --------------------------------------------------------------------------
 
   // clamp(J + I, -P, Fmax - P) equals clamp(J + I + P, 0, Fmax) - P, so the
-  // bounded sum is kept here and P is taken off at stage 8.
+  // bounded sum is kept here and P is taken off at stage 7.
 
   logic signed [WIDE_BITS-1:0]    fmax_wide;
   logic signed [WIDE_BITS-1:0]    integral_sum;
   logic signed [WIDE_BITS-1:0]    integral_excess;
   logic [RATE_BITS-1:0]           bounded;
 
-  assign fmax_wide = WIDE_BITS'($signed({1'b0, fmax_s6}));
+  assign fmax_wide = WIDE_BITS'($signed({1'b0, fmax_s5}));
 
   // Adding ~Fmax subtracts Fmax + 1, so the excess is negative exactly when
   // the sum is at most Fmax. The operands are ordered unlike the sum's, so
   // that synthesis builds two trees and shares no partial sum between them.
-  assign integral_sum    = WIDE_BITS'(integral_s6) + WIDE_BITS'(ki_term_s6) + WIDE_BITS'(kp_term_s6);
-  assign integral_excess = WIDE_BITS'(kp_term_s6) + WIDE_BITS'(ki_term_s6) + ~fmax_wide + WIDE_BITS'(integral_s6);
+  assign integral_sum    = WIDE_BITS'(integral_s5) + WIDE_BITS'(ki_term_s5) + WIDE_BITS'(kp_term_s5);
+  assign integral_excess = WIDE_BITS'(kp_term_s5) + WIDE_BITS'(ki_term_s5) + ~fmax_wide + WIDE_BITS'(integral_s5);
 
   always_comb begin
     if (integral_sum[WIDE_BITS-1]) begin
       bounded = '0;
     end else if (!integral_excess[WIDE_BITS-1]) begin
-      bounded = fmax_s6;
+      bounded = fmax_s5;
     end else begin
       bounded = integral_sum[RATE_BITS-1:0];
     end
   end
 
-  // Stage 8 compares the bounded sum X with P + INTEG_MAX and P + INTEG_MIN,
+  // Stage 7 compares the bounded sum X with P + INTEG_MAX and P + INTEG_MIN,
   // which is X - P against the integral's range. A limit below 0 also marks
   // the matching limit rate as above Fmax.
 
@@ -302,16 +272,16 @@ module cnm_rate_lane
   logic [RATE_BITS-1:0]           rate_above_bounded;
   logic [RATE_BITS-1:0]           rate_below_bounded;
 
-  assign limit_high = LIMIT_BITS'(kp_term_s6) + LIMIT_BITS'(INTEG_MAX);
-  assign limit_low  = LIMIT_BITS'(kp_term_s6) + LIMIT_BITS'(INTEG_MIN);
-  assign rate_above = fmax_wide - INTEG_MAX - WIDE_BITS'(kp_term_s6);
-  assign rate_below = fmax_wide - INTEG_MIN - WIDE_BITS'(kp_term_s6);
+  assign limit_high = LIMIT_BITS'(kp_term_s5) + LIMIT_BITS'(INTEG_MAX);
+  assign limit_low  = LIMIT_BITS'(kp_term_s5) + LIMIT_BITS'(INTEG_MIN);
+  assign rate_above = fmax_wide - INTEG_MAX - WIDE_BITS'(kp_term_s5);
+  assign rate_below = fmax_wide - INTEG_MIN - WIDE_BITS'(kp_term_s5);
 
   always_comb begin
     if (rate_above[WIDE_BITS-1]) begin
       rate_above_bounded = '0;
     end else if (limit_high[LIMIT_BITS-1]) begin
-      rate_above_bounded = fmax_s6;
+      rate_above_bounded = fmax_s5;
     end else begin
       rate_above_bounded = rate_above[RATE_BITS-1:0];
     end
@@ -319,40 +289,40 @@ module cnm_rate_lane
     if (rate_below[WIDE_BITS-1]) begin
       rate_below_bounded = '0;
     end else if (limit_low[LIMIT_BITS-1]) begin
-      rate_below_bounded = fmax_s6;
+      rate_below_bounded = fmax_s5;
     end else begin
       rate_below_bounded = rate_below[RATE_BITS-1:0];
     end
   end
 
-  logic [RATE_BITS-1:0]           bounded_s7;
-  logic signed [TERM_BITS-1:0]    kp_term_s7;
-  logic signed [LIMIT_BITS-1:0]   limit_high_s7;
-  logic signed [LIMIT_BITS-1:0]   limit_low_s7;
-  logic [RATE_BITS-1:0]           rate_above_s7;
-  logic [RATE_BITS-1:0]           rate_below_s7;
-  logic [RATE_BITS-1:0]           fmax_s7;
-  logic [DEPTH_BITS-1:0]          depth_s7;
-  logic [ARR_SUM_BITS-1:0]        arrival_s7;
-  logic                           xoff_s7;
-  logic                           event_s7;
+  logic [RATE_BITS-1:0]           bounded_s6;
+  logic signed [TERM_BITS-1:0]    kp_term_s6;
+  logic signed [LIMIT_BITS-1:0]   limit_high_s6;
+  logic signed [LIMIT_BITS-1:0]   limit_low_s6;
+  logic [RATE_BITS-1:0]           rate_above_s6;
+  logic [RATE_BITS-1:0]           rate_below_s6;
+  logic [RATE_BITS-1:0]           fmax_s6;
+  logic [DEPTH_BITS-1:0]          depth_s6;
+  logic [ARR_SUM_BITS-1:0]        arrival_s6;
+  logic                           xoff_s6;
+  logic                           event_s6;
 
   always_ff @(posedge clk) begin
-    bounded_s7    <= bounded;
-    kp_term_s7    <= kp_term_s6;
-    limit_high_s7 <= limit_high;
-    limit_low_s7  <= limit_low;
-    rate_above_s7 <= rate_above_bounded;
-    rate_below_s7 <= rate_below_bounded;
-    fmax_s7       <= fmax_s6;
-    depth_s7      <= depth_s6;
-    arrival_s7    <= arrival_s6;
-    xoff_s7       <= xoff_s6;
-    event_s7      <= event_s6;
+    bounded_s6    <= bounded;
+    kp_term_s6    <= kp_term_s5;
+    limit_high_s6 <= limit_high;
+    limit_low_s6  <= limit_low;
+    rate_above_s6 <= rate_above_bounded;
+    rate_below_s6 <= rate_below_bounded;
+    fmax_s6       <= fmax_s5;
+    depth_s6      <= depth_s5;
+    arrival_s6    <= arrival_s5;
+    xoff_s6       <= xoff_s5;
+    event_s6      <= event_s5;
   end
 
   // --------------------------------------------------------------------------
-  // Stage 8: new integral and fair rate
+  // Stage 7: new integral and fair rate
   // --------------------------------------------------------------------------
 
   // Within the integral's range F' is Fmax less the bounded sum. The range
@@ -365,72 +335,72 @@ module cnm_rate_lane
   logic signed [INTEG_BITS-1:0]   integral_next;
   logic [RATE_BITS-1:0]           rate_next;
 
-  assign bounded_limit = LIMIT_BITS'($signed({1'b0, bounded_s7}));
-  assign integral_raw  = WIDE_BITS'($signed({1'b0, bounded_s7})) - WIDE_BITS'(kp_term_s7);
-  assign integral_high = bounded_limit > limit_high_s7;
-  assign integral_low  = bounded_limit < limit_low_s7;
+  assign bounded_limit = LIMIT_BITS'($signed({1'b0, bounded_s6}));
+  assign integral_raw  = WIDE_BITS'($signed({1'b0, bounded_s6})) - WIDE_BITS'(kp_term_s6);
+  assign integral_high = bounded_limit > limit_high_s6;
+  assign integral_low  = bounded_limit < limit_low_s6;
 
   always_comb begin
     if (integral_high) begin
       integral_next = INTEG_MAX[INTEG_BITS-1:0];
-      rate_next     = rate_above_s7;
+      rate_next     = rate_above_s6;
     end else if (integral_low) begin
       integral_next = INTEG_MIN[INTEG_BITS-1:0];
-      rate_next     = rate_below_s7;
+      rate_next     = rate_below_s6;
     end else begin
       integral_next = integral_raw[INTEG_BITS-1:0];
-      rate_next     = fmax_s7 - bounded_s7;
+      rate_next     = fmax_s6 - bounded_s6;
     end
   end
 
-  logic signed [INTEG_BITS-1:0]   integral_s8;
-  logic [RATE_BITS-1:0]           rate_s8;
-  logic [DEPTH_BITS-1:0]          depth_s8;
-  logic [ARR_SUM_BITS-1:0]        arrival_s8;
-  logic                           xoff_s8;
-  logic                           event_s8;
+  logic signed [INTEG_BITS-1:0]   integral_s7;
+  logic [RATE_BITS-1:0]           rate_s7;
+  logic [DEPTH_BITS-1:0]          depth_s7;
+  logic [ARR_SUM_BITS-1:0]        arrival_s7;
+  logic                           xoff_s7;
+  logic                           event_s7;
 
   always_ff @(posedge clk) begin
-    integral_s8 <= integral_next;
-    rate_s8     <= rate_next;
-    depth_s8    <= depth_s7;
-    arrival_s8  <= arrival_s7;
-    xoff_s8     <= xoff_s7;
-    event_s8    <= event_s7;
+    integral_s7 <= integral_next;
+    rate_s7     <= rate_next;
+    depth_s7    <= depth_s6;
+    arrival_s7  <= arrival_s6;
+    xoff_s7     <= xoff_s6;
+    event_s7    <= event_s6;
   end
 
   assign state_we    = valid_s[WRITE_STAGE];
-  assign state_wdata = {xoff_s8, integral_s8, depth_s8, rate_s8};
+  assign state_wdata = {xoff_s7, integral_s7, depth_s7, rate_s7};
 
   // --------------------------------------------------------------------------
-  // Stage 9: numerator of the probability
+  // Stage 8: numerator of the probability
   // --------------------------------------------------------------------------
 
   // With F' at 0 the numerator equals the divisor, and the divider then
   // returns 255, the largest probability. With A at or below F' the quotient
   // is discarded, which also covers A = 0.
 
-  logic [ARR_SUM_BITS-1:0]        numerator_s9;
-  logic [ARR_SUM_BITS-1:0]        divisor_s9;
-  logic                           marked_s9;
-  logic                           xoff_s9;
-  logic                           event_s9;
+  logic [ARR_SUM_BITS-1:0]        numerator_s8;
+  logic [ARR_SUM_BITS-1:0]        divisor_s8;
+  logic                           marked_s8;
+  logic                           xoff_s8;
+  logic                           event_s8;
 
   always_ff @(posedge clk) begin
-    if (arrival_s8 > ARR_SUM_BITS'(rate_s8)) begin
-      numerator_s9 <= arrival_s8 - ARR_SUM_BITS'(rate_s8);
-      marked_s9    <= 1'b1;
+    if (arrival_s7 > ARR_SUM_BITS'(rate_s7)) begin
+      numerator_s8 <= arrival_s7 - ARR_SUM_BITS'(rate_s7);
+      marked_s8    <= 1'b1;
     end else begin
-      numerator_s9 <= '0;
-      marked_s9    <= 1'b0;
+      numerator_s8 <= '0;
+      marked_s8    <= 1'b0;
     end
-    divisor_s9 <= arrival_s8;
-    xoff_s9    <= xoff_s8;
-    event_s9   <= event_s8;
+    divisor_s8 <= arrival_s7;
+    xoff_s8    <= xoff_s7;
+    event_s8   <= event_s7;
   end
 
   // --------------------------------------------------------------------------
-  // Divider, from stage 10
+  // Divider, from stage 9
   // --------------------------------------------------------------------------
 
   logic [PROB_BITS-1:0]           quotient;
@@ -442,13 +412,13 @@ module cnm_rate_lane
     .STEP     (DIVIDE_STEP)
   ) u_divider (
     .clk       (clk),
-    .numerator (numerator_s9),
-    .divisor   (divisor_s9),
+    .numerator (numerator_s8),
+    .divisor   (divisor_s8),
     .quotient  (quotient)
   );
 
   always_ff @(posedge clk) begin
-    divide_flags[0] <= {marked_s9, xoff_s9, event_s9};
+    divide_flags[0] <= {marked_s8, xoff_s8, event_s8};
     for (int k = 1; k < DIVIDE_STAGES; k++) begin
       divide_flags[k] <= divide_flags[k-1];
     end

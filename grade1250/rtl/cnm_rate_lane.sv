@@ -49,7 +49,6 @@ module cnm_rate_lane
   localparam int ERROR_BITS    = DEPTH_BITS + 1;
   localparam int PRODUCT_BITS  = ERROR_BITS + GAIN_BITS;
   localparam int TERM_BITS     = PRODUCT_BITS - GAIN_SHIFT;
-  localparam int LIMIT_BITS    = TERM_BITS + 1;
   localparam int WIDE_BITS     = TERM_BITS + 2;
 
   localparam int RATE_LSB      = 0;
@@ -232,75 +231,29 @@ module cnm_rate_lane
   end
 
   // --------------------------------------------------------------------------
-  // Stage 6: integral bounds and limit rates
+  // Stage 6: integral bounds
   // --------------------------------------------------------------------------
 
   // clamp(J + I, -P, Fmax - P) equals clamp(J + I + P, 0, Fmax) - P, so the
   // bounded sum is kept here and P is taken off at stage 7.
 
-  logic signed [WIDE_BITS-1:0]    fmax_wide;
   logic signed [WIDE_BITS-1:0]    integral_sum;
-  logic signed [WIDE_BITS-1:0]    integral_excess;
   logic [RATE_BITS-1:0]           bounded;
 
-  assign fmax_wide = WIDE_BITS'($signed({1'b0, fmax_s5}));
-
-  // Adding ~Fmax subtracts Fmax + 1, so the excess is negative exactly when
-  // the sum is at most Fmax. The operands are ordered unlike the sum's, so
-  // that synthesis builds two trees and shares no partial sum between them.
-  assign integral_sum    = WIDE_BITS'(integral_s5) + WIDE_BITS'(ki_term_s5) + WIDE_BITS'(kp_term_s5);
-  assign integral_excess = WIDE_BITS'(kp_term_s5) + WIDE_BITS'(ki_term_s5) + ~fmax_wide + WIDE_BITS'(integral_s5);
+  assign integral_sum = WIDE_BITS'(integral_s5) + WIDE_BITS'(ki_term_s5) + WIDE_BITS'(kp_term_s5);
 
   always_comb begin
-    if (integral_sum[WIDE_BITS-1]) begin
+    if (integral_sum < 0) begin
       bounded = '0;
-    end else if (!integral_excess[WIDE_BITS-1]) begin
+    end else if (integral_sum > WIDE_BITS'($signed({1'b0, fmax_s5}))) begin
       bounded = fmax_s5;
     end else begin
       bounded = integral_sum[RATE_BITS-1:0];
     end
   end
 
-  // Stage 7 compares the bounded sum X with P + INTEG_MAX and P + INTEG_MIN,
-  // which is X - P against the integral's range. A limit below 0 also marks
-  // the matching limit rate as above Fmax.
-
-  logic signed [LIMIT_BITS-1:0]   limit_high;
-  logic signed [LIMIT_BITS-1:0]   limit_low;
-  logic signed [WIDE_BITS-1:0]    rate_above;
-  logic signed [WIDE_BITS-1:0]    rate_below;
-  logic [RATE_BITS-1:0]           rate_above_bounded;
-  logic [RATE_BITS-1:0]           rate_below_bounded;
-
-  assign limit_high = LIMIT_BITS'(kp_term_s5) + LIMIT_BITS'(INTEG_MAX);
-  assign limit_low  = LIMIT_BITS'(kp_term_s5) + LIMIT_BITS'(INTEG_MIN);
-  assign rate_above = fmax_wide - INTEG_MAX - WIDE_BITS'(kp_term_s5);
-  assign rate_below = fmax_wide - INTEG_MIN - WIDE_BITS'(kp_term_s5);
-
-  always_comb begin
-    if (rate_above[WIDE_BITS-1]) begin
-      rate_above_bounded = '0;
-    end else if (limit_high[LIMIT_BITS-1]) begin
-      rate_above_bounded = fmax_s5;
-    end else begin
-      rate_above_bounded = rate_above[RATE_BITS-1:0];
-    end
-
-    if (rate_below[WIDE_BITS-1]) begin
-      rate_below_bounded = '0;
-    end else if (limit_low[LIMIT_BITS-1]) begin
-      rate_below_bounded = fmax_s5;
-    end else begin
-      rate_below_bounded = rate_below[RATE_BITS-1:0];
-    end
-  end
-
   logic [RATE_BITS-1:0]           bounded_s6;
   logic signed [TERM_BITS-1:0]    kp_term_s6;
-  logic signed [LIMIT_BITS-1:0]   limit_high_s6;
-  logic signed [LIMIT_BITS-1:0]   limit_low_s6;
-  logic [RATE_BITS-1:0]           rate_above_s6;
-  logic [RATE_BITS-1:0]           rate_below_s6;
   logic [RATE_BITS-1:0]           fmax_s6;
   logic [DEPTH_BITS-1:0]          depth_s6;
   logic [ARR_SUM_BITS-1:0]        arrival_s6;
@@ -308,45 +261,57 @@ module cnm_rate_lane
   logic                           event_s6;
 
   always_ff @(posedge clk) begin
-    bounded_s6    <= bounded;
-    kp_term_s6    <= kp_term_s5;
-    limit_high_s6 <= limit_high;
-    limit_low_s6  <= limit_low;
-    rate_above_s6 <= rate_above_bounded;
-    rate_below_s6 <= rate_below_bounded;
-    fmax_s6       <= fmax_s5;
-    depth_s6      <= depth_s5;
-    arrival_s6    <= arrival_s5;
-    xoff_s6       <= xoff_s5;
-    event_s6      <= event_s5;
+    bounded_s6 <= bounded;
+    kp_term_s6 <= kp_term_s5;
+    fmax_s6    <= fmax_s5;
+    depth_s6   <= depth_s5;
+    arrival_s6 <= arrival_s5;
+    xoff_s6    <= xoff_s5;
+    event_s6   <= event_s5;
   end
 
   // --------------------------------------------------------------------------
   // Stage 7: new integral and fair rate
   // --------------------------------------------------------------------------
 
-  // Within the integral's range F' is Fmax less the bounded sum. The range
-  // tests, the new integral and that difference are formed side by side.
+  // Within the integral's range F' is Fmax less the bounded sum. At either
+  // limit F' is formed from the limit itself, in parallel with the range test.
 
-  logic signed [LIMIT_BITS-1:0]   bounded_limit;
   logic signed [WIDE_BITS-1:0]    integral_raw;
-  logic                           integral_high;
-  logic                           integral_low;
+  logic signed [WIDE_BITS-1:0]    rate_above;
+  logic signed [WIDE_BITS-1:0]    rate_below;
   logic signed [INTEG_BITS-1:0]   integral_next;
   logic [RATE_BITS-1:0]           rate_next;
+  logic [RATE_BITS-1:0]           rate_above_bounded;
+  logic [RATE_BITS-1:0]           rate_below_bounded;
 
-  assign bounded_limit = LIMIT_BITS'($signed({1'b0, bounded_s6}));
-  assign integral_raw  = WIDE_BITS'($signed({1'b0, bounded_s6})) - WIDE_BITS'(kp_term_s6);
-  assign integral_high = bounded_limit > limit_high_s6;
-  assign integral_low  = bounded_limit < limit_low_s6;
+  assign integral_raw = WIDE_BITS'($signed({1'b0, bounded_s6})) - WIDE_BITS'(kp_term_s6);
+  assign rate_above   = WIDE_BITS'($signed({1'b0, fmax_s6})) - WIDE_BITS'(kp_term_s6) - INTEG_MAX;
+  assign rate_below   = WIDE_BITS'($signed({1'b0, fmax_s6})) - WIDE_BITS'(kp_term_s6) - INTEG_MIN;
 
   always_comb begin
-    if (integral_high) begin
+    if (rate_above < 0) begin
+      rate_above_bounded = '0;
+    end else if (rate_above > WIDE_BITS'($signed({1'b0, fmax_s6}))) begin
+      rate_above_bounded = fmax_s6;
+    end else begin
+      rate_above_bounded = rate_above[RATE_BITS-1:0];
+    end
+
+    if (rate_below < 0) begin
+      rate_below_bounded = '0;
+    end else if (rate_below > WIDE_BITS'($signed({1'b0, fmax_s6}))) begin
+      rate_below_bounded = fmax_s6;
+    end else begin
+      rate_below_bounded = rate_below[RATE_BITS-1:0];
+    end
+
+    if (integral_raw > INTEG_MAX) begin
       integral_next = INTEG_MAX[INTEG_BITS-1:0];
-      rate_next     = rate_above_s6;
-    end else if (integral_low) begin
+      rate_next     = rate_above_bounded;
+    end else if (integral_raw < INTEG_MIN) begin
       integral_next = INTEG_MIN[INTEG_BITS-1:0];
-      rate_next     = rate_below_s6;
+      rate_next     = rate_below_bounded;
     end else begin
       integral_next = integral_raw[INTEG_BITS-1:0];
       rate_next     = fmax_s6 - bounded_s6;

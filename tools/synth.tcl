@@ -48,10 +48,17 @@ read_sdc -read_dir $::env(SDC_HELPER_DIR) $::env(SDC)
 # Synthesis
 # ----------------------------------------------------------------------------
 
+# The grade's synthesis runs at high effort (tools.mk), which keeps the
+# smaller of two builds; the other configurations keep the default.
+set effort {}
+if {[info exists ::env(SYNTH_EFFORT)] && $::env(SYNTH_EFFORT) ne ""} {
+    set effort [list -effort $::env(SYNTH_EFFORT)]
+}
+
 if {$unit_count} {
-    synthesize
+    synthesize {*}$effort
 } else {
-    synthesize -stages $out_dir/stages
+    synthesize -stages $out_dir/stages {*}$effort
     write_netlist $out_dir/$::env(TOP).v
 }
 

@@ -20,11 +20,18 @@ TOOL_VERSIONS = $(SYNTH_TOOL) --version && $(PNR_TOOL) --version && $(SIM_TOOL) 
 # Synthesis
 # ----------------------------------------------------------------------------
 
+# Effort of synthesis: empty for the tool's default. The grade takes high
+# effort, which built 91 um2 (1.4%) less cell area at 800 ps than the default
+# on the same RTL (plan 12.5, run 33), in about five times the time.
+SYNTH_EFFORT       ?=
+GRADE_SYNTH_EFFORT := high
+
 # $(call synthesize,OUTPUT_DIR,LOG[,UNITS])
 # With UNITS, the run keeps those modules in place and writes only the
 # count of cells by unit.
 synthesize = SYNTH_DIR='$(1)' \
 	SYNTH_UNITS='$(3)' \
+	SYNTH_EFFORT='$(SYNTH_EFFORT)' \
 	SYNTH_CELL_LIBS='$(CELL_LIBS_SLOW)' \
 	SYNTH_MACRO_LIBS='$(MACRO_LIBS_SLOW)' \
 	SYNTH_LEFS='$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)' \

@@ -92,7 +92,8 @@ $(SYNTH_DIR)/inputs.stamp: $(REGFILE_LIBS) FORCE
 	@$(call require,RTL_FILES,synth: $(DESIGN) lists no RTL files)
 	@test $(words $(CELL_LIBS_SLOW)) -eq 15 || { echo 'synth: the kit has not the 15 slow Liberty files under $(KIT_LIB)'; exit 1; }
 	@scripts/stamp.sh $@ $(DESIGN) $(RTL_FILES) $(CELL_LIBS_SLOW) $(MACRO_LIBS_SLOW) \
-		$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(FUNC_SDC) tools/synth.tcl tools/tools.mk -- '$(DONT_USE)' '$(UNITS)'
+		$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(FUNC_SDC) tools/synth.tcl tools/tools.mk -- '$(DONT_USE)' '$(UNITS)' \
+		$(if $(SYNTH_EFFORT),'$(SYNTH_EFFORT)')
 
 $(NETLIST): $(SYNTH_DIR)/inputs.stamp
 	@echo "synth: $(SYNTH_DIR)"
@@ -1344,13 +1345,13 @@ GRADE_THREADS  := 4
 # The grade is a drop-in, so its pins are copied from release 1.0's layout.
 GRADE_PIN_SOURCE := $(PNR_DIR)/3_pins.def
 
-# Start utilization of the grade from its first synthesis on the fixed
-# outline (plan 12.3)
-GRADE_UTILIZATION := 53.7
+# Start utilization of the grade in the slot, held to the specification's
+# 50% within one point as release 1.0 (plan 12.5)
+GRADE_UTILIZATION := 50.0
 
 GRADE_SIGNOFF = $(SIGNOFF) run $(GRADE_CONFIG) -D build=$(GRADE_BUILD) -j $(GRADE_THREADS)
 
-GRADE_MAKE = $(MAKE) --no-print-directory BUILD=$(GRADE_BUILD) THREADS=$(GRADE_THREADS) \
+GRADE_MAKE = $(MAKE) --no-print-directory BUILD=$(GRADE_BUILD) THREADS=$(GRADE_THREADS) SYNTH_EFFORT=$(GRADE_SYNTH_EFFORT) \
 	DESIGN=$(GRADE_DESIGN) FUNC_SDC=$(GRADE_SRC)/constraints/func.sdc SHIFT_SDC=$(GRADE_SRC)/constraints/shift.sdc \
 	SIGNOFF_CONFIG=$(GRADE_CONFIG) MODEL_MODES='func shift' UTILIZATION_TARGET=$(GRADE_UTILIZATION) \
 	EQUIV_DROP_PORTS= EQUIV_REFERENCE=equivalence_reference_all_ports LEVEL_PROOFS='equiv equiv_final' \

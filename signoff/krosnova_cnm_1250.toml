@@ -62,3 +62,23 @@ files     = ["views/fakeregfile_128x64.v",
 timescale = "1ns/1ps"
 plusargs  = ["+test=rate_limits", "+test=state_address", "+test=sweep_edge", "+test=commit_edge",
              "+test=snapshot_resend"]
+
+# ----------------------------------------------------------------------------
+# Goals of release 1.4
+# ----------------------------------------------------------------------------
+
+# Release 1.4 recovers area and power of release 1.2 on the same layout
+# limits, so its power at TT on the workload may not exceed 1.2's 76.41 mW
+# and its hold at FF may not fall below 1.2's worst, +3.513 ps in shift and
+# +5.043 ps in func (release 1.2, runs 23 and 27).
+[[goal]]
+figure = "power_mw"
+max    = 76.41
+
+[[goal]]
+figure = "hold_slack_ns"
+min    = 0.003513
+
+[[goal]]
+figure = "hold_slack_func_FF_ns"
+min    = 0.005043

@@ -1416,17 +1416,20 @@ $(TRACE_BASE_DESIGN): $(TRACE_DIR)/base/sources.stamp
 	@python3 scripts/relocate_design.py $(TRACE_BASE_SRC)/design.json $(TRACE_BASE_SRC) $@
 
 # Every run of a design's bench at one period, each in its own folder with
-# its trace, log and the simulator's exit status.
+# its trace, log and the simulator's exit status. With CONFIG the bench is
+# the extra bench of that sign-off configuration.
 # The runs take seconds, so they are run each time.
-# $(call trace_runs,DESIGN,PERIOD,OUT_DIR[,MORE_RUNS])
+# $(call trace_runs,DESIGN,PERIOD,OUT_DIR[,MORE_RUNS[,CONFIG]])
 define trace_runs
 @rm -rf $(3)
 @mkdir -p $(3)
-@runs=$$(python3 scripts/trace_files.py $(1) runs) || exit 1; runs="$$runs $(4)"; \
-python3 scripts/trace_files.py $(1) files >$(3)/files.f || exit 1; \
+@bench="$(if $(5),--bench $(5))"; \
+runs=$$(python3 scripts/trace_files.py $(1) runs $$bench) || exit 1; runs="$$runs $(4)"; \
+top=$$(python3 scripts/trace_files.py $(1) top $$bench) || exit 1; \
+python3 scripts/trace_files.py $(1) files $$bench >$(3)/files.f || exit 1; \
 for run in $$runs; do \
 	mkdir -p $(3)/$$run; \
-	$(call simulate_traced,$(3)/files.f,krosnova_cnm_tb,krosnova_cnm_output_trace,+test=$$run +period_ns=$(2) +trace_file=$(3)/$$run/$$run.trace,$(3)/$$run/sim.log); \
+	$(call simulate_traced,$(3)/files.f,$$top,krosnova_cnm_output_trace,+test=$$run +period_ns=$(2) +trace_file=$(3)/$$run/$$run.trace,$(3)/$$run/sim.log); \
 	echo $$? >$(3)/$$run/status; \
 done; \
 echo "trace: $(1) at $(2) ns, runs $$runs in $(3)"
@@ -1507,6 +1510,102 @@ trace_compare_eco2: $(foreach period,$(TRACE_PERIODS),$(TRACE_DIR)/grade13_$(per
 			$(TRACE_DIR)/grade13_$$period $(TRACE_DIR)/eco2_$$period || status=1; \
 	done; \
 	exit $$status
+
+# The grade against release 1.3 under every run of both benches: the runs
+# above and those of the grade's extra bench, run on 1.3's RTL as well, must
+# trace equal at 941 ps and at 800 ps, since the grade keeps 1.3's function
+# to the cycle. The runs of the main bench are shared with trace_compare_eco2.
+TRACE_EXTRA_RUNS = $$(python3 scripts/trace_files.py $(GRADE_DESIGN) runs --bench $(GRADE_CONFIG))
+
+.PHONY: trace_compare_grade trace_compare_grade_case
+
+$(TRACE_DIR)/extra_grade_%/done: $(GRADE_DESIGN) FORCE
+	$(call trace_runs,$(GRADE_DESIGN),$*,$(@D),,$(GRADE_CONFIG))
+	@touch $@
+
+$(TRACE_DIR)/extra_eco2_%/done: $(ECO2_DESIGN) FORCE
+	$(call trace_runs,$(ECO2_DESIGN),$*,$(@D),,$(GRADE_CONFIG))
+	@touch $@
+
+trace_compare_grade: $(foreach period,$(TRACE_PERIODS),$(TRACE_DIR)/eco2_$(period)/done $(TRACE_DIR)/grade13_$(period)/done \
+		$(TRACE_DIR)/extra_eco2_$(period)/done $(TRACE_DIR)/extra_grade_$(period)/done)
+	@status=0; \
+	for period in $(TRACE_PERIODS); do \
+		echo "trace_compare_grade: the grade against release 1.3 under 1.3's bench at $$period ns"; \
+		python3 scripts/compare_traces.py --runs $(TRACE_ECO2_RUNS) --report $(TRACE_DIR)/compare_grade_$$period.rpt \
+			$(TRACE_DIR)/eco2_$$period $(TRACE_DIR)/grade13_$$period || status=1; \
+		echo "trace_compare_grade: the grade against release 1.3 under the grade's extra bench at $$period ns"; \
+		python3 scripts/compare_traces.py --runs $(TRACE_EXTRA_RUNS) --report $(TRACE_DIR)/compare_grade_extra_$$period.rpt \
+			$(TRACE_DIR)/extra_eco2_$$period $(TRACE_DIR)/extra_grade_$$period || status=1; \
+	done; \
+	exit $$status
+
+# The case reads arrival an edge early in the numerator stage of a copy of
+# the grade's rate lane (tests/cases/early_arrival_read.sed), and must fail
+# at 800 ps with a difference at an output port. Runs of the extra bench
+# that are cut, unfinished, stopped by the watchdog or missing must fail too.
+LANE_CASE_DIR    := $(TRACE_DIR)/lane_case
+LANE_CASE_DESIGN := $(LANE_CASE_DIR)/design.json
+LANE_CASE_SED    := tests/cases/early_arrival_read.sed
+LANE_CASE_REPORTS = $(LANE_CASE_DIR)/compare.rpt $(LANE_CASE_DIR)/compare_extra.rpt
+EXTRA_CUT_DIR    := $(LANE_CASE_DIR)/cut
+
+# The lane is found by its file name in the description, so the case
+# follows the grade's lane wherever the grade takes it from.
+$(LANE_CASE_DESIGN): $(TRACE_GRADE13_DESIGN) $(LANE_CASE_SED)
+	@rm -f $@
+	@mkdir -p $(@D)
+	@lane=$$(grep -o '[^"]*/cnm_rate_lane\.sv' $<); \
+	test -f "$$lane" || { echo "trace_compare_grade_case: $< names no single rate lane file"; exit 1; }; \
+	sed -f $(LANE_CASE_SED) $$lane >$(@D)/cnm_rate_lane.sv || exit 1; \
+	if cmp -s $$lane $(@D)/cnm_rate_lane.sv; then \
+		echo "trace_compare_grade_case: $(LANE_CASE_SED) changed nothing in $$lane"; exit 1; \
+	fi; \
+	echo "trace_compare_grade_case: $$lane with $(LANE_CASE_SED) in $(@D)"; \
+	sed 's|"[^"]*/cnm_rate_lane\.sv"|"$(@D)/cnm_rate_lane.sv"|' $< >$@
+
+$(LANE_CASE_DIR)/bench_%/done: $(LANE_CASE_DESIGN) FORCE
+	$(call trace_runs,$(LANE_CASE_DESIGN),$*,$(@D),ready_lag)
+	@touch $@
+
+$(LANE_CASE_DIR)/extra_%/done: $(LANE_CASE_DESIGN) FORCE
+	$(call trace_runs,$(LANE_CASE_DESIGN),$*,$(@D),,$(GRADE_CONFIG))
+	@touch $@
+
+trace_compare_grade_case: $(LANE_CASE_DIR)/bench_$(TRACE_CASE_PERIOD)/done $(LANE_CASE_DIR)/extra_$(TRACE_CASE_PERIOD)/done \
+		$(TRACE_DIR)/eco2_$(TRACE_CASE_PERIOD)/done $(TRACE_DIR)/extra_eco2_$(TRACE_CASE_PERIOD)/done
+	@status=0; \
+	python3 scripts/compare_traces.py --runs $(TRACE_ECO2_RUNS) --report $(LANE_CASE_DIR)/compare.rpt \
+		$(TRACE_DIR)/eco2_$(TRACE_CASE_PERIOD) $(LANE_CASE_DIR)/bench_$(TRACE_CASE_PERIOD) >/dev/null || status=1; \
+	python3 scripts/compare_traces.py --runs $(TRACE_EXTRA_RUNS) --report $(LANE_CASE_DIR)/compare_extra.rpt \
+		$(TRACE_DIR)/extra_eco2_$(TRACE_CASE_PERIOD) $(LANE_CASE_DIR)/extra_$(TRACE_CASE_PERIOD) >/dev/null || status=1; \
+	if [ $$status = 0 ]; then \
+		echo "trace_compare_grade_case: the comparison passed the lane that reads arrival an edge early"; exit 1; \
+	elif grep -h ' FAIL  ' $(LANE_CASE_REPORTS) | grep -v ' FAIL  \(first difference at\|edge counts\) '; then \
+		echo "trace_compare_grade_case: the runs above did not finish or could not be read"; exit 1; \
+	elif ! grep -h ' FAIL  first difference at ' $(LANE_CASE_REPORTS); then \
+		echo "trace_compare_grade_case: the comparison failed without a difference at an output port"; exit 1; \
+	fi
+	@echo "trace_compare_grade_case: the lane that reads arrival an edge early differs at $(TRACE_CASE_PERIOD) ns, as it must"
+	@rm -rf $(EXTRA_CUT_DIR)
+	@cp -r $(TRACE_DIR)/extra_eco2_$(TRACE_CASE_PERIOD) $(EXTRA_CUT_DIR)
+	@head -n -2 $(TRACE_DIR)/extra_eco2_$(TRACE_CASE_PERIOD)/rate_limits/rate_limits.trace >$(EXTRA_CUT_DIR)/rate_limits/rate_limits.trace
+	@grep -v '^BENCH ' $(TRACE_DIR)/extra_eco2_$(TRACE_CASE_PERIOD)/state_address/sim.log >$(EXTRA_CUT_DIR)/state_address/sim.log
+	@sed 's/^BENCH .*/watchdog: run sweep_edge still going\nBENCH FAIL/' $(TRACE_DIR)/extra_eco2_$(TRACE_CASE_PERIOD)/sweep_edge/sim.log \
+		>$(EXTRA_CUT_DIR)/sweep_edge/sim.log
+	@rm -r $(EXTRA_CUT_DIR)/snapshot_resend
+	@if python3 scripts/compare_traces.py --runs $(TRACE_EXTRA_RUNS) --report $(LANE_CASE_DIR)/compare_cut.rpt \
+		$(TRACE_DIR)/extra_eco2_$(TRACE_CASE_PERIOD) $(EXTRA_CUT_DIR) >/dev/null; then \
+		echo "trace_compare_grade_case: the comparison passed cut, unfinished, stopped and missing runs of the extra bench"; exit 1; \
+	elif ! grep -q '^rate_limits .*cut short' $(LANE_CASE_DIR)/compare_cut.rpt \
+		|| ! grep -q '^state_address .*did not finish' $(LANE_CASE_DIR)/compare_cut.rpt \
+		|| ! grep -q '^sweep_edge .*watchdog' $(LANE_CASE_DIR)/compare_cut.rpt \
+		|| ! grep -q '^snapshot_resend .*missing' $(LANE_CASE_DIR)/compare_cut.rpt \
+		|| ! grep -q '^commit_edge .*equal' $(LANE_CASE_DIR)/compare_cut.rpt; then \
+		echo "trace_compare_grade_case: the comparison did not name the cut, unfinished, stopped and missing runs"; \
+		cat $(LANE_CASE_DIR)/compare_cut.rpt; exit 1; \
+	fi
+	@echo "trace_compare_grade_case: cut, unfinished, stopped and missing runs of the extra bench fail, as they must"
 
 # The closed-loop run's figure at both periods: the grade's RTL at 941 ps
 # and at 800 ps, and release 1.1's at 941 ps, each with a probe of the loop's
@@ -1684,7 +1783,7 @@ ci:
 .PHONY: ci_bench grade_ci_bench grade_ci_flow ci_traces
 
 ci_traces: reset_hold_case trace_compare trace_compare_case loop_trace loop_trace_case commit_landing \
-	ready_lag_case trace_compare_eco2
+	ready_lag_case trace_compare_eco2 trace_compare_grade trace_compare_grade_case
 
 ci_bench:
 	$(SIGNOFF_RUN) --only lock,design,bench --out $(BUILD)/signoff/ci_bench

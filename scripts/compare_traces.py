@@ -8,8 +8,9 @@
 # simulator's log and its exit status. Two traces are equal when every
 # output port holds the same value at every rising edge of its clock, and the
 # clocks have the same count of edges. A run that is missing, did not
-# finish (exit status, no bench verdict, or a trace without its last lines),
-# or a line that can't be read fails the comparison, as does a difference.
+# finish (exit status, no bench verdict, a stop by the bench's watchdog, or a
+# trace without its last lines), or a line that can't be read fails the
+# comparison, as does a difference.
 
 import argparse
 import os
@@ -26,6 +27,7 @@ GROUPS = {
 CHANGE = re.compile(r"^(clk|pclk|sens_clk) (\d+) (\d+) ([0-9a-fxz_]+)$")
 EDGES = re.compile(r"^edges clk (\d+) pclk (\d+) sens_clk (\d+)$")
 VERDICT = re.compile(r"^BENCH (PASS|FAIL)$")
+WATCHDOG = re.compile(r"^watchdog: ")
 
 
 class Unreadable(Exception):
@@ -44,9 +46,13 @@ def read_run(folder, run):
     status = open(status_file).read().strip()
     if status != "0":
         raise Unreadable(f"the simulator ended with status {status or 'unknown'} ({log_file})")
-    verdicts = [m.group(1) for m in (VERDICT.match(line.strip()) for line in open(log_file)) if m]
+    log = [line.strip() for line in open(log_file)]
+    verdicts = [m.group(1) for m in map(VERDICT.match, log) if m]
     if len(verdicts) != 1:
         raise Unreadable(f"{log_file} holds {len(verdicts)} bench verdict lines, not one: the run did not finish")
+    # The watchdog also prints a verdict, so its stop is checked apart.
+    if any(WATCHDOG.match(line) for line in log):
+        raise Unreadable(f"the bench's watchdog stopped the run ({log_file}): the run did not finish")
     changes = {clock: [] for clock in GROUPS}
     edges = None
     ended = False

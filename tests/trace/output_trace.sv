@@ -4,9 +4,10 @@
 // the port's own clock
 // ============================================================================
 //
-// A second top beside the locked testbench, which it leaves unchanged. Each
-// line is written where a clock's group of outputs differs from the value at
-// the group's previous edge:
+// A second top beside the locked testbench, which it leaves unchanged. It
+// reads the instance dut of the bench top that the define BENCH_TOP names
+// (krosnova_cnm_tb by default). Each line is written where a clock's group of
+// outputs differs from the value at the group's previous edge:
 //
 //   <clock> <edge> <time in ps> <value in hex>
 //
@@ -27,7 +28,11 @@ module krosnova_cnm_output_trace;
   string  pclk_last;
   string  sens_last;
 
-  `define TB krosnova_cnm_tb.dut
+`ifndef BENCH_TOP
+  `define BENCH_TOP krosnova_cnm_tb
+`endif
+
+  `define TB `BENCH_TOP.dut
 
   function automatic string clk_group();
     return $sformatf("%h_%h_%h_%h_%h_%h_%h", `TB.mark_valid, `TB.mark_ce, `TB.pfc_valid,

@@ -54,16 +54,16 @@ krosnova_cnm_1250,bench_loop_settle_sweeps,37
 krosnova_cnm_1250,bench_mark_latency_cycles,4
 krosnova_cnm_1250,bench_mark_latency_spread_cycles,0
 krosnova_cnm_1250,bench_records_per_cycle,6
-krosnova_cnm_1250,cell_area_um2,8983.29
+krosnova_cnm_1250,cell_area_um2,8016.65
 krosnova_cnm_1250,core_area_um2,23542.6
 krosnova_cnm_1250,die_area_um2,24914.3
-krosnova_cnm_1250,excepted_endpoints,8340
+krosnova_cnm_1250,excepted_endpoints,8328
 krosnova_cnm_1250,exceptions,33
-krosnova_cnm_1250,hold_slack_ns,0.003513
+krosnova_cnm_1250,hold_slack_ns,0.011142
 krosnova_cnm_1250,max_delays_ns,30.8
 krosnova_cnm_1250,period_ns,0.8
-krosnova_cnm_1250,power_mw,76.4101
-krosnova_cnm_1250,setup_slack_ns,0.028318
-krosnova_cnm_1250,synth_cells,48399
-krosnova_cnm_1250,timed_endpoints,56075
-krosnova_cnm_1250,wire_length_um,346821
+krosnova_cnm_1250,power_mw,69.6694
+krosnova_cnm_1250,setup_slack_ns,0.02429
+krosnova_cnm_1250,synth_cells,42049
+krosnova_cnm_1250,timed_endpoints,50789
+krosnova_cnm_1250,wire_length_um,317582

@@ -534,3 +534,116 @@ F2 was a fault of the bench's stimulus, not of the design.
      - ``reset_hold`` at 941 ps on releases 1.0 and 1.1 and at 800 ps on
        the grade, each with no ``STIMULUS`` line (runs 20 and 21, and the
        sign-off run 23); ``make reset_hold_case`` for the assertion
+
+5 Review of the grade's area recovery
+=====================================
+
+Plan 12.5 (the inventory of release 1.2 and changes A to E of release 1.4)
+was reviewed from the requirements and the plan alone, before the layout of
+release 1.4, hunting faults at limits, errors and mode changes. The
+findings and what covers each are listed below. Runs 35 to 38 are those of
+release 1.4 (record ``grade_area``).
+
+.. list-table:: Area recovery review findings
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Changes A to C bring back release 1.1's lane, whose products and
+       ``F'`` missed by 2.1 ps and 1.0 ps at placement at 800 ps (run 11),
+       and the utilization window depends on B, the change with the
+       weakest timing evidence. No pass criterion or fallback was stated.
+     - high
+     - Plan 12.5 states the criterion: placed slack at SS with ideal
+       clocks no worse than -40 ps (5% of the period), then setup at SS and
+       hold at FF met in sign-off, or B is withdrawn first and C second.
+     - Placement -26.8 ps on the products (run 35), tree +13.2 ps, global
+       route +16.3 ps, sign-off +24.3 ps at SS (run 38)
+   * - R2
+     - The enable timing of the new clock gates and hold on their branches
+       show only with propagated clocks, and the tree is no longer
+       release 1.0's.
+     - medium
+     - None needed. The sign-off times every gate's enable against its
+       clock, in both modes and at every corner.
+     - Sign-off slack and clocks (setup +24.3 ps, hold +11.1 ps at FF in
+       both modes), ``make check_clock`` (skew 29.0 ps and insertion 273.2
+       ps at SS, run 38)
+   * - R3
+     - A gated hit flag would keep its 1 after a collision and return the
+       stale word on later reads.
+     - medium
+     - None needed. Only the 64-bit word is behind the gate. The hit flag
+       stays on the free clock with its read enable
+       (``grade1250/write_first_gate.patch``).
+     - Traces equal to release 1.3 in all 18 runs at 800 and 941 ps,
+       whose counting and workload runs collide in the counter banks (run
+       37). No assertion on the flag was added.
+   * - R4
+     - Change A names the class set but not the refresh flag or the pause
+       hold, and queues 504 to 511 mix two sets if a later stage reads Kp,
+       Ki or Fmax from the active set.
+     - question
+     - After A the lane reads the active set, refresh and hold at stage 4
+       only, in release 1.1's lines, and carries Kp, Ki and Fmax from stage
+       4 (``diff rtl/cnm_rate_lane.sv grade1250/rtl/cnm_rate_lane.sv``
+       shows only the divider's step, the stage constants and the
+       loop form of the flag and delay registers).
+     - Traces equal to release 1.3, whose lane is 1.1's, under
+       ``commit_edge``, ``sweep_edge``, ``loop`` and ``apb_map`` (run 37)
+   * - R5
+     - Bench traffic seldom reaches the clamps and limits that C moves
+       into stage 7, or XOFF and XON at their levels.
+     - medium
+     - None in the design. Stages 0 to 8 are release 1.1's RTL, which
+       releases 1.0 to 1.3 signed off.
+     - The extra bench's ``rate_limits`` run and the eighteen traced runs
+       (run 37). No proof against 1.1's lane stage by stage was run.
+   * - R6
+     - The trace's reference and the meaning of the two periods are not
+       defined.
+     - question
+     - The reference is release 1.3's RTL (1.1's with ``CORE_READY`` from
+       its flag, ``eco/eco2``). The two periods change the phase of
+       ``clk`` against ``pclk`` and ``sens_clk`` in RTL simulation, so the
+       crossings and the APB traffic land at other edges. The 941 ps block
+       stays on release 1.3's RTL.
+     - ``make trace_compare_grade`` at 800 and 941 ps (run 37)
+   * - R7
+     - High synthesis effort may merge, invert or retime registers, flatten
+       wrappers or infer gates, which the proofs and the crossing check
+       would not follow.
+     - medium
+     - None needed. Synthesis keeps registers by name and polarity as
+       before, and infers no gate without the setting that names one.
+     - 11,906 registers and 65 + 15 gates in the netlist (run 38),
+       ``make grade_equiv`` and the sign-off's equiv, rtl and crossings
+       (run 38), CI time (run 39)
+   * - R8
+     - No SLVT share is given for rows A to E.
+     - low
+     - The share is reported at synthesis and checked on the final layout.
+     - SLVT 6.2% of cells at synthesis, 4.54% on the final layout
+       against 35% (``make check_vt_share``, run 38)
+   * - R9
+     - ``make check_utilization`` still held 53.7%, and no region fill was
+       given for release 1.4.
+     - low
+     - The check holds the grade to 50% within one point (commit 85b80bc),
+       and plan 12.5 gives the region fill at placement.
+     - ``make check_utilization`` 50.04% (run 35), region fill in plan 12.5
+   * - R10
+     - No scan or reset run was cited for the gated and removed registers.
+       A gate whose enable is unknown after reset would clock unknown
+       values in four-state simulation.
+     - medium
+     - None in the design. ``drain_we`` is reset in the drain, and the
+       four-state check runs the gates from reset with unknown start values.
+     - ``make check_floorplan`` (11,906 of 11,906 scan registers in
+       balanced chains, run 35), ``make scan_check`` and ``make xcheck``
+       (run 38)

@@ -1099,6 +1099,10 @@ at ``t + 3`` keep their edges. The grade is a full layout from retimed RTL
 on the outline, floorplan, macro placement, power grid and clock tree of
 release 1.0.
 
+Release 1.2 is the grade as sections 12.1 to 12.4 describe it. Release 1.4
+recovers its area in the same slot and takes the rate lane back to release
+1.0's stages with the divider at one quotient bit a stage (section 12.5).
+
 12.1 Timing budget at 800 ps
 ----------------------------
 
@@ -1242,10 +1246,11 @@ synthesized at the same period (run 11) and release 1.0 below.
    =====================================  ============  ============  ============
 
 The retiming adds 1,819 flip-flops, about 606 a lane, and 658.5 um2 of cells
-over the same RTL without it. The start utilization of 53.72% stands beside
-the specification's 50% with the fixed outline as its reason, and
-``make check_utilization`` holds the grade to 53.7% within one point. The
-difference from 50% is an open item.
+over the same RTL without it. In release 1.2 the start utilization of
+53.72% stood beside the specification's 50% with the fixed outline as its
+reason. Release 1.4 starts at 50.04% (section 12.5), and ``make
+check_utilization`` holds the grade to 50% within one point, as release
+1.0.
 
 The floorplan derives the middle band's regions from the cells of each
 unit, with equal fill in the west, center and east regions, so the band
@@ -1407,3 +1412,30 @@ their split (products and ``F'``, both within 2.1 ps at placement in run
 They are judged at the grade's placement against the target of 5% of the
 period, and the function is held to release 1.3's RTL by trace under
 every bench run at 800 and 941 ps.
+
+A change stands if the placed slack at SS with ideal clocks, scan, gates,
+OCV and uncertainty is no worse than -40 ps and the routed layout then
+meets setup at SS and hold at FF in sign-off. Otherwise B is withdrawn
+first, since its products carry the least margin, and C second.
+
+The first placement of release 1.4 (run 35) missed by 26.8 ps, on the top
+bits of the products of stage 5 alone, with one ``fmax_s4`` bit at -10.4
+ps and one numerator bit at -2.8 ps. The repair after the tree met setup
+at +13.2 ps, and sign-off gave +24.3 ps at SS and +11.1 ps hold at FF in
+both modes (run 38), so every change stands. Release 1.4 starts at 50.04%
+and reaches 54.73% after placement. The table below gives the region fill
+at placement beside release 1.2's.
+
+.. table:: Region fill at placement, releases 1.2 and 1.4
+
+   ==================  ==============  ==============
+   Region              Run 12          Run 35
+   ==================  ==============  ==============
+   Band west           50.1%           45.1%
+   Band center         54.6%           52.2%
+   Band east           47.0%           31.4%
+   Bus gap             50.5%           44.1%
+   North macro row     46.4%           40.5%
+   South macro row     45.8%           38.0%
+   Densest 10 um       58.6%           56.4%
+   ==================  ==============  ==============

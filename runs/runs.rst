@@ -68,6 +68,12 @@ that decided something is linked in the last column.
    27    637b89e   3           sign-off     +29.5    0        +8.4      0         0      51,598  13,317    eco2
    27    637b89e   3           sign-off     +28.3    0        +3.5      0         0      55,909  14,270    eco2
    27    637b89e   3           sign-off     +29.5    0        +6.1      0         0      51,598  13,317    eco2
+   35    85b80bc   3           placement    -26.81   -147.10  +9.73     n/a       n/a    45,648  13,005    grade_area
+   35    85b80bc   3           clock tree   +13.21   0        +9.78     n/a       n/a    48,457  13,342    grade_area
+   35    85b80bc   3           global rte   +16.29   0        +6.45     0         n/a    48,440  13,344    grade_area
+   35    85b80bc   3           detail rte   +17.15   0        +4.71     0         0      48,440  13,344    grade_area
+   35    85b80bc   3           ECO          +17.14   0        +9.37     0         0      49,491  13,424    grade_area
+   38    beefd3b   3           sign-off     +24.3    0        +11.1     0         0      49,491  13,303    grade_area
    ====  ========  ==========  ===========  =======  =======  ========  ========  =====  ======  ========  =========================
 
 Runs that decided something outside the layout are recorded too. Run 2
@@ -208,4 +214,20 @@ of ebdd814 (record ``eco2``); later commits add records and documents. Run
 32 is ``.ci/run`` in a fresh clone of commit e3ac643, which holds that
 code, beside run 30: ``CI PASS`` in 14 min 9 s, the grade's mutants taking
 798 s with eight jobs.
+
+Runs 33 to 39 belong to release 1.4, the grade's area recovery (record
+``grade_area``). Run 33 is a set of synthesis trials of the grade's
+sources, kept outside the repository, each row of which equals a later
+commit's synthesis. Run 34 is ``make area_inventory`` before the first RTL
+change. Run 35 is the grade's flow to its final layout at commit 85b80bc,
+judged at placement and global routing; the whole flow took about 12
+minutes. Run 36 is ``make grade_ci_bench`` at the same commit: coverage
+100% of lines and branches, 29 of 30 mutants and 19 of 20 control mutants
+caught. Run 37 is ``make trace_compare_grade trace_compare_grade_case`` and
+the other traced checks of CI at commit beefd3b: all 18 bench runs trace
+equal to release 1.3 at 800 and 941 ps. Run 38 is ``make grade_signoff
+SIGNOFF_ARGS=--record`` at commit beefd3b on run 35's layout: ``SIGNOFF
+PASS krosnova_cnm_1250: 28 passed``, its goals 8 of 8, and the grade's new
+row of ``signoff.csv``. Run 39 is ``.ci/run`` in a fresh clone of commit
+59173f9: ``CI PASS`` in 12 min 58 s.
 

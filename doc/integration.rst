@@ -465,6 +465,67 @@ the grade's layout (``make grade_scan_enable_delay``, run 18), against
 mode, chains and clocks are those of section 8, with 13,235 scan
 flip-flops in the 16 chains.
 
+9.1 Release 1.4
+---------------
+
+Release 1.4 of the grade (record ``grade_area``) keeps the ports, pin
+order, outline, abstract, register files, sensor, constraints and function
+of release 1.2, on a new layout from a smaller netlist. Its abstract and
+pin order equal release 1.0's, and so 1.2's (``make grade_frozen_checks``,
+run 38). A chip that has placed release 1.2 or 1.1 therefore keeps its
+placement, pins and supply grid, and replaces the GDS, the netlist, the
+SPEF files, the timing models and the constraints. The figures of this
+section above are those of release 1.2, and the table below gives release
+1.4's where they differ.
+
+.. table:: Release 1.4: block figures, run 38
+
+   ====================================  ====================  ===========================
+   Figure                                Value                 Source
+   ====================================  ====================  ===========================
+   Setup slack, ``func``, SS             +24.3 ps at 800 ps    sign-off ``slack``
+   Hold slack, FF, both modes            +11.1 ps              sign-off ``slack``
+   Static IR drop, ``VDD``, ``VSS``      1.22%, 1.21%          sign-off ``ir``, TT, 0.70 V
+   IR drop at the sensor pins            0.087%, 0.038%        ``make check_sensor_ir``
+   Power at TT on the workload           69.7 mW               sign-off ``power``
+   of which clock network                5.2 mW                sign-off ``power``
+   ``clk`` skew and insertion, SS        29.0 ps, 273.2 ps     ``make check_clock``
+   ``clk`` skew and insertion, FF        21.2 ps, 165.1 ps     ``make check_clock``
+   Scan flip-flops in the 16 chains      11,906                ``make scan_check``
+   ``scan_en`` to ``scan_out``, SS       500.5 to 1,249.7 ps   ``make scan_enable_delay``
+   ====================================  ====================  ===========================
+
+The timing models of release 1.4 give the flat block's worst slack of
+every port group within 0.49 ps at each corner in both modes, and the
+clock tree figures within 0.09 ps (``make grade_check_handoff``, 48 and
+60 rows, run 38). The APB address inputs are again pessimistic at single
+ports, by up to 14.6 ps of hold slack at SS. The clock insertion of the
+models, without derates and from an ideal edge at the port, is listed
+below. Against release 1.2's models, ``clk`` arrives up to 4.1 ps later at
+SS and ``pclk``'s latest sink 9.8 ps later, so a chip that was balanced to
+release 1.2 balances again to these figures (report
+``grade_area_models_against_12``). The mean arrivals with derates of the
+table above were not tabulated again for release 1.4.
+
+.. table:: Release 1.4: clock insertion from an ideal edge, without derates (ps), run 38
+
+   ==========  ======  ===============  ===============  ===================
+   Clock       Corner  Earliest (min)   Latest (max)     Register mean, flat
+   ==========  ======  ===============  ===============  ===================
+   clk         SS      226.6            268.2            238.3
+   clk         TT      168.6            201.1            179.0
+   clk         FF      135.8            163.9            146.1
+   pclk        SS      141.5            174.1            156.2
+   pclk        TT      106.9            128.4            115.2
+   pclk        FF      85.3             102.8            92.3
+   sens_clk    SS      112.4            130.4            120.9
+   sens_clk    TT      82.4             98.3             89.7
+   sens_clk    FF      66.1             83.0             72.4
+   ==========  ======  ===============  ===============  ===================
+
+The tester's wait after raising ``scan_en`` of 1.4 ns covers release 1.4
+too.
+
 10 Release 1.3
 ==============
 

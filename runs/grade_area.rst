@@ -230,3 +230,39 @@ falls with the 6,350 fewer cells (the enable multiplexers and the
 retiming's adders) and 8% less wire. Leakage is 0.05% of the total, so no
 threshold swap after routing was made: moving positive-slack cells to a
 higher threshold could recover at most some of 0.036 mW.
+
+8 Hand-off (run 38)
+===================
+
+``make grade_handoff`` wrote the views of release 1.4 from its final
+layout. The own checks of run 38 passed: the constraints of every mode and
+corner equal the sign-off's (11 and 15 groups, within 1.0 ps), the timing
+models give the flat block's worst slack of every port group within 0.49
+ps and its clock insertion within 0.09 ps (48 and 60 rows within 2 ps),
+and the abstract passes 19 of 19 rows. ``make grade_frozen_checks``
+passed 8 of 8: the abstract and the pin order equal release 1.0's, which
+are release 1.2's too, and its case with one pin moved 0.192 um fails.
+
+Release 1.2's models (run 27) against release 1.4's, by
+``scripts/compare_models.py --two-models``, differ as a new layout must:
+``clk`` insertion at SS 4.1 ps later at the earliest and 2.9 ps at the
+latest sink, the latest ``pclk`` sink 9.8 ps later, and the worst slack of
+the port groups moved by up to 116 ps of APB setup slack, most of it on
+the pessimistic side (``runs/reports/grade_area_models_against_12.rpt``).
+Integration notes 9.1 give the figures a chip needs.
+
+9 Not checked
+=============
+
+- No proof pairs the new lane's stages with release 1.1's lane stage by
+  stage, and no assertion holds the write-first hit flag. The traces of
+  all 18 bench runs and the sign-off's bench, gatesim and proofs cover
+  them.
+- The cause of the higher static IR drop (1.22% against 0.88%) was not
+  traced.
+- The mean clock arrivals with derates that integration notes 9 give for
+  release 1.2 were not tabulated again.
+- No threshold swap after routing was tried, since leakage is 0.036 mW.
+- Run 33's trials ran outside the repository. Each row's netlist equals
+  the synthesis of the commit named in section 2, whose figures run 35's
+  synthesis gave again for the last row.

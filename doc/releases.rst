@@ -760,9 +760,10 @@ These items stay open:
 - Hold at FF is +6.1 ps (runs 25 and 27), on the scan path from the
   snapshot bit's register, whose net lost its functional load and part of
   its route.
-- The order of the own checks in ``make signoff`` (commit ebdd814) has not
-  yet been run in a whole clean ``make signoff``. Run 27 predates it, and
-  its two hand-off case targets passed on their second run (run 31).
+- Run 27 predates the order of the own checks of commit ebdd814, and its
+  two hand-off case targets passed on their second run (run 31). Run 40,
+  a whole clean ``make signoff`` at commit b33d07f, passed them on their
+  first run with the same layout of release 1.3.
 - The offsets of ``ready_lag`` at which a snapshot is in flight come from a
   probe outside the repository. The run's checked results are the bench's
   own verdicts.
@@ -806,9 +807,13 @@ commit, listed below with its synthesis (run 33).
 5.2 Figures
 -----------
 
-The figures of release 1.4 are those of run 38 (``make grade_signoff
-SIGNOFF_ARGS=--record`` at commit beefd3b), beside release 1.2's of run
-27.
+Release 1.4 is commit b33d07f. Run 40, ``make signoff THREADS=4`` on a
+clean checkout of it, gave SIGNOFF PASS for all four configurations, the
+grade with 29 passed and its record check 19 of 19 against the row of run
+38, and run 41 passed the release bars on that build (29 passed). The
+figures of release 1.4 are those of run 38 (``make grade_signoff
+SIGNOFF_ARGS=--record`` at commit beefd3b), which run 40 gave again with
+the same layout, beside release 1.2's of run 27.
 
 .. table:: Release 1.4 against release 1.2
 

@@ -1,10 +1,10 @@
 .. ==========================================================================
 .. grade_area.rst
-.. Runs 33 to 38: release 1.4, the grade's area recovery
+.. Runs 33 to 42: release 1.4, the grade's area recovery
 .. ==========================================================================
 
 ======================================================
-Runs 33 to 38: release 1.4, the grade's area recovery
+Runs 33 to 42: release 1.4, the grade's area recovery
 ======================================================
 
 Release 1.2 of the grade ``krosnova_cnm_1250`` started at 53.72% of the
@@ -25,6 +25,10 @@ grade_ci_bench`` at the same commit (lock, design, bench, coverage and
 mutants). Run 37 is ``make trace_compare_grade trace_compare_grade_case``
 at commit beefd3b. Run 38 is ``make grade_signoff SIGNOFF_ARGS=--record``
 at commit beefd3b on run 35's layout, with every own check of the grade.
+Run 39 is CI on commit 59173f9. Run 40 is ``make signoff THREADS=4`` on a
+clean checkout of commit b33d07f, which signed off all four configurations
+(section 10). Run 41 is ``--release`` on the grade in run 40's build, and
+run 42 is CI on commit 50cae1c.
 
 1 Inventory (run 34)
 ====================
@@ -266,3 +270,31 @@ Integration notes 9.1 give the figures a chip needs.
 - Run 33's trials ran outside the repository. Each row's netlist equals
   the synthesis of the commit named in section 2, whose figures run 35's
   synthesis gave again for the last row.
+
+10 Clean sign-off (runs 40 to 42)
+=================================
+
+Run 40, ``make signoff THREADS=4`` on a clean checkout of commit b33d07f
+with an empty build, ended with exit status 0 after 2 h 25 min.
+
+.. code-block:: text
+
+   SIGNOFF PASS krosnova_cnm: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS krosnova_cnm_1250: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS krosnova_cnm-eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS krosnova_cnm-eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The grade's record check passed 19 of 19 against run 38's row, and its
+final DEF equals run 35's byte for byte. The DEF files of releases 1.0,
+1.1 and 1.3 equal run 27's byte for byte. Every own check of the four
+configurations passed on its first run, the hand-off cases of 1.1 and 1.3
+included, so the order of commit ebdd814 holds in a whole run. CI passed
+on commit 59173f9 in 12 min 58 s (run 39) and on commit 50cae1c in 14 min
+13 s (run 42), within the aim of 20 minutes; the grade's synthesis at high
+effort takes 2 min 12 s of it.
+
+Run 41, ``signoff run signoff/krosnova_cnm_1250.toml --release`` on run
+40's build, ended with ``SIGNOFF PASS krosnova_cnm_1250: 29 passed`` in 1 h
+4 min, so release 1.4 is commit b33d07f. Later commits add records and
+documents only.
+

@@ -74,6 +74,10 @@ that decided something is linked in the last column.
    35    85b80bc   3           detail rte   +17.15   0        +4.71     0         0      48,440  13,344    grade_area
    35    85b80bc   3           ECO          +17.14   0        +9.37     0         0      49,491  13,424    grade_area
    38    beefd3b   3           sign-off     +24.3    0        +11.1     0         0      49,491  13,303    grade_area
+   40    b33d07f   3           sign-off     +29.5    0        +8.3      0         0      51,552  13,312    grade_area
+   40    b33d07f   3           sign-off     +29.5    0        +8.4      0         0      51,598  13,317    grade_area
+   40    b33d07f   3           sign-off     +24.3    0        +11.1     0         0      49,491  13,303    grade_area
+   40    b33d07f   3           sign-off     +29.5    0        +6.1      0         0      51,598  13,317    grade_area
    ====  ========  ==========  ===========  =======  =======  ========  ========  =====  ======  ========  =========================
 
 Runs that decided something outside the layout are recorded too. Run 2
@@ -230,4 +234,19 @@ SIGNOFF_ARGS=--record`` at commit beefd3b on run 35's layout: ``SIGNOFF
 PASS krosnova_cnm_1250: 28 passed``, its goals 8 of 8, and the grade's new
 row of ``signoff.csv``. Run 39 is ``.ci/run`` in a fresh clone of commit
 59173f9: ``CI PASS`` in 12 min 58 s.
+
+Run 40 is ``make signoff THREADS=4`` on a clean checkout of commit b33d07f
+with an empty build; it took 2 h 25 min and ended with exit status 0. Its
+four sign-off rows are release 1.0 (``SIGNOFF PASS krosnova_cnm: 29
+passed``), release 1.1 (``SIGNOFF PASS krosnova_cnm-eco1: 30 passed``), the
+grade at release 1.4 (``SIGNOFF PASS krosnova_cnm_1250: 29 passed``, its
+record check 19 of 19 against run 38's row) and release 1.3 (``SIGNOFF PASS
+krosnova_cnm-eco2: 30 passed``). Every own check of the four passed on its
+first run, which shows the order of commit ebdd814 in a whole run. The DEF
+files of releases 1.0, 1.1 and 1.3 equal run 27's byte for byte, and the
+grade's equals run 35's. Run 41 is ``signoff run
+signoff/krosnova_cnm_1250.toml --release`` on run 40's build: ``SIGNOFF
+PASS krosnova_cnm_1250: 29 passed`` in 1 h 4 min. Run 42 is
+``.ci/run`` in a fresh clone of commit 50cae1c, beside run 40: ``CI PASS``
+in 14 min 13 s.
 

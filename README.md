@@ -23,10 +23,13 @@ what each release changes, its figures and its open items.
 | 1.1 | Functional ECO on 1.0's layout: alarm hysteresis, scan outputs gated by `scan_en` | 83df9e7 | 9 | SIGNOFF PASS |
 | 1.2 | The 1,250 MHz grade `krosnova_cnm_1250` (800 ps) | a0743b8 | 23, 24 | SIGNOFF PASS |
 | 1.3 | Metal-only ECO on 1.1's layout that fixes fault F1 (`CORE_READY` lag) | 637b89e, with the check order of ebdd814 | 27, 30 | SIGNOFF PASS |
-| 1.4 | The grade with area and power recovered in the same slot | beefd3b | 38 | SIGNOFF PASS on the working build; the clean-checkout run of every release is still to come |
+| 1.4 | The grade with area and power recovered in the same slot | b33d07f | 38, 40, 41 | SIGNOFF PASS |
 
-Runs 7, 24 and 30 also passed the release bars (`--release`), and run 27
-signed off releases 1.0 to 1.3 again together on one clean build.
+Runs 7, 24, 30 and 41 also passed the release bars (`--release`). Run 40,
+`make signoff THREADS=4` on a clean checkout of b33d07f, signed off 1.0,
+1.1, 1.3 and 1.4 together, with every own check passing on its first run
+and the layouts of 1.0, 1.1 and 1.3 equal to run 27's byte for byte.
+Release 1.2 is rebuilt from a checkout of a0743b8.
 
 ## 2 Targets and results
 
@@ -71,9 +74,8 @@ The open items are listed below, the first two being the rows of
 - Releases 1.0 and 1.1 keep fault F1 (a chip can take 1.3 in place of 1.1).
   Hold at FF is thin in 1.3 (+6.1 ps), three mutants survive in every
   configuration (two in 1.4), and no view has been read in a chip.
-- Release 1.4 is signed off on the working build (run 38). The clean
-  `make signoff` of all four configurations at its commit, which also
-  proves the order of commit ebdd814, is still to come.
+- Release 1.4's static IR drop rose to 1.22% (of 3%) from 1.2's 0.88%, at
+  the same place in the core. Its cause was not traced.
 
 ## 4 Building and sign-off
 
@@ -133,7 +135,7 @@ The targets and configuration of each release are listed below.
 - [runs/eco1.rst](runs/eco1.rst): runs 8 and 9, release 1.1
 - [runs/eco1_handoff.rst](runs/eco1_handoff.rst): the hand-off views of release 1.1
 - [runs/grade.rst](runs/grade.rst): runs 10 to 24, the 1,250 MHz grade
-- [runs/grade_area.rst](runs/grade_area.rst): runs 33 to 39, release 1.4, the grade's area and power recovery
+- [runs/grade_area.rst](runs/grade_area.rst): runs 33 to 42, release 1.4, the grade's area and power recovery
 - [runs/reset_hold.rst](runs/reset_hold.rst): run 19, the commit window in the bench's run `reset_hold`
 - [runs/eco2.rst](runs/eco2.rst): runs 25 to 31, release 1.3
 - [runs/reports](runs/reports): report excerpts of runs 6 and 8, of the grade (`grade_*`) from run 18, which run 23 wrote again line for line, of the traces and the commit landing from run 21, and of release 1.3 (`eco2_*`) from run 26

@@ -168,14 +168,22 @@ check_floorplan: $(PLACED_DB)
 	@PLACED=$(PLACED_DB) UTILIZATION_TARGET=$(UTILIZATION_TARGET) $(LAYOUT_SETTINGS) $(call layout,flow/check_floorplan.tcl,$(LOG_DIR)/check_floorplan.log) || { tail -n 40 $(LOG_DIR)/check_floorplan.log; exit 1; }
 	@tail -n 5 $(LOG_DIR)/check_floorplan.log
 
-# The check must fail on a placed design with one macro moved off its edge.
+# The check must fail on a placed design with one macro moved off its edge,
+# and on the design itself with the outline aspect's pending row left out.
 check_floorplan_case: $(PLACED_DB)
-	@mkdir -p $(LOG_DIR)
+	@mkdir -p $(LOG_DIR) $(CASE_DIR)
 	@$(call layout,tests/cases/moved_macro.tcl,$(LOG_DIR)/moved_macro.log) || { tail -n 40 $(LOG_DIR)/moved_macro.log; exit 1; }
 	@if PLACED=$(BUILD)/cases/moved_macro.def $(call layout,flow/check_floorplan.tcl,$(LOG_DIR)/check_moved_macro.log); then \
 		echo "check_floorplan_case: the check passed a moved macro"; exit 1; \
 	elif ! grep '^FAIL' $(LOG_DIR)/check_moved_macro.log; then \
 		echo "check_floorplan_case: the check stopped without a finding"; tail -n 20 $(LOG_DIR)/check_moved_macro.log; exit 1; \
+	fi
+	@grep -v '^outline_aspect ' signoff/pending >$(CASE_DIR)/pending_without_aspect || true
+	@if PENDING_FILE=$(CASE_DIR)/pending_without_aspect PLACED=$(PLACED_DB) UTILIZATION_TARGET=$(UTILIZATION_TARGET) $(LAYOUT_SETTINGS) \
+		$(call layout,flow/check_floorplan.tcl,$(LOG_DIR)/check_unlisted_aspect.log); then \
+		echo "check_floorplan_case: the check passed the die's aspect without its pending row"; exit 1; \
+	elif ! grep '^FAIL.*outline aspect' $(LOG_DIR)/check_unlisted_aspect.log; then \
+		echo "check_floorplan_case: the check stopped without a finding on the aspect"; tail -n 20 $(LOG_DIR)/check_unlisted_aspect.log; exit 1; \
 	fi
 
 # ----------------------------------------------------------------------------
@@ -1180,8 +1188,11 @@ eco2_signoff: $(ECO2_DB) $(ECO2_NETLIST) eco2_handoff eco1_handoff
 	$(MAKE) --no-print-directory --keep-going -j1 eco2_checks || status=1; \
 	exit $$status
 
+# Release 1.3's traces were compared with the grade of release 1.4, which
+# this tree no longer builds, so that comparison runs at a checkout of
+# release 1.4 alone.
 eco2_checks: eco2_equiv eco2_measure eco2_layout_checks eco2_check_floorplan eco2_xcheck eco2_scan_enable check_eco2_handoff \
-	check_eco2_handoff_cases eco2_report_checks compare_masks compare_masks_case ready_lag ready_lag_case trace_compare_eco2
+	check_eco2_handoff_cases eco2_report_checks compare_masks compare_masks_case ready_lag ready_lag_case
 
 eco2_scan_enable:
 	@mkdir -p $(ECO2_MEASURE_DIR)
@@ -1325,9 +1336,15 @@ eco2_models_against_eco1:
 # 1,250 MHz grade
 # ----------------------------------------------------------------------------
 
+# The crossing patches mend cnm_config_sync in releases 1.5 and 1.6, and
+# status.patch is the CORE_READY change of release 1.3 in its clean form.
+CROSSING_PATCHES := $(sort $(wildcard crossing/*.patch))
+STATUS_PATCH     := grade1250/status.patch
+
 # The grade is release 1.1 with the rate lane retimed for clk at 800 ps. Its
 # sources are the patched copy of release 1.1 with the whole modules of
-# grade1250/rtl put in place and the patches of grade1250 applied, and its
+# grade1250/rtl put in place and the patches of grade1250 and crossing
+# applied, and its
 # design description is 1.1's with the clk period and the changed modules'
 # files alone replaced. Its flow is the one above, run by a make of its own
 # on its own build folder.
@@ -1336,7 +1353,7 @@ GRADE_SRC      := $(GRADE_BUILD)/src
 GRADE_DESIGN   := $(GRADE_BUILD)/design.json
 GRADE_CONFIG   := signoff/$(TOP)_1250.toml
 GRADE_MODULES  := $(sort $(wildcard grade1250/rtl/*.sv))
-GRADE_PATCHES  := $(sort $(wildcard grade1250/*.patch))
+GRADE_PATCHES  := $(sort $(wildcard grade1250/*.patch)) $(CROSSING_PATCHES)
 GRADE_PERIOD   := 0.8
 # Results repeat only at one thread count, so the grade's is pinned, as
 # release 1.0's is by make signoff THREADS=4.
@@ -1386,6 +1403,66 @@ grade_signoff: $(GRADE_DESIGN) $(PNR_DIR)/3_pins.odb
 	@$(GRADE_MAKE) level_signoff
 
 # ----------------------------------------------------------------------------
+# Release 1.5
+# ----------------------------------------------------------------------------
+
+# Release 1.5 is a new layout of release 1.3's function with the crossing
+# patches, at 941 ps in the slot and with the pins of release 1.0. Its
+# sources are the patched copy of release 1.1 with 1.3's bench, status.patch
+# and the crossing patches, and its flow is the one above, run by a make of
+# its own on its own build folder, as the grade's is.
+R15_BUILD   := build/$(TOP)_r15
+R15_SRC     := $(R15_BUILD)/src
+R15_DESIGN  := $(R15_BUILD)/design.json
+R15_CONFIG  := signoff/$(TOP)_r15.toml
+R15_PATCHES := eco/eco2/tb.patch $(STATUS_PATCH) $(CROSSING_PATCHES)
+R15_THREADS := 4
+
+R15_MAKE = $(MAKE) --no-print-directory BUILD=$(R15_BUILD) THREADS=$(R15_THREADS) \
+	DESIGN=$(R15_DESIGN) FUNC_SDC=$(R15_SRC)/constraints/func.sdc SHIFT_SDC=$(R15_SRC)/constraints/shift.sdc \
+	SIGNOFF_CONFIG=$(R15_CONFIG) MODEL_MODES='func shift' \
+	EQUIV_DROP_PORTS= EQUIV_REFERENCE=equivalence_reference_all_ports LEVEL_PROOFS='equiv equiv_final' \
+	LAYOUT_SETTINGS='SCAN_OUT_GATE=AND2x2_ASAP7_75t_R PIN_SOURCE=$(GRADE_PIN_SOURCE)' LAYOUT_INPUTS=$(GRADE_PIN_SOURCE) \
+	GATE_CASE_DB=$(R15_BUILD)/pnr/7_detail_place.odb \
+	LEVEL_CHECKS='check_floorplan_gate_case scan_enable_delay' FROZEN_HANDOFF_DIR=$(BUILD)/handoff
+
+.PHONY: r15_sources r15_signoff r15_frozen_checks r15_ci_bench r15_ci_flow
+
+r15_sources: $(R15_DESIGN)
+
+$(R15_BUILD)/sources.stamp: $(ECO1_DESIGN) FORCE
+	@scripts/stamp.sh $@ $(ECO1_DESIGN) $(ECO1_RTL_FILES) $(wildcard $(ECO1_SRC)/constraints/*.sdc $(ECO1_SRC)/tb/*.sv $(ECO1_SRC)/model/*.sv) \
+		$(R15_PATCHES) scripts/relocate_design.py
+
+$(R15_DESIGN): $(R15_BUILD)/sources.stamp
+	@echo "r15: $(R15_SRC)"
+	@rm -rf $(R15_SRC) $@
+	@mkdir -p $(R15_SRC)
+	@cp -r $(ECO1_SRC)/rtl $(ECO1_SRC)/tb $(ECO1_SRC)/model $(ECO1_SRC)/constraints $(ECO1_SRC)/design.json $(R15_SRC)/
+	@for patch in $(R15_PATCHES); do \
+		patch -p1 --quiet --forward --no-backup-if-mismatch -d $(R15_SRC) <$$patch || { echo "r15: $$patch does not apply"; exit 1; }; \
+	done
+	@python3 scripts/relocate_design.py $(R15_SRC)/design.json $(R15_SRC) $@
+
+# Any other r15_TARGET runs TARGET of the flow on release 1.5.
+r15_%: $(R15_DESIGN) $(PNR_DIR)/3_pins.odb FORCE
+	@$(R15_MAKE) $*
+
+r15_signoff: $(R15_DESIGN) $(PNR_DIR)/3_pins.odb
+	@$(R15_MAKE) level_signoff
+
+r15_frozen_checks: $(R15_DESIGN)
+	@$(R15_MAKE) --keep-going check_frozen_abstract check_frozen_abstract_case
+
+r15_ci_bench: $(R15_DESIGN)
+	$(SIGNOFF) run $(R15_CONFIG) -D build=$(R15_BUILD) -j $(GRADE_CI_JOBS) --only lock,design,bench,coverage,mutants \
+		--out $(R15_BUILD)/signoff/bench
+
+r15_ci_flow: $(R15_DESIGN) $(PNR_DIR)/3_pins.odb
+	@$(R15_MAKE) -j1 --keep-going early equiv check_floorplan check_floorplan_case check_floorplan_gate_case check_utilization \
+		check_utilization_case scan_check scan_check_case xcheck xcheck_case
+
+# ----------------------------------------------------------------------------
 # The grade's function against release 1.1, by trace
 # ----------------------------------------------------------------------------
 
@@ -1400,19 +1477,20 @@ TRACE_PERIODS     := 0.941 0.8
 TRACE_CASE_PERIOD := 0.8
 TRACE_BASE_SRC    := $(TRACE_DIR)/base/src
 TRACE_BASE_DESIGN := $(TRACE_DIR)/base/design.json
-STATUS_PATCH      := grade1250/status.patch
 
 .PHONY: trace_compare trace_compare_case
 
 $(TRACE_DIR)/base/sources.stamp: $(ECO1_DESIGN) FORCE
-	@scripts/stamp.sh $@ $(ECO1_DESIGN) $(ECO1_RTL_FILES) $(STATUS_PATCH) scripts/relocate_design.py
+	@scripts/stamp.sh $@ $(ECO1_DESIGN) $(ECO1_RTL_FILES) $(STATUS_PATCH) $(CROSSING_PATCHES) scripts/relocate_design.py
 
 $(TRACE_BASE_DESIGN): $(TRACE_DIR)/base/sources.stamp
-	@echo "trace: release 1.1 with $(STATUS_PATCH) in $(TRACE_BASE_SRC)"
+	@echo "trace: release 1.1 with $(STATUS_PATCH) and the crossing patches in $(TRACE_BASE_SRC)"
 	@rm -rf $(TRACE_BASE_SRC) $@
 	@mkdir -p $(TRACE_BASE_SRC)
 	@cp -r $(ECO1_SRC)/rtl $(ECO1_SRC)/tb $(ECO1_SRC)/model $(ECO1_SRC)/constraints $(ECO1_SRC)/design.json $(TRACE_BASE_SRC)/
-	@patch -p1 --quiet --forward --no-backup-if-mismatch -d $(TRACE_BASE_SRC) <$(STATUS_PATCH) || { echo "trace: $(STATUS_PATCH) does not apply"; exit 1; }
+	@for patch in $(STATUS_PATCH) $(CROSSING_PATCHES); do \
+		patch -p1 --quiet --forward --no-backup-if-mismatch -d $(TRACE_BASE_SRC) <$$patch || { echo "trace: $$patch does not apply"; exit 1; }; \
+	done
 	@python3 scripts/relocate_design.py $(TRACE_BASE_SRC)/design.json $(TRACE_BASE_SRC) $@
 
 # Every run of a design's bench at one period, each in its own folder with
@@ -1481,62 +1559,62 @@ trace_compare_case: $(TRACE_DIR)/grade_$(TRACE_CASE_PERIOD)/done $(TRACE_DIR)/ec
 	fi
 	@echo "trace_compare_case: a cut trace, an unfinished run and a missing run fail, as they must"
 
-# Release 1.3 against the grade: the grade's RTL runs 1.3's bench, its
+# Release 1.5 against the grade: the grade's RTL runs 1.5's bench, its
 # twelve runs and ready_lag, which reaches fault F1, and both must trace
 # equal at 941 ps and at 800 ps.
 TRACE_GRADE13_DESIGN := $(TRACE_DIR)/grade13/design.json
 
-.PHONY: trace_compare_eco2
+.PHONY: trace_compare_r15
 
-$(TRACE_GRADE13_DESIGN): $(GRADE_DESIGN) $(ECO2_DESIGN) scripts/bench_design.py
+$(TRACE_GRADE13_DESIGN): $(GRADE_DESIGN) $(R15_DESIGN) scripts/bench_design.py
 	@mkdir -p $(@D)
-	@python3 scripts/bench_design.py $(GRADE_DESIGN) $(ECO2_DESIGN) $@
+	@python3 scripts/bench_design.py $(GRADE_DESIGN) $(R15_DESIGN) $@
 
 $(TRACE_DIR)/grade13_%/done: $(TRACE_GRADE13_DESIGN) FORCE
 	$(call trace_runs,$(TRACE_GRADE13_DESIGN),$*,$(@D),ready_lag)
 	@touch $@
 
-$(TRACE_DIR)/eco2_%/done: $(ECO2_DESIGN) FORCE
-	$(call trace_runs,$(ECO2_DESIGN),$*,$(@D),ready_lag)
+$(TRACE_DIR)/r15_%/done: $(R15_DESIGN) FORCE
+	$(call trace_runs,$(R15_DESIGN),$*,$(@D),ready_lag)
 	@touch $@
 
-TRACE_ECO2_RUNS = $$(python3 scripts/trace_files.py $(ECO2_DESIGN) runs) ready_lag
+TRACE_R15_RUNS = $$(python3 scripts/trace_files.py $(R15_DESIGN) runs) ready_lag
 
-trace_compare_eco2: $(foreach period,$(TRACE_PERIODS),$(TRACE_DIR)/grade13_$(period)/done $(TRACE_DIR)/eco2_$(period)/done)
+trace_compare_r15: $(foreach period,$(TRACE_PERIODS),$(TRACE_DIR)/grade13_$(period)/done $(TRACE_DIR)/r15_$(period)/done)
 	@status=0; \
 	for period in $(TRACE_PERIODS); do \
-		echo "trace_compare_eco2: release 1.3 against the grade under 1.3's bench at $$period ns"; \
-		python3 scripts/compare_traces.py --runs $(TRACE_ECO2_RUNS) --report $(TRACE_DIR)/compare_eco2_$$period.rpt \
-			$(TRACE_DIR)/grade13_$$period $(TRACE_DIR)/eco2_$$period || status=1; \
+		echo "trace_compare_r15: release 1.5 against the grade under 1.5's bench at $$period ns"; \
+		python3 scripts/compare_traces.py --runs $(TRACE_R15_RUNS) --report $(TRACE_DIR)/compare_r15_$$period.rpt \
+			$(TRACE_DIR)/grade13_$$period $(TRACE_DIR)/r15_$$period || status=1; \
 	done; \
 	exit $$status
 
 # The grade against release 1.3 under every run of both benches: the runs
 # above and those of the grade's extra bench, run on 1.3's RTL as well, must
 # trace equal at 941 ps and at 800 ps, since the grade keeps 1.3's function
-# to the cycle. The runs of the main bench are shared with trace_compare_eco2.
-TRACE_EXTRA_RUNS = $$(python3 scripts/trace_files.py $(GRADE_DESIGN) runs --bench $(GRADE_CONFIG))
+# to the cycle. The runs of the main bench are shared with trace_compare_r15.
+TRACE_EXTRA_RUNS = $$(python3 scripts/trace_files.py $(GRADE_DESIGN) runs --bench $(GRADE_CONFIG):krosnova_cnm_grade_tb)
 
 .PHONY: trace_compare_grade trace_compare_grade_case
 
 $(TRACE_DIR)/extra_grade_%/done: $(GRADE_DESIGN) FORCE
-	$(call trace_runs,$(GRADE_DESIGN),$*,$(@D),,$(GRADE_CONFIG))
+	$(call trace_runs,$(GRADE_DESIGN),$*,$(@D),,$(GRADE_CONFIG):krosnova_cnm_grade_tb)
 	@touch $@
 
-$(TRACE_DIR)/extra_eco2_%/done: $(ECO2_DESIGN) FORCE
-	$(call trace_runs,$(ECO2_DESIGN),$*,$(@D),,$(GRADE_CONFIG))
+$(TRACE_DIR)/extra_r15_%/done: $(R15_DESIGN) FORCE
+	$(call trace_runs,$(R15_DESIGN),$*,$(@D),,$(GRADE_CONFIG):krosnova_cnm_grade_tb)
 	@touch $@
 
-trace_compare_grade: $(foreach period,$(TRACE_PERIODS),$(TRACE_DIR)/eco2_$(period)/done $(TRACE_DIR)/grade13_$(period)/done \
-		$(TRACE_DIR)/extra_eco2_$(period)/done $(TRACE_DIR)/extra_grade_$(period)/done)
+trace_compare_grade: $(foreach period,$(TRACE_PERIODS),$(TRACE_DIR)/r15_$(period)/done $(TRACE_DIR)/grade13_$(period)/done \
+		$(TRACE_DIR)/extra_r15_$(period)/done $(TRACE_DIR)/extra_grade_$(period)/done)
 	@status=0; \
 	for period in $(TRACE_PERIODS); do \
-		echo "trace_compare_grade: the grade against release 1.3 under 1.3's bench at $$period ns"; \
-		python3 scripts/compare_traces.py --runs $(TRACE_ECO2_RUNS) --report $(TRACE_DIR)/compare_grade_$$period.rpt \
-			$(TRACE_DIR)/eco2_$$period $(TRACE_DIR)/grade13_$$period || status=1; \
-		echo "trace_compare_grade: the grade against release 1.3 under the grade's extra bench at $$period ns"; \
+		echo "trace_compare_grade: the grade against release 1.5 under 1.5's bench at $$period ns"; \
+		python3 scripts/compare_traces.py --runs $(TRACE_R15_RUNS) --report $(TRACE_DIR)/compare_grade_$$period.rpt \
+			$(TRACE_DIR)/r15_$$period $(TRACE_DIR)/grade13_$$period || status=1; \
+		echo "trace_compare_grade: the grade against release 1.5 under the grade's extra bench at $$period ns"; \
 		python3 scripts/compare_traces.py --runs $(TRACE_EXTRA_RUNS) --report $(TRACE_DIR)/compare_grade_extra_$$period.rpt \
-			$(TRACE_DIR)/extra_eco2_$$period $(TRACE_DIR)/extra_grade_$$period || status=1; \
+			$(TRACE_DIR)/extra_r15_$$period $(TRACE_DIR)/extra_grade_$$period || status=1; \
 	done; \
 	exit $$status
 
@@ -1569,16 +1647,16 @@ $(LANE_CASE_DIR)/bench_%/done: $(LANE_CASE_DESIGN) FORCE
 	@touch $@
 
 $(LANE_CASE_DIR)/extra_%/done: $(LANE_CASE_DESIGN) FORCE
-	$(call trace_runs,$(LANE_CASE_DESIGN),$*,$(@D),,$(GRADE_CONFIG))
+	$(call trace_runs,$(LANE_CASE_DESIGN),$*,$(@D),,$(GRADE_CONFIG):krosnova_cnm_grade_tb)
 	@touch $@
 
 trace_compare_grade_case: $(LANE_CASE_DIR)/bench_$(TRACE_CASE_PERIOD)/done $(LANE_CASE_DIR)/extra_$(TRACE_CASE_PERIOD)/done \
-		$(TRACE_DIR)/eco2_$(TRACE_CASE_PERIOD)/done $(TRACE_DIR)/extra_eco2_$(TRACE_CASE_PERIOD)/done
+		$(TRACE_DIR)/r15_$(TRACE_CASE_PERIOD)/done $(TRACE_DIR)/extra_r15_$(TRACE_CASE_PERIOD)/done
 	@status=0; \
-	python3 scripts/compare_traces.py --runs $(TRACE_ECO2_RUNS) --report $(LANE_CASE_DIR)/compare.rpt \
-		$(TRACE_DIR)/eco2_$(TRACE_CASE_PERIOD) $(LANE_CASE_DIR)/bench_$(TRACE_CASE_PERIOD) >/dev/null || status=1; \
+	python3 scripts/compare_traces.py --runs $(TRACE_R15_RUNS) --report $(LANE_CASE_DIR)/compare.rpt \
+		$(TRACE_DIR)/r15_$(TRACE_CASE_PERIOD) $(LANE_CASE_DIR)/bench_$(TRACE_CASE_PERIOD) >/dev/null || status=1; \
 	python3 scripts/compare_traces.py --runs $(TRACE_EXTRA_RUNS) --report $(LANE_CASE_DIR)/compare_extra.rpt \
-		$(TRACE_DIR)/extra_eco2_$(TRACE_CASE_PERIOD) $(LANE_CASE_DIR)/extra_$(TRACE_CASE_PERIOD) >/dev/null || status=1; \
+		$(TRACE_DIR)/extra_r15_$(TRACE_CASE_PERIOD) $(LANE_CASE_DIR)/extra_$(TRACE_CASE_PERIOD) >/dev/null || status=1; \
 	if [ $$status = 0 ]; then \
 		echo "trace_compare_grade_case: the comparison passed the lane that reads arrival an edge early"; exit 1; \
 	elif grep -h ' FAIL  ' $(LANE_CASE_REPORTS) | grep -v ' FAIL  \(first difference at\|edge counts\) '; then \
@@ -1588,14 +1666,14 @@ trace_compare_grade_case: $(LANE_CASE_DIR)/bench_$(TRACE_CASE_PERIOD)/done $(LAN
 	fi
 	@echo "trace_compare_grade_case: the lane that reads arrival an edge early differs at $(TRACE_CASE_PERIOD) ns, as it must"
 	@rm -rf $(EXTRA_CUT_DIR)
-	@cp -r $(TRACE_DIR)/extra_eco2_$(TRACE_CASE_PERIOD) $(EXTRA_CUT_DIR)
-	@head -n -2 $(TRACE_DIR)/extra_eco2_$(TRACE_CASE_PERIOD)/rate_limits/rate_limits.trace >$(EXTRA_CUT_DIR)/rate_limits/rate_limits.trace
-	@grep -v '^BENCH ' $(TRACE_DIR)/extra_eco2_$(TRACE_CASE_PERIOD)/state_address/sim.log >$(EXTRA_CUT_DIR)/state_address/sim.log
-	@sed 's/^BENCH .*/watchdog: run sweep_edge still going\nBENCH FAIL/' $(TRACE_DIR)/extra_eco2_$(TRACE_CASE_PERIOD)/sweep_edge/sim.log \
+	@cp -r $(TRACE_DIR)/extra_r15_$(TRACE_CASE_PERIOD) $(EXTRA_CUT_DIR)
+	@head -n -2 $(TRACE_DIR)/extra_r15_$(TRACE_CASE_PERIOD)/rate_limits/rate_limits.trace >$(EXTRA_CUT_DIR)/rate_limits/rate_limits.trace
+	@grep -v '^BENCH ' $(TRACE_DIR)/extra_r15_$(TRACE_CASE_PERIOD)/state_address/sim.log >$(EXTRA_CUT_DIR)/state_address/sim.log
+	@sed 's/^BENCH .*/watchdog: run sweep_edge still going\nBENCH FAIL/' $(TRACE_DIR)/extra_r15_$(TRACE_CASE_PERIOD)/sweep_edge/sim.log \
 		>$(EXTRA_CUT_DIR)/sweep_edge/sim.log
 	@rm -r $(EXTRA_CUT_DIR)/snapshot_resend
 	@if python3 scripts/compare_traces.py --runs $(TRACE_EXTRA_RUNS) --report $(LANE_CASE_DIR)/compare_cut.rpt \
-		$(TRACE_DIR)/extra_eco2_$(TRACE_CASE_PERIOD) $(EXTRA_CUT_DIR) >/dev/null; then \
+		$(TRACE_DIR)/extra_r15_$(TRACE_CASE_PERIOD) $(EXTRA_CUT_DIR) >/dev/null; then \
 		echo "trace_compare_grade_case: the comparison passed cut, unfinished, stopped and missing runs of the extra bench"; exit 1; \
 	elif ! grep -q '^rate_limits .*cut short' $(LANE_CASE_DIR)/compare_cut.rpt \
 		|| ! grep -q '^state_address .*did not finish' $(LANE_CASE_DIR)/compare_cut.rpt \
@@ -1606,6 +1684,72 @@ trace_compare_grade_case: $(LANE_CASE_DIR)/bench_$(TRACE_CASE_PERIOD)/done $(LAN
 		cat $(LANE_CASE_DIR)/compare_cut.rpt; exit 1; \
 	fi
 	@echo "trace_compare_grade_case: cut, unfinished, stopped and missing runs of the extra bench fail, as they must"
+
+# ----------------------------------------------------------------------------
+# Crossing bench
+# ----------------------------------------------------------------------------
+
+# The directed runs of tests/crossing, run on release 1.3's RTL, which
+# carries the faults that the crossing patches mend, must each fail at
+# 941 ps and at 800 ps. Releases 1.5 and 1.6 run them in their sign-off.
+CROSSING_BENCH   := $(R15_CONFIG):krosnova_cnm_crossing_tb
+CROSSING_RUNS     = $$(python3 scripts/trace_files.py $(ECO2_DESIGN) runs --bench $(CROSSING_BENCH))
+
+.PHONY: crossing_case
+
+$(TRACE_DIR)/crossing_eco2_%/done: $(ECO2_DESIGN) FORCE
+	$(call trace_runs,$(ECO2_DESIGN),$*,$(@D),,$(CROSSING_BENCH))
+	@touch $@
+
+# The sign-off's gate-level check takes the design file's twelve runs
+# alone, so every run of the extra benches of releases 1.5 and 1.6 runs
+# here on the release's final netlist, which the equivalence proofs tie to
+# its synthesized one, from the simulator's start state, at the release's
+# clk period.
+CROSSING_GATE_DIR  := $(BUILD)/extra_gates
+CROSSING_GATE_JOBS := r15:$(R15_DESIGN):$(R15_CONFIG):0.941:pnr/$(FINAL_STAGE).v \
+	grade:$(GRADE_DESIGN):$(GRADE_CONFIG):0.8:pnr/$(FINAL_STAGE).v
+
+.PHONY: extra_gates
+
+extra_gates: $(R15_DESIGN) $(GRADE_DESIGN) $(GATE_MODELS)
+	@status=0; \
+	for job in $(CROSSING_GATE_JOBS); do \
+		set -- $$(echo $$job | tr : ' '); release=$$1; design=$$2; config=$$3; period=$$4; netlist=$$5; \
+		build=$$(dirname $$design); \
+		test -s $$build/$$netlist || { echo "extra_gates: $$build/$$netlist is missing"; status=1; continue; }; \
+		tops=$$(python3 scripts/extra_bench.py $$config tops) || { status=1; continue; }; \
+		for top in $$tops; do \
+			runs=$$(python3 scripts/extra_bench.py $$config runs $$top) || { status=1; continue; }; \
+			bench=$$(python3 scripts/extra_bench.py $$config files $$top $$build) || { status=1; continue; }; \
+			for run in $$runs; do \
+				dir=$(CROSSING_GATE_DIR)/$$release/$$(basename $$(dirname $$netlist))/$$run; \
+				mkdir -p $$dir; \
+				printf '%s\n' $(GATE_MODELS) $$build/$$netlist $$bench >$$dir/files.f; \
+				$(call simulate_gates_run,$$dir/files.f,$$top,+test=$$run +period_ns=$$period,$$dir/sim.log); \
+				if grep -q '^BENCH PASS$$' $$dir/sim.log && ! grep -q '^BENCH FAIL' $$dir/sim.log; then \
+					echo "extra_gates: $$release $$netlist $$run passed"; \
+				else \
+					echo "extra_gates: $$release $$netlist $$run FAILED, $$dir/sim.log"; status=1; \
+				fi; \
+			done; \
+		done; \
+	done; \
+	exit $$status
+
+crossing_case: $(foreach period,$(TRACE_PERIODS),$(TRACE_DIR)/crossing_eco2_$(period)/done)
+	@status=0; \
+	for period in $(TRACE_PERIODS); do \
+		for run in $(CROSSING_RUNS); do \
+			log=$(TRACE_DIR)/crossing_eco2_$$period/$$run/sim.log; \
+			if [ "$$(cat $(TRACE_DIR)/crossing_eco2_$$period/$$run/status)" = 0 ] || ! grep -q '^BENCH FAIL' $$log; then \
+				echo "crossing_case: $$run passed release 1.3's RTL at $$period ns"; status=1; \
+			else \
+				echo "crossing_case: $$run fails on release 1.3's RTL at $$period ns, as it must: $$(grep -m1 -i 'fail\|miss' $$log)"; \
+			fi; \
+		done; \
+	done; \
+	exit $$status
 
 # The closed-loop run's figure at both periods: the grade's RTL at 941 ps
 # and at 800 ps, and release 1.1's at 941 ps, each with a probe of the loop's
@@ -1747,19 +1891,19 @@ level_signoff: final handoff $(LEVEL_PROOFS) check_floorplan
 	exit $$status
 
 # Releases 1.0, 1.1 and 1.3 side by side in one make, which builds the
-# layouts that they share once. The grade copies 1.0's pins, so both wait
-# for them.
+# layouts that they share once. They are no part of make signoff, and the
+# checks that compare 1.3 with 1.1 follow them.
 release_signoff: $(PNR_DIR)/3_pins.odb
 	@$(MAKE) --no-print-directory --keep-going -j3 level_signoff eco1_signoff eco2_signoff
+	@$(MAKE) --no-print-directory --keep-going -j1 eco2_models_against_eco1 eco2_models_against_eco1_case eco2_timing_table
 
-# The releases and the grade side by side, each at THREADS, then the
-# grade's abstract against 1.0's and the timing and models of 1.3 against
-# 1.1's, which need both of each pair.
-signoff:
+# Releases 1.5 and 1.6 side by side, each at its pinned thread count,
+# beside release 1.0's layout and hand-off views, whose abstract and pin
+# order both must keep. Both copy 1.0's pins, so all three wait for them.
+signoff: $(PNR_DIR)/3_pins.odb
 	@status=0; \
-	$(MAKE) --no-print-directory --keep-going -j2 release_signoff grade_signoff || status=1; \
-	$(MAKE) --no-print-directory --keep-going -j1 grade_frozen_checks eco2_models_against_eco1 eco2_models_against_eco1_case \
-		eco2_timing_table || status=1; \
+	$(MAKE) --no-print-directory --keep-going -j3 handoff r15_signoff grade_signoff || status=1; \
+	$(MAKE) --no-print-directory --keep-going -j1 r15_frozen_checks grade_frozen_checks extra_gates || status=1; \
 	exit $$status
 
 # Clock skew and insertion of the final layout at SS and FF
@@ -1772,25 +1916,24 @@ check_clock_case: $(FINAL_DB)
 	$(call expect_failure,clock,tests/cases/tight_clock_skew.tcl,LAYOUT=$(FINAL_DEF))
 
 # The continuous integration run: every step is tried, and a step whose
-# input failed is left out. The bench checks of the four configurations
-# run beside each other and beside the grade's flow through placement and
-# its checks, which one make runs in order, and beside the traced runs and
-# their failing cases. The layouts of releases 1.0, 1.1 and 1.3 are left to
-# make signoff, since they are frozen.
+# input failed is left out. The bench checks of releases 1.5 and 1.6 run
+# beside each other and beside their flows through placement and checks,
+# which one make each runs in order, and beside the traced runs and their
+# failing cases. The routed layouts are left to make signoff.
 ci:
-	$(MAKE) --no-print-directory --keep-going -j5 versions grade_ci_bench ci_bench eco1_ci_bench eco2_ci_bench grade_ci_flow ci_traces
+	$(MAKE) --no-print-directory --keep-going -j6 versions grade_ci_bench r15_ci_bench grade_ci_flow r15_ci_flow ci_traces
 
 .PHONY: ci_bench grade_ci_bench grade_ci_flow ci_traces
 
 ci_traces: reset_hold_case trace_compare trace_compare_case loop_trace loop_trace_case commit_landing \
-	ready_lag_case trace_compare_eco2 trace_compare_grade trace_compare_grade_case
+	ready_lag_case crossing_case trace_compare_r15 trace_compare_grade trace_compare_grade_case
 
 ci_bench:
 	$(SIGNOFF_RUN) --only lock,design,bench --out $(BUILD)/signoff/ci_bench
 
 # The grade's mutants are the longest step, so they take more jobs than a
 # flow step. A mutant's verdict does not depend on how many run at once.
-GRADE_CI_JOBS := 8
+GRADE_CI_JOBS := 6
 
 grade_ci_bench: $(GRADE_DESIGN)
 	$(SIGNOFF) run $(GRADE_CONFIG) -D build=$(GRADE_BUILD) -j $(GRADE_CI_JOBS) --only lock,design,bench,coverage,mutants \

@@ -75,10 +75,40 @@ check "start utilization" \
   [expr {$counted > 0 && abs($utilization - $target_utilization) <= $utilization_margin}] \
   [format "%.2f %% of %.1f um2 core, target %.0f +- %.0f" $utilization $core_area $target_utilization $utilization_margin]
 
-set width  [um [$core dx]]
-set height [um [$core dy]]
-check "outline aspect" [expr {abs($width / $height - 1.5) <= 0.01}] \
-  [format "%.2f x %.2f um, %.3f" $width $height [expr {$width / $height}]]
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+
+# The die, which the abstract gives the chip, is held to the outline's
+# aspect of 1.5. The frozen die misses it, so the miss is reported and
+# passes only while signoff/pending lists it as outline_aspect, and a
+# listed aspect that is met fails until its row is removed.
+proc pending_row {key} {
+  set path [env_or PENDING_FILE signoff/pending]
+  set file [open $path]
+  set rows [split [read $file] "\n"]
+  close $file
+  foreach row $rows {
+    if {[lindex $row 0] eq $key} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set width  [um [$die dx]]
+set height [um [$die dy]]
+set aspect [expr {$width / $height}]
+set aspect_met [expr {abs($aspect - 1.5) <= 0.01}]
+set aspect_detail [format "die %.2f x %.2f um, %.3f, target 1.5 +- 0.01" $width $height $aspect]
+set aspect_listed [pending_row outline_aspect]
+if {!$aspect_met && $aspect_listed} {
+  puts [format "%-6s %-34s %s" miss "outline aspect" "$aspect_detail, listed in signoff/pending"]
+} elseif {$aspect_met && $aspect_listed} {
+  check "outline aspect" 0 "$aspect_detail, met but still listed in signoff/pending"
+} else {
+  check "outline aspect" $aspect_met $aspect_detail
+}
 
 # ----------------------------------------------------------------------------
 # Macros

@@ -13,7 +13,8 @@
 #   trace_files.py DESIGN top      the bench top
 #
 # With --bench CONFIG, the bench is the [[extra_bench]] entry of that sign-off
-# configuration instead of the design's own.
+# configuration instead of the design's own. CONFIG:TOP picks the entry of
+# that top where the configuration holds several.
 
 import argparse
 import json
@@ -37,12 +38,15 @@ source = args.design
 
 # Extra bench of a sign-off configuration
 if args.bench:
-    with open(args.bench, "rb") as handle:
+    config, _, top = args.bench.partition(":")
+    with open(config, "rb") as handle:
         entries = tomllib.load(handle).get("extra_bench", [])
+    if top:
+        entries = [entry for entry in entries if entry["top"] == top]
     if len(entries) != 1:
-        sys.exit(f"trace_files: {args.bench} holds {len(entries)} extra benches, not one")
+        sys.exit(f"trace_files: {args.bench} names {len(entries)} extra benches, not one")
     bench = entries[0]
-    source = args.bench
+    source = config
 
 if args.what == "top":
     print(bench["top"])

@@ -3,7 +3,8 @@
 # Sign-off configuration of the krosnova_cnm block
 # ============================================================================
 
-include = ["signoff/krosnova_cnm.limits.toml", "signoff/krosnova_cnm_block.toml"]
+include = ["signoff/krosnova_cnm.limits.toml", "signoff/krosnova_cnm_block.toml",
+           "signoff/krosnova_cnm_crossings_10.toml"]
 design = "design.json"
 
 # make passes its own build folder with -D build=...

@@ -3,7 +3,8 @@
 # Sign-off configuration of the 1,250 MHz grade
 # ============================================================================
 
-include = ["signoff/krosnova_cnm_1250.limits.toml", "signoff/krosnova_cnm_block.toml"]
+include = ["signoff/krosnova_cnm_1250.limits.toml", "signoff/krosnova_cnm_block.toml",
+           "signoff/krosnova_cnm_crossings.toml"]
 name    = "krosnova_cnm_1250"
 
 # The grade's sources are a copy that make writes into its build folder.
@@ -63,14 +64,27 @@ timescale = "1ns/1ps"
 plusargs  = ["+test=rate_limits", "+test=state_address", "+test=sweep_edge", "+test=commit_edge",
              "+test=snapshot_resend"]
 
+# A staged core set met by a transfer in the sweep-start cycle, and sensor
+# code and SWEEP_COUNT snapshots met by short APB resets
+[[extra_bench]]
+top       = "krosnova_cnm_crossing_tb"
+files     = ["views/fakeregfile_128x64.v",
+             "views/fakeregfile_64x64.v",
+             "views/tvsensor_pkg.sv",
+             "views/tvsensor_model.sv",
+             "$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v",
+             "tests/crossing/krosnova_cnm_crossing_tb.sv"]
+timescale = "1ns/1ps"
+plusargs  = ["+test=staged_commit", "+test=snapshot_short_reset", "+test=snapshot_refresh"]
+
 # ----------------------------------------------------------------------------
-# Goals of release 1.4
+# Goals of releases 1.4 and 1.6
 # ----------------------------------------------------------------------------
 
-# Release 1.4 recovers area and power of release 1.2 on the same layout
-# limits, so its power at TT on the workload may not exceed 1.2's 76.41 mW
-# and its hold at FF may not fall below 1.2's worst, +3.513 ps in shift and
-# +5.043 ps in func (release 1.2, runs 23 and 27).
+# Release 1.4 recovered area and power of release 1.2 on the same layout
+# limits, and release 1.6 keeps them, so power at TT on the workload may not
+# exceed 1.2's 76.41 mW and hold at FF may not fall below 1.2's worst,
+# +3.513 ps in shift and +5.043 ps in func (release 1.2, runs 23 and 27).
 [[goal]]
 figure = "power_mw"
 max    = 76.41

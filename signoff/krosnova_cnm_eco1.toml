@@ -3,7 +3,8 @@
 # Sign-off configuration of release 1.1, the first ECO
 # ============================================================================
 
-include = ["signoff/krosnova_cnm.limits.toml", "signoff/krosnova_cnm_block.toml"]
+include = ["signoff/krosnova_cnm.limits.toml", "signoff/krosnova_cnm_block.toml",
+           "signoff/krosnova_cnm_crossings_10.toml"]
 name    = "krosnova_cnm-eco1"
 
 # The patched sources are a copy that make writes into the build folder.

@@ -3,7 +3,8 @@
 # Sign-off configuration of release 1.3, a metal-only ECO
 # ============================================================================
 
-include = ["signoff/krosnova_cnm.limits.toml", "signoff/krosnova_cnm_block.toml"]
+include = ["signoff/krosnova_cnm.limits.toml", "signoff/krosnova_cnm_block.toml",
+           "signoff/krosnova_cnm_crossings_10.toml"]
 name    = "krosnova_cnm-eco2"
 
 # The patched sources are a copy that make writes into the build folder.

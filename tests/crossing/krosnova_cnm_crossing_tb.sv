@@ -1,0 +1,904 @@
+// ============================================================================
+// krosnova_cnm_crossing_tb.sv
+// Commit staging and snapshot refresh across clock domains
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module krosnova_cnm_crossing_tb;
+
+  // ==========================================================================
+  // Settings
+  // ==========================================================================
+
+  localparam int  QUEUES       = 512;
+  localparam int  CLASSES      = 8;
+  localparam int  PORTS        = 64;
+  localparam int  LANES        = 3;
+  localparam int  SWEEP        = (QUEUES + LANES - 1) / LANES;
+  localparam int  INIT_EDGES   = 128;
+  localparam int  EVENT_DELAY  = 32;
+  localparam real CLK_PHASE    = 1.0;
+  localparam real PCLK_PERIOD  = 10.0;
+  localparam real PCLK_PHASE   = 3.217;
+  localparam real SENS_PHASE   = 7.593;
+  localparam int  RESET_EDGES  = 30;
+
+  // Commit lead of the interface specification, section 6.3, in clk periods
+  localparam int  COMMIT_LEAD  = 8;
+
+  // Snapshot bounds of the interface specification, sections 4.2 and 6.4,
+  // in pclk periods: a refresh within 8 of a change, and a value stored
+  // before an APB reset ends read within 12 of its end
+  localparam int  SNAPSHOT_REFRESH = 8;
+  localparam int  RESET_REFRESH    = 12;
+
+  // pclk periods of SENSOR_CODE0 reads after an APB reset before a trial
+  // gives up
+  localparam int  READ_LIMIT   = 320;
+
+  // Channel 0 code of the sensor model. Any code sets the alarm at the
+  // threshold of 0, so the alarm marks the edge that stores the first code.
+  localparam bit [11:0] TEMPERATURE = 12'h5A3;
+
+  // Register map
+  localparam bit [11:0] ADDR_STATUS      = 12'h004;
+  localparam bit [11:0] ADDR_COMMAND     = 12'h008;
+  localparam bit [11:0] ADDR_SWEEP_COUNT = 12'h00C;
+  localparam bit [11:0] ADDR_SENSOR_CTRL = 12'h010;
+  localparam bit [11:0] ADDR_THRESHOLD   = 12'h014;
+  localparam bit [11:0] ADDR_CODE0       = 12'h020;
+  localparam bit [11:0] ADDR_CLASS       = 12'h100;
+  localparam bit [11:0] REG_XOFF         = 12'h008;
+
+  localparam bit [31:0] CMD_COMMIT_CORE   = 32'h1;
+  localparam bit [31:0] CMD_COMMIT_SENSOR = 32'h2;
+  localparam bit [31:0] CMD_RELEASE       = 32'h4;
+
+  localparam int  ST_CORE_READY   = 0;
+  localparam int  ST_SENSOR_READY = 1;
+
+  localparam bit [23:0] XOFF_RESET = 24'h100000;
+
+  // ==========================================================================
+  // Ports
+  // ==========================================================================
+
+  logic               clk = 0;
+  logic               rst_n = 0;
+  logic [3:0]         arr_valid = '0;
+  logic [35:0]        arr_queue = '0;
+  logic [55:0]        arr_bytes = '0;
+  logic [1:0]         dep_valid = '0;
+  logic [17:0]        dep_queue = '0;
+  logic [27:0]        dep_bytes = '0;
+  logic [1:0]         mark_valid;
+  logic [1:0]         mark_ce;
+  logic [LANES-1:0]   pfc_valid;
+  logic [6*LANES-1:0] pfc_port;
+  logic [3*LANES-1:0] pfc_class;
+  logic [LANES-1:0]   pfc_xoff;
+  logic               pclk = 0;
+  logic               presetn = 0;
+  logic               apb_psel = 0;
+  logic               apb_penable = 0;
+  logic               apb_pwrite = 0;
+  logic [11:0]        apb_paddr = '0;
+  logic [31:0]        apb_pwdata = '0;
+  logic [31:0]        apb_prdata;
+  logic               apb_pready;
+  logic               apb_pslverr;
+  logic               sens_clk = 0;
+  logic               sens_rst_n = 0;
+  logic               temp_alarm;
+  logic               scan_en = 0;
+  logic               test_mode = 0;
+  logic [15:0]        scan_in = '0;
+  logic [15:0]        scan_out;
+
+  krosnova_cnm dut (.*);
+
+  // ==========================================================================
+  // Bench state
+  // ==========================================================================
+
+  string  test_name;
+  real    period_ns;
+  real    clk_high;
+  real    clk_low;
+  int     failures = 0;
+  int     trials = 0;
+  bit     verbose;
+
+  // Clock shaping. A stretch lengthens the next low phase once, so that a
+  // later edge lands at a chosen time.
+  real    pclk_stretch = 0.0;
+  real    sens_period = 20.0;
+
+  // Core timeline
+  longint edge_count = 0;
+  longint s0_edge = -1;
+  bit     core_low = 1;
+
+  // PFC events at the ports
+  longint event_edge[$];
+  int     event_queue[$];
+  bit     event_xoff[$];
+
+  // Committed XOFF threshold of each class
+  bit [23:0] xoff_committed[CLASSES];
+
+  // APB
+  real         apb_idle_at = -1.0;
+  real         apb_started;
+  real         apb_done;
+  int          apb_waits;
+  bit          apb_err;
+  logic [31:0] apb_data;
+
+  // ==========================================================================
+  // Reporting
+  // ==========================================================================
+
+  function automatic void fail(string text);
+    failures++;
+    $display("MISS %0.3f ns: %s", $realtime, text);
+  endfunction
+
+  function automatic string verdict(bit ok);
+    if (ok)
+      return "ok";
+    return "MISS";
+  endfunction
+
+  // BENCH FAIL goes ahead of $error too, because some simulators stop at
+  // $error and the line would never be printed
+  task automatic finish_run();
+    $display("%0d trials, %0d misses", trials, failures);
+    if (failures == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+      $error("run %s: %0d misses", test_name, failures);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+
+  task automatic run_clk();
+    #(CLK_PHASE);
+    forever begin
+      clk = 1;
+      #(clk_high);
+      clk = 0;
+      #(clk_low);
+    end
+  endtask
+
+  task automatic run_pclk();
+    #(PCLK_PHASE);
+    forever begin
+      pclk = 1;
+      #(PCLK_PERIOD / 2.0);
+      pclk = 0;
+      #(PCLK_PERIOD / 2.0 + pclk_stretch);
+      pclk_stretch = 0.0;
+    end
+  endtask
+
+  task automatic run_sens_clk();
+    #(SENS_PHASE);
+    forever begin
+      sens_clk = 1;
+      #(sens_period / 2.0);
+      sens_clk = 0;
+      #(sens_period / 2.0);
+    end
+  endtask
+
+  // A pclk edge at target, reached by stretching one low phase. It must be
+  // called at least min_edges pclk periods ahead.
+  task automatic place_pclk_edge(real target, int min_edges);
+    real rise;
+    int  edges;
+    @(posedge pclk);
+    rise = $realtime;
+    edges = int'($floor((target - rise) / PCLK_PERIOD));
+    if (edges < min_edges) begin
+      fail($sformatf("pclk edge for %0.3f ns placed too late", target));
+      return;
+    end
+    pclk_stretch = target - rise - edges * PCLK_PERIOD;
+  endtask
+
+  // ==========================================================================
+  // Core timeline
+  // ==========================================================================
+
+  // Edge R is the first edge that samples rst_n high. The core leaves reset
+  // at R + 2 and sweep 0 starts after initialization.
+  always @(posedge clk) begin
+    edge_count++;
+    if (rst_n !== 1'b1) begin
+      core_low = 1;
+    end else if (core_low) begin
+      core_low = 0;
+      s0_edge = edge_count + 2 + INIT_EDGES;
+    end
+  end
+
+  function automatic real edge_time(longint at);
+    return CLK_PHASE + real'(at - 1) * period_ns;
+  endfunction
+
+  function automatic longint sweep_start(int n);
+    return s0_edge + longint'(n) * SWEEP;
+  endfunction
+
+  function automatic real sweep_time(int n);
+    return edge_time(sweep_start(n));
+  endfunction
+
+  // Sweeps started by time at, which SWEEP_COUNT reports
+  function automatic int sweeps_by(real at);
+    int n = 0;
+    if (s0_edge < 0 || core_low)
+      return 0;
+    while (sweep_time(n) <= at)
+      n++;
+    return n;
+  endfunction
+
+  // First sweep that starts after at
+  function automatic int sweep_after(real at);
+    int n = 0;
+    while (sweep_time(n) <= at)
+      n++;
+    return n;
+  endfunction
+
+  function automatic int event_sweep(longint at);
+    longint since = at - s0_edge - EVENT_DELAY;
+    if (since < 0)
+      return -1;
+    return int'(since / SWEEP);
+  endfunction
+
+  task automatic wait_edge(longint at);
+    while (edge_count < at)
+      @(negedge clk);
+  endtask
+
+  // ==========================================================================
+  // PFC events
+  // ==========================================================================
+
+  // An event registered at edge e is sampled before edge e + 1
+  always @(negedge clk)
+    for (int k = 0; k < LANES; k++)
+      if (pfc_valid[k] === 1'b1) begin
+        event_edge.push_back(edge_count);
+        event_queue.push_back(8 * int'(pfc_port[6 * k +: 6]) + int'(pfc_class[3 * k +: 3]));
+        event_xoff.push_back(pfc_xoff[k] === 1'b1);
+      end
+
+  function automatic void clear_events();
+    event_edge.delete();
+    event_queue.delete();
+    event_xoff.delete();
+  endfunction
+
+  // Events of one class in sweep n, of one kind (xoff 0 or 1) or any (-1)
+  function automatic int class_events(int cls, int n, int xoff = -1);
+    int count = 0;
+    foreach (event_edge[i])
+      if (event_queue[i] % CLASSES == cls && event_sweep(event_edge[i]) == n &&
+          (xoff < 0 || int'(event_xoff[i]) == xoff))
+        count++;
+    return count;
+  endfunction
+
+  // Sweep of the first event of a class from sweep n on, -1 if none
+  function automatic int first_event_sweep(int cls, int n);
+    int first = -1;
+    foreach (event_edge[i])
+      if (event_queue[i] % CLASSES == cls && event_sweep(event_edge[i]) >= n &&
+          (first < 0 || event_sweep(event_edge[i]) < first))
+        first = event_sweep(event_edge[i]);
+    return first;
+  endfunction
+
+  // ==========================================================================
+  // APB master
+  // ==========================================================================
+
+  // One transfer, with the slave sampled just before each rising pclk
+  task automatic apb_access(bit write, bit [11:0] addr, bit [31:0] wdata, int max_waits = 200);
+    if ($realtime != apb_idle_at)
+      @(negedge pclk);
+    apb_psel = 1;
+    apb_penable = 0;
+    apb_pwrite = write;
+    apb_paddr = addr;
+    apb_pwdata = wdata;
+    @(posedge pclk);
+    apb_started = $realtime;
+    @(negedge pclk);
+    apb_penable = 1;
+    apb_waits = 0;
+    forever begin
+      #(PCLK_PERIOD / 2.0 - 0.5);
+      if (apb_pready === 1'b1)
+        break;
+      apb_waits++;
+      if (apb_waits > max_waits)
+        break;
+      @(negedge pclk);
+    end
+    apb_data = apb_prdata;
+    apb_err = (apb_pslverr === 1'b1);
+    @(posedge pclk);
+    apb_done = $realtime;
+    @(negedge pclk);
+    apb_psel = 0;
+    apb_penable = 0;
+    apb_idle_at = $realtime;
+    if (apb_waits > max_waits)
+      fail($sformatf("APB %s %03h never completed", write ? "write" : "read", addr));
+    else if (verbose)
+      $display("%0.3f ns APB %s %03h %08h err %0d waits %0d", apb_done, write ? "write" : "read ",
+               addr, write ? wdata : apb_data, apb_err, apb_waits);
+  endtask
+
+  task automatic apb_write(bit [11:0] addr, bit [31:0] wdata);
+    apb_access(1, addr, wdata);
+  endtask
+
+  task automatic apb_read(bit [11:0] addr);
+    apb_access(0, addr, 32'h0);
+  endtask
+
+  // A write whose access completes at the pclk edge at done_time. The pclk
+  // edges there must already be placed, with no stretch left before it.
+  task automatic apb_write_at(bit [11:0] addr, bit [31:0] wdata, real done_time, string what);
+    #(done_time - 1.5 * PCLK_PERIOD - $realtime);
+    apb_idle_at = $realtime;
+    apb_write(addr, wdata);
+    if (apb_err || apb_waits != 0 || apb_done < done_time - 0.002 || apb_done > done_time + 0.002)
+      fail($sformatf("%s completed at %0.3f ns after %0d waits (err %0d), planned %0.3f ns", what,
+                     apb_done, apb_waits, apb_err, done_time));
+  endtask
+
+  task automatic wait_status(int bit_index, real limit_ns);
+    real deadline = $realtime + limit_ns;
+    forever begin
+      apb_read(ADDR_STATUS);
+      if (!apb_err && apb_data[bit_index])
+        break;
+      if ($realtime > deadline) begin
+        fail($sformatf("STATUS bit %0d still 0 after %0.0f ns", bit_index, limit_ns));
+        break;
+      end
+    end
+  endtask
+
+  function automatic string signed_value(real value);
+    return $sformatf("%s%0.3f", (value < 0.0) ? "-" : "+", (value < 0.0) ? -value : value);
+  endfunction
+
+  function automatic string sweep_label(int k, int n);
+    if (k < 0)
+      return "none";
+    return $sformatf("n%s%0d", (k < n) ? "-" : "+", (k < n) ? n - k : k - n);
+  endfunction
+
+  function automatic bit [11:0] xoff_addr(int cls);
+    return ADDR_CLASS + 12'(32 * cls) + REG_XOFF;
+  endfunction
+
+  // ==========================================================================
+  // Resets
+  // ==========================================================================
+
+  task automatic power_up();
+    fork
+      begin
+        repeat (3) @(negedge sens_clk);
+        sens_rst_n = 1;
+      end
+      begin
+        wait_edge(RESET_EDGES);
+        @(negedge clk);
+        rst_n = 1;
+      end
+      begin
+        repeat (6) @(negedge pclk);
+        presetn = 1;
+      end
+    join
+    for (int c = 0; c < CLASSES; c++)
+      xoff_committed[c] = XOFF_RESET;
+    wait_status(ST_CORE_READY, 2000.0);
+    wait_status(ST_SENSOR_READY, 2000.0);
+    check_sweep_count();
+  endtask
+
+  task automatic core_reset(int low_edges);
+    @(negedge clk);
+    rst_n = 0;
+    repeat (low_edges) @(negedge clk);
+    rst_n = 1;
+    wait_status(ST_CORE_READY, 2000.0);
+    check_sweep_count();
+  endtask
+
+  // SWEEP_COUNT read in mid-sweep must match the timeline of this bench
+  task automatic check_sweep_count();
+    forever begin
+      int n = sweeps_by($realtime);
+      if (n > 0 && $realtime - sweep_time(n - 1) >= (SNAPSHOT_REFRESH + 0.5) * PCLK_PERIOD &&
+          sweep_time(n) - $realtime >= 3.5 * PCLK_PERIOD)
+        break;
+      @(negedge pclk);
+    end
+    apb_idle_at = $realtime;
+    apb_read(ADDR_SWEEP_COUNT);
+    if (apb_err || apb_data != sweeps_by(apb_started))
+      fail($sformatf("SWEEP_COUNT reads %0d (err %0d), %0d sweeps started by the edge count",
+                     apb_data, apb_err, sweeps_by(apb_started)));
+  endtask
+
+  // ==========================================================================
+  // Run: staged_commit
+  // ==========================================================================
+
+  localparam int CLASS_FIRST  = 3;
+  localparam int CLASS_SECOND = 6;
+
+  // Second commit completes at these offsets from Sn, in clk periods
+  real second_offsets[] = '{-2.5, -2.25, -2.0, -1.75, -1.5, -1.25, -1.0, -0.75, -0.5};
+
+  // APB logic leaves reset at these times before Sn, in ns
+  real leave_offsets[] = '{10.6, 11.0, 11.25, 11.5, 11.75, 12.0, 12.4};
+
+  // Second command after a RELEASE, in clk periods from Sn
+  real release_offsets[] = '{-2.0, -1.75, -1.5, -1.25, -1.0};
+
+  function automatic bit [23:0] toggled(bit [23:0] level);
+    return (level == 0) ? XOFF_RESET : 24'h0;
+  endfunction
+
+  // Idle queues have depth 0, so XOFF = 0 puts a class in XOFF and the reset
+  // value takes it out again.
+  function automatic int xoff_of(bit [23:0] level);
+    return (level == 0) ? 1 : 0;
+  endfunction
+
+  function automatic string event_name(bit [23:0] level);
+    if (level == 0)
+      return "XOFF";
+    return "XON";
+  endfunction
+
+  task automatic write_xoff(int cls, bit [23:0] level);
+    apb_write(xoff_addr(cls), {8'h0, level});
+  endtask
+
+  // Sweep n at least lead_ns after now
+  function automatic int target_sweep(real lead_ns);
+    return sweep_after($realtime + lead_ns);
+  endfunction
+
+  // Two commits, the second offset clk periods from Sn and the first 10 pclk
+  // periods ahead of it
+  task automatic staged_pair(real offset);
+    bit [23:0] first_level  = toggled(xoff_committed[CLASS_FIRST]);
+    bit [23:0] second_level = toggled(xoff_committed[CLASS_SECOND]);
+    int        n;
+    real       second;
+    real       first;
+    int        first_sweep;
+    int        second_sweep;
+    int        first_events;
+    int        second_events;
+    int        other_events;
+    bit        ok;
+
+    write_xoff(CLASS_FIRST, first_level);
+    write_xoff(CLASS_SECOND, xoff_committed[CLASS_SECOND]);
+
+    // The second command needs the first transfer to be over when its setup
+    // phase ends, so that it completes with no wait state. The core side
+    // takes at most 9 pclk periods, so the two are 10 pclk periods apart.
+    n = target_sweep(200.0);
+    second = sweep_time(n) + offset * period_ns;
+    first = second - 10.0 * PCLK_PERIOD;
+    place_pclk_edge(first, 3);
+    clear_events();
+    apb_write_at(ADDR_COMMAND, CMD_COMMIT_CORE, first, "first COMMIT_CORE");
+    xoff_committed[CLASS_FIRST] = first_level;
+    write_xoff(CLASS_SECOND, second_level);
+    apb_write_at(ADDR_COMMAND, CMD_COMMIT_CORE, second, "second COMMIT_CORE");
+    xoff_committed[CLASS_SECOND] = second_level;
+    wait_edge(sweep_start(n + 2) + EVENT_DELAY + 2);
+
+    first_sweep = first_event_sweep(CLASS_FIRST, n - 1);
+    second_sweep = first_event_sweep(CLASS_SECOND, n - 1);
+    first_events = class_events(CLASS_FIRST, n, xoff_of(first_level));
+    other_events = class_events(CLASS_FIRST, n - 1) + class_events(CLASS_FIRST, n + 1);
+    if (second_sweep == n)
+      second_events = class_events(CLASS_SECOND, n, xoff_of(second_level));
+    else
+      second_events = class_events(CLASS_SECOND, n + 1, xoff_of(second_level));
+    other_events += class_events(CLASS_SECOND, n - 1) +
+                    class_events(CLASS_SECOND, (second_sweep == n) ? n + 1 : n);
+    for (int c = 0; c < CLASSES; c++)
+      if (c != CLASS_FIRST && c != CLASS_SECOND)
+        for (int k = n - 1; k <= n + 1; k++)
+          other_events += class_events(c, k);
+
+    ok = first_sweep == n && first_events == PORTS && second_events == PORTS && other_events == 0;
+    trials++;
+    $display("staged_commit pair: first at Sn%s ns, second at Sn%s clk (Sn%s ns), class %0d %s from sweep %s (%0d of %0d in n), class %0d from sweep %s (%0d), %0d other events, %s",
+             signed_value(first - sweep_time(n)), signed_value(offset),
+             signed_value(second - sweep_time(n)), CLASS_FIRST,
+             event_name(first_level), sweep_label(first_sweep, n),
+             first_events, PORTS, CLASS_SECOND, sweep_label(second_sweep, n), second_events,
+             other_events, verdict(ok));
+    if (!ok)
+      fail($sformatf("set committed %0.2f ns before sweep %0d not in force in it [6.3]",
+                     sweep_time(n) - first, n));
+  endtask
+
+  // One commit about 120 clk periods before Sn, then an APB reset from which
+  // the APB logic leaves leave_ns before Sn
+  task automatic staged_apb_reset(real leave_ns);
+    bit [23:0] first_level = toggled(xoff_committed[CLASS_FIRST]);
+    int        n;
+    int        lead;
+    real       leave;
+    real       first;
+    int        first_sweep;
+    int        first_events;
+    int        other_events;
+    bit        ok;
+
+    write_xoff(CLASS_FIRST, first_level);
+    write_xoff(CLASS_SECOND, xoff_committed[CLASS_SECOND]);
+
+    n = target_sweep(250.0);
+    leave = sweep_time(n) - leave_ns;
+    // Whole pclk periods between the commit and the end of the reset
+    lead = int'((120.0 * period_ns - 11.5) / PCLK_PERIOD);
+    first = leave - lead * PCLK_PERIOD;
+    place_pclk_edge(first, 3);
+    clear_events();
+    apb_write_at(ADDR_COMMAND, CMD_COMMIT_CORE, first, "COMMIT_CORE");
+    xoff_committed[CLASS_FIRST] = first_level;
+
+    // Three edges sample presetn low, the next one high, and the APB logic
+    // leaves reset two edges later.
+    #(leave - 5.5 * PCLK_PERIOD - $realtime);
+    presetn = 0;
+    #(3.0 * PCLK_PERIOD);
+    presetn = 1;
+    wait_edge(sweep_start(n + 2) + EVENT_DELAY + 2);
+
+    first_sweep = first_event_sweep(CLASS_FIRST, n - 1);
+    first_events = class_events(CLASS_FIRST, n, xoff_of(first_level));
+    other_events = class_events(CLASS_FIRST, n - 1) + class_events(CLASS_FIRST, n + 1);
+    for (int c = 0; c < CLASSES; c++)
+      if (c != CLASS_FIRST)
+        for (int k = n - 1; k <= n + 1; k++)
+          other_events += class_events(c, k);
+
+    ok = first_sweep == n && first_events == PORTS && other_events == 0;
+    trials++;
+    $display("staged_commit apb_reset: commit at Sn%s ns (%0.1f clk), 3 reset edges, APB out of reset at Sn-%0.3f ns, class %0d %s from sweep %s (%0d of %0d in n), %0d other events, %s",
+             signed_value(first - sweep_time(n)), (sweep_time(n) - first) / period_ns, leave_ns,
+             CLASS_FIRST, event_name(first_level),
+             sweep_label(first_sweep, n), first_events, PORTS, other_events, verdict(ok));
+    if (!ok)
+      fail($sformatf("set committed %0.2f ns before sweep %0d lost across an APB reset [6.3, 6.4]",
+                     sweep_time(n) - first, n));
+    wait_status(ST_CORE_READY, 500.0);
+  endtask
+
+  // RELEASE about 100 clk periods before Sn after a core reset, and a commit
+  // offset clk periods from Sn
+  task automatic staged_release(real offset);
+    int  n;
+    real second;
+    real first;
+    int  release_sweep;
+    int  xon_events;
+    int  held_events;
+    int  second_now;
+    int  second_next;
+    bit  second_ok;
+    bit  ok;
+
+    core_reset(8);
+    for (int c = 0; c < CLASSES; c++)
+      if (xoff_committed[c] != XOFF_RESET) begin
+        write_xoff(c, XOFF_RESET);
+        xoff_committed[c] = XOFF_RESET;
+      end
+    write_xoff(CLASS_SECOND, XOFF_RESET);
+
+    n = target_sweep(200.0);
+    if (n < 2)
+      n = 2;
+    second = sweep_time(n) + offset * period_ns;
+    first = second - 10.0 * PCLK_PERIOD;
+    place_pclk_edge(first, 3);
+    clear_events();
+    apb_write_at(ADDR_COMMAND, CMD_RELEASE, first, "RELEASE");
+    write_xoff(CLASS_SECOND, 24'h0);
+    apb_write_at(ADDR_COMMAND, CMD_COMMIT_CORE, second, "COMMIT_CORE after RELEASE");
+    xoff_committed[CLASS_SECOND] = 24'h0;
+    wait_edge(sweep_start(n + 2) + EVENT_DELAY + 2);
+
+    // Every class but the second sends XON in sweep n. The second sends
+    // nothing if its new XOFF is in force in sweep n, or XON in sweep n and
+    // XOFF in sweep n + 1 if it is taken one sweep later.
+    release_sweep = -1;
+    for (int c = 0; c < CLASSES; c++)
+      if (c != CLASS_SECOND) begin
+        int k = first_event_sweep(c, n - 1);
+        if (release_sweep < 0 || (k >= 0 && k < release_sweep))
+          release_sweep = k;
+      end
+    xon_events = 0;
+    held_events = 0;
+    for (int c = 0; c < CLASSES; c++)
+      if (c != CLASS_SECOND) begin
+        xon_events += class_events(c, n, 0);
+        held_events += class_events(c, n - 1) + class_events(c, n + 1) + class_events(c, n, 1);
+      end
+    held_events += class_events(CLASS_SECOND, n - 1);
+    second_now = class_events(CLASS_SECOND, n);
+    second_next = class_events(CLASS_SECOND, n + 1);
+    second_ok = (second_now == 0 && second_next == 0) ||
+                (class_events(CLASS_SECOND, n, 0) == PORTS &&
+                 class_events(CLASS_SECOND, n + 1, 1) == PORTS && second_next == PORTS);
+
+    ok = release_sweep == n && xon_events == (CLASSES - 1) * PORTS && held_events == 0 && second_ok;
+    trials++;
+    $display("staged_commit release: RELEASE at Sn%s ns, COMMIT_CORE at Sn%s clk (Sn%s ns), XON from sweep %s (%0d of %0d in n), class %0d events %0d in n and %0d in n+1, %0d other events, %s",
+             signed_value(first - sweep_time(n)), signed_value(offset),
+             signed_value(second - sweep_time(n)), sweep_label(release_sweep, n), xon_events,
+             (CLASSES - 1) * PORTS, CLASS_SECOND, second_now, second_next, held_events,
+             verdict(ok));
+    if (!ok)
+      fail($sformatf("RELEASE %0.2f ns before sweep %0d not in force in it [3.5, 6.3]",
+                     sweep_time(n) - first, n));
+  endtask
+
+  task automatic test_staged_commit();
+    power_up();
+
+    // Pause hold released, idle queues in XON
+    while ((edge_count - s0_edge) % SWEEP > 20)
+      @(negedge clk);
+    apb_write(ADDR_COMMAND, CMD_RELEASE);
+    wait_edge(sweep_start(sweep_after(apb_done + COMMIT_LEAD * period_ns) + 1) + EVENT_DELAY);
+
+    foreach (second_offsets[i])
+      staged_pair(second_offsets[i]);
+    foreach (leave_offsets[i])
+      staged_apb_reset(leave_offsets[i]);
+    foreach (release_offsets[i])
+      staged_release(release_offsets[i]);
+  endtask
+
+  // ==========================================================================
+  // Runs: snapshot_short_reset and snapshot_refresh
+  // ==========================================================================
+
+  // One placement of the APB reset. Edge t is the first pclk edge that
+  // samples presetn low, and edge t + 2 falls offset_ns after sens_clk edge
+  // s + sens_edges, where s stores the first channel 0 code after a sensor
+  // reset. Every reset length starts at the same edge t.
+  typedef struct {
+    real period;
+    int  sens_edges;
+    real offset_ns;
+  } placement_t;
+
+  placement_t placements[$];
+
+  function automatic void add_placement(real period, int sens_edges, real offset_ns);
+    placement_t p;
+    p.period = period;
+    p.sens_edges = sens_edges;
+    p.offset_ns = offset_ns;
+    placements.push_back(p);
+  endfunction
+
+  function automatic void plan_placements();
+    // Edge t + 2 just after s + 2
+    for (int k = 0; k <= 4; k++)
+      add_placement(20.1, 2, 0.025 * k);
+
+    // Other placements
+    add_placement(20.1, 2, -0.1);
+    add_placement(20.1, 2, 0.2);
+    add_placement(20.1, 2, 1.0);
+    add_placement(20.1, 2, -2.0);
+    add_placement(20.1, 2, 5.0);
+    add_placement(20.1, 3, 0.05);
+    add_placement(20.1, 4, 0.05);
+
+    // Nominal sens_clk
+    for (int k = 0; k <= 2; k++)
+      add_placement(20.0, 2, 0.05 * k);
+    add_placement(20.0, 2, 2.5);
+    add_placement(20.0, 2, -2.5);
+    add_placement(20.0, 3, 0.05);
+  endfunction
+
+  task automatic snapshot_trial(placement_t p, int low_edges, bit read_count);
+    real       alarm_time;
+    real       first_low;
+    real       leave;
+    int        edges = 0;
+    int        first_valid = -1;
+    int        late_reads = 0;
+    int        count_misses = 0;
+    int        counts[$];
+    string     range[$];
+    string     figures;
+    bit        ok;
+    bit [31:0] late_data = 0;
+
+    // Sensor back to reset, alarm cleared
+    @(negedge sens_clk);
+    sens_period = p.period;
+    sens_rst_n = 0;
+    repeat (20) @(negedge sens_clk);
+    sens_rst_n = 1;
+
+    // First code after the sensor reset
+    fork
+      begin
+        fork
+          begin
+            @(posedge temp_alarm);
+            alarm_time = $realtime;
+          end
+          begin
+            #(2000.0);
+            alarm_time = -1.0;
+          end
+        join_any
+        disable fork;
+      end
+    join
+    if (alarm_time < 0.0) begin
+      fail("no channel 0 code within 2 us of the sensor reset");
+      return;
+    end
+
+    // Edges t to t + low_edges - 1 sample presetn low, and the APB logic
+    // leaves reset two edges after the first that samples it high.
+    first_low = alarm_time + p.sens_edges * p.period + p.offset_ns - 2.0 * PCLK_PERIOD;
+    leave = first_low + (low_edges + 2) * PCLK_PERIOD;
+    place_pclk_edge(first_low, 1);
+    #(first_low - 2.0 - $realtime);
+    presetn = 0;
+    #(2.0 + (low_edges - 1) * PCLK_PERIOD + 2.0);
+    presetn = 1;
+
+    // Reads back to back, the first with its setup phase ending at the edge
+    // at which the APB logic leaves reset. Every read decided from twelve
+    // pclk periods after that edge on must return the stored code.
+    #(leave - 0.5 * PCLK_PERIOD - $realtime);
+    apb_idle_at = $realtime;
+    while (edges < READ_LIMIT) begin
+      bit valid;
+      apb_read(ADDR_CODE0);
+      edges = int'((apb_done - PCLK_PERIOD - leave) / PCLK_PERIOD);
+      valid = !apb_err && apb_data == {1'b1, 19'h0, TEMPERATURE};
+      if (valid && first_valid < 0)
+        first_valid = edges;
+      if (!valid && edges >= RESET_REFRESH) begin
+        late_reads++;
+        late_data = apb_data;
+      end
+
+      // SWEEP_COUNT twice once the bound has passed
+      if (read_count && edges >= RESET_REFRESH && counts.size() == 0)
+        for (int k = 0; k < 2; k++) begin
+          real decided;
+          int  low;
+          int  high;
+          apb_read(ADDR_SWEEP_COUNT);
+          decided = apb_done - PCLK_PERIOD;
+          low = sweeps_by(decided - SNAPSHOT_REFRESH * PCLK_PERIOD - 2.0 * period_ns);
+          high = sweeps_by(decided);
+          counts.push_back(apb_err ? -1 : int'(apb_data));
+          range.push_back((low == high) ? $sformatf("%0d", low) : $sformatf("%0d to %0d", low, high));
+          if (apb_err || apb_data < low || apb_data > high)
+            count_misses++;
+        end
+      if (first_valid >= 0 && edges >= RESET_REFRESH)
+        break;
+    end
+
+    ok = first_valid >= 0 && first_valid <= RESET_REFRESH && late_reads == 0 && count_misses == 0;
+    trials++;
+    figures = $sformatf("sens_clk %0.3f ns, edge t+2 at s+%0d%s ns, reset edges %0d, pclk periods to VALID %s",
+                        p.period, p.sens_edges, signed_value(first_low + 2.0 * PCLK_PERIOD -
+                        (alarm_time + p.sens_edges * p.period)), low_edges,
+                        (first_valid < 0) ? $sformatf("none in %0d", edges) :
+                                            $sformatf("%0d", first_valid));
+    if (read_count)
+      figures = {figures, $sformatf(", SWEEP_COUNT %0d and %0d (%s and %s)", counts[0], counts[1],
+                                    range[0], range[1])};
+    $display("%s: %s, %s", test_name, figures, verdict(ok));
+    if (late_reads > 0)
+      fail($sformatf("SENSOR_CODE0 read %08h %0d times from %0d pclk periods after the APB reset [6.4]",
+                     late_data, late_reads, RESET_REFRESH));
+    if (count_misses > 0)
+      fail($sformatf("SWEEP_COUNT read %0d and %0d, %s and %s expected [4.2, 6.4]", counts[0],
+                     counts[1], range[0], range[1]));
+
+    wait_status(ST_SENSOR_READY, 500.0);
+  endtask
+
+  task automatic test_snapshot(int min_edges, int max_edges, bit read_count);
+    tvsensor_pkg::code[0] = TEMPERATURE;
+    power_up();
+    apb_write(ADDR_SENSOR_CTRL, 32'h1);
+    apb_write(ADDR_THRESHOLD, 32'h0);
+    apb_write(ADDR_COMMAND, CMD_COMMIT_SENSOR);
+    if (apb_err)
+      fail("sensor commit refused");
+    plan_placements();
+    for (int low_edges = min_edges; low_edges <= max_edges; low_edges++)
+      foreach (placements[i])
+        snapshot_trial(placements[i], low_edges, read_count);
+  endtask
+
+  // ==========================================================================
+  // Run selection
+  // ==========================================================================
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 0.941;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "staged_commit";
+    verbose = $test$plusargs("verbose");
+    clk_high = real'(int'(period_ns * 500.0)) / 1000.0;
+    clk_low = period_ns - clk_high;
+
+    fork
+      run_clk();
+      run_pclk();
+      run_sens_clk();
+      begin
+        #(200000.0);
+        $display("watchdog: run %s still going at %0.0f ns", test_name, $realtime);
+        $display("BENCH FAIL");
+        $error("watchdog");
+        $display("BENCH FAIL");
+        $finish;
+      end
+    join_none
+
+    case (test_name)
+      "staged_commit":        test_staged_commit();
+      "snapshot_short_reset": test_snapshot(2, 2, 0);
+      "snapshot_refresh":     test_snapshot(3, 6, 1);
+      default:                fail($sformatf("no run named %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule

@@ -105,7 +105,13 @@ figure through a register file is an estimate.
 2 Placement and pins
 ====================
 
-The block is a rectangle of 192.24 x 129.6 um, 1.5 times wider than tall.
+The abstract gives the chip the die, a rectangle of 192.24 x 129.60 um,
+1.483 times wider than tall. It holds a core of 187.92 x 125.28 um (1.500)
+with a margin of 2.16 um on every side. The aspect of the die misses the
+specification's 1.5 and is listed as an open item, because the outline is
+fixed (the slot's die area is frozen, and the block and the grade share
+it).
+
 The ingress pipelines and the traffic manager connect on the west edge, the
 egress pipeline on the east edge, and APB, the sensor clock, the alarm and
 scan on the north edge. The south edge has no pins. The pins on each edge
@@ -268,8 +274,11 @@ the mean clock arrival at the block's registers, so the chip must balance
 Each reset may be asserted and released alone. At power-up all three resets
 must be held low together for at least 8 periods of ``sens_clk`` (160 ns)
 with all three clocks running, because the committed configuration sets
-return to their reset values only while the APB side and the receiving
-domain are in reset at the same time.
+return to their reset values only when ``presetn`` and the receiving
+domain's reset pin are low together for that long. A shorter overlap may
+leave them unchanged, and an APB reset that takes hold just after a core
+reset ends can also return the committed class set (interface
+specification, section 6.4).
 
 6 Bring-up sequence
 ===================

@@ -13,16 +13,17 @@ runs a proportional-integral fair-rate update for every queue once a sweep,
 marks departing packets with Congestion Experienced (CE) at a probability
 derived from the fair rate, and issues PFC XOFF and XON events per port and
 class. This document states what is seen at the ports and registers of
-release 1.1, to the cycle where a testbench needs it. Section 7 lists how
-release 1.1 differs from release 1.0. The implementation is described in the
-Krosnova-CNM design plan.
+the current releases, 1.5 (the 1,062.5 MHz block) and 1.6 (the 1,250 MHz
+grade), to the cycle where a testbench needs it. Sections 7 to 10 list how
+each release differs from the one before. The implementation is described
+in the Krosnova-CNM design plan.
 
 1 Conventions
 =============
 
 A queue number is ``q = port * 8 + class``, with ``port = q[8:3]`` and
 ``class = q[2:0]``. Byte counts, depths and rates are in bytes. A rate is in
-bytes per sweep. ``L`` is the parameter ``RATE_LANES`` (1 to 3, 3 in this
+bytes per sweep. ``L`` is the parameter ``RATE_LANES`` (1 to 3, 3 in every
 release), and a sweep lasts ``N = ceil(512 / L)`` cycles (171 at ``L`` = 3).
 
 Edges are rising edges of ``clk`` unless another clock is named. An input is
@@ -32,7 +33,10 @@ stable from just after edge ``t`` until just after edge ``t + 1``, and the
 testbench samples it at edge ``t + 1``.
 
 Every register of the block resets synchronously. Each reset pin passes a
-two-stage synchronizer of its own clock first. In test mode
+two-stage synchronizer of its own clock first. A reset therefore takes hold
+two edges of its clock after the first edge that samples its pin low, even
+if no later edge samples it low, and the domain leaves reset two edges after
+the first edge that samples the pin high. In test mode
 (``test_mode`` = 1) the synchronizers are bypassed, so each reset takes hold
 at the edge that samples its pin low, and the core leaves reset at
 ``E0 = R``.
@@ -48,7 +52,7 @@ flat vectors in which lane ``i`` occupies bits ``[W*i +: W]``.
    ===================  =====  ======  ============  ========================================
    Port                 Dir    Width   Clock         Meaning
    ===================  =====  ======  ============  ========================================
-   ``clk``              in     1                     core clock, 1.0625 GHz
+   ``clk``              in     1                     core clock, 1.0625 GHz (section 8)
    ``rst_n``            in     1       async         core reset, active low
    ``arr_valid``        in     4       ``clk``       arrival record valid, lanes 0 to 3
    ``arr_queue``        in     36      ``clk``       arrival queue, 9 bits a lane
@@ -99,11 +103,12 @@ to ``E0 + 127`` the block writes zero into every word of its sixteen counter
 and state banks and its two probability copies. Sweep 0 starts at
 ``S0 = E0 + 128``, and sweep ``n`` starts at ``Sn = S0 + n * N``.
 
-The reset acts through the same synchronizer, so it takes hold at the
-second ``clk`` edge that samples ``rst_n`` low, and outputs registered
-before then can still appear. From that edge until ``S0`` every record is
-ignored, ``mark_valid`` and ``pfc_valid`` are 0, and the APB side sees the
-core as in reset (section 6.4).
+Let edge ``T`` be the first ``clk`` edge that samples ``rst_n`` low. The
+reset takes hold at edge ``T + 2`` (section 1), and outputs registered at
+``T + 1`` and before are those of normal operation. From ``T + 2`` the
+records sampled before ``S0 - 1`` are ignored, ``mark_valid`` and
+``pfc_valid`` are 0 until ``S0``, and the APB side sees the core as in reset
+(section 6.4).
 
 3.2 Record counting
 -------------------
@@ -111,7 +116,9 @@ core as in reset (section 6.4).
 Each valid record adds its byte count to its queue's counter in its lane. A
 record sampled at edge ``t``, with ``t >= S0 - 1``, is counted in interval
 ``k`` when ``Sk - 1 <= t <= S(k+1) - 2``, and interval ``k`` is summed by
-sweep ``k + 1``. Records sampled before ``S0 - 1`` are ignored. Any mix of
+sweep ``k + 1``. Records sampled before ``S0 - 1`` are ignored, and an
+ignored departure sampled at ``t`` gives ``mark_valid = 0`` and
+``mark_ce = 0`` at ``t + 3``. Any mix of
 queues is accepted on any lane in any cycle, including the same queue on
 several lanes in one cycle and the same queue on one lane in consecutive
 cycles. Every such record is counted exactly once.
@@ -222,12 +229,15 @@ over the generator's period, so the mark rate of a queue with probability
 Every access takes the APB3 setup and access phases. An access completes in
 its first access cycle, with ``apb_pready = 1``, except a commit that waits
 for an earlier transfer (section 6.2). ``apb_pready`` is 0 while the APB
-logic is in reset, so an access started then completes once it leaves reset.
+logic is in reset. An access still open when the APB logic leaves reset,
+whether a waiting command that the reset cancelled or an access whose setup
+phase fell in the reset, is answered as an access whose setup phase ends at
+the first ``pclk`` edge after the reset.
 The response and read data are decided at the edge that ends the setup phase,
 or at the last edge of a waiting access, so ``STATUS`` and the ready checks
 below are those of that edge, one ``pclk`` period before the access
 completes. Reads of write-only bits return 0, and writes to read-only bits
-are ignored.
+are ignored. Bits outside the fields read 0 and ignore writes.
 An access to an address not in the map completes with ``apb_pslverr = 1``,
 has no effect and reads 0.
 
@@ -266,9 +276,10 @@ The global registers are listed below.
 initialization, and ``SENSOR_READY`` likewise for the sensor domain. Both are
 synchronized copies and lag their domain by up to three ``pclk`` periods.
 ``CORE_BUSY`` and ``SENSOR_BUSY`` are 1 while a transfer to that domain is in
-flight. ``PAUSE_HOLD`` and ``ALARM`` are copies of ``H`` and ``temp_alarm``,
-and ``SWEEP_COUNT`` and the sensor codes are snapshots, each refreshed within
-eight ``pclk`` periods of a change in its domain.
+flight. ``PAUSE_HOLD`` and ``ALARM`` are synchronized copies of ``H`` and
+``temp_alarm``, and ``SWEEP_COUNT`` and the sensor codes are snapshots.
+``PAUSE_HOLD``, ``ALARM``, ``SWEEP_COUNT`` and the sensor codes are each
+refreshed within eight ``pclk`` periods of a change in their domain.
 
 4.3 Class registers
 -------------------
@@ -298,7 +309,8 @@ runs conversions back to back while ``ENABLE`` is 1 in the sensor domain.
 Even-numbered conversions, counted from 0 after the sensor domain leaves
 reset or ``ENABLE`` rises, use channel 0 (temperature), and odd-numbered ones
 use the ``CHANNEL`` field. Each result is stored as the latest code of the
-channel that produced it, with ``VALID`` set.
+channel that produced it, with ``VALID`` set. A conversion that is running
+when ``ENABLE`` falls completes and stores its code.
 
 ``temp_alarm`` is registered in ``sens_clk``. Apart from a sensor domain
 reset, it changes only when a channel 0 code is stored, at the ``sens_clk``
@@ -351,6 +363,12 @@ handshake with the data held still. The receiver captures only on a rising
 request, and each side's reset returns its own request or acknowledge to 0.
 The committed set is not changed by an APB reset alone.
 
+``SWEEP_COUNT`` and the sensor codes return to the ``pclk`` domain as
+snapshots over the same kind of handshake. Their receivers have no reset and
+settle from the request alone, so an APB reset neither drops nor repeats a
+snapshot, and snapshots are also taken while the APB logic is in reset. A
+reset of the source domain makes the sender send its snapshot again.
+
 6.2 Commands
 ------------
 
@@ -360,9 +378,11 @@ the pause hold (section 3.5). Bits written 0 do nothing. A command to a
 domain whose transfer is still in flight waits with ``apb_pready = 0`` until
 that transfer completes. While the domain is out of reset this takes at
 most 9 ``pclk`` periods for the core and 21 for the sensor, whose handshake
-runs at 50 MHz. The core keeps one set staged ahead of its sweep boundary, so
-a third core command within one sweep can wait for up to one sweep plus 9
-``pclk`` periods. A command with both domain bits set runs as one command. It
+runs at 50 MHz. The core stages one set for its next sweep, and a newer set
+replaces a staged set whose sweep has not started. A set staged at edge
+``Sn`` or before is loaded at ``Sn + 7``, and the core accepts no transfer
+at edges ``Sn + 1`` to ``Sn + 7`` while it waits. The bounds above include
+that wait. A command with both domain bits set runs as one command. It
 waits until both domains are idle, and completes with ``apb_pslverr`` and no
 effect if either domain is not ready. A command to a domain whose ready bit is 0 completes
 at once with ``apb_pslverr = 1`` and no effect, and a command waiting on such
@@ -396,21 +416,39 @@ does.
    ``rst_n``         Clears the core, re-initializes the banks (section 3.1), sets the pause
                      hold and loads the reset values of the class registers as the active set.
                      From ``S0`` the APB side transfers the committed set again, which is in
-                     force from sweep 1. Sweep 0 reports XOFF for every queue.
+                     force from sweep 1. If ``S0`` falls in an APB reset, the transfer
+                     follows when the APB logic leaves reset, and the set is in force at
+                     the latest from the first sweep that starts 13 ``pclk`` periods after
+                     that. Sweep 0 reports XOFF for every queue.
    ``presetn``       Returns the working registers and ``STATUS`` flags to their reset values
-                     and cancels a waiting command. A transfer already in flight completes,
-                     and the committed sets, the core and the sensor are unchanged. The
-                     ``SWEEP_COUNT`` and sensor code snapshots keep their values, and
-                     are refreshed within 12 ``pclk`` periods of the APB logic leaving
-                     reset.
+                     and cancels a waiting command. A transfer in flight that its domain has
+                     not captured is withdrawn, and the APB side transfers the committed set
+                     again when it leaves reset, so the committed sets, the core and the
+                     sensor are unchanged. A commit met by an APB reset can therefore take
+                     force later than section 6.3 states. The
+                     ready bits, ``PAUSE_HOLD`` and ``ALARM`` show their domains again
+                     within three ``pclk`` periods of the APB logic leaving reset (in
+                     release 1.1 ``CORE_READY`` can take longer, section 9). The
+                     ``SWEEP_COUNT`` and sensor code snapshots keep their values and are
+                     refreshed within eight ``pclk`` periods of a change in their domain,
+                     in or out of an APB reset, so a value stored before the APB logic
+                     leaves reset is read from 12 ``pclk`` periods after that at the
+                     latest.
    ``sens_rst_n``    Stops conversions, clears the codes and ``VALID`` bits, deasserts
                      ``temp_alarm`` and loads the reset values of ``SENSOR_CTRL`` and
-                     ``ALARM_THRESHOLD``. When the sensor domain leaves reset the APB side
+                     ``ALARM_THRESHOLD`` as the active set. The working registers keep
+                     their values. When the sensor domain leaves reset the APB side
                      transfers the committed sensor set again.
    ================  ==========================================================================
 
-The committed sets return to the register reset values only when the APB
-logic and the receiving domain are in reset at the same time, as at power-up.
+The committed sets return to their reset values when ``presetn`` and the
+domain's reset pin are low together for at least 8 ``sens_clk`` periods
+(160 ns), as at power-up. A shorter overlap may leave them unchanged. The
+core's initialization after its reset does not count as its reset here.
+Because the core's reset state is held for 16 ``clk`` periods after the core
+reset before ``pclk`` samples it, an APB reset that takes hold up to about
+16 ``clk`` periods and one ``pclk`` period after the core leaves reset can
+also return the committed core set.
 
 The core takes no transfer from the edge at which its reset takes hold until
 ``S0``. Because ``CORE_READY`` lags the core by up to three ``pclk``
@@ -443,6 +481,9 @@ Where two requests meet on one address or resource the outcome is as listed.
                                                          lands in the working register at once.
    A command while the same domain's transfer is in      The command waits, then commits the working
    flight                                                registers as they are when it completes.
+   A core set arriving while an older one is staged      Replaces the older set if that set's sweep has
+                                                         not started, otherwise waits until ``Sn + 8``
+                                                         (section 6.2).
    A command to a domain in reset                        Completes at once with ``apb_pslverr``.
    A command accepted while ``CORE_READY`` still reads   Completes normally and commits the set. The core
    1 after a core reset took hold                        drops the transfer, and ``H`` stays 1.
@@ -478,10 +519,12 @@ release 1.1 have no arcs to it, and the shift-mode views carry them.
 8 The 1,250 MHz grade
 =====================
 
-The grade ``krosnova_cnm_1250`` runs ``clk`` at 1.25 GHz (800 ps) and is
-otherwise release 1.1. Its ports, pin order, registers, reset values and
-every timing given in ``clk`` cycles are those of release 1.1, so a sweep
-lasts 171 cycles and the events keep their edges (sections 3 and 6). Times
+The grade ``krosnova_cnm_1250`` runs ``clk`` at 1.25 GHz (800 ps). Its
+releases 1.2 and 1.4 behave as release 1.3 of the 1,062.5 MHz block
+(section 9), and its release 1.6 as release 1.5 (section 10). Its ports,
+pin order, registers, reset values and every timing given in ``clk`` cycles
+are those of the 1,062.5 MHz block, so a sweep lasts 171 cycles and the
+events keep their edges (sections 3 and 6). Times
 given in ns, such as the bound of section 6.3, are counted in ``clk``
 periods of 800 ps.
 
@@ -518,3 +561,38 @@ A change of the core's ready state still starts a status snapshot, so the
 timing of ``SWEEP_COUNT`` refreshes is that of release 1.1. Software that
 reads ``SWEEP_COUNT`` right after ``CORE_READY`` rises can read the count
 from before the first sweep, 0, within the refresh bound.
+
+10 Changes in releases 1.5 and 1.6
+==================================
+
+Release 1.5 is release 1.3 on a new layout, and release 1.6 is release 1.4
+of the grade, each with the changes below. Ports, pin order, registers,
+reset values and every other behaviour and timing are those of releases
+1.3 and 1.4.
+
+The table below lists the changes.
+
+.. table:: Changes from releases 1.3 and 1.4
+
+   =====================  ===========================================  ===========================================
+   Item                   Releases 1.3 and 1.4                         Releases 1.5 and 1.6
+   =====================  ===========================================  ===========================================
+   A. Staged core set     A set arriving at ``Sn + 1`` while another   No transfer is accepted at ``Sn + 1`` to
+                          was staged for sweep ``n`` replaced it and   ``Sn + 7`` while a set is staged, so the
+                          lost that sweep start, so neither set was    bound of section 6.3 holds for every
+                          in force before sweep ``n + 1``              commit (section 6.2)
+   B. Domain resets       The snapshot receivers were cleared by the   The snapshot receivers have no reset, and
+                          APB reset, which reached the senders as a    ``SWEEP_COUNT`` and the sensor codes are
+                          flag one ``pclk`` period long that           refreshed within eight ``pclk`` periods of
+                          ``sens_clk`` could miss, so a snapshot in    a change in their domain, in or out of an
+                          flight could be lost until the code changed  APB reset (section 6.1). The core's reset
+                                                                       state is held for 16 ``clk`` periods, so
+                                                                       ``pclk`` sees every core reset that takes
+                                                                       hold (section 6.4)
+   =====================  ===========================================  ===========================================
+
+The outline of both releases is that of release 1.0, a die of 192.24 x
+129.60 um, 1.483 times wider than tall, around a core of 187.92 x 125.28 um
+(1.500). The aspect of the die misses the specification's 1.5 and is listed
+as an open item, because the outline is fixed (integration notes, section
+2).

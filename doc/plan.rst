@@ -528,8 +528,8 @@ configuration sets and the sensor codes, sit behind ``cnm_clock_gate``
 (ICGx1 with its test enable on ``scan_en``). Where a gated register must
 take a reset value, the gate's enable includes that reset, so the reset
 reaches it and no control output stays unknown after reset. The committed
-sets take theirs only while the APB side and the receiving domain are in
-reset together (interface 6.4). The staged set and the status data in
+sets take theirs only when an APB reset overlaps a reset of the receiving
+domain (interface 6.4). The staged set and the status data in
 transit have no reset, because they are read only under a valid flag that
 the reset clears. The macro clock pins are not gated (section 10.1).
 
@@ -620,16 +620,34 @@ section 6.
 
 The core receiver captures the committed class set into the staged set on a
 rising request. The staged set becomes active at ``Sn + 7`` of the first
-sweep that starts after the capture (section 6.4), so a commit never reaches
-a sweep that has already begun. While a staged set waits for that edge the
-receiver holds off the next request, so a third core command within one
-sweep can wait for up to one sweep and 9 ``pclk`` periods. Otherwise a
-command waits at most 9 ``pclk`` periods for the core and 21 for the sensor,
-whose receiver runs at 50 MHz (interface 6.2). The sensor receiver loads its
-active set directly. The committed sets survive an APB reset alone, so a
-transfer in flight completes with the data it started with. The APB side
-sends them again after a reset of the receiving domain, and after an APB
-reset.
+sweep whose start edge ``Sn`` is at or after the capture (section 6.4), so a
+commit never reaches a sweep that has already begun. A newer set replaces a
+staged set whose sweep has not started. From the sweep start to the load
+window the receiver holds a transfer off, under
+``staged_valid && (staged_due || sweep_start)``. ``sweep_start`` is high in
+the cycle after ``sweep_count`` changes at ``Sn``, so a staged set blocks
+captures at edges ``Sn + 1`` to ``Sn + 7``, and no capture meets the sweep
+start. A command waits at most 9 ``pclk`` periods for the core and 21 for
+the sensor, whose receiver runs at 50 MHz (interface 6.2). The sensor
+receiver loads its active set directly. The committed sets survive an APB
+reset alone. The reset withdraws a request that the receiver has not yet
+captured, and the APB side sends the committed sets again after an APB
+reset and after a reset of the receiving domain.
+
+Status returns to ``pclk`` in two ways. ``CORE_READY``, ``SENSOR_READY``,
+``PAUSE_HOLD`` and ``ALARM`` pass ``cnm_sync`` stages as flags.
+``SWEEP_COUNT`` and the sensor codes pass ``cnm_status_link`` as snapshots,
+sent whenever the value changes and again after a reset of the source
+domain. The snapshot receivers have no reset, so an APB reset neither drops
+nor repeats a snapshot in flight, and snapshots are captured during an APB
+reset as well. The sensor codes are cleared in ``pclk`` while the sensor
+domain is seen in reset.
+
+The ``pclk`` side also reads each domain's reset state, to tell a reset that
+overlaps an APB reset and return the committed set. The core's reset state
+is held for 16 ``clk`` periods after the core reset, longer than one ``pclk``
+period at 941 and at 800 ps, so ``pclk`` sees every core reset that takes
+hold.
 
 9 Floorplan
 ===========
@@ -637,11 +655,15 @@ reset.
 9.1 Outline
 -----------
 
-The outline is a rectangle exactly 1.5 times wider than tall, sized for 50%
-starting utilization of standard cells, macros and the sensor over the core
-(section 11.1). The floorplan stage derives it from the synthesized
-netlist, and for the netlist of run 1b it gives a core of 187.92 x 125.28 um
-in a die of 192.24 x 129.60 um, at 50.4%.
+The core is a rectangle exactly 1.5 times wider than tall, sized for 50%
+starting utilization of standard cells, macros and the sensor (section
+11.1). The floorplan stage derives it from the synthesized netlist, and for
+the netlist of run 1b it gives a core of 187.92 x 125.28 um at 50.4%. The
+die adds a margin of 2.16 um on every side, so it is 192.24 x 129.60 um and
+1.483 times wider than tall. The aspect of the die misses the
+specification's 1.5 and is listed as an open item, because the outline is
+fixed (the slot's die area is frozen, and the block and the grade share
+it).
 
 The RTL is frozen from commit 51ebc68 on, and the outline with it. The
 frozen outline is listed below. The floorplan stage keeps it and only
@@ -653,12 +675,12 @@ table, found by a probe and shown by the failing ``core_reset`` case.
 
 .. table:: Frozen outline
 
-   ============  ===================  ==========
-   Item          Width x height (um)  Area (um2)
-   ============  ===================  ==========
-   Die           192.24 x 129.60      24,914.3
-   Core          187.92 x 125.28      23,542.6
-   ============  ===================  ==========
+   ============  ===================  ==========  ======
+   Item          Width x height (um)  Area (um2)  Aspect
+   ============  ===================  ==========  ======
+   Die           192.24 x 129.60      24,914.3    1.483
+   Core          187.92 x 125.28      23,542.6    1.500
+   ============  ===================  ==========  ======
 
 Positions in this plan are die coordinates, in which the core starts at
 (2.16, 2.16) um.
@@ -1102,6 +1124,8 @@ release 1.0.
 Release 1.2 is the grade as sections 12.1 to 12.4 describe it. Release 1.4
 recovers its area in the same slot and takes the rate lane back to release
 1.0's stages with the divider at one quotient bit a stage (section 12.5).
+Release 1.6 is release 1.4 with the configuration transfer and status
+snapshots of section 8.5.
 
 12.1 Timing budget at 800 ps
 ----------------------------

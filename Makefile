@@ -1689,11 +1689,12 @@ trace_compare_grade_case: $(LANE_CASE_DIR)/bench_$(TRACE_CASE_PERIOD)/done $(LAN
 # Crossing bench
 # ----------------------------------------------------------------------------
 
-# The directed runs of tests/crossing, run on release 1.3's RTL, which
-# carries the faults that the crossing patches mend, must each fail at
-# 941 ps and at 800 ps. Releases 1.5 and 1.6 run them in their sign-off.
+# The directed runs of tests/crossing that reach the faults which the
+# crossing patches mend, run on release 1.3's RTL, must each fail at 941 ps
+# and at 800 ps. Releases 1.5 and 1.6 run the whole bench in their
+# sign-off.
 CROSSING_BENCH   := $(R15_CONFIG):krosnova_cnm_crossing_tb
-CROSSING_RUNS     = $$(python3 scripts/trace_files.py $(ECO2_DESIGN) runs --bench $(CROSSING_BENCH))
+CROSSING_RUNS    := staged_commit snapshot_short_reset snapshot_refresh
 
 .PHONY: crossing_case
 

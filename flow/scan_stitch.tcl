@@ -205,12 +205,18 @@ foreach chain $chains {
 
     # buffer_ports leaves out an output that case analysis holds constant,
     # as func holds the gated scan outputs, so the port buffer is added here.
+    # It starts in the top row under its pin, so that the port net stays
+    # short. A chain that ends far from its pin put a long wire on the port
+    # net, whose delay the hand-off model's load tables missed by over 2 ps.
     set buffer [odb::dbInst_create $block $buffer_master scan_out_buffer_$index]
     [$buffer findITerm A] connect $previous
     set previous [odb::dbNet_create $block scan_out_buffered_$index]
     [$buffer findITerm Y] connect $previous
-    $buffer setOrient [$last getOrient]
-    $buffer setLocation {*}[$last getLocation]
+    set core [$block getCoreArea]
+    set buffer_x [expr {round([pin_x "scan_out\[$index\]"] * $dbu) - [$buffer_master getWidth] / 2}]
+    set buffer_x [expr {max([$core xMin], min($buffer_x, [$core xMax] - [$buffer_master getWidth]))}]
+    $buffer setOrient R0
+    $buffer setLocation $buffer_x [expr {[$core yMax] - [$buffer_master getHeight]}]
     $buffer setPlacementStatus PLACED
   }
   set out_port [$block findBTerm "scan_out\[$index\]"]

@@ -64,8 +64,9 @@ timescale = "1ns/1ps"
 plusargs  = ["+test=rate_limits", "+test=state_address", "+test=sweep_edge", "+test=commit_edge",
              "+test=snapshot_resend"]
 
-# A staged core set met by a transfer in the sweep-start cycle, and sensor
-# code and SWEEP_COUNT snapshots met by short APB resets
+# A staged core set met by a transfer in the sweep-start cycle, sensor code
+# and SWEEP_COUNT snapshots met by short APB resets, and a SWEEP_COUNT
+# snapshot cut short by a core reset
 [[extra_bench]]
 top       = "krosnova_cnm_crossing_tb"
 files     = ["views/fakeregfile_128x64.v",
@@ -75,7 +76,8 @@ files     = ["views/fakeregfile_128x64.v",
              "$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v",
              "tests/crossing/krosnova_cnm_crossing_tb.sv"]
 timescale = "1ns/1ps"
-plusargs  = ["+test=staged_commit", "+test=snapshot_short_reset", "+test=snapshot_refresh"]
+plusargs  = ["+test=staged_commit", "+test=snapshot_short_reset", "+test=snapshot_refresh",
+             "+test=snapshot_core_reset"]
 
 # ----------------------------------------------------------------------------
 # Goals of releases 1.4 and 1.6

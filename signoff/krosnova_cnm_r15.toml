@@ -62,8 +62,9 @@ files     = ["views/fakeregfile_128x64.v",
 timescale = "1ns/1ps"
 plusargs  = ["+test=ready_lag"]
 
-# A staged core set met by a transfer in the sweep-start cycle, and sensor
-# code and SWEEP_COUNT snapshots met by short APB resets
+# A staged core set met by a transfer in the sweep-start cycle, sensor code
+# and SWEEP_COUNT snapshots met by short APB resets, and a SWEEP_COUNT
+# snapshot cut short by a core reset
 [[extra_bench]]
 top       = "krosnova_cnm_crossing_tb"
 files     = ["views/fakeregfile_128x64.v",
@@ -73,4 +74,5 @@ files     = ["views/fakeregfile_128x64.v",
              "$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v",
              "tests/crossing/krosnova_cnm_crossing_tb.sv"]
 timescale = "1ns/1ps"
-plusargs  = ["+test=staged_commit", "+test=snapshot_short_reset", "+test=snapshot_refresh"]
+plusargs  = ["+test=staged_commit", "+test=snapshot_short_reset", "+test=snapshot_refresh",
+             "+test=snapshot_core_reset"]

@@ -866,6 +866,203 @@ module krosnova_cnm_crossing_tb;
   endtask
 
   // ==========================================================================
+  // Run: snapshot_core_reset
+  // ==========================================================================
+
+  // Sweeps started before the first core reset. The count read then must be
+  // above every count the core reaches again before the reads.
+  localparam int COUNT_BEFORE = 3;
+
+  // clk edges that sample rst_n low in each reset, enough to place a pclk
+  // edge after the core leaves the first
+  localparam int RESET_LOW    = 48;
+
+  // SWEEP_COUNT or STATUS reads, decided on pclk edges, before a trial gives
+  // up on CORE_READY
+  localparam int POLL_LIMIT   = 16;
+
+  // Second reset takes hold these times after the core leaves the first, in ns
+  real second_delays[] = '{2.0, 4.0, 6.0, 8.0, 10.0, 13.0, 16.0, 20.0, 25.0};
+
+  // First pclk edge after the core leaves the first reset, in ns after it
+  real leave_phases[] = '{2.0, 5.5, 9.0};
+
+  // Reads after the second reset. A pclk edge is placed at S0 + phase clk
+  // periods, and reads are decided on every other edge, in step with that
+  // edge (parity 0) or with the next (parity 1). SWEEP_COUNT is read at once
+  // or once STATUS shows CORE_READY.
+  typedef struct {
+    real phase;
+    int  parity;
+    bit  status_first;
+  } poll_t;
+
+  poll_t polls[$];
+
+  function automatic void add_poll(real phase, int parity, bit status_first);
+    poll_t p;
+    p.phase = phase;
+    p.parity = parity;
+    p.status_first = status_first;
+    polls.push_back(p);
+  endfunction
+
+  function automatic void plan_polls();
+    for (int parity = 0; parity < 2; parity++) begin
+      add_poll(0.3, parity, 0);
+      add_poll(0.7, parity, 0);
+    end
+    add_poll(0.5, 1, 1);
+  endfunction
+
+  task automatic core_reset_trial(real delay_ns, real leave_phase, poll_t poll);
+    longint first_low;
+    longint first_high;
+    longint second_low;
+    longint second_high;
+    int     high_edges;
+    int     count_before;
+    int     reads = 0;
+    int     values[$];
+    int     highs[$];
+    real    decided[$];
+    int     early_reads = 0;
+    int     refused_reads = 0;
+    int     error_data = 0;
+    int     count_misses = 0;
+    int     miss = -1;
+    real    leave;
+    real    s0;
+    real    start;
+    string  poll_name;
+    bit     ok;
+
+    // Count N in the APB domain, read in mid-sweep so that the first reset
+    // takes hold with no snapshot in flight
+    while (sweeps_by($realtime) < COUNT_BEFORE)
+      @(negedge pclk);
+    check_sweep_count();
+    count_before = apb_err ? -1 : int'(apb_data);
+    if (count_before < 2)
+      fail($sformatf("SWEEP_COUNT reads %0d before the first core reset, 2 or more needed",
+                     count_before));
+
+    // First reset, with the pclk edge after the core leaves it placed
+    @(negedge clk);
+    rst_n = 0;
+    first_low = edge_count + 1;
+    first_high = first_low + RESET_LOW;
+    leave = edge_time(first_high + 2);
+    place_pclk_edge(leave + leave_phase, 2);
+    wait_edge(first_high - 1);
+    rst_n = 1;
+
+    // Second reset, taking hold high_edges clk periods after the core leaves
+    // the first. At the shorter delays the snapshot of the count 0 is still
+    // in flight then.
+    high_edges = int'(delay_ns / period_ns);
+    if (high_edges < 1)
+      high_edges = 1;
+    second_low = first_high + high_edges;
+    second_high = second_low + RESET_LOW;
+    wait_edge(second_low - 1);
+    rst_n = 0;
+    wait_edge(second_high - 1);
+    rst_n = 1;
+
+    // pclk edge placed after S0
+    s0 = edge_time(second_high + 2 + INIT_EDGES);
+    start = s0 + poll.phase * period_ns;
+    place_pclk_edge(start, 3);
+
+    // Reads back to back from four pclk periods before that edge until
+    // SWEEP_COUNT is readable. A refused access must read 0.
+    #(start + (poll.parity - 4.5) * PCLK_PERIOD - $realtime);
+    apb_idle_at = $realtime;
+    while (values.size() == 0 && reads < POLL_LIMIT) begin
+      reads++;
+      if (poll.status_first) begin
+        apb_read(ADDR_STATUS);
+        if (apb_err || !apb_data[ST_CORE_READY])
+          continue;
+        if (apb_started < s0)
+          early_reads++;
+        apb_read(ADDR_SWEEP_COUNT);
+        if (apb_err)
+          refused_reads++;
+      end else begin
+        apb_read(ADDR_SWEEP_COUNT);
+        if (apb_err && apb_data != 0)
+          error_data++;
+      end
+      if (apb_err)
+        continue;
+      values.push_back(int'(apb_data));
+      decided.push_back(apb_started);
+    end
+
+    // Next read, two pclk periods later
+    if (values.size() > 0) begin
+      apb_read(ADDR_SWEEP_COUNT);
+      if (apb_err)
+        refused_reads++;
+      else begin
+        values.push_back(int'(apb_data));
+        decided.push_back(apb_started);
+      end
+    end
+
+    // Every count read must be one that the core has reached since the
+    // second reset.
+    foreach (values[k]) begin
+      highs.push_back(sweeps_by(decided[k]));
+      if (decided[k] < s0)
+        early_reads++;
+      if (values[k] > highs[k]) begin
+        count_misses++;
+        if (miss < 0)
+          miss = k;
+      end
+    end
+
+    ok = values.size() > 0 && early_reads == 0 && refused_reads == 0 && error_data == 0 &&
+         count_misses == 0;
+    trials++;
+    poll_name = poll.status_first ? "STATUS then SWEEP_COUNT" : "SWEEP_COUNT";
+    if (values.size() == 0)
+      $display("%s: second reset at E0+%0.3f ns (%0d clk), pclk edge at E0+%0.3f ns, S0 at %0.3f ns, %s from S0+%0.1f clk parity %0d, not readable in %0d reads, count before %0d, %s",
+               test_name, high_edges * period_ns, high_edges, leave_phase, s0, poll_name,
+               poll.phase, poll.parity, reads, count_before, verdict(ok));
+    else
+      $display("%s: second reset at E0+%0.3f ns (%0d clk), pclk edge at E0+%0.3f ns, S0 at %0.3f ns, %s from S0+%0.1f clk parity %0d, first readable at S0%s ns reads %0d (0 to %0d) then %0d, count before %0d, %s",
+               test_name, high_edges * period_ns, high_edges, leave_phase, s0, poll_name,
+               poll.phase, poll.parity, signed_value(decided[0] - s0), values[0], highs[0],
+               (values.size() > 1) ? values[1] : -1, count_before, verdict(ok));
+    if (values.size() == 0)
+      fail($sformatf("CORE_READY still 0 after %0d reads from S0%s ns [4.2]", reads,
+                     signed_value(start + (poll.parity - 4.0) * PCLK_PERIOD - s0)));
+    if (early_reads > 0)
+      fail($sformatf("SWEEP_COUNT readable %0d times before S0 at %0.3f ns [3.1, 4.1]", early_reads,
+                     s0));
+    if (refused_reads > 0)
+      fail($sformatf("SWEEP_COUNT refused %0d times after CORE_READY read 1 [4.1]", refused_reads));
+    if (error_data > 0)
+      fail($sformatf("refused SWEEP_COUNT read returned data %0d times [4.1]", error_data));
+    if (count_misses > 0)
+      fail($sformatf("SWEEP_COUNT read %0d at S0%s ns after two core resets, 0 to %0d expected, %0d before them [6.1, 9]",
+                     values[miss], signed_value(decided[miss] - s0), highs[miss], count_before));
+  endtask
+
+  task automatic test_snapshot_core_reset();
+    power_up();
+    plan_polls();
+    foreach (second_delays[i])
+      foreach (leave_phases[j])
+        foreach (polls[k])
+          core_reset_trial(second_delays[i], leave_phases[j], polls[k]);
+  endtask
+
+  // ==========================================================================
   // Run selection
   // ==========================================================================
 
@@ -896,6 +1093,7 @@ module krosnova_cnm_crossing_tb;
       "staged_commit":        test_staged_commit();
       "snapshot_short_reset": test_snapshot(2, 2, 0);
       "snapshot_refresh":     test_snapshot(3, 6, 1);
+      "snapshot_core_reset":  test_snapshot_core_reset();
       default:                fail($sformatf("no run named %s", test_name));
     endcase
     finish_run();

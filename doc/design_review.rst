@@ -647,3 +647,97 @@ release 1.4 (record ``grade_area``).
      - ``make check_floorplan`` (11,906 of 11,906 scan registers in
        balanced chains, run 35), ``make scan_check`` and ``make xcheck``
        (run 38)
+
+6 Crossing faults of releases 1.0 to 1.4
+========================================
+
+The faults below lie in ``cnm_config_sync`` and ``cnm_status_link``, which
+releases 1.0 to 1.4 share, and in the floorplan check. Releases 1.5 and 1.6
+mend C1 to C4 with the patches of ``crossing/`` (record ``crossing``).
+C1 to C3 were seen in simulation at one and three rate lanes and at 941
+and 800 ps, C4 and C6 were found by reading the crossings against the rule
+that every reset flag must reach the domain that reads it, and C5 by
+measuring the die.
+
+.. list-table:: Crossing faults
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - A core set staged for sweep ``n`` is skipped when another transfer
+       is captured in the sweep-start cycle: the capture clears
+       ``staged_due`` and loses that cycle's sweep start, so both sets take
+       force in sweep ``n + 1``. A ``RELEASE`` so met comes a sweep late,
+       and so does a set resent after an APB reset that ends 11 to 12 ns
+       before ``Sn``.
+     - medium
+     - The receiver holds a transfer off in the sweep-start cycle too
+       while a set is staged (``crossing/staged_set.patch``).
+     - ``staged_commit`` of ``tests/crossing``: 12 of 21 trials fail on
+       release 1.3's RTL at 941 ps and 11 at 800 ps (``make
+       crossing_case``, run 43), all pass on releases 1.5 and 1.6 (runs 50
+       to 52)
+   * - C2
+     - An APB reset that two ``pclk`` edges sample gives a
+       ``pclk_resetting`` flag of one ``sens_clk`` period, which
+       ``sens_clk`` can miss when its period exceeds two ``pclk`` periods.
+       A sensor code snapshot in flight is then acknowledged without a
+       capture and never sent again, so ``SENSOR_CODE0`` reads 0 until the
+       code changes.
+     - high
+     - The snapshot receivers have no reset, so an APB reset neither drops
+       nor repeats a snapshot, and the flag no longer crosses
+       (``crossing/reset_news.patch``).
+     - ``snapshot_short_reset``: 15 of 18 trials fail on release 1.3's RTL
+       at both periods (run 43), all pass on releases 1.5 and 1.6
+       (runs 50 to 52)
+   * - C3
+     - With an APB reset of three to six edges, a sensor code in flight is
+       read 18 ``pclk`` periods after the reset ends, against the 12 of
+       interface 6.4.
+     - medium
+     - As C2. The code is read 2 ``pclk`` periods after the reset ends in
+       every trial.
+     - ``snapshot_refresh``: 60 of 72 trials fail on release 1.3's RTL at
+       both periods (run 43), all pass on releases 1.5 and 1.6
+       (runs 50 to 52)
+   * - C4
+     - ``core_resetting`` lasts one ``clk`` period past the core reset, so
+       ``pclk`` can miss a core reset of a few ``clk`` periods, and the
+       crossing's reason ("a level that changes at most once in several
+       cycles of the reading clock") was false.
+     - low
+     - The core's reset state is held 16 ``clk`` periods past the reset,
+       12.8 ns at 800 ps (``crossing/reset_news.patch``), and each
+       crossing entry of ``signoff/krosnova_cnm_crossings.toml`` gives a
+       reason that holds.
+     - The sign-off's crossings check (runs 50 to 52). No bench run
+       applies a core reset of a few ``clk`` periods.
+   * - C5
+     - The floorplan check measured the core's aspect, 1.500, where the
+       outline's is the die's, 192.24 x 129.60 um, 1.483.
+     - low
+     - The check measures the die and reports the miss, which
+       ``signoff/pending`` lists as ``outline_aspect``, since the die area
+       is frozen for the slot. Integration notes 2 and plan 9.1 give both
+       figures.
+     - ``make check_floorplan`` and ``check_floorplan_case``, which fails
+       without the row (runs 50 to 52)
+   * - C6
+     - A core reset that falls between a ``SWEEP_COUNT`` snapshot's request
+       and its capture drops the request for a few ``clk`` periods, which
+       ``pclk`` may not see, and the sender's next snapshot changes the
+       held word while the receiver captures the first. ``SWEEP_COUNT``
+       can then read a mixed count until the snapshot of ``S0`` lands,
+       within eight ``pclk`` periods of ``CORE_READY`` rising. The sensor
+       link is safe, because its codes are cleared while the sensor domain
+       is in reset.
+     - low
+     - Open in every release. The sender would have to keep its request
+       through its own reset.
+     - No run

@@ -1372,8 +1372,8 @@ GRADE_MAKE = $(MAKE) --no-print-directory BUILD=$(GRADE_BUILD) THREADS=$(GRADE_T
 	DESIGN=$(GRADE_DESIGN) FUNC_SDC=$(GRADE_SRC)/constraints/func.sdc SHIFT_SDC=$(GRADE_SRC)/constraints/shift.sdc \
 	SIGNOFF_CONFIG=$(GRADE_CONFIG) MODEL_MODES='func shift' UTILIZATION_TARGET=$(GRADE_UTILIZATION) \
 	EQUIV_DROP_PORTS= EQUIV_REFERENCE=equivalence_reference_all_ports LEVEL_PROOFS='equiv equiv_final' \
-	LAYOUT_SETTINGS='SCAN_OUT_GATE=AND2x2_ASAP7_75t_R PIN_SOURCE=$(GRADE_PIN_SOURCE)' LAYOUT_INPUTS=$(GRADE_PIN_SOURCE) \
-	GATE_CASE_DB=$(GRADE_BUILD)/pnr/7_detail_place.odb \
+	LAYOUT_SETTINGS='SCAN_OUT_GATE=AND2x2_ASAP7_75t_R PIN_SOURCE=$(GRADE_PIN_SOURCE) ECO_REPAIR_DESIGN=1' \
+	LAYOUT_INPUTS=$(GRADE_PIN_SOURCE) GATE_CASE_DB=$(GRADE_BUILD)/pnr/7_detail_place.odb \
 	LEVEL_CHECKS='check_floorplan_gate_case scan_enable_delay' FROZEN_HANDOFF_DIR=$(BUILD)/handoff
 
 .PHONY: grade_sources grade_signoff grade_frozen_checks grade_ci

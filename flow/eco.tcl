@@ -49,6 +49,24 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 global_route -start_incremental
+
+# Design rules of the scan enable tree, where a layout asks for it. Both
+# modes hold scan_en constant, so no repair sees its slew, and the grade's
+# tree once left an inverter 5.8 ps over the 320 ps limit at SS, which
+# sign-off checks in both modes. The case is lifted for the repair alone.
+if {[env_or ECO_REPAIR_DESIGN 0]} {
+  foreach scene {func_fast shift_fast func_slow shift_slow} {
+    set_mode $scene
+    unset_case_analysis [get_ports scan_en]
+  }
+  set_mode func_slow
+  repair_design -slew_margin 10 -cap_margin 10
+  foreach {scene value} {func_fast 0 shift_fast 1 func_slow 0 shift_slow 1} {
+    set_mode $scene
+    set_case_analysis $value [get_ports scan_en]
+  }
+  set_mode func_slow
+}
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin 5
 connect_supplies

@@ -117,3 +117,7 @@ simulate_gates = $(SIM_TOOL) sim -nospecify --threads $(THREADS) -f '$(1)' --top
 # One bench run on a netlist, with its options
 # $(call simulate_gates_run,FILE_LIST,TOP,OPTIONS,LOG)
 simulate_gates_run = $(SIM_TOOL) sim -nospecify --threads $(THREADS) -f '$(1)' --top $(2) --seed 1 $(3) >'$(4)' 2>&1
+
+# The same, where the paths hold shell variables
+# $(call simulate_gates_run_shell,FILE_LIST,TOP,OPTIONS,LOG)
+simulate_gates_run_shell = $(SIM_TOOL) sim -nospecify --threads $(THREADS) -f "$(1)" --top $(2) --seed 1 $(3) >"$(4)" 2>&1

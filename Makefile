@@ -1727,7 +1727,7 @@ extra_gates: $(R15_DESIGN) $(GRADE_DESIGN) $(GATE_MODELS)
 				dir=$(CROSSING_GATE_DIR)/$$release/$$(basename $$(dirname $$netlist))/$$run; \
 				mkdir -p $$dir; \
 				printf '%s\n' $(GATE_MODELS) $$build/$$netlist $$bench >$$dir/files.f; \
-				$(call simulate_gates_run,$$dir/files.f,$$top,+test=$$run +period_ns=$$period,$$dir/sim.log); \
+				$(call simulate_gates_run_shell,$$dir/files.f,$$top,+test=$$run +period_ns=$$period,$$dir/sim.log); \
 				if grep -q '^BENCH PASS$$' $$dir/sim.log && ! grep -q '^BENCH FAIL' $$dir/sim.log; then \
 					echo "extra_gates: $$release $$netlist $$run passed"; \
 				else \

@@ -14,8 +14,11 @@ freeze for fault C3 (commit 1cce22d). The 1.0 sources and layout scripts
 keep their behaviour. Each later release is a set of patches and files that
 make applies to a copy of earlier sources, and each has its own sign-off
 configuration with the locked limits, so one tree rebuilds the database of
-every release. Runs are numbered in the run table, and the records named
-below are those of the runs.
+every release. Releases 1.5 and 1.6 are new layouts, so the ECO scripts
+of releases 1.1 and 1.3 no longer take part in ``make signoff`` and CI,
+and run only for those releases (``make release_signoff``). Runs are
+numbered in the run table, and the records named below are those of the
+runs.
 
 The releases and their sign-off configurations are listed below.
 
@@ -29,6 +32,13 @@ The releases and their sign-off configurations are listed below.
    1.2      ``krosnova_cnm_1250``  800 ps   1.1's patched sources with ``grade1250``,
                                             on 1.0's outline, pins and floorplan
    1.3      ``krosnova_cnm-eco2``  941 ps   1.1's routed database, ``eco/eco2``
+   1.4      ``krosnova_cnm_1250``  800 ps   1.2's sources with the area changes, on a
+                                            new layout in the same slot
+   1.5      ``krosnova_cnm-r15``   941 ps   1.1's patched sources with 1.3's bench,
+                                            ``status.patch`` and ``crossing``, on a new
+                                            layout in the slot
+   1.6      ``krosnova_cnm_1250``  800 ps   1.4's sources with ``crossing``, on a new
+                                            layout in the slot
    =======  =====================  =======  ==========================================
 
 1 Release 1.0
@@ -850,3 +860,87 @@ and so release 1.2's (``make grade_frozen_checks``).
   3% limit. Its cause was not traced.
 - No proof pairs the new lane's stages with release 1.1's lane. The
   traces and the extra bench's ``rate_limits`` run cover it by simulation.
+
+6 Releases 1.5 and 1.6
+======================
+
+Release 1.5 is the 1,062.5 MHz block ``krosnova_cnm`` with release 1.3's
+function on a new layout, and release 1.6 is the grade of release 1.4.
+Both carry the mends of the crossing faults C1 to C4 (design review 6,
+record ``crossing``), and both keep the slot of release 1.0: outline, pins,
+pin order, register files, sensor and clock period. Each is laid out from
+synthesis by the flow of release 1.0 in a make of its own.
+
+6.1 Changes
+-----------
+
+The changes are listed below.
+
+.. table:: Changes of releases 1.5 and 1.6
+
+   =========================  ===========================================================
+   Change                     What
+   =========================  ===========================================================
+   ``staged_set.patch``       a core transfer is held off in the sweep-start cycle while
+                              a set is staged (C1)
+   ``reset_news.patch``       snapshot receivers without reset, the core's reset state
+                              held 16 ``clk`` periods (C2 to C4)
+   ``constraints.patch``      crossing exceptions without the removed flag
+   ``status.patch``           release 1.5 takes 1.3's ``CORE_READY`` change in its
+                              clean form, without the unloaded snapshot bit
+   scan output buffers        placed under their pins (flow, both releases)
+   ``ECO_REPAIR_DESIGN``      the final ECO repairs the scan enable tree's slew (grade)
+   =========================  ===========================================================
+
+6.2 Figures
+-----------
+
+The figures of release 1.5 come from run 50 (``make r15_signoff
+SIGNOFF_ARGS=--record`` at commit 0d1b791 on run 49's layout) and those of
+release 1.6 from run 52 (``make grade_signoff SIGNOFF_ARGS=--record`` at
+commit e719e33). They are listed below beside releases 1.3 and 1.4.
+
+.. table:: Releases 1.5 and 1.6 against releases 1.3 and 1.4
+
+   ============================================  ==============  ==============  ==============  ==============
+   Figure                                        Release 1.3     Release 1.5     Release 1.4     Release 1.6
+   ============================================  ==============  ==============  ==============  ==============
+   Clock period                                  941 ps          941 ps          800 ps          800 ps
+   Cells after synthesis                         n/a             44,493          42,049          41,941
+   Start utilization (target 49% to 51%)         50.36%          50.41%          50.04%          49.95%
+   Cells after layout                            51,598          51,946          49,491          49,265
+   Setup at SS, func                             +29.5 ps        +25.9 ps        +24.3 ps        +25.6 ps
+   Hold at FF, func and shift                    +6.1 ps         +7.6 ps         +11.1 ps        +8.9 ps
+   Power at TT on the workload                   67.0 mW         67.08 mW        69.67 mW        69.89 mW
+   Clock skew and insertion at SS (own check)    25.5, 256.8 ps  31.8, 271.7 ps  29.0, 273.2 ps  34.0, 272.4 ps
+   SLVT share of cells                           3.78%           2.29%           4.54%           4.79%
+   Static IR drop, VDD and VSS (estimate)        0.93%, 0.87%    1.08%, 1.00%    1.22%, 1.21%    1.36%, 1.38%
+   IR drop at the sensor pins                    0.083%, 0.036%  0.084%, 0.036%  0.087%, 0.038%  0.086%, 0.038%
+   Coverage, lines and branches                  99.7%, 99.6%    99.7%, 99.6%    100%, 100%      100%, 100%
+   Mutants caught, all and control               29/30, 18/20    29/30, 18/20    29/30, 19/20    29/30, 19/20
+   Sign-off                                      30 passed       28 passed       28 passed       28 passed
+   ============================================  ==============  ==============  ==============  ==============
+
+The figures of release 1.3 are those of runs 25 and 27, with skew, SLVT and
+IR from release 1.1's run 8, which 1.3 keeps cell for cell. The crossing
+runs of the extra bench pass on both releases in the sign-off's bench
+check, and ``make extra_gates`` passes them on both final netlists (run
+53). The abstract and pin order of both releases equal release 1.0's
+(``make r15_frozen_checks grade_frozen_checks``), every hand-off model is
+within 2.0 ps of flat timing, and the grade's goals pass 8 of 8. Power and
+IR drop rose a little over releases 1.3 and 1.4 and stay inside their
+limits. The cause of the rise was not traced.
+
+6.3 Open
+--------
+
+- The die's aspect is 1.483 against the outline's 1.5 (``outline_aspect``).
+- The extra benches reach the netlists only through ``make extra_gates``
+  (``extra_bench_runs``).
+- Fault C6 stays open, and no run reaches it.
+- Mutant 9 survives in both releases, and mutants 90 and 104 in release
+  1.5 and 90 in release 1.6, as in every release, none in the changed
+  logic.
+- Global routing left overflow on some gcell edges near the north pins,
+  which detailed routing cleared.
+- No ``make signoff`` on a clean checkout was run for these releases.

@@ -78,6 +78,26 @@ that decided something is linked in the last column.
    40    b33d07f   3           sign-off     +29.5    0        +8.4      0         0      51,598  13,317    grade_area
    40    b33d07f   3           sign-off     +24.3    0        +11.1     0         0      49,491  13,303    grade_area
    40    b33d07f   3           sign-off     +29.5    0        +6.1      0         0      51,598  13,317    grade_area
+   45    c5aa15e   3           clock tree   +24.67   0        +9.35     n/a       n/a    n/a     n/a       crossing
+   45    c5aa15e   3           global rte   +14.66   0        +2.75     13        n/a    n/a     n/a       crossing
+   45    c5aa15e   3           ECO          +15.91   0        +6.55     13        0      n/a     n/a       crossing
+   46    c5aa15e   3           sign-off     +21.0    0        +4.5      13        0      51,670  13,448    crossing
+   45    c5aa15e   3           clock tree   +10.83   0        +9.59     n/a       n/a    n/a     n/a       crossing
+   45    c5aa15e   3           global rte   +12.24   0        +5.89     1         n/a    n/a     n/a       crossing
+   45    c5aa15e   3           ECO          +12.98   0        +10.29    1         0      n/a     n/a       crossing
+   47    c5aa15e   3           sign-off     +22.9    0        +9.9      1         0      49,604  13,451    crossing
+   49    0d1b791   3           placement    -8.57    n/a      +9.85     n/a       n/a    n/a     13,062    crossing
+   49    0d1b791   3           clock tree   +15.49   0        +8.73     n/a       n/a    50,944  13,395    crossing
+   49    0d1b791   3           global rte   +15.66   0        +5.09     21        n/a    50,918  13,392    crossing
+   49    0d1b791   3           detail rte   +18.67   0        +6.76     21        0      50,918  13,392    crossing
+   49    0d1b791   3           ECO          +18.67   0        +10.41    21        0      51,946  13,472    crossing
+   50    0d1b791   3           sign-off     +25.9    0        +7.6      21        0      51,946  13,472    crossing
+   49    0d1b791   3           placement    -0.49    n/a      +9.61     n/a       n/a    n/a     12,982    crossing
+   49    0d1b791   3           clock tree   +23.80   0        +9.59     n/a       n/a    48,228  13,347    crossing
+   49    0d1b791   3           global rte   +13.40   0        +6.96     32        n/a    48,238  13,347    crossing
+   49    0d1b791   3           detail rte   +18.97   0        +4.16     32        0      48,238  13,347    crossing
+   52    e719e33   3           ECO          +18.97   0        +10.99    32        0      49,265  13,427    crossing
+   52    e719e33   3           sign-off     +25.6    0        +8.9      32        0      49,265  13,427    crossing
    ====  ========  ==========  ===========  =======  =======  ========  ========  =====  ======  ========  =========================
 
 Runs that decided something outside the layout are recorded too. Run 2
@@ -250,3 +270,29 @@ PASS krosnova_cnm_1250: 29 passed`` in 1 h 4 min. Run 42 is
 ``.ci/run`` in a fresh clone of commit 50cae1c, beside run 40: ``CI PASS``
 in 14 min 13 s.
 
+Runs 43 to 54 belong to releases 1.5 and 1.6, which mend the crossing
+faults (record ``crossing``). In the table, the rows of each run come in the
+order release 1.5, then 1.6; overflow is that of global routing, which
+detailed routing cleared, and the cells of run 45 before its sign-off were
+not kept. Run 43 is ``make crossing_case`` at commit c5aa15e: the three
+fault runs of the crossing bench fail on release 1.3's RTL at 941 and 800
+ps. Run 44 is ``make ci_traces`` at the same commit, all passing. Run 45 is
+the first layout of both releases with release 1.0's layout and hand-off
+views, and runs 46 and 47 their sign-offs with ``--record``: ``SIGNOFF
+PASS`` (28 passed) for both, but release 1.5's hand-off model check failed
+in shift mode on two scan outputs, and mutant 11 survived in both. Run 48
+is ``signoff run signoff/krosnova_cnm_eco2.toml --only equiv,rtl`` on
+release 1.3 rebuilt from this tree, which left its ``tool:`` row as it
+was. Run 49 is the second layout of both releases at commit 0d1b791, with
+the scan output buffers under their pins and the crossing bench's fourth
+run. Run 50 is ``make r15_signoff SIGNOFF_ARGS=--record`` on it:
+``SIGNOFF PASS krosnova_cnm-r15: 28 passed``, every own check passing. Run
+51 is ``make grade_signoff SIGNOFF_ARGS=--record``: ``SIGNOFF FAIL``, one
+inverter of the scan enable tree 5.8 ps over the slew limit. Run 52 is the
+grade's final ECO again at commit e719e33, which resized that inverter,
+and its sign-off with ``--record``: ``SIGNOFF PASS krosnova_cnm_1250: 28
+passed``, its goals 8 of 8, every own check passing. Run 53 is ``make
+extra_gates``, in which every extra-bench run of both releases passes on
+its final netlist, and ``make r15_frozen_checks grade_frozen_checks``, in
+which both abstracts and pin orders equal release 1.0's. Run 54 is ``.ci/run`` in a fresh clone of commit 40b2f1f: ``CI
+PASS`` in 9 min 48 s.

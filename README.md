@@ -7,9 +7,10 @@ sweeps the queues three at a time through a proportional-integral fair-rate
 update, marks departing packets with CE at the resulting probability exactly
 four cycles after their record, and issues PFC XOFF and XON events. It is one
 flat hardened block, `krosnova_cnm`, in ASAP7 at 1.0625 GHz, with 18
-register-file macros and a thermal and voltage sensor at its centre.
+register-file macros and a thermal and voltage sensor at its centre. A
+1,250 MHz grade, `krosnova_cnm_1250`, fits the same slot.
 
-![Routed layout of release 1.0, runs 6 and 7](runs/layout.png)
+![Routed layout of release 1.5, run 49](runs/r15_layout.png)
 
 ## 1 Releases
 
@@ -24,58 +25,71 @@ what each release changes, its figures and its open items.
 | 1.2 | The 1,250 MHz grade `krosnova_cnm_1250` (800 ps) | a0743b8 | 23, 24 | SIGNOFF PASS |
 | 1.3 | Metal-only ECO on 1.1's layout that fixes fault F1 (`CORE_READY` lag) | 637b89e, with the check order of ebdd814 | 27, 30 | SIGNOFF PASS |
 | 1.4 | The grade with area and power recovered in the same slot | b33d07f | 38, 40, 41 | SIGNOFF PASS |
+| 1.5 | New layout of 1.3's function with the crossing faults mended | 40b2f1f | 50 | SIGNOFF PASS |
+| 1.6 | The grade of 1.4 with the crossing faults mended | 40b2f1f | 52 | SIGNOFF PASS |
 
-Runs 7, 24, 30 and 41 also passed the release bars (`--release`). Run 40,
-`make signoff THREADS=4` on a clean checkout of b33d07f, signed off 1.0,
-1.1, 1.3 and 1.4 together, with every own check passing on its first run
-and the layouts of 1.0, 1.1 and 1.3 equal to run 27's byte for byte.
-Release 1.2 is rebuilt from a checkout of a0743b8.
+Releases 1.5 and 1.6 are the current ones, and commit 40b2f1f holds
+their code. Release 1.5 was signed off in run 50 at 0d1b791. The later code
+commits add a setting of the final ECO stage, which only the grade's make
+turns on, and mend a netlist-run target. Release 1.6 was signed off in run
+52 at e719e33. Both
+passed CI on 40b2f1f (run 54). `make signoff` on a clean checkout was not
+run for them, and `--release` was not run. Releases 1.0 to
+1.4 keep their sign-off runs above. Releases 1.0, 1.1 and 1.3 are rebuilt
+and signed off by `make signoff` at commit b33d07f (run 40), and their
+ECO scripts and patches stay in this tree outside `make signoff` and CI
+(`make release_signoff`). Releases 1.2 and 1.4 are rebuilt from checkouts
+of a0743b8 and b33d07f.
 
 ## 2 Targets and results
 
 The main limits are listed below against the current release of each
-product, with the run of each figure in parentheses. Release 1.3 keeps every
-cell, the placement and the clock tree of 1.1, and its checks of the figures
-marked 1.1 passed in runs 26 and 27 with no new figures recorded. Release
-1.2's figures stand beside 1.4's in [doc/releases.rst](doc/releases.rst),
-section 5.
+product, with the run of each figure in parentheses. Releases 1.3 and 1.4
+stand beside them in [doc/releases.rst](doc/releases.rst), section 6.
 
-| Target | Limit | 1.3, `krosnova_cnm-eco2`, 941 ps | 1.4, `krosnova_cnm_1250`, 800 ps |
+| Target | Limit | 1.5, `krosnova_cnm-r15`, 941 ps | 1.6, `krosnova_cnm_1250`, 800 ps |
 |---|---|---|---|
-| Setup slack at SS, 0.63 V, 100 C, 5% OCV | >= 0 | +29.5 ps (25, 27) | +24.3 ps (38) |
-| Hold slack at FF | >= 0 | +6.1 ps (25, 27) | +11.1 ps (38) |
-| Start utilization | 50% | 50.36% (1.0, run 6) | 50.04% (35) |
-| Standard cells | about 50,000 | 51,598 (25) | 49,491 (38) |
-| SLVT share | at most 35% | 3.78% (1.1, run 8) | 4.54% (38) |
-| Power at TT on the workload (estimate) | reported | 67.0 mW (25) | 69.67 mW (38), 1.2: 76.41 mW |
-| Static IR drop, VDD and VSS (estimate) | at most 3% | 0.93%, 0.87% (1.1, run 8) | 1.22%, 1.21% (38) |
-| IR drop at the sensor pins (estimate) | at most 1.5% | 0.083%, 0.036% (1.1, run 8) | 0.087%, 0.038% (38) |
-| Clock skew and insertion at SS | 40 ps, 300 ps | 25.5 ps, 256.8 ps (1.1, run 8) | 29.0 ps, 273.2 ps (38) |
-| Mark latency and its spread | at most 4 cycles, 0 | 4, 0 (25) | 4, 0 (38) |
-| Testbench, equivalence with the RTL | 12 runs pass, proved | 12 of 12 and `ready_lag`, proved (25 to 27) | 12 of 12 and the grade's 5, proved (38); traces equal to 1.3 in 18 of 18 runs (37) |
-| Sign-off | SIGNOFF PASS | 30 passed (27), release bars (30) | 28 passed, goals 8 of 8 (38) |
+| Setup slack at SS, 0.63 V, 100 C, 5% OCV | >= 0 | +25.9 ps (50) | +25.6 ps (52) |
+| Hold slack at FF | >= 0 | +7.6 ps (50) | +8.9 ps (52) |
+| Start utilization | 50% | 50.41% (50) | 49.95% (52) |
+| Outline | 1.5 times wider than tall | die 1.483, missed and listed (core 1.500) | die 1.483, missed and listed |
+| Standard cells | about 50,000 | 51,946 (50) | 49,265 (52) |
+| SLVT share | at most 35% | 2.29% (50) | 4.79% (52) |
+| Power at TT on the workload (estimate) | reported | 67.08 mW (50) | 69.89 mW (52), goal <= 76.41 |
+| Static IR drop, VDD and VSS (estimate) | at most 3% | 1.08%, 1.00% (50) | 1.36%, 1.38% (52) |
+| IR drop at the sensor pins (estimate) | at most 1.5% | 0.084%, 0.036% (50) | 0.086%, 0.038% (52) |
+| Clock skew and insertion at SS | 40 ps, 300 ps | 31.8 ps, 271.7 ps (50) | 34.0 ps, 272.4 ps (52) |
+| Mark latency and its spread | at most 4 cycles, 0 | 4, 0 (50) | 4, 0 (52) |
+| Testbench, equivalence with the RTL | 12 runs pass, proved | 12 of 12, `ready_lag` and 4 crossing runs, proved (50, 53) | 12 of 12, the grade's 5 and 4 crossing runs, proved (52, 53); traces equal to 1.5 in 18 of 18 runs (44, 54) |
+| Sign-off | SIGNOFF PASS | 28 passed (50) | 28 passed, goals 8 of 8 (52) |
 
 IR and power rest on the stated register-file and sensor power, and
 register-file timing on their typical-only view, so these are estimates.
-[doc/releases.rst](doc/releases.rst) gives the full tables (sections 3.5, 4.2 and 5.2).
 
 ## 3 Open items
 
-The open items are listed below, the first two being the rows of
+The open items are listed below. The first two hold the rows of
 `signoff/pending`. [doc/releases.rst](doc/releases.rst) lists them by release.
 
+- The die is 192.24 x 129.60 um, 1.483 times wider than tall, against the
+  outline's 1.5 (the core is 1.500). The die area is frozen for the slot,
+  so the floorplan check reports the aspect as a listed miss
+  (`outline_aspect`).
 - The sign-off's bench and gate-level checks take at most twelve runs (a
-  fault of the tool), so release 1.3's `ready_lag` counts there for coverage
-  and mutants alone, and `make ready_lag` stands in for its netlist runs.
-- Neither sign-off proof judges the clock and reset of
-  `u_sync.u_core_status.dst_data[32]`, which release 1.3 leaves without a
-  functional load (a fault of the tool). `make eco2_equiv` and the scan
-  shift check cover it.
-- Releases 1.0 and 1.1 keep fault F1 (a chip can take 1.3 in place of 1.1).
-  Hold at FF is thin in 1.3 (+6.1 ps), three mutants survive in every
-  configuration (two in 1.4), and no view has been read in a chip.
-- Release 1.4's static IR drop rose to 1.22% (of 3%) from 1.2's 0.88%, at
-  the same place in the core. Its cause was not traced.
+  fault of the tool), so the extra benches of 1.5 and 1.6 (`ready_lag`,
+  the four crossing runs and the grade's five) count there for coverage
+  and mutants alone, and `make extra_gates` runs them on each final
+  netlist (`extra_bench_runs`). Release 1.3 keeps the same row
+  (`eco2_ready_lag_runs`) and its unloaded register (`eco2_unloaded_register`),
+  both tried again in run 48.
+- A core reset shorter than a `pclk` period that meets a `SWEEP_COUNT`
+  snapshot in flight can let the APB side capture a mixed count, readable
+  until the snapshot of `S0` lands (design review 6, C6). No run reaches it.
+- Three mutants survive in 1.5 and two in 1.6, those of every release, none
+  in changed logic. Global routing left overflow on 21 and 32 gcell edges
+  near the north pins, which detailed routing cleared (run 49).
+- Releases 1.0 and 1.1 keep fault F1 and releases 1.0 to 1.4 the crossing
+  faults C1 to C4. No view has been read in a chip.
 
 ## 4 Building and sign-off
 
@@ -85,36 +99,34 @@ The build also needs `make`, `python3`, `tclsh`, `sha256sum` and the
 sign-off command `signoff`, whose verdict SIGNOFF PASS alone counts as
 signed off. `build/` can be made a link beforehand to keep runs elsewhere.
 
-A release is signed off by `make signoff THREADS=4` on a clean checkout. It
-builds every release of the tree to GDS. `make release_signoff` runs the
-sign-offs of 1.0, 1.1 and 1.3 side by side, and the grade's runs beside
-them, each with its hand-off and the project's own checks. It then checks the grade's abstract
-against 1.0's, and 1.3's timing models and slack against 1.1's. `signoff run
-CONFIG --release` on that build applies the release bars. The layout repeats
-exactly only at a fixed thread count, so releases use THREADS=4 and the
-grade is pinned at 4 in the Makefile. The run takes most of a machine of 16
-cores (2 h 11 min in run 27).
+The current releases are signed off by `make signoff THREADS=4` on a clean
+checkout. It builds release 1.0's floorplan, layout and hand-off views,
+whose abstract and pin order both releases must keep, and the layouts of
+releases 1.5 and 1.6 side by side, each with its sign-off, hand-off views
+and the project's own checks, then the frozen-abstract checks and `make
+extra_gates`. `signoff run CONFIG --release` on that build applies the
+release bars. The layout repeats exactly only at a fixed thread count, so
+both releases are pinned at 4 threads in the Makefile.
 
-`.ci/run` checks that these commands are installed and runs `make ci` within
-170 min (14 min 9 s in run 32). It runs the lock, design and bench checks of
-1.0, 1.1 and 1.3, the grade's bench with coverage and mutants, and the
-grade's flow through placement with the early sign-off, the equivalence
-proof and the floorplan, utilization, scan and four-state checks with their
-failing cases. `make ci_traces` adds the trace comparisons, loop trace,
-commit landing, `reset_hold_case` and `ready_lag_case`. Only `make signoff`
-builds the frozen layouts of 1.0, 1.1 and 1.3 past the pin stage, runs
-their coverage and mutants and every whole sign-off with its own checks,
-and writes the hand-off views.
+`.ci/run` checks that these commands are installed and runs `make ci`
+within 170 min. It runs the lock, design and bench checks of 1.5 and 1.6
+with coverage and mutants, their flows through placement with the early
+sign-off, the equivalence proof and the floorplan, utilization, scan and
+four-state checks with their failing cases, and `make ci_traces`: the
+trace comparisons, loop trace, commit landing, `reset_hold_case`,
+`ready_lag_case` and `crossing_case`. Only `make signoff` routes the
+layouts and runs every whole sign-off with its own checks.
 
 The targets and configuration of each release are listed below.
 
 | Release | Built from | Sign-off configuration | Sign-off | Hand-off |
 |---|---|---|---|---|
+| 1.5 | this tree | `signoff/krosnova_cnm_r15.toml` | `make r15_signoff` | `make r15_handoff` |
+| 1.6 | this tree | `signoff/krosnova_cnm_1250.toml` | `make grade_signoff` | `make grade_handoff` |
 | 1.0 | this tree | `signoff/krosnova_cnm.toml` | `make level_signoff` | `make handoff` |
 | 1.1 | this tree | `signoff/krosnova_cnm_eco1.toml` | `make eco1_signoff` | `make eco1_handoff` |
-| 1.2 | a checkout of a0743b8 | `signoff/krosnova_cnm_1250.toml` | `make grade_signoff` | `make grade_handoff` |
-| 1.4 | this tree | `signoff/krosnova_cnm_1250.toml` | `make grade_signoff` | `make grade_handoff` |
 | 1.3 | this tree | `signoff/krosnova_cnm_eco2.toml` | `make eco2_signoff` | `make eco2_handoff` |
+| 1.2, 1.4 | checkouts of a0743b8, b33d07f | `signoff/krosnova_cnm_1250.toml` | `make grade_signoff` | `make grade_handoff` |
 
 ## 5 Documents
 
@@ -138,4 +150,5 @@ The targets and configuration of each release are listed below.
 - [runs/grade_area.rst](runs/grade_area.rst): runs 33 to 42, release 1.4, the grade's area and power recovery
 - [runs/reset_hold.rst](runs/reset_hold.rst): run 19, the commit window in the bench's run `reset_hold`
 - [runs/eco2.rst](runs/eco2.rst): runs 25 to 31, release 1.3
-- [runs/reports](runs/reports): report excerpts of runs 6 and 8, of the grade (`grade_*`) from run 18, which run 23 wrote again line for line, of the traces and the commit landing from run 21, and of release 1.3 (`eco2_*`) from run 26
+- [runs/crossing.rst](runs/crossing.rst): runs 43 to 53, releases 1.5 and 1.6, the crossing faults
+- [runs/reports](runs/reports): report excerpts of runs 6 and 8, of the grade (`grade_*`) from run 18, which run 23 wrote again line for line, of the traces and the commit landing from run 21, of release 1.3 (`eco2_*`) from run 26, and of releases 1.5 and 1.6 (`crossing_*`) from runs 43 to 51

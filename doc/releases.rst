@@ -943,4 +943,6 @@ limits. The cause of the rise was not traced.
   logic.
 - Global routing left overflow on some gcell edges near the north pins,
   which detailed routing cleared.
-- No ``make signoff`` on a clean checkout was run for these releases.
+- No ``make signoff`` on a clean checkout was run for these releases. Both
+  passed the release bars on the builds of runs 50 and 52 (runs 55 and
+  56, 29 passed each).

@@ -1,10 +1,10 @@
 .. ==========================================================================
 .. crossing.rst
-.. Runs 43 to 53: releases 1.5 and 1.6, the crossing faults
+.. Runs 43 to 56: releases 1.5 and 1.6, the crossing faults
 .. ==========================================================================
 
 =========================================================
-Runs 43 to 53: releases 1.5 and 1.6, the crossing faults
+Runs 43 to 56: releases 1.5 and 1.6, the crossing faults
 =========================================================
 
 Releases 1.0 to 1.4 share ``cnm_config_sync`` and ``cnm_status_link``,
@@ -28,8 +28,8 @@ with ``SIGNOFF_ARGS=--record``). Run 48 repeats two checks of release 1.3
 to try its ``tool:`` row again. Run 49 is the second layout of both
 releases at commit 0d1b791, and runs 50 and 51 are their sign-offs with
 ``--record``. Run 52 is the grade's final ECO again at commit e719e33 and
-its sign-off with ``--record``. Run 53 is ``make extra_gates``, and run 54
-is CI on commit 40b2f1f. No ``make signoff`` on a clean checkout was run.
+its sign-off with ``--record``. Run 53 is ``make extra_gates``, run 54
+is CI on commit 40b2f1f, and runs 55 and 56 are the release bars. No ``make signoff`` on a clean checkout was run.
 
 1 Faults and mends
 ==================
@@ -223,7 +223,10 @@ PASS`` in 9 min 48 s (run 54).
 ``make signoff`` on a clean checkout, which rebuilds both releases and
 release 1.0's reference views from committed files, was not run for these
 releases, so the repeatability of runs 49 to 52 from a clean checkout is
-not shown here.
+not shown here. Runs 55 and 56 are ``signoff run CONFIG --release`` on the
+builds of runs 50 and 52, after their records were committed (b15ab67):
+``SIGNOFF PASS krosnova_cnm-r15: 29 passed`` and ``SIGNOFF PASS
+krosnova_cnm_1250: 29 passed``, each with its record check passing.
 
 7 Tool row tried again (run 48)
 ===============================

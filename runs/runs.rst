@@ -270,7 +270,7 @@ PASS krosnova_cnm_1250: 29 passed`` in 1 h 4 min. Run 42 is
 ``.ci/run`` in a fresh clone of commit 50cae1c, beside run 40: ``CI PASS``
 in 14 min 13 s.
 
-Runs 43 to 54 belong to releases 1.5 and 1.6, which mend the crossing
+Runs 43 to 56 belong to releases 1.5 and 1.6, which mend the crossing
 faults (record ``crossing``). In the table, the rows of each run come in the
 order release 1.5, then 1.6; overflow is that of global routing, which
 detailed routing cleared, and the cells of run 45 before its sign-off were
@@ -295,4 +295,7 @@ passed``, its goals 8 of 8, every own check passing. Run 53 is ``make
 extra_gates``, in which every extra-bench run of both releases passes on
 its final netlist, and ``make r15_frozen_checks grade_frozen_checks``, in
 which both abstracts and pin orders equal release 1.0's. Run 54 is ``.ci/run`` in a fresh clone of commit 40b2f1f: ``CI
-PASS`` in 9 min 48 s.
+PASS`` in 9 min 48 s. Runs 55 and 56 are ``signoff run CONFIG --release``
+on the builds of runs 50 and 52 at commit b15ab67: ``SIGNOFF PASS
+krosnova_cnm-r15: 29 passed`` and ``SIGNOFF PASS krosnova_cnm_1250: 29
+passed``, each record check passing.

@@ -25,16 +25,18 @@ what each release changes, its figures and its open items.
 | 1.2 | The 1,250 MHz grade `krosnova_cnm_1250` (800 ps) | a0743b8 | 23, 24 | SIGNOFF PASS |
 | 1.3 | Metal-only ECO on 1.1's layout that fixes fault F1 (`CORE_READY` lag) | 637b89e, with the check order of ebdd814 | 27, 30 | SIGNOFF PASS |
 | 1.4 | The grade with area and power recovered in the same slot | b33d07f | 38, 40, 41 | SIGNOFF PASS |
-| 1.5 | New layout of 1.3's function with the crossing faults mended | 40b2f1f | 50 | SIGNOFF PASS |
-| 1.6 | The grade of 1.4 with the crossing faults mended | 40b2f1f | 52 | SIGNOFF PASS |
+| 1.5 | New layout of 1.3's function with the crossing faults mended | 40b2f1f | 50, 55 | SIGNOFF PASS |
+| 1.6 | The grade of 1.4 with the crossing faults mended | 40b2f1f | 52, 56 | SIGNOFF PASS |
 
 Releases 1.5 and 1.6 are the current ones, and commit 40b2f1f holds
 their code. Release 1.5 was signed off in run 50 at 0d1b791. The later code
 commits add a setting of the final ECO stage, which only the grade's make
 turns on, and mend a netlist-run target. Release 1.6 was signed off in run
 52 at e719e33. Both
-passed CI on 40b2f1f (run 54). `make signoff` on a clean checkout was not
-run for them, and `--release` was not run. Releases 1.0 to
+passed CI on 40b2f1f (run 54), and both passed the release bars on those
+builds after the records were committed (`signoff run CONFIG --release`,
+runs 55 and 56, 29 passed each, record check included). `make signoff` on
+a clean checkout was not run for them. Releases 1.0 to
 1.4 keep their sign-off runs above. Releases 1.0, 1.1 and 1.3 are rebuilt
 and signed off by `make signoff` at commit b33d07f (run 40), and their
 ECO scripts and patches stay in this tree outside `make signoff` and CI
@@ -150,5 +152,5 @@ The targets and configuration of each release are listed below.
 - [runs/grade_area.rst](runs/grade_area.rst): runs 33 to 42, release 1.4, the grade's area and power recovery
 - [runs/reset_hold.rst](runs/reset_hold.rst): run 19, the commit window in the bench's run `reset_hold`
 - [runs/eco2.rst](runs/eco2.rst): runs 25 to 31, release 1.3
-- [runs/crossing.rst](runs/crossing.rst): runs 43 to 53, releases 1.5 and 1.6, the crossing faults
-- [runs/reports](runs/reports): report excerpts of runs 6 and 8, of the grade (`grade_*`) from run 18, which run 23 wrote again line for line, of the traces and the commit landing from run 21, of release 1.3 (`eco2_*`) from run 26, and of releases 1.5 and 1.6 (`crossing_*`) from runs 43 to 51
+- [runs/crossing.rst](runs/crossing.rst): runs 43 to 56, releases 1.5 and 1.6, the crossing faults
+- [runs/reports](runs/reports): report excerpts of runs 6 and 8, of the grade (`grade_*`) from run 18, which run 23 wrote again line for line, of the traces and the commit landing from run 21, of release 1.3 (`eco2_*`) from run 26, and of releases 1.5 and 1.6 (`crossing_*`) from runs 43 to 56

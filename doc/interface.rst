@@ -425,7 +425,8 @@ does.
                      not captured is withdrawn, and the APB side transfers the committed set
                      again when it leaves reset, so the committed sets, the core and the
                      sensor are unchanged. A commit met by an APB reset can therefore take
-                     force later than section 6.3 states. The
+                     force later than section 6.3 states, at the latest from the first sweep
+                     that starts 13 ``pclk`` periods after the APB logic leaves reset. The
                      ready bits, ``PAUSE_HOLD`` and ``ALARM`` show their domains again
                      within three ``pclk`` periods of the APB logic leaving reset (in
                      release 1.1 ``CORE_READY`` can take longer, section 9). The

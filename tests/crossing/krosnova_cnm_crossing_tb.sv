@@ -1,6 +1,6 @@
 // ============================================================================
 // krosnova_cnm_crossing_tb.sv
-// Commit staging and snapshot refresh across clock domains
+// Commit staging, pause release and snapshots across clock domains
 // ============================================================================
 
 `timescale 1ns/1ps
@@ -57,6 +57,8 @@ module krosnova_cnm_crossing_tb;
 
   localparam int  ST_CORE_READY   = 0;
   localparam int  ST_SENSOR_READY = 1;
+  localparam int  ST_CORE_BUSY    = 2;
+  localparam int  ST_PAUSE_HOLD   = 4;
 
   localparam bit [23:0] XOFF_RESET = 24'h100000;
 
@@ -124,6 +126,7 @@ module krosnova_cnm_crossing_tb;
   longint event_edge[$];
   int     event_queue[$];
   bit     event_xoff[$];
+  int     event_slot[$];
 
   // Committed XOFF threshold of each class
   bit [23:0] xoff_committed[CLASSES];
@@ -284,12 +287,14 @@ module krosnova_cnm_crossing_tb;
         event_edge.push_back(edge_count);
         event_queue.push_back(8 * int'(pfc_port[6 * k +: 6]) + int'(pfc_class[3 * k +: 3]));
         event_xoff.push_back(pfc_xoff[k] === 1'b1);
+        event_slot.push_back(k);
       end
 
   function automatic void clear_events();
     event_edge.delete();
     event_queue.delete();
     event_xoff.delete();
+    event_slot.delete();
   endfunction
 
   // Events of one class in sweep n, of one kind (xoff 0 or 1) or any (-1)
@@ -1063,6 +1068,312 @@ module krosnova_cnm_crossing_tb;
   endtask
 
   // ==========================================================================
+  // Run: release_apb_reset
+  // ==========================================================================
+
+  // Re-transfer bound after an APB reset, in pclk periods
+  localparam int RETRANSFER_BOUND = 13;
+
+  // A design that keeps the hold still shows it this many sweeps after the
+  // APB logic leaves reset
+  localparam int HOLD_SWEEPS = 4;
+
+  // One trial. Edge T is the first pclk edge that samples presetn low and
+  // the command completes at edge T + done_edge. The APB logic leaves reset
+  // at edge L, and the bounding sweep starts slack_clk clk periods after the
+  // re-transfer bound. A follow-up COMMIT_CORE ends its setup phase at edge
+  // L + follow_setup, and a released trial first takes the hold off and
+  // resets the core again.
+  typedef struct {
+    string     kind;
+    bit [31:0] command;
+    bit        apb_reset;
+    int        done_edge;
+    int        low_edges;
+    real       fall_ns;
+    real       slack_clk;
+    bit        follow;
+    int        follow_setup;
+    bit        released;
+  } release_t;
+
+  release_t releases[$];
+
+  real release_falls[]  = '{0.5, 5.0, 9.5};
+  real release_slacks[] = '{1.5, 45.0, 90.0, 135.0};
+  int  follow_setups[]  = '{-1, 4};
+
+  function automatic void add_release(string kind, bit [31:0] command, bit apb_reset,
+                                      int done_edge, int low_edges, real fall_ns, real slack_clk,
+                                      bit follow, int follow_setup, bit released);
+    release_t r;
+    r.kind = kind;
+    r.command = command;
+    r.apb_reset = apb_reset;
+    r.done_edge = done_edge;
+    r.low_edges = low_edges;
+    r.fall_ns = fall_ns;
+    r.slack_clk = slack_clk;
+    r.follow = follow;
+    r.follow_setup = follow_setup;
+    r.released = released;
+    releases.push_back(r);
+  endfunction
+
+  function automatic void plan_releases();
+    // RELEASE completing at the edge at which the reset takes hold
+    for (int low = 2; low <= 4; low++)
+      foreach (release_slacks[j])
+        foreach (release_falls[k])
+          add_release("a", CMD_RELEASE, 1, 2, low, release_falls[k], release_slacks[j], 0, 0, 0);
+
+    // RELEASE completing one and two edges earlier
+    for (int done = 1; done >= 0; done--)
+      for (int low = 2; low <= 4; low++) begin
+        add_release("b", CMD_RELEASE, 1, done, low, 5.0, 1.5, 0, 0, 0);
+        add_release("b", CMD_RELEASE, 1, done, low, 5.0, 90.0, 0, 0, 0);
+      end
+
+    // COMMIT_CORE behind the RELEASE, opened in the reset. CORE_READY can
+    // read 0 for three pclk periods after the reset, which refuses that
+    // commit, so a second one ends its setup phase at L + 4 and is taken
+    // while the set is transferred again.
+    for (int low = 2; low <= 4; low++)
+      foreach (follow_setups[k]) begin
+        add_release("c", CMD_RELEASE, 1, 2, low, 5.0, 1.5, 1, follow_setups[k], 0);
+        add_release("c", CMD_RELEASE, 1, 2, low, 5.0, 90.0, 1, follow_setups[k], 0);
+      end
+
+    // COMMIT_CORE alone in place of the RELEASE
+    for (int low = 2; low <= 4; low++)
+      add_release("d", CMD_COMMIT_CORE, 1, 2, low, 5.0, 45.0, 0, 0, 0);
+
+    // COMMIT_CORE after a release and a core reset
+    add_release("e", CMD_COMMIT_CORE, 0, 0, 0, 0.0, 0.0, 0, 0, 1);
+    add_release("e", CMD_COMMIT_CORE, 1, 2, 3, 5.0, 45.0, 0, 0, 1);
+  endfunction
+
+  task automatic wait_until(real at);
+    if (at > $realtime)
+      #(at - $realtime);
+  endtask
+
+  // PAUSE_HOLD, or -1 if STATUS is refused
+  task automatic read_hold(output int hold);
+    apb_idle_at = -1.0;
+    apb_read(ADDR_STATUS);
+    hold = apb_err ? -1 : int'(apb_data[ST_PAUSE_HOLD]);
+  endtask
+
+  // Sweep 0 sends XOFF for every queue and the committed set is reloaded
+  // from S0, so a trial starts once both are over.
+  task automatic settle_hold(output int hold);
+    int reads = 0;
+    bit idle;
+    wait_edge(sweep_start(1) + EVENT_DELAY + SWEEP);
+    do begin
+      apb_idle_at = -1.0;
+      apb_read(ADDR_STATUS);
+      idle = !apb_err && apb_data[ST_CORE_READY] && !apb_data[ST_CORE_BUSY];
+      reads++;
+    end while (!idle && reads < 20);
+    hold = apb_err ? -1 : int'(apb_data[ST_PAUSE_HOLD]);
+    if (!idle)
+      fail($sformatf("bench error: STATUS %08h after a core reset, core not ready or still busy",
+                     apb_data));
+  endtask
+
+  // Every queue must send XON once, in one sweep, at its own edge and slot.
+  // Returns the first sweep with an event, -1 if none.
+  function automatic int tally_xon(output int xon, output int other);
+    bit seen[QUEUES];
+    int sweep = -1;
+    xon = 0;
+    other = 0;
+    foreach (event_edge[i])
+      if (sweep < 0 || event_sweep(event_edge[i]) < sweep)
+        sweep = event_sweep(event_edge[i]);
+    foreach (event_edge[i]) begin
+      int q = event_queue[i];
+      if (!event_xoff[i] && !seen[q] && event_slot[i] == q % LANES &&
+          event_edge[i] == sweep_start(sweep) + EVENT_DELAY + q / LANES) begin
+        seen[q] = 1;
+        xon++;
+      end else
+        other++;
+    end
+    return sweep;
+  endfunction
+
+  // Plain RELEASE, in force by the bound of section 6.3
+  task automatic release_first(output string figures, output bit ok);
+    int earliest;
+    int bound;
+    int sweep;
+    int xon;
+    int other;
+    int hold;
+    clear_events();
+    apb_idle_at = -1.0;
+    apb_write(ADDR_COMMAND, CMD_RELEASE);
+    ok = !apb_err;
+    earliest = sweep_after(apb_done);
+    bound = sweep_after(apb_done + COMMIT_LEAD * period_ns - 0.001);
+    wait_edge(sweep_start(bound) + EVENT_DELAY + SWEEP);
+    sweep = tally_xon(xon, other);
+    read_hold(hold);
+    ok = ok && sweep >= earliest && sweep <= bound && xon == QUEUES && other == 0 && hold == 0;
+    figures = $sformatf("first RELEASE XON in sweep %s (%0d, %0d other) PAUSE_HOLD %0d, ",
+                        sweep_label(sweep, bound), xon, other, hold);
+  endtask
+
+  task automatic release_trial(release_t r);
+    bit    expect_release = r.command[2];
+    bit    hit = 1;
+    bit    prior_ok = 1;
+    bit    follow_ok = 1;
+    bit    follow_err = 0;
+    bit    done_err = 0;
+    bit    ok;
+    real   first_low = 0.0;
+    real   leave;
+    real   done;
+    int    done_edge = 0;
+    int    done_waits = 0;
+    int    follow_edge = 0;
+    int    start_hold;
+    int    earliest;
+    int    bound;
+    int    last;
+    int    sweep;
+    int    xon;
+    int    other;
+    int    hold_bound;
+    int    hold_last;
+    string prior = "";
+    string place;
+
+    // Core reset, with the hold taken off and set again first if asked
+    core_reset(8);
+    if (r.released) begin
+      settle_hold(start_hold);
+      release_first(prior, prior_ok);
+      core_reset(8);
+    end
+    settle_hold(start_hold);
+    clear_events();
+
+    // Command met by the APB reset
+    if (r.apb_reset) begin
+      bound = sweep_after($realtime + (RETRANSFER_BOUND + r.low_edges + 8) * PCLK_PERIOD +
+                          r.slack_clk * period_ns);
+      first_low = sweep_time(bound) - r.slack_clk * period_ns -
+                  (RETRANSFER_BOUND + r.low_edges + 2) * PCLK_PERIOD;
+      leave = first_low + (r.low_edges + 2) * PCLK_PERIOD;
+      place_pclk_edge(first_low, 3);
+      fork
+        begin
+          wait_until(first_low - r.fall_ns);
+          presetn = 0;
+          wait_until(first_low + (r.low_edges - 0.5) * PCLK_PERIOD);
+          presetn = 1;
+        end
+        begin
+          wait_until(first_low + (r.done_edge - 1.5) * PCLK_PERIOD);
+          apb_idle_at = $realtime;
+          apb_access(1, ADDR_COMMAND, r.command, 20);
+          done = apb_done;
+          done_err = apb_err;
+          done_waits = apb_waits;
+          done_edge = int'($floor((done - first_low) / PCLK_PERIOD + 0.5));
+          hit = !apb_err && apb_waits == 0 && done_edge == r.done_edge;
+
+          // The follow-up commit must not complete before L + 1, and the
+          // late one must be taken.
+          if (r.follow) begin
+            wait_until(leave + (r.follow_setup - 0.5) * PCLK_PERIOD);
+            apb_idle_at = $realtime;
+            apb_access(1, ADDR_COMMAND, CMD_COMMIT_CORE, 12);
+            follow_err = apb_err;
+            follow_edge = int'($floor((apb_done - leave) / PCLK_PERIOD + 0.5));
+            follow_ok = apb_waits <= 12 && follow_edge >= 1 && (r.follow_setup < 0 || !apb_err);
+          end
+        end
+      join
+      bound = sweep_after(leave + RETRANSFER_BOUND * PCLK_PERIOD);
+    end else begin
+      apb_idle_at = -1.0;
+      apb_write(ADDR_COMMAND, r.command);
+      done = apb_done;
+      done_err = apb_err;
+      done_waits = apb_waits;
+      hit = !apb_err && apb_waits == 0;
+      leave = done;
+      bound = sweep_after(done + COMMIT_LEAD * period_ns - 0.001);
+    end
+
+    // PAUSE_HOLD once the bounding sweep has started and the status has
+    // had its refresh time, and again after the last sweep watched
+    earliest = sweep_after(done);
+    last = sweep_after(leave) + HOLD_SWEEPS - 1;
+    wait_until(sweep_time(bound) + COMMIT_LEAD * period_ns + SNAPSHOT_REFRESH * PCLK_PERIOD);
+    read_hold(hold_bound);
+    wait_edge(sweep_start(last) + EVENT_DELAY + SWEEP);
+    read_hold(hold_last);
+    sweep = tally_xon(xon, other);
+
+    if (expect_release)
+      ok = sweep >= earliest && sweep <= bound && xon == QUEUES && other == 0 &&
+           hold_bound == 0 && hold_last == 0;
+    else
+      ok = event_edge.size() == 0 && hold_bound == 1 && hold_last == 1;
+    ok = ok && hit && prior_ok && follow_ok && start_hold == 1;
+    trials++;
+
+    if (r.apb_reset)
+      place = $sformatf("done T+%0d err %0d, %0d edges low, presetn fall T-%0.1f ns, T at %0.1f clk into sweep %0d, bound sweep n at +%0.1f clk",
+                        done_edge, done_err, r.low_edges, r.fall_ns,
+                        (first_low - sweep_time(sweep_after(first_low) - 1)) / period_ns,
+                        sweep_after(first_low) - 1, r.slack_clk);
+    else
+      place = $sformatf("no APB reset, done %0.1f clk before sweep n", (sweep_time(bound) - done) /
+                        period_ns);
+    if (r.follow)
+      place = {place, $sformatf(", COMMIT_CORE setup to L%s done L+%0d err %0d",
+                                (r.follow_setup < 0) ? "-1" : $sformatf("+%0d", r.follow_setup),
+                                follow_edge, follow_err)};
+    $display("%s %s: %s%s %s, XON in sweep %s (%0d of %0d, %0d other), PAUSE_HOLD %0d then %0d, %s",
+             test_name, r.kind, prior, expect_release ? "RELEASE" : "COMMIT_CORE", place,
+             sweep_label(sweep, bound), xon, QUEUES, other, hold_bound, hold_last, verdict(ok));
+
+    if (!hit && r.apb_reset)
+      fail($sformatf("bench error: command completed at T+%0d with %0d waits (err %0d), planned T+%0d",
+                     done_edge, done_waits, done_err, r.done_edge));
+    if (!hit && !r.apb_reset)
+      fail($sformatf("bench error: command completed with %0d waits (err %0d)", done_waits, done_err));
+    if (!prior_ok)
+      fail("RELEASE before the core reset not in force by its sweep [3.5, 6.3]");
+    if (start_hold != 1)
+      fail($sformatf("PAUSE_HOLD reads %0d after a core reset [3.5, 6.4]", start_hold));
+    if (!follow_ok)
+      fail($sformatf("COMMIT_CORE behind the RELEASE completed at L+%0d (err %0d) [4.1, 6.2, 6.4]",
+                     follow_edge, follow_err));
+    if (expect_release && !(sweep >= earliest && sweep <= bound && xon == QUEUES && other == 0 &&
+                            hold_bound == 0 && hold_last == 0))
+      fail($sformatf("RELEASE met by an APB reset not in force by sweep %0d, the first to start %0d pclk periods after the APB logic left reset [3.5, 6.2, 6.4]",
+                     bound, RETRANSFER_BOUND));
+    if (!expect_release && !(event_edge.size() == 0 && hold_bound == 1 && hold_last == 1))
+      fail("COMMIT_CORE without RELEASE took the pause hold off [3.5, 6.2]");
+  endtask
+
+  task automatic test_release_apb_reset();
+    power_up();
+    plan_releases();
+    foreach (releases[i])
+      release_trial(releases[i]);
+  endtask
+
+  // ==========================================================================
   // Run selection
   // ==========================================================================
 
@@ -1094,6 +1405,7 @@ module krosnova_cnm_crossing_tb;
       "snapshot_short_reset": test_snapshot(2, 2, 0);
       "snapshot_refresh":     test_snapshot(3, 6, 1);
       "snapshot_core_reset":  test_snapshot_core_reset();
+      "release_apb_reset":    test_release_apb_reset();
       default:                fail($sformatf("no run named %s", test_name));
     endcase
     finish_run();

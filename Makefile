@@ -1752,6 +1752,43 @@ crossing_case: $(foreach period,$(TRACE_PERIODS),$(TRACE_DIR)/crossing_eco2_$(pe
 	done; \
 	exit $$status
 
+# The run release_apb_reset of the crossing bench must fail at 941 ps and at
+# 800 ps on release 1.5's sources without crossing/withdrawn_release.patch,
+# which lose a RELEASE whose transfer an APB reset withdraws. Both products
+# take cnm_config_sync from the same patches, which the case checks, so it
+# stands for the grade as well.
+RELEASE_PATCH       := crossing/withdrawn_release.patch
+RELEASE_CASE_DIR    := $(TRACE_DIR)/release_case
+RELEASE_CASE_SRC    := $(RELEASE_CASE_DIR)/src
+RELEASE_CASE_DESIGN := $(RELEASE_CASE_DIR)/design.json
+
+.PHONY: release_case
+
+$(RELEASE_CASE_DESIGN): $(R15_DESIGN) $(RELEASE_PATCH)
+	@rm -rf $(RELEASE_CASE_SRC) $@
+	@mkdir -p $(RELEASE_CASE_SRC)
+	@cp -r $(R15_SRC)/rtl $(R15_SRC)/tb $(R15_SRC)/model $(R15_SRC)/constraints $(R15_SRC)/design.json $(RELEASE_CASE_SRC)/
+	@patch -R -p1 --quiet --no-backup-if-mismatch -d $(RELEASE_CASE_SRC) <$(RELEASE_PATCH) \
+		|| { echo "release_case: $(RELEASE_PATCH) does not come off release 1.5's sources"; exit 1; }
+	@python3 scripts/relocate_design.py $(RELEASE_CASE_SRC)/design.json $(RELEASE_CASE_SRC) $@
+
+release_case: $(RELEASE_CASE_DESIGN) $(GRADE_DESIGN)
+	@cmp -s $(R15_SRC)/rtl/cnm_config_sync.sv $(GRADE_SRC)/rtl/cnm_config_sync.sv \
+		|| { echo "release_case: releases 1.5 and 1.6 differ in cnm_config_sync"; exit 1; }
+	@python3 scripts/trace_files.py $(RELEASE_CASE_DESIGN) files --bench $(CROSSING_BENCH) >$(RELEASE_CASE_DIR)/files.f
+	@status=0; \
+	for period in $(TRACE_PERIODS); do \
+		dir=$(RELEASE_CASE_DIR)/$$period; \
+		rm -rf $$dir; mkdir -p $$dir; \
+		$(call simulate_traced,$(RELEASE_CASE_DIR)/files.f,krosnova_cnm_crossing_tb,krosnova_cnm_output_trace,+test=release_apb_reset +period_ns=$$period +trace_file=$$dir/release_apb_reset.trace,$$dir/sim.log); \
+		if ! grep -q '^BENCH FAIL' $$dir/sim.log || ! grep -q 'MISS' $$dir/sim.log || grep -q '^BENCH PASS' $$dir/sim.log; then \
+			echo "release_case: release_apb_reset did not fail without $(RELEASE_PATCH) at $$period ns"; status=1; \
+		else \
+			echo "release_case: release_apb_reset fails without $(RELEASE_PATCH) at $$period ns, as it must: $$(grep -m1 'MISS' $$dir/sim.log)"; \
+		fi; \
+	done; \
+	exit $$status
+
 # The closed-loop run's figure at both periods: the grade's RTL at 941 ps
 # and at 800 ps, and release 1.1's at 941 ps, each with a probe of the loop's
 # start, its marker's random draws and its sweeps (tests/trace/loop_probe.sv).
@@ -1927,7 +1964,7 @@ ci:
 .PHONY: ci_bench grade_ci_bench grade_ci_flow ci_traces
 
 ci_traces: reset_hold_case trace_compare trace_compare_case loop_trace loop_trace_case commit_landing \
-	ready_lag_case crossing_case trace_compare_r15 trace_compare_grade trace_compare_grade_case
+	ready_lag_case crossing_case release_case trace_compare_r15 trace_compare_grade trace_compare_grade_case
 
 ci_bench:
 	$(SIGNOFF_RUN) --only lock,design,bench --out $(BUILD)/signoff/ci_bench

@@ -65,8 +65,9 @@ plusargs  = ["+test=rate_limits", "+test=state_address", "+test=sweep_edge", "+t
              "+test=snapshot_resend"]
 
 # A staged core set met by a transfer in the sweep-start cycle, sensor code
-# and SWEEP_COUNT snapshots met by short APB resets, and a SWEEP_COUNT
-# snapshot cut short by a core reset
+# and SWEEP_COUNT snapshots met by short APB resets, a SWEEP_COUNT snapshot
+# cut short by a core reset, and a RELEASE whose transfer an APB reset
+# withdraws
 [[extra_bench]]
 top       = "krosnova_cnm_crossing_tb"
 files     = ["views/fakeregfile_128x64.v",
@@ -77,7 +78,7 @@ files     = ["views/fakeregfile_128x64.v",
              "tests/crossing/krosnova_cnm_crossing_tb.sv"]
 timescale = "1ns/1ps"
 plusargs  = ["+test=staged_commit", "+test=snapshot_short_reset", "+test=snapshot_refresh",
-             "+test=snapshot_core_reset"]
+             "+test=snapshot_core_reset", "+test=release_apb_reset"]
 
 # ----------------------------------------------------------------------------
 # Goals of releases 1.4 and 1.6

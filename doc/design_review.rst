@@ -648,12 +648,14 @@ release 1.4 (record ``grade_area``).
        balanced chains, run 35), ``make scan_check`` and ``make xcheck``
        (run 38)
 
-6 Crossing faults of releases 1.0 to 1.4
+6 Crossing faults of releases 1.0 to 1.6
 ========================================
 
 The faults below lie in ``cnm_config_sync`` and ``cnm_status_link``, which
-releases 1.0 to 1.4 share, and in the floorplan check. Releases 1.5 and 1.6
-mend C1 to C4 with the patches of ``crossing/`` (record ``crossing``).
+releases 1.0 to 1.6 share, and in the floorplan check. Releases 1.5 and 1.6
+mend C1 to C4 with the patches of ``crossing/`` (record ``crossing``), and
+releases 1.7 and 1.8 mend C7 as well (``crossing/withdrawn_release.patch``,
+record ``withdrawn_release``). C7 was seen in simulation at 941 and 800 ps.
 C1 to C3 were seen in simulation at one and three rate lanes and at 941
 and 800 ps, C4 and C6 were found by reading the crossings against the rule
 that every reset flag must reach the domain that reads it, and C5 by
@@ -741,3 +743,17 @@ measuring the die.
      - Open in every release. The sender would have to keep its request
        through its own reset.
      - No run
+   * - C7
+     - A ``RELEASE`` whose access completes at the edge at which an APB
+       reset takes hold commits its set and loads ``release_held``, but
+       the transfer is withdrawn, and the reload after the reset loads
+       ``release_held`` with 0. The set takes force, ``H`` stays 1 and
+       every queue stays paused until software writes ``RELEASE`` again.
+     - high
+     - ``release_held`` is set by the command and cleared only while
+       ``pclk`` sees the core not ready, so every transfer up to the next
+       core reset carries it.
+     - ``release_apb_reset`` of ``tests/crossing``: 48 of 65 trials fail on
+       the sources of releases 1.5 and 1.6 at both periods (``make
+       release_case``, run 61), all pass on releases 1.7 and 1.8
+       (runs 59 and 60)

@@ -13,8 +13,8 @@ runs a proportional-integral fair-rate update for every queue once a sweep,
 marks departing packets with Congestion Experienced (CE) at a probability
 derived from the fair rate, and issues PFC XOFF and XON events per port and
 class. This document states what is seen at the ports and registers of
-the current releases, 1.5 (the 1,062.5 MHz block) and 1.6 (the 1,250 MHz
-grade), to the cycle where a testbench needs it. Sections 7 to 10 list how
+the current releases, 1.7 (the 1,062.5 MHz block) and 1.8 (the 1,250 MHz
+grade), to the cycle where a testbench needs it. Sections 7 to 11 list how
 each release differs from the one before. The implementation is described
 in the Krosnova-CNM design plan.
 
@@ -423,7 +423,8 @@ does.
    ``presetn``       Returns the working registers and ``STATUS`` flags to their reset values
                      and cancels a waiting command. A transfer in flight that its domain has
                      not captured is withdrawn, and the APB side transfers the committed set
-                     again when it leaves reset, so the committed sets, the core and the
+                     again when it leaves reset, with the release of a ``RELEASE`` that the
+                     withdrawn transfer carried, so the committed sets, the core and the
                      sensor are unchanged. A commit met by an APB reset can therefore take
                      force later than section 6.3 states, at the latest from the first sweep
                      that starts 13 ``pclk`` periods after the APB logic leaves reset. The
@@ -522,7 +523,8 @@ release 1.1 have no arcs to it, and the shift-mode views carry them.
 
 The grade ``krosnova_cnm_1250`` runs ``clk`` at 1.25 GHz (800 ps). Its
 releases 1.2 and 1.4 behave as release 1.3 of the 1,062.5 MHz block
-(section 9), and its release 1.6 as release 1.5 (section 10). Its ports,
+(section 9), its release 1.6 as release 1.5 (section 10) and its release
+1.8 as release 1.7 (section 11). Its ports,
 pin order, registers, reset values and every timing given in ``clk`` cycles
 are those of the 1,062.5 MHz block, so a sweep lasts 171 cycles and the
 events keep their edges (sections 3 and 6). Times
@@ -597,3 +599,25 @@ The outline of both releases is that of release 1.0, a die of 192.24 x
 (1.500). The aspect of the die misses the specification's 1.5 and is listed
 as an open item, because the outline is fixed (integration notes, section
 2).
+
+11 Changes in releases 1.7 and 1.8
+==================================
+
+Release 1.7 is release 1.5 and release 1.8 is release 1.6, each on a new
+layout with the change below. Ports, pin order, registers, reset values,
+outline and every other behaviour and timing are those of releases 1.5 and
+1.6.
+
+The table below lists the change.
+
+.. table:: Changes from releases 1.5 and 1.6
+
+   =====================  ===========================================  ===========================================
+   Item                   Releases 1.5 and 1.6                         Releases 1.7 and 1.8
+   =====================  ===========================================  ===========================================
+   C. ``RELEASE`` met by  A ``RELEASE`` that completed at the edge at  The set sent again after the APB reset
+   an APB reset           which an APB reset took hold committed its   carries the release, which takes force at
+                          set, but the set was sent again after the    the latest from the first sweep that
+                          reset without the release, so ``H`` stayed   starts 13 ``pclk`` periods after the APB
+                          1 until software wrote ``RELEASE`` again     logic leaves reset (section 6.4)
+   =====================  ===========================================  ===========================================

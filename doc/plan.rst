@@ -634,6 +634,15 @@ reset alone. The reset withdraws a request that the receiver has not yet
 captured, and the APB side sends the committed sets again after an APB
 reset and after a reset of the receiving domain.
 
+The release of a ``RELEASE`` travels with the class set as ``release_held``.
+The command sets it, and it is cleared only while ``pclk`` sees the core
+not ready, so every transfer up to the next core reset carries it, and a
+transfer that an APB reset withdraws cannot lose it. Only a core reset sets
+the pause hold, so a release that arrives again changes nothing. The bit
+changes only at a command, with the sender idle, or with the core's
+receiver in reset, so it is held still under a request as the committed set
+is.
+
 Status returns to ``pclk`` in two ways. ``CORE_READY``, ``SENSOR_READY``,
 ``PAUSE_HOLD`` and ``ALARM`` pass ``cnm_sync`` stages as flags.
 ``SWEEP_COUNT`` and the sensor codes pass ``cnm_status_link`` as snapshots,
@@ -1125,7 +1134,8 @@ Release 1.2 is the grade as sections 12.1 to 12.4 describe it. Release 1.4
 recovers its area in the same slot and takes the rate lane back to release
 1.0's stages with the divider at one quotient bit a stage (section 12.5).
 Release 1.6 is release 1.4 with the configuration transfer and status
-snapshots of section 8.5.
+snapshots of section 8.5, and release 1.8 is release 1.6 with the release
+hold described there.
 
 12.1 Timing budget at 800 ps
 ----------------------------

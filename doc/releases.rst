@@ -14,9 +14,11 @@ freeze for fault C3 (commit 1cce22d). The 1.0 sources and layout scripts
 keep their behaviour. Each later release is a set of patches and files that
 make applies to a copy of earlier sources, and each has its own sign-off
 configuration with the locked limits, so one tree rebuilds the database of
-every release. Releases 1.5 and 1.6 are new layouts, so the ECO scripts
+every release. Releases 1.5 to 1.8 are new layouts, so the ECO scripts
 of releases 1.1 and 1.3 no longer take part in ``make signoff`` and CI,
-and run only for those releases (``make release_signoff``). Runs are
+and run only for those releases (``make release_signoff``). Releases 1.7
+and 1.8 are built by the configurations and make targets of releases 1.5
+and 1.6, which are rebuilt from a checkout of commit 32ccede. Runs are
 numbered in the run table, and the records named below are those of the
 runs.
 
@@ -38,6 +40,12 @@ The releases and their sign-off configurations are listed below.
                                             ``status.patch`` and ``crossing``, on a new
                                             layout in the slot
    1.6      ``krosnova_cnm_1250``  800 ps   1.4's sources with ``crossing``, on a new
+                                            layout in the slot
+   1.7      ``krosnova_cnm-r15``   941 ps   1.5's sources with
+                                            ``withdrawn_release.patch``, on a new
+                                            layout in the slot
+   1.8      ``krosnova_cnm_1250``  800 ps   1.6's sources with
+                                            ``withdrawn_release.patch``, on a new
                                             layout in the slot
    =======  =====================  =======  ==========================================
 
@@ -946,3 +954,90 @@ limits. The cause of the rise was not traced.
 - No ``make signoff`` on a clean checkout was run for these releases. Both
   passed the release bars on the builds of runs 50 and 52 (runs 55 and
   56, 29 passed each).
+- Fault C7 (design review 6): a ``RELEASE`` that completes at the edge at
+  which an APB reset takes hold is lost. Releases 1.7 and 1.8 mend it.
+
+7 Releases 1.7 and 1.8
+======================
+
+Release 1.7 is release 1.5 and release 1.8 is release 1.6, each with the
+mend of fault C7 (design review 6, record ``withdrawn_release``) and on a
+new layout from synthesis in the slot of release 1.0: outline, pins, pin
+order, register files, sensor and clock period. A ``RELEASE`` that
+completes without ``apb_pslverr`` now takes force while the core stays
+out of reset, whatever an APB reset withdraws (interface specification,
+sections 6.4 and 11).
+
+7.1 Changes
+-----------
+
+The change is listed below.
+
+.. table:: Changes of releases 1.7 and 1.8
+
+   ==============================  ======================================================
+   Change                          What
+   ==============================  ======================================================
+   ``withdrawn_release.patch``     the release is held from its command until ``pclk``
+                                   sees the core not ready, and every transfer carries
+                                   it until then (C7)
+   ``release_apb_reset``           a run of the crossing bench, in both sign-off
+                                   configurations and in ``make extra_gates``, with
+                                   ``make release_case`` in CI
+   ==============================  ======================================================
+
+7.2 Figures
+-----------
+
+The figures of release 1.7 come from run 59 (``make r15_signoff
+SIGNOFF_ARGS=--record``) and those of release 1.8 from run 60 (``make
+grade_signoff SIGNOFF_ARGS=--record``), both at commit 339fc36 on the
+layouts of run 57. They are listed below beside releases 1.5 and 1.6.
+
+.. table:: Releases 1.7 and 1.8 against releases 1.5 and 1.6
+
+   ============================================  ==============  ==============  ==============  ==============
+   Figure                                        Release 1.5     Release 1.7     Release 1.6     Release 1.8
+   ============================================  ==============  ==============  ==============  ==============
+   Clock period                                  941 ps          941 ps          800 ps          800 ps
+   Cells after synthesis                         44,493          44,141          41,941          41,834
+   Start utilization (target 49% to 51%)         50.41%          50.36%          49.95%          49.91%
+   Cells after layout                            51,946          51,507          49,265          49,497
+   Setup at SS                                   +25.9 ps        +39.0 ps        +25.6 ps        +25.4 ps
+   Hold at FF, func and shift                    +7.6 ps         +2.9 ps         +8.9 ps         +7.3 ps
+   Power at TT on the workload                   67.08 mW        66.78 mW        69.89 mW        69.91 mW
+   Clock skew and insertion at SS (own check)    31.8, 271.7 ps  31.9, 266.4 ps  34.0, 272.4 ps  35.4, 258.7 ps
+   SLVT share of cells                           2.29%           3.65%           4.79%           5.82%
+   Static IR drop, VDD and VSS (estimate)        1.08%, 1.00%    1.00%, 0.97%    1.36%, 1.38%    1.10%, 1.08%
+   IR drop at the sensor pins                    0.084%, 0.036%  0.084%, 0.036%  0.086%, 0.038%  0.087%, 0.038%
+   Coverage, lines and branches                  99.7%, 99.6%    99.7%, 99.6%    100%, 100%      100%, 100%
+   Mutants caught, all and control               29/30, 18/20    29/30, 18/20    29/30, 19/20    29/30, 19/20
+   Sign-off                                      28 passed       28 passed       28 passed       28 passed
+   ============================================  ==============  ==============  ==============  ==============
+
+The crossing bench's five runs pass on both releases in the sign-off's
+bench check and on both final netlists in ``make extra_gates`` (run 63).
+The abstract and pin order of both releases equal release 1.0's (``make
+r15_frozen_checks grade_frozen_checks``, run 63), and the grade's goals
+pass 8 of 8. Every hand-off model of release 1.8 is within 2.0 ps of flat
+timing. Release 1.7's shift-mode model at SS is 2.08 ps optimistic at
+``scan_out[0]``, because the layout tool's timer, which writes the model,
+gives its port buffer 2.28 ps less delay than the sign-off's timer.
+
+7.3 Open
+--------
+
+- Release 1.7's hand-off model check fails at ``scan_out[0]`` in shift mode
+  at SS, 2.08 ps optimistic against the limit of 2.0 ps, with 5,521.8 ps of
+  slack at the port. A larger port buffer did not close the difference.
+- Release 1.7 holds +2.9 ps at FF, at the west input ``arr_queue[19]`` in
+  shift mode, against +7.6 ps in release 1.5.
+- The die's aspect is 1.483 against the outline's 1.5 (``outline_aspect``).
+- The extra benches reach the netlists only through ``make extra_gates``
+  (``extra_bench_runs``), tried again in run 62.
+- Fault C6 stays open, and no run reaches it. A plain ``COMMIT_CORE``
+  that completes after a withdrawn ``RELEASE`` and before the reload is
+  covered by reasoning alone (record ``withdrawn_release``, section 2).
+- Mutants 9, 90 and 104 survive in release 1.7 and 9 and 90 in release
+  1.8, as in every release, none in the changed logic.
+- No ``make signoff`` on a clean checkout was run for these releases.

@@ -98,6 +98,18 @@ that decided something is linked in the last column.
    49    0d1b791   3           detail rte   +18.97   0        +4.16     32        0      48,238  13,347    crossing
    52    e719e33   3           ECO          +18.97   0        +10.99    32        0      49,265  13,427    crossing
    52    e719e33   3           sign-off     +25.6    0        +8.9      32        0      49,265  13,427    crossing
+   57    339fc36   3           placement    +7.5     n/a      +9.79     n/a       n/a    n/a     13,047    withdrawn_release
+   57    339fc36   3           clock tree   +22.17   0        +9.67     n/a       n/a    n/a     13,362    withdrawn_release
+   57    339fc36   3           global rte   +26.70   0        +5.34     3         n/a    n/a     13,363    withdrawn_release
+   57    339fc36   3           detail rte   +31.58   0        +7.06     3         0      n/a     13,363    withdrawn_release
+   57    339fc36   3           ECO          +31.58   0        +7.02     3         0      51,507  13,443    withdrawn_release
+   59    339fc36   3           sign-off     +39.0    0        +2.9      3         0      51,507  13,443    withdrawn_release
+   57    339fc36   3           placement    +6.3     n/a      +9.71     n/a       n/a    n/a     12,973    withdrawn_release
+   57    339fc36   3           clock tree   +18.11   0        +9.28     n/a       n/a    n/a     13,359    withdrawn_release
+   57    339fc36   3           global rte   +16.74   0        +6.16     6         n/a    n/a     13,360    withdrawn_release
+   57    339fc36   3           detail rte   +18.84   0        +8.53     6         0      n/a     13,360    withdrawn_release
+   57    339fc36   3           ECO          +18.81   0        +9.35     6         0      49,497  13,440    withdrawn_release
+   60    339fc36   3           sign-off     +25.4    0        +7.3      6         0      49,497  13,440    withdrawn_release
    ====  ========  ==========  ===========  =======  =======  ========  ========  =====  ======  ========  =========================
 
 Runs that decided something outside the layout are recorded too. Run 2
@@ -299,3 +311,22 @@ PASS`` in 9 min 48 s. Runs 55 and 56 are ``signoff run CONFIG --release``
 on the builds of runs 50 and 52 at commit b15ab67: ``SIGNOFF PASS
 krosnova_cnm-r15: 29 passed`` and ``SIGNOFF PASS krosnova_cnm_1250: 29
 passed``, each record check passing.
+
+Runs 57 to 66 belong to releases 1.7 and 1.8, which mend fault C7 of
+design review 6 (record ``withdrawn_release``). In the table, the rows of
+each run come in the order release 1.7, then 1.8; overflow is that of
+global routing, which detailed routing cleared, and the cell counts before
+the ECO stage were not kept. Run 57 is the layout of both releases at the
+code of commit 339fc36, and run 58 ``signoff run CONFIG --only
+logic,layout,decks,timing`` on both layouts, 21 checks passing each. Run
+59 is ``make r15_signoff SIGNOFF_ARGS=--record``: ``SIGNOFF PASS
+krosnova_cnm-r15: 28 passed``, every own check passing but the hand-off
+model check, whose model is 2.08 ps optimistic at ``scan_out[0]`` in shift
+mode at SS against a limit of 2.0 ps. Run 60 is ``make grade_signoff
+SIGNOFF_ARGS=--record``: ``SIGNOFF PASS krosnova_cnm_1250: 28 passed``,
+goals 8 of 8, every own check passing. Run 61 is ``make release_case``:
+the run ``release_apb_reset`` fails 48 of 65 trials on release 1.5's
+sources without the mend at 941 and 800 ps. Run 62 tries the ``tool:``
+row of the extra benches again, which stays. Run 63 is ``make
+extra_gates``, 16 of 16 passing, and ``make r15_frozen_checks
+grade_frozen_checks``, 8 of 8 each.

@@ -54,33 +54,33 @@ krosnova_cnm-r15,bench_loop_settle_sweeps,25
 krosnova_cnm-r15,bench_mark_latency_cycles,4
 krosnova_cnm-r15,bench_mark_latency_spread_cycles,0
 krosnova_cnm-r15,bench_records_per_cycle,6
-krosnova_cnm-r15,cell_area_um2,8064.82
+krosnova_cnm-r15,cell_area_um2,8035.58
 krosnova_cnm-r15,core_area_um2,23542.6
 krosnova_cnm-r15,die_area_um2,24914.3
-krosnova_cnm-r15,excepted_endpoints,8316
+krosnova_cnm-r15,excepted_endpoints,8314
 krosnova_cnm-r15,exceptions,33
-krosnova_cnm-r15,hold_slack_ns,0.007612
+krosnova_cnm-r15,hold_slack_ns,0.002922
 krosnova_cnm-r15,max_delays_ns,30.941
 krosnova_cnm-r15,period_ns,0.941
-krosnova_cnm-r15,power_mw,67.0818
-krosnova_cnm-r15,setup_slack_ns,0.025876
-krosnova_cnm-r15,synth_cells,44493
+krosnova_cnm-r15,power_mw,66.7788
+krosnova_cnm-r15,setup_slack_ns,0.039023
+krosnova_cnm-r15,synth_cells,44141
 krosnova_cnm-r15,timed_endpoints,48791
-krosnova_cnm-r15,wire_length_um,329419
+krosnova_cnm-r15,wire_length_um,333915
 krosnova_cnm_1250,bench_loop_settle_sweeps,37
 krosnova_cnm_1250,bench_mark_latency_cycles,4
 krosnova_cnm_1250,bench_mark_latency_spread_cycles,0
 krosnova_cnm_1250,bench_records_per_cycle,6
-krosnova_cnm_1250,cell_area_um2,8020.2
+krosnova_cnm_1250,cell_area_um2,8033.19
 krosnova_cnm_1250,core_area_um2,23542.6
 krosnova_cnm_1250,die_area_um2,24914.3
-krosnova_cnm_1250,excepted_endpoints,8316
+krosnova_cnm_1250,excepted_endpoints,8314
 krosnova_cnm_1250,exceptions,33
-krosnova_cnm_1250,hold_slack_ns,0.008878
+krosnova_cnm_1250,hold_slack_ns,0.00734
 krosnova_cnm_1250,max_delays_ns,30.8
 krosnova_cnm_1250,period_ns,0.8
-krosnova_cnm_1250,power_mw,69.8903
-krosnova_cnm_1250,setup_slack_ns,0.025582
-krosnova_cnm_1250,synth_cells,41941
+krosnova_cnm_1250,power_mw,69.9082
+krosnova_cnm_1250,setup_slack_ns,0.025369
+krosnova_cnm_1250,synth_cells,41834
 krosnova_cnm_1250,timed_endpoints,50789
-krosnova_cnm_1250,wire_length_um,326103
+krosnova_cnm_1250,wire_length_um,324289

@@ -10,7 +10,7 @@ flat hardened block, `krosnova_cnm`, in ASAP7 at 1.0625 GHz, with 18
 register-file macros and a thermal and voltage sensor at its centre. A
 1,250 MHz grade, `krosnova_cnm_1250`, fits the same slot.
 
-![Routed layout of release 1.5, run 49](runs/r15_layout.png)
+![Routed layout of release 1.7, run 57](runs/r17_layout.png)
 
 ## 1 Releases
 
@@ -27,43 +27,42 @@ what each release changes, its figures and its open items.
 | 1.4 | The grade with area and power recovered in the same slot | b33d07f | 38, 40, 41 | SIGNOFF PASS |
 | 1.5 | New layout of 1.3's function with the crossing faults mended | 40b2f1f | 50, 55 | SIGNOFF PASS |
 | 1.6 | The grade of 1.4 with the crossing faults mended | 40b2f1f | 52, 56 | SIGNOFF PASS |
+| 1.7 | 1.5 with a `RELEASE` met by an APB reset mended, new layout | 339fc36 | 59 | SIGNOFF PASS |
+| 1.8 | 1.6 with the same mend, new layout | 339fc36 | 60 | SIGNOFF PASS |
 
-Releases 1.5 and 1.6 are the current ones, and commit 40b2f1f holds
-their code. Release 1.5 was signed off in run 50 at 0d1b791. The later code
-commits add a setting of the final ECO stage, which only the grade's make
-turns on, and mend a netlist-run target. Release 1.6 was signed off in run
-52 at e719e33. Both
-passed CI on 40b2f1f (run 54), and both passed the release bars on those
-builds after the records were committed (`signoff run CONFIG --release`,
-runs 55 and 56, 29 passed each, record check included). `make signoff` on
-a clean checkout was not run for them. Releases 1.0 to
-1.4 keep their sign-off runs above. Releases 1.0, 1.1 and 1.3 are rebuilt
-and signed off by `make signoff` at commit b33d07f (run 40), and their
-ECO scripts and patches stay in this tree outside `make signoff` and CI
-(`make release_signoff`). Releases 1.2 and 1.4 are rebuilt from checkouts
-of a0743b8 and b33d07f.
+Releases 1.7 and 1.8 are the current ones, signed off in runs 59 and 60
+at commit 339fc36, which holds their code. Both are built by the
+configurations and make targets of 1.5 and 1.6. Release 1.7's own check of
+its hand-off models fails at one port (section 3), and every other own
+check of both passed. `make signoff` on a clean checkout
+was not run for them. Releases 1.0 to 1.6 keep their sign-off runs above.
+Releases 1.0, 1.1 and 1.3 are rebuilt and signed off by `make signoff` at
+commit b33d07f (run 40), and their ECO scripts and patches stay in this
+tree outside `make signoff` and CI (`make release_signoff`). Releases 1.2,
+1.4, 1.5 and 1.6 are rebuilt from checkouts of a0743b8, b33d07f and
+32ccede.
 
 ## 2 Targets and results
 
 The main limits are listed below against the current release of each
-product, with the run of each figure in parentheses. Releases 1.3 and 1.4
-stand beside them in [doc/releases.rst](doc/releases.rst), section 6.
+product, with the run of each figure in parentheses. Releases 1.5 and 1.6
+stand beside them in [doc/releases.rst](doc/releases.rst), section 7.
 
-| Target | Limit | 1.5, `krosnova_cnm-r15`, 941 ps | 1.6, `krosnova_cnm_1250`, 800 ps |
+| Target | Limit | 1.7, `krosnova_cnm-r15`, 941 ps | 1.8, `krosnova_cnm_1250`, 800 ps |
 |---|---|---|---|
-| Setup slack at SS, 0.63 V, 100 C, 5% OCV | >= 0 | +25.9 ps (50) | +25.6 ps (52) |
-| Hold slack at FF | >= 0 | +7.6 ps (50) | +8.9 ps (52) |
-| Start utilization | 50% | 50.41% (50) | 49.95% (52) |
+| Setup slack at SS, 0.63 V, 100 C, 5% OCV | >= 0 | +39.0 ps (59) | +25.4 ps (60) |
+| Hold slack at FF | >= 0 | +2.9 ps (59) | +7.3 ps (60) |
+| Start utilization | 50% | 50.36% (59) | 49.91% (60) |
 | Outline | 1.5 times wider than tall | die 1.483, missed and listed (core 1.500) | die 1.483, missed and listed |
-| Standard cells | about 50,000 | 51,946 (50) | 49,265 (52) |
-| SLVT share | at most 35% | 2.29% (50) | 4.79% (52) |
-| Power at TT on the workload (estimate) | reported | 67.08 mW (50) | 69.89 mW (52), goal <= 76.41 |
-| Static IR drop, VDD and VSS (estimate) | at most 3% | 1.08%, 1.00% (50) | 1.36%, 1.38% (52) |
-| IR drop at the sensor pins (estimate) | at most 1.5% | 0.084%, 0.036% (50) | 0.086%, 0.038% (52) |
-| Clock skew and insertion at SS | 40 ps, 300 ps | 31.8 ps, 271.7 ps (50) | 34.0 ps, 272.4 ps (52) |
-| Mark latency and its spread | at most 4 cycles, 0 | 4, 0 (50) | 4, 0 (52) |
-| Testbench, equivalence with the RTL | 12 runs pass, proved | 12 of 12, `ready_lag` and 4 crossing runs, proved (50, 53) | 12 of 12, the grade's 5 and 4 crossing runs, proved (52, 53); traces equal to 1.5 in 18 of 18 runs (44, 54) |
-| Sign-off | SIGNOFF PASS | 28 passed (50) | 28 passed, goals 8 of 8 (52) |
+| Standard cells | about 50,000 | 51,507 (59) | 49,497 (60) |
+| SLVT share | at most 35% | 3.65% (59) | 5.82% (60) |
+| Power at TT on the workload (estimate) | reported | 66.78 mW (59) | 69.91 mW (60), goal <= 76.41 |
+| Static IR drop, VDD and VSS (estimate) | at most 3% | 1.00%, 0.97% (59) | 1.10%, 1.08% (60) |
+| IR drop at the sensor pins (estimate) | at most 1.5% | 0.084%, 0.036% (59) | 0.087%, 0.038% (60) |
+| Clock skew and insertion at SS | 40 ps, 300 ps | 31.9 ps, 266.4 ps (59) | 35.4 ps, 258.7 ps (60) |
+| Mark latency and its spread | at most 4 cycles, 0 | 4, 0 (59) | 4, 0 (60) |
+| Testbench, equivalence with the RTL | 12 runs pass, proved | 12 of 12, `ready_lag` and 5 crossing runs, proved (59, 63) | 12 of 12, the grade's 5 and 5 crossing runs, proved (60, 63) |
+| Sign-off | SIGNOFF PASS | 28 passed (59) | 28 passed, goals 8 of 8 (60) |
 
 IR and power rest on the stated register-file and sensor power, and
 register-file timing on their typical-only view, so these are estimates.
@@ -78,20 +77,27 @@ The open items are listed below. The first two hold the rows of
   so the floorplan check reports the aspect as a listed miss
   (`outline_aspect`).
 - The sign-off's bench and gate-level checks take at most twelve runs (a
-  fault of the tool), so the extra benches of 1.5 and 1.6 (`ready_lag`,
-  the four crossing runs and the grade's five) count there for coverage
-  and mutants alone, and `make extra_gates` runs them on each final
-  netlist (`extra_bench_runs`). Release 1.3 keeps the same row
-  (`eco2_ready_lag_runs`) and its unloaded register (`eco2_unloaded_register`),
-  both tried again in run 48.
+  fault of the tool, tried again in run 62), so the extra benches of 1.7
+  and 1.8 (`ready_lag`, the five crossing runs and the grade's five) count
+  there for coverage and mutants alone, and `make extra_gates` runs them
+  on each final netlist (`extra_bench_runs`). Release 1.3 keeps the same
+  row (`eco2_ready_lag_runs`) and its unloaded register
+  (`eco2_unloaded_register`), both tried again in run 48.
+- Release 1.7's hand-off model in shift mode at SS is 2.08 ps optimistic
+  at `scan_out[0]` against the own check's 2.0 ps (run 59), because the
+  layout tool's timer, which writes the model, gives the port buffer
+  2.28 ps less delay than the sign-off's timer. A larger buffer did not
+  close it, so `make r15_signoff` ends in that failure.
+- Release 1.7 holds +2.9 ps at FF at the west input `arr_queue[19]` in
+  shift mode, where 1.5 held +7.6 ps.
 - A core reset shorter than a `pclk` period that meets a `SWEEP_COUNT`
   snapshot in flight can let the APB side capture a mixed count, readable
   until the snapshot of `S0` lands (design review 6, C6). No run reaches it.
-- Three mutants survive in 1.5 and two in 1.6, those of every release, none
-  in changed logic. Global routing left overflow on 21 and 32 gcell edges
-  near the north pins, which detailed routing cleared (run 49).
-- Releases 1.0 and 1.1 keep fault F1 and releases 1.0 to 1.4 the crossing
-  faults C1 to C4. No view has been read in a chip.
+- Three mutants survive in 1.7 and two in 1.8, those of every release, none
+  in changed logic.
+- Releases 1.0 and 1.1 keep fault F1, releases 1.0 to 1.4 the crossing
+  faults C1 to C4, and releases 1.0 to 1.6 fault C7 (a `RELEASE` met by an
+  APB reset is lost). No view has been read in a chip.
 
 ## 4 Building and sign-off
 
@@ -104,31 +110,32 @@ signed off. `build/` can be made a link beforehand to keep runs elsewhere.
 The current releases are signed off by `make signoff THREADS=4` on a clean
 checkout. It builds release 1.0's floorplan, layout and hand-off views,
 whose abstract and pin order both releases must keep, and the layouts of
-releases 1.5 and 1.6 side by side, each with its sign-off, hand-off views
+releases 1.7 and 1.8 side by side, each with its sign-off, hand-off views
 and the project's own checks, then the frozen-abstract checks and `make
 extra_gates`. `signoff run CONFIG --release` on that build applies the
 release bars. The layout repeats exactly only at a fixed thread count, so
 both releases are pinned at 4 threads in the Makefile.
 
 `.ci/run` checks that these commands are installed and runs `make ci`
-within 170 min. It runs the lock, design and bench checks of 1.5 and 1.6
+within 170 min. It runs the lock, design and bench checks of 1.7 and 1.8
 with coverage and mutants, their flows through placement with the early
 sign-off, the equivalence proof and the floorplan, utilization, scan and
 four-state checks with their failing cases, and `make ci_traces`: the
 trace comparisons, loop trace, commit landing, `reset_hold_case`,
-`ready_lag_case` and `crossing_case`. Only `make signoff` routes the
+`ready_lag_case`, `crossing_case` and `release_case`. Only `make signoff` routes the
 layouts and runs every whole sign-off with its own checks.
 
 The targets and configuration of each release are listed below.
 
 | Release | Built from | Sign-off configuration | Sign-off | Hand-off |
 |---|---|---|---|---|
-| 1.5 | this tree | `signoff/krosnova_cnm_r15.toml` | `make r15_signoff` | `make r15_handoff` |
-| 1.6 | this tree | `signoff/krosnova_cnm_1250.toml` | `make grade_signoff` | `make grade_handoff` |
+| 1.7 | this tree | `signoff/krosnova_cnm_r15.toml` | `make r15_signoff` | `make r15_handoff` |
+| 1.8 | this tree | `signoff/krosnova_cnm_1250.toml` | `make grade_signoff` | `make grade_handoff` |
 | 1.0 | this tree | `signoff/krosnova_cnm.toml` | `make level_signoff` | `make handoff` |
 | 1.1 | this tree | `signoff/krosnova_cnm_eco1.toml` | `make eco1_signoff` | `make eco1_handoff` |
 | 1.3 | this tree | `signoff/krosnova_cnm_eco2.toml` | `make eco2_signoff` | `make eco2_handoff` |
-| 1.2, 1.4 | checkouts of a0743b8, b33d07f | `signoff/krosnova_cnm_1250.toml` | `make grade_signoff` | `make grade_handoff` |
+| 1.2, 1.4, 1.6 | checkouts of a0743b8, b33d07f, 32ccede | `signoff/krosnova_cnm_1250.toml` | `make grade_signoff` | `make grade_handoff` |
+| 1.5 | a checkout of 32ccede | `signoff/krosnova_cnm_r15.toml` | `make r15_signoff` | `make r15_handoff` |
 
 ## 5 Documents
 
@@ -153,4 +160,5 @@ The targets and configuration of each release are listed below.
 - [runs/reset_hold.rst](runs/reset_hold.rst): run 19, the commit window in the bench's run `reset_hold`
 - [runs/eco2.rst](runs/eco2.rst): runs 25 to 31, release 1.3
 - [runs/crossing.rst](runs/crossing.rst): runs 43 to 56, releases 1.5 and 1.6, the crossing faults
-- [runs/reports](runs/reports): report excerpts of runs 6 and 8, of the grade (`grade_*`) from run 18, which run 23 wrote again line for line, of the traces and the commit landing from run 21, of release 1.3 (`eco2_*`) from run 26, and of releases 1.5 and 1.6 (`crossing_*`) from runs 43 to 56
+- [runs/withdrawn_release.rst](runs/withdrawn_release.rst): runs 57 to 66, releases 1.7 and 1.8, a `RELEASE` met by an APB reset
+- [runs/reports](runs/reports): report excerpts of runs 6 and 8, of the grade (`grade_*`) from run 18, which run 23 wrote again line for line, of the traces and the commit landing from run 21, of release 1.3 (`eco2_*`) from run 26, of releases 1.5 and 1.6 (`crossing_*`) from runs 43 to 56, and of releases 1.7 and 1.8 (`withdrawn_*`, `release_case`) from runs 59 to 61

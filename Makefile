@@ -1336,7 +1336,7 @@ eco2_models_against_eco1:
 # 1,250 MHz grade
 # ----------------------------------------------------------------------------
 
-# The crossing patches mend cnm_config_sync in releases 1.5 and 1.6, and
+# The crossing patches mend cnm_config_sync in releases 1.5 to 1.8, and
 # status.patch is the CORE_READY change of release 1.3 in its clean form.
 CROSSING_PATCHES := $(sort $(wildcard crossing/*.patch))
 STATUS_PATCH     := grade1250/status.patch
@@ -1403,14 +1403,15 @@ grade_signoff: $(GRADE_DESIGN) $(PNR_DIR)/3_pins.odb
 	@$(GRADE_MAKE) level_signoff
 
 # ----------------------------------------------------------------------------
-# Release 1.5
+# Releases 1.5 and 1.7
 # ----------------------------------------------------------------------------
 
-# Release 1.5 is a new layout of release 1.3's function with the crossing
+# Release 1.7 is a new layout of release 1.3's function with the crossing
 # patches, at 941 ps in the slot and with the pins of release 1.0. Its
 # sources are the patched copy of release 1.1 with 1.3's bench, status.patch
 # and the crossing patches, and its flow is the one above, run by a make of
-# its own on its own build folder, as the grade's is.
+# its own on its own build folder, as the grade's is. Release 1.5 is the
+# same without withdrawn_release.patch, rebuilt from a checkout of 32ccede.
 R15_BUILD   := build/$(TOP)_r15
 R15_SRC     := $(R15_BUILD)/src
 R15_DESIGN  := $(R15_BUILD)/design.json
@@ -1444,7 +1445,7 @@ $(R15_DESIGN): $(R15_BUILD)/sources.stamp
 	done
 	@python3 scripts/relocate_design.py $(R15_SRC)/design.json $(R15_SRC) $@
 
-# Any other r15_TARGET runs TARGET of the flow on release 1.5.
+# Any other r15_TARGET runs TARGET of the flow on release 1.7.
 r15_%: $(R15_DESIGN) $(PNR_DIR)/3_pins.odb FORCE
 	@$(R15_MAKE) $*
 
@@ -1559,7 +1560,7 @@ trace_compare_case: $(TRACE_DIR)/grade_$(TRACE_CASE_PERIOD)/done $(TRACE_DIR)/ec
 	fi
 	@echo "trace_compare_case: a cut trace, an unfinished run and a missing run fail, as they must"
 
-# Release 1.5 against the grade: the grade's RTL runs 1.5's bench, its
+# Release 1.7 against the grade: the grade's RTL runs 1.7's bench, its
 # twelve runs and ready_lag, which reaches fault F1, and both must trace
 # equal at 941 ps and at 800 ps.
 TRACE_GRADE13_DESIGN := $(TRACE_DIR)/grade13/design.json
@@ -1583,7 +1584,7 @@ TRACE_R15_RUNS = $$(python3 scripts/trace_files.py $(R15_DESIGN) runs) ready_lag
 trace_compare_r15: $(foreach period,$(TRACE_PERIODS),$(TRACE_DIR)/grade13_$(period)/done $(TRACE_DIR)/r15_$(period)/done)
 	@status=0; \
 	for period in $(TRACE_PERIODS); do \
-		echo "trace_compare_r15: release 1.5 against the grade under 1.5's bench at $$period ns"; \
+		echo "trace_compare_r15: release 1.7 against the grade under 1.7's bench at $$period ns"; \
 		python3 scripts/compare_traces.py --runs $(TRACE_R15_RUNS) --report $(TRACE_DIR)/compare_r15_$$period.rpt \
 			$(TRACE_DIR)/grade13_$$period $(TRACE_DIR)/r15_$$period || status=1; \
 	done; \
@@ -1609,10 +1610,10 @@ trace_compare_grade: $(foreach period,$(TRACE_PERIODS),$(TRACE_DIR)/r15_$(period
 		$(TRACE_DIR)/extra_r15_$(period)/done $(TRACE_DIR)/extra_grade_$(period)/done)
 	@status=0; \
 	for period in $(TRACE_PERIODS); do \
-		echo "trace_compare_grade: the grade against release 1.5 under 1.5's bench at $$period ns"; \
+		echo "trace_compare_grade: the grade against release 1.7 under 1.7's bench at $$period ns"; \
 		python3 scripts/compare_traces.py --runs $(TRACE_R15_RUNS) --report $(TRACE_DIR)/compare_grade_$$period.rpt \
 			$(TRACE_DIR)/r15_$$period $(TRACE_DIR)/grade13_$$period || status=1; \
-		echo "trace_compare_grade: the grade against release 1.5 under the grade's extra bench at $$period ns"; \
+		echo "trace_compare_grade: the grade against release 1.7 under the grade's extra bench at $$period ns"; \
 		python3 scripts/compare_traces.py --runs $(TRACE_EXTRA_RUNS) --report $(TRACE_DIR)/compare_grade_extra_$$period.rpt \
 			$(TRACE_DIR)/extra_r15_$$period $(TRACE_DIR)/extra_grade_$$period || status=1; \
 	done; \
@@ -1691,7 +1692,7 @@ trace_compare_grade_case: $(LANE_CASE_DIR)/bench_$(TRACE_CASE_PERIOD)/done $(LAN
 
 # The directed runs of tests/crossing that reach the faults which the
 # crossing patches mend, run on release 1.3's RTL, must each fail at 941 ps
-# and at 800 ps. Releases 1.5 and 1.6 run the whole bench in their
+# and at 800 ps. Releases 1.7 and 1.8 run the whole bench in their
 # sign-off.
 CROSSING_BENCH   := $(R15_CONFIG):krosnova_cnm_crossing_tb
 CROSSING_RUNS    := staged_commit snapshot_short_reset snapshot_refresh
@@ -1703,7 +1704,7 @@ $(TRACE_DIR)/crossing_eco2_%/done: $(ECO2_DESIGN) FORCE
 	@touch $@
 
 # The sign-off's gate-level check takes the design file's twelve runs
-# alone, so every run of the extra benches of releases 1.5 and 1.6 runs
+# alone, so every run of the extra benches of releases 1.7 and 1.8 runs
 # here on the release's final netlist, which the equivalence proofs tie to
 # its synthesized one, from the simulator's start state, at the release's
 # clk period.
@@ -1753,8 +1754,9 @@ crossing_case: $(foreach period,$(TRACE_PERIODS),$(TRACE_DIR)/crossing_eco2_$(pe
 	exit $$status
 
 # The run release_apb_reset of the crossing bench must fail at 941 ps and at
-# 800 ps on release 1.5's sources without crossing/withdrawn_release.patch,
-# which lose a RELEASE whose transfer an APB reset withdraws. Both products
+# 800 ps on release 1.7's sources without crossing/withdrawn_release.patch,
+# which are release 1.5's and lose a RELEASE whose transfer an APB reset
+# withdraws. Both products
 # take cnm_config_sync from the same patches, which the case checks, so it
 # stands for the grade as well.
 RELEASE_PATCH       := crossing/withdrawn_release.patch
@@ -1769,12 +1771,12 @@ $(RELEASE_CASE_DESIGN): $(R15_DESIGN) $(RELEASE_PATCH)
 	@mkdir -p $(RELEASE_CASE_SRC)
 	@cp -r $(R15_SRC)/rtl $(R15_SRC)/tb $(R15_SRC)/model $(R15_SRC)/constraints $(R15_SRC)/design.json $(RELEASE_CASE_SRC)/
 	@patch -R -p1 --quiet --no-backup-if-mismatch -d $(RELEASE_CASE_SRC) <$(RELEASE_PATCH) \
-		|| { echo "release_case: $(RELEASE_PATCH) does not come off release 1.5's sources"; exit 1; }
+		|| { echo "release_case: $(RELEASE_PATCH) does not come off release 1.7's sources"; exit 1; }
 	@python3 scripts/relocate_design.py $(RELEASE_CASE_SRC)/design.json $(RELEASE_CASE_SRC) $@
 
 release_case: $(RELEASE_CASE_DESIGN) $(GRADE_DESIGN)
 	@cmp -s $(R15_SRC)/rtl/cnm_config_sync.sv $(GRADE_SRC)/rtl/cnm_config_sync.sv \
-		|| { echo "release_case: releases 1.5 and 1.6 differ in cnm_config_sync"; exit 1; }
+		|| { echo "release_case: releases 1.7 and 1.8 differ in cnm_config_sync"; exit 1; }
 	@python3 scripts/trace_files.py $(RELEASE_CASE_DESIGN) files --bench $(CROSSING_BENCH) >$(RELEASE_CASE_DIR)/files.f
 	@status=0; \
 	for period in $(TRACE_PERIODS); do \
@@ -1935,7 +1937,7 @@ release_signoff: $(PNR_DIR)/3_pins.odb
 	@$(MAKE) --no-print-directory --keep-going -j3 level_signoff eco1_signoff eco2_signoff
 	@$(MAKE) --no-print-directory --keep-going -j1 eco2_models_against_eco1 eco2_models_against_eco1_case eco2_timing_table
 
-# Releases 1.5 and 1.6 side by side, each at its pinned thread count,
+# Releases 1.7 and 1.8 side by side, each at its pinned thread count,
 # beside release 1.0's layout and hand-off views, whose abstract and pin
 # order both must keep. Both copy 1.0's pins, so all three wait for them.
 signoff: $(PNR_DIR)/3_pins.odb
@@ -1954,7 +1956,7 @@ check_clock_case: $(FINAL_DB)
 	$(call expect_failure,clock,tests/cases/tight_clock_skew.tcl,LAYOUT=$(FINAL_DEF))
 
 # The continuous integration run: every step is tried, and a step whose
-# input failed is left out. The bench checks of releases 1.5 and 1.6 run
+# input failed is left out. The bench checks of releases 1.7 and 1.8 run
 # beside each other and beside their flows through placement and checks,
 # which one make each runs in order, and beside the traced runs and their
 # failing cases. The routed layouts are left to make signoff.

@@ -81,13 +81,14 @@ plusargs  = ["+test=staged_commit", "+test=snapshot_short_reset", "+test=snapsho
              "+test=snapshot_core_reset", "+test=release_apb_reset"]
 
 # ----------------------------------------------------------------------------
-# Goals of releases 1.4 and 1.6
+# Goals of releases 1.4, 1.6 and 1.8
 # ----------------------------------------------------------------------------
 
 # Release 1.4 recovered area and power of release 1.2 on the same layout
-# limits, and release 1.6 keeps them, so power at TT on the workload may not
-# exceed 1.2's 76.41 mW and hold at FF may not fall below 1.2's worst,
-# +3.513 ps in shift and +5.043 ps in func (release 1.2, runs 23 and 27).
+# limits, and releases 1.6 and 1.8 keep them, so power at TT on the
+# workload may not exceed 1.2's 76.41 mW and hold at FF may not fall below
+# 1.2's worst, +3.513 ps in shift and +5.043 ps in func (release 1.2, runs
+# 23 and 27).
 [[goal]]
 figure = "power_mw"
 max    = 76.41

@@ -1,6 +1,6 @@
 # ============================================================================
 # krosnova_cnm_crossings.toml
-# Crossings of releases 1.5 and 1.6
+# Crossings of releases 1.5 to 1.8
 # ============================================================================
 
 [[crossing]]

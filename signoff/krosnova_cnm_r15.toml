@@ -1,6 +1,6 @@
 # ============================================================================
 # krosnova_cnm_r15.toml
-# Sign-off configuration of release 1.5
+# Sign-off configuration of releases 1.5 and 1.7
 # ============================================================================
 
 include = ["signoff/krosnova_cnm.limits.toml", "signoff/krosnova_cnm_block.toml",

@@ -1040,4 +1040,6 @@ gives its port buffer 2.28 ps less delay than the sign-off's timer.
   covered by reasoning alone (record ``withdrawn_release``, section 2).
 - Mutants 9, 90 and 104 survive in release 1.7 and 9 and 90 in release
   1.8, as in every release, none in the changed logic.
-- No ``make signoff`` on a clean checkout was run for these releases.
+- ``make signoff`` on a clean checkout of these releases (run 68) had not
+  ended when this was written. Both passed CI (run 67) and the release
+  bars on the builds of runs 59 and 60 (runs 65 and 66, 29 passed each).

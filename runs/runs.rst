@@ -312,7 +312,7 @@ on the builds of runs 50 and 52 at commit b15ab67: ``SIGNOFF PASS
 krosnova_cnm-r15: 29 passed`` and ``SIGNOFF PASS krosnova_cnm_1250: 29
 passed``, each record check passing.
 
-Runs 57 to 66 belong to releases 1.7 and 1.8, which mend fault C7 of
+Runs 57 to 68 belong to releases 1.7 and 1.8, which mend fault C7 of
 design review 6 (record ``withdrawn_release``). In the table, the rows of
 each run come in the order release 1.7, then 1.8; overflow is that of
 global routing, which detailed routing cleared, and the cell counts before
@@ -329,4 +329,10 @@ the run ``release_apb_reset`` fails 48 of 65 trials on release 1.5's
 sources without the mend at 941 and 800 ps. Run 62 tries the ``tool:``
 row of the extra benches again, which stays. Run 63 is ``make
 extra_gates``, 16 of 16 passing, and ``make r15_frozen_checks
-grade_frozen_checks``, 8 of 8 each.
+grade_frozen_checks``, 8 of 8 each. Runs 64 and 67 are ``.ci/run`` in
+fresh clones of commits 1eb3fad and 34ad1fa: ``CI PASS`` in 14 min 21 s
+and 13 min 11 s. Runs 65 and 66 are ``signoff run CONFIG --release`` on
+the builds of runs 59 and 60 at commit 1eb3fad: ``SIGNOFF PASS
+krosnova_cnm-r15: 29 passed`` and ``SIGNOFF PASS krosnova_cnm_1250: 29
+passed``, each record check passing. Run 68 is ``make signoff THREADS=4``
+on a clean checkout of commit 34ad1fa.

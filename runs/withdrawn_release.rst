@@ -1,10 +1,10 @@
 .. ==========================================================================
 .. withdrawn_release.rst
-.. Runs 57 to 66: releases 1.7 and 1.8, the withdrawn release
+.. Runs 57 to 68: releases 1.7 and 1.8, the withdrawn release
 .. ==========================================================================
 
 =============================================================
-Runs 57 to 66: releases 1.7 and 1.8, the withdrawn release
+Runs 57 to 68: releases 1.7 and 1.8, the withdrawn release
 =============================================================
 
 Releases 1.5 and 1.6 share ``cnm_config_sync``, in which a ``RELEASE``
@@ -27,7 +27,8 @@ logic,layout,decks,timing``). Runs 59 and 60 are ``make r15_signoff`` and
 ``make grade_signoff`` with ``SIGNOFF_ARGS=--record`` at commit 339fc36.
 Run 61 is ``make release_case``, run 62 the ``tool:`` row tried again,
 run 63 ``make extra_gates`` with ``make r15_frozen_checks
-grade_frozen_checks``, run 64 CI, and runs 65 and 66 the release bars.
+grade_frozen_checks``, runs 64 and 67 CI, runs 65 and 66 the release bars,
+and run 68 ``make signoff`` on a clean checkout.
 
 1 Mend
 ======
@@ -194,7 +195,7 @@ earlier release, and the draw took none in the changed logic. The
 crossing bench's five runs pass in both sign-offs, where they count for
 coverage and mutants and every run must pass with no mutant on.
 
-5 Netlist runs, CI and release bars (runs 61 to 66)
+5 Netlist runs, CI and release bars (runs 63 to 68)
 ===================================================
 
 ``make extra_gates`` ran every run of the extra benches on both final
@@ -204,9 +205,24 @@ netlists, release 1.7's ``ready_lag`` and five crossing runs and release
 grade_frozen_checks`` found both abstracts and pin orders equal to release
 1.0's, 8 of 8 each, and each case with a moved pin failing (run 63).
 
-``make signoff`` on a clean checkout, which rebuilds both releases and
-release 1.0's reference views from committed files, was not run for these
-releases, so their rebuild from a clean checkout is not shown here.
+``.ci/run`` in a fresh clone of commit 1eb3fad printed ``CI PASS`` in
+14 min 21 s (run 64). In it ``release_case`` failed as it must, and the
+grade traced equal to release 1.7's RTL in 13 of 13 runs of 1.7's bench
+and 5 of 5 of the grade's extra bench at 941 and 800 ps. A first attempt
+of run 64 with the whole environment cleared lost the kit's path
+(``FLOW_HOME``) and failed before any check ran, so CI was run again with
+only ``HOME`` emptied, as before. Run 67 is CI on commit 34ad1fa, which
+changes comments and messages alone: ``CI PASS`` in 13 min 11 s.
+
+Runs 65 and 66 are ``signoff run CONFIG --release`` on the builds of runs
+59 and 60 at commit 1eb3fad, after their records were committed:
+``SIGNOFF PASS krosnova_cnm-r15: 29 passed`` and ``SIGNOFF PASS
+krosnova_cnm_1250: 29 passed``, each with its record check passing.
+
+Run 68 is ``make signoff THREADS=4`` on a clean checkout of commit
+34ad1fa with an empty build folder, which rebuilds release 1.0's reference
+views and both releases from committed files. It had not ended when this
+record was written.
 
 6 Tool row tried again (run 62)
 ===============================

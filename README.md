@@ -34,8 +34,10 @@ Releases 1.7 and 1.8 are the current ones, signed off in runs 59 and 60
 at commit 339fc36, which holds their code. Both are built by the
 configurations and make targets of 1.5 and 1.6. Release 1.7's own check of
 its hand-off models fails at one port (section 3), and every other own
-check of both passed. `make signoff` on a clean checkout
-was not run for them. Releases 1.0 to 1.6 keep their sign-off runs above.
+check of both passed. Both passed CI on 34ad1fa (run 67, 13 min 11 s)
+and the release bars on the builds of runs 59 and 60 (`signoff run CONFIG
+--release`, runs 65 and 66, 29 passed each, record check included). `make
+signoff` on a clean checkout (run 68) had not ended when this was written. Releases 1.0 to 1.6 keep their sign-off runs above.
 Releases 1.0, 1.1 and 1.3 are rebuilt and signed off by `make signoff` at
 commit b33d07f (run 40), and their ECO scripts and patches stay in this
 tree outside `make signoff` and CI (`make release_signoff`). Releases 1.2,
@@ -160,5 +162,5 @@ The targets and configuration of each release are listed below.
 - [runs/reset_hold.rst](runs/reset_hold.rst): run 19, the commit window in the bench's run `reset_hold`
 - [runs/eco2.rst](runs/eco2.rst): runs 25 to 31, release 1.3
 - [runs/crossing.rst](runs/crossing.rst): runs 43 to 56, releases 1.5 and 1.6, the crossing faults
-- [runs/withdrawn_release.rst](runs/withdrawn_release.rst): runs 57 to 66, releases 1.7 and 1.8, a `RELEASE` met by an APB reset
-- [runs/reports](runs/reports): report excerpts of runs 6 and 8, of the grade (`grade_*`) from run 18, which run 23 wrote again line for line, of the traces and the commit landing from run 21, of release 1.3 (`eco2_*`) from run 26, of releases 1.5 and 1.6 (`crossing_*`) from runs 43 to 56, and of releases 1.7 and 1.8 (`withdrawn_*`, `release_case`) from runs 59 to 61
+- [runs/withdrawn_release.rst](runs/withdrawn_release.rst): runs 57 to 68, releases 1.7 and 1.8, a `RELEASE` met by an APB reset
+- [runs/reports](runs/reports): report excerpts of runs 6 and 8, of the grade (`grade_*`) from run 18, which run 23 wrote again line for line, of the traces and the commit landing from run 21, of release 1.3 (`eco2_*`) from run 26, of releases 1.5 and 1.6 (`crossing_*`) from runs 43 to 56, and of releases 1.7 and 1.8 (`withdrawn_*`, `release_case`) from runs 59 to 66

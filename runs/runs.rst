@@ -312,7 +312,7 @@ on the builds of runs 50 and 52 at commit b15ab67: ``SIGNOFF PASS
 krosnova_cnm-r15: 29 passed`` and ``SIGNOFF PASS krosnova_cnm_1250: 29
 passed``, each record check passing.
 
-Runs 57 to 68 belong to releases 1.7 and 1.8, which mend fault C7 of
+Runs 57 to 69 belong to releases 1.7 and 1.8, which mend fault C7 of
 design review 6 (record ``withdrawn_release``). In the table, the rows of
 each run come in the order release 1.7, then 1.8; overflow is that of
 global routing, which detailed routing cleared, and the cell counts before
@@ -335,4 +335,6 @@ and 13 min 11 s. Runs 65 and 66 are ``signoff run CONFIG --release`` on
 the builds of runs 59 and 60 at commit 1eb3fad: ``SIGNOFF PASS
 krosnova_cnm-r15: 29 passed`` and ``SIGNOFF PASS krosnova_cnm_1250: 29
 passed``, each record check passing. Run 68 is ``make signoff THREADS=4``
-on a clean checkout of commit 34ad1fa.
+on a clean checkout of commit 34ad1fa. Run 69 is ``signoff run
+signoff/krosnova_cnm_eco2.toml --only equiv,rtl`` on release 1.3 rebuilt
+from this tree, which left its ``tool:`` row as it was.

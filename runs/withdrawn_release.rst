@@ -1,11 +1,11 @@
 .. ==========================================================================
 .. withdrawn_release.rst
-.. Runs 57 to 68: releases 1.7 and 1.8, the withdrawn release
+.. Runs 57 to 69: releases 1.7 and 1.8, the withdrawn release
 .. ==========================================================================
 
-=============================================================
-Runs 57 to 68: releases 1.7 and 1.8, the withdrawn release
-=============================================================
+==========================================================
+Runs 57 to 69: releases 1.7 and 1.8, the withdrawn release
+==========================================================
 
 Releases 1.5 and 1.6 share ``cnm_config_sync``, in which a ``RELEASE``
 can be lost without ``apb_pslverr`` (design review 6, C7). A ``RELEASE``
@@ -28,7 +28,8 @@ logic,layout,decks,timing``). Runs 59 and 60 are ``make r15_signoff`` and
 Run 61 is ``make release_case``, run 62 the ``tool:`` row tried again,
 run 63 ``make extra_gates`` with ``make r15_frozen_checks
 grade_frozen_checks``, runs 64 and 67 CI, runs 65 and 66 the release bars,
-and run 68 ``make signoff`` on a clean checkout.
+run 68 ``make signoff`` on a clean checkout, and run 69 the ``tool:``
+row of release 1.3 tried again.
 
 1 Mend
 ======
@@ -224,8 +225,8 @@ Run 68 is ``make signoff THREADS=4`` on a clean checkout of commit
 views and both releases from committed files. It had not ended when this
 record was written.
 
-6 Tool row tried again (run 62)
-===============================
+6 Tool rows tried again (runs 62 and 69)
+========================================
 
 A scratch copy of release 1.7's design file with ``ready_lag`` as a
 thirteenth run was checked by ``signoff run signoff/krosnova_cnm_r15.toml
@@ -233,6 +234,12 @@ thirteenth run was checked by ``signoff run signoff/krosnova_cnm_r15.toml
 failed with ``fail bench/runs: 13 runs (at most 12)``, so the rows
 ``extra_bench_runs`` and ``eco2_ready_lag_runs`` stay. The scratch copy
 was not kept.
+
+Run 69 rebuilt release 1.3's layout from this tree (``make eco2_layout``)
+and ran ``signoff run signoff/krosnova_cnm_eco2.toml --only equiv,rtl``.
+Both checks passed and still judge the clocks and resets of 11,415 of
+11,416 registers, leaving out ``u_sync.u_core_status.dst_data[32]``, so
+the row ``eco2_unloaded_register`` stays.
 
 7 Not checked
 =============

@@ -84,7 +84,7 @@ The open items are listed below. The first two hold the rows of
   there for coverage and mutants alone, and `make extra_gates` runs them
   on each final netlist (`extra_bench_runs`). Release 1.3 keeps the same
   row (`eco2_ready_lag_runs`) and its unloaded register
-  (`eco2_unloaded_register`), both tried again in run 48.
+  (`eco2_unloaded_register`), tried again in runs 48, 62 and 69.
 - Release 1.7's hand-off model in shift mode at SS is 2.08 ps optimistic
   at `scan_out[0]` against the own check's 2.0 ps (run 59), because the
   layout tool's timer, which writes the model, gives the port buffer
@@ -162,5 +162,5 @@ The targets and configuration of each release are listed below.
 - [runs/reset_hold.rst](runs/reset_hold.rst): run 19, the commit window in the bench's run `reset_hold`
 - [runs/eco2.rst](runs/eco2.rst): runs 25 to 31, release 1.3
 - [runs/crossing.rst](runs/crossing.rst): runs 43 to 56, releases 1.5 and 1.6, the crossing faults
-- [runs/withdrawn_release.rst](runs/withdrawn_release.rst): runs 57 to 68, releases 1.7 and 1.8, a `RELEASE` met by an APB reset
+- [runs/withdrawn_release.rst](runs/withdrawn_release.rst): runs 57 to 69, releases 1.7 and 1.8, a `RELEASE` met by an APB reset
 - [runs/reports](runs/reports): report excerpts of runs 6 and 8, of the grade (`grade_*`) from run 18, which run 23 wrote again line for line, of the traces and the commit landing from run 21, of release 1.3 (`eco2_*`) from run 26, of releases 1.5 and 1.6 (`crossing_*`) from runs 43 to 56, and of releases 1.7 and 1.8 (`withdrawn_*`, `release_case`) from runs 59 to 66

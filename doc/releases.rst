@@ -1040,6 +1040,7 @@ gives its port buffer 2.28 ps less delay than the sign-off's timer.
   covered by reasoning alone (record ``withdrawn_release``, section 2).
 - Mutants 9, 90 and 104 survive in release 1.7 and 9 and 90 in release
   1.8, as in every release, none in the changed logic.
-- ``make signoff`` on a clean checkout of these releases (run 68) had not
-  ended when this was written. Both passed CI (run 67) and the release
-  bars on the builds of runs 59 and 60 (runs 65 and 66, 29 passed each).
+- ``make signoff`` on a clean checkout (run 68) rebuilt both releases
+  byte for byte and passed both sign-offs, and ends in release 1.7's
+  failing model check. Both passed CI (run 67) and the release bars on the
+  builds of runs 59 and 60 (runs 65 and 66, 29 passed each).

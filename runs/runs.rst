@@ -335,6 +335,9 @@ and 13 min 11 s. Runs 65 and 66 are ``signoff run CONFIG --release`` on
 the builds of runs 59 and 60 at commit 1eb3fad: ``SIGNOFF PASS
 krosnova_cnm-r15: 29 passed`` and ``SIGNOFF PASS krosnova_cnm_1250: 29
 passed``, each record check passing. Run 68 is ``make signoff THREADS=4``
-on a clean checkout of commit 34ad1fa. Run 69 is ``signoff run
+on a clean checkout of commit 34ad1fa: both sign-offs ``SIGNOFF PASS``
+with 28 passed and record checks 19 of 19, both final layouts equal to
+run 57's byte for byte, exit status 2 from release 1.7's hand-off model
+check alone. Run 69 is ``signoff run
 signoff/krosnova_cnm_eco2.toml --only equiv,rtl`` on release 1.3 rebuilt
 from this tree, which left its ``tool:`` row as it was.

@@ -222,8 +222,14 @@ krosnova_cnm_1250: 29 passed``, each with its record check passing.
 
 Run 68 is ``make signoff THREADS=4`` on a clean checkout of commit
 34ad1fa with an empty build folder, which rebuilds release 1.0's reference
-views and both releases from committed files. It had not ended when this
-record was written.
+views and both releases from committed files (69 min 43 s). Both sign-offs
+gave ``SIGNOFF PASS`` with 28 passed and their record checks 19 of 19, the
+final DEF of each release and release 1.7's layout picture equal those of
+runs 57 to 60 byte for byte, the frozen-abstract checks passed 8 of 8 each
+and ``make extra_gates`` 16 of 16. The run ended with exit status 2 for
+one reason, release 1.7's hand-off model check at ``scan_out[0]``, with
+the same 2.08 ps as run 59. The lock check was not applicable in the
+checkout, which has no locked copies beside it, as in CI.
 
 6 Tool rows tried again (runs 62 and 69)
 ========================================

@@ -27,8 +27,8 @@ what each release changes, its figures and its open items.
 | 1.4 | The grade with area and power recovered in the same slot | b33d07f | 38, 40, 41 | SIGNOFF PASS |
 | 1.5 | New layout of 1.3's function with the crossing faults mended | 40b2f1f | 50, 55 | SIGNOFF PASS |
 | 1.6 | The grade of 1.4 with the crossing faults mended | 40b2f1f | 52, 56 | SIGNOFF PASS |
-| 1.7 | 1.5 with a `RELEASE` met by an APB reset mended, new layout | 339fc36 | 59 | SIGNOFF PASS |
-| 1.8 | 1.6 with the same mend, new layout | 339fc36 | 60 | SIGNOFF PASS |
+| 1.7 | 1.5 with a `RELEASE` met by an APB reset mended, new layout | 339fc36 | 59, 65, 68 | SIGNOFF PASS |
+| 1.8 | 1.6 with the same mend, new layout | 339fc36 | 60, 66, 68 | SIGNOFF PASS |
 
 Releases 1.7 and 1.8 are the current ones, signed off in runs 59 and 60
 at commit 339fc36, which holds their code. Both are built by the
@@ -37,7 +37,10 @@ its hand-off models fails at one port (section 3), and every other own
 check of both passed. Both passed CI on 34ad1fa (run 67, 13 min 11 s)
 and the release bars on the builds of runs 59 and 60 (`signoff run CONFIG
 --release`, runs 65 and 66, 29 passed each, record check included). `make
-signoff` on a clean checkout (run 68) had not ended when this was written. Releases 1.0 to 1.6 keep their sign-off runs above.
+signoff THREADS=4` on a clean checkout of 34ad1fa (run 68) rebuilt both
+byte for byte, with both sign-offs passing and their record checks 19 of
+19, and ended in the one failing own check above. Releases 1.0 to 1.6
+keep their sign-off runs above.
 Releases 1.0, 1.1 and 1.3 are rebuilt and signed off by `make signoff` at
 commit b33d07f (run 40), and their ECO scripts and patches stay in this
 tree outside `make signoff` and CI (`make release_signoff`). Releases 1.2,

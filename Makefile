@@ -148,6 +148,10 @@ $(eval $(call layout_step,detail_route,10_detail_route,$(PNR_DIR)/9_global_route
 $(eval $(call layout_step,finish,11_finish,$(PNR_DIR)/10_detail_route.odb))
 $(eval $(call layout_step,eco,12_eco,$(PNR_DIR)/11_finish.odb))
 
+# Release 1.7 adds enable buffers at its scan output gates on the routed
+# database, and that stage is its final one.
+$(eval $(call layout_step,scan_out_enable,13_scan_out_enable,$(PNR_DIR)/12_eco.odb))
+
 # The ECO stage mends the last violations on the routed database, so its
 # database is the final one.
 FINAL_STAGE := 12_eco
@@ -1418,10 +1422,11 @@ R15_DESIGN  := $(R15_BUILD)/design.json
 R15_CONFIG  := signoff/$(TOP)_r15.toml
 R15_PATCHES := eco/eco2/tb.patch $(STATUS_PATCH) $(CROSSING_PATCHES)
 R15_THREADS := 4
+R15_STAGE   := 13_scan_out_enable
 
 R15_MAKE = $(MAKE) --no-print-directory BUILD=$(R15_BUILD) THREADS=$(R15_THREADS) \
 	DESIGN=$(R15_DESIGN) FUNC_SDC=$(R15_SRC)/constraints/func.sdc SHIFT_SDC=$(R15_SRC)/constraints/shift.sdc \
-	SIGNOFF_CONFIG=$(R15_CONFIG) MODEL_MODES='func shift' \
+	SIGNOFF_CONFIG=$(R15_CONFIG) MODEL_MODES='func shift' FINAL_STAGE=$(R15_STAGE) \
 	EQUIV_DROP_PORTS= EQUIV_REFERENCE=equivalence_reference_all_ports LEVEL_PROOFS='equiv equiv_final' \
 	LAYOUT_SETTINGS='SCAN_OUT_GATE=AND2x2_ASAP7_75t_R PIN_SOURCE=$(GRADE_PIN_SOURCE)' LAYOUT_INPUTS=$(GRADE_PIN_SOURCE) \
 	GATE_CASE_DB=$(R15_BUILD)/pnr/7_detail_place.odb \
@@ -1709,7 +1714,7 @@ $(TRACE_DIR)/crossing_eco2_%/done: $(ECO2_DESIGN) FORCE
 # its synthesized one, from the simulator's start state, at the release's
 # clk period.
 CROSSING_GATE_DIR  := $(BUILD)/extra_gates
-CROSSING_GATE_JOBS := r15:$(R15_DESIGN):$(R15_CONFIG):0.941:pnr/$(FINAL_STAGE).v \
+CROSSING_GATE_JOBS := r15:$(R15_DESIGN):$(R15_CONFIG):0.941:pnr/$(R15_STAGE).v \
 	grade:$(GRADE_DESIGN):$(GRADE_CONFIG):0.8:pnr/$(FINAL_STAGE).v
 
 .PHONY: extra_gates

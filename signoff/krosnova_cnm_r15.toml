@@ -16,8 +16,8 @@ build = "build/krosnova_cnm_r15"
 
 [files]
 synth = "$build/synth/krosnova_cnm.v"
-def   = "$build/pnr/12_eco.def"
-gds   = "$build/pnr/12_eco.gds"
+def   = "$build/pnr/13_scan_out_enable.def"
+gds   = "$build/pnr/13_scan_out_enable.gds"
 
 # ----------------------------------------------------------------------------
 # Modes

@@ -601,7 +601,7 @@ release 1.4 (record ``grade_area``).
        into stage 7, or XOFF and XON at their levels.
      - medium
      - None in the design. Stages 0 to 8 are release 1.1's RTL, which
-       releases 1.0 to 1.3 signed off.
+       passed the sign-off runs of releases 1.0 to 1.3.
      - The extra bench's ``rate_limits`` run and the eighteen traced runs
        (run 37). No proof against 1.1's lane stage by stage was run.
    * - R6

@@ -373,8 +373,8 @@ each corner, under the same file names. The cell keeps the name
 with its corner alone loaded, so a fast-corner model holds no slow-corner
 delay.
 
-The grade is signed off at commit a0743b8 (run 23, record ``grade``,
-section 14). Its figures below are those of run 18, which run 23 gave
+The grade's sign-off run is at commit a0743b8 (run 23, record ``grade``,
+section 14), with ``SIGNOFF PASS``. Its figures below are those of run 18, which run 23 gave
 again from a clean build, with the same layout.
 
 The abstract and the pin order equal those of release 1.0 exactly, past the

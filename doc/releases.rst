@@ -43,7 +43,8 @@ The releases and their sign-off configurations are listed below.
                                             layout in the slot
    1.7      ``krosnova_cnm-r15``   941 ps   1.5's sources with
                                             ``withdrawn_release.patch``, on a new
-                                            layout in the slot
+                                            layout in the slot that ends with
+                                            ``13_scan_out_enable``
    1.8      ``krosnova_cnm_1250``  800 ps   1.6's sources with
                                             ``withdrawn_release.patch``, on a new
                                             layout in the slot
@@ -576,7 +577,7 @@ it lags the core by at most three ``pclk`` periods in every case
 (interface 9). The layout is 1.1's with one gate input moved from one net
 to another. Every cell, fill and decap included, keeps its master and
 place, and only the masks of M2 to M5 and V1 to V4 change. Release 1.3 is
-the code of commit 637b89e, which run 27 signed off, with the order of the
+the code of commit 637b89e, to which run 27 gave ``SIGNOFF PASS``, with the order of the
 own checks of commit ebdd814.
 
 4.1 Change
@@ -984,15 +985,27 @@ The change is listed below.
    ``release_apb_reset``           a run of the crossing bench, in both sign-off
                                    configurations and in ``make extra_gates``, with
                                    ``make release_case`` in CI
+   ``13_scan_out_enable``          release 1.7 alone: a stage on the routed ``12_eco``
+                                   that gives each scan output gate a buffer of its
+                                   own on ``scan_en`` (``flow/scan_out_enable.tcl``)
    ==============================  ======================================================
+
+Both modes hold ``scan_en`` constant, but the sign-off's timer takes a
+gate's output slew from its slowest input, the constant one included,
+while the hand-off model's writer leaves that input out. With ``scan_en``
+at 162 to 214 ps of slew at the gates, release 1.7's model was 2.08 ps
+optimistic at ``scan_out[0]`` (runs 59 and 68). The buffers keep each
+gate's enable faster than its data, and every cell of ``12_eco`` keeps
+its master and place (record ``scan_out_enable``).
 
 7.2 Figures
 -----------
 
-The figures of release 1.7 come from run 59 (``make r15_signoff
-SIGNOFF_ARGS=--record``) and those of release 1.8 from run 60 (``make
-grade_signoff SIGNOFF_ARGS=--record``), both at commit 339fc36 on the
-layouts of run 57. They are listed below beside releases 1.5 and 1.6.
+The figures of release 1.7 come from run 73, the sign-off with
+``--record`` and the own checks of ``make r15_signoff`` on the layout of
+run 72 at commit 4c1975a. Those of release 1.8 come from run 60 (``make
+grade_signoff SIGNOFF_ARGS=--record``) at commit 339fc36 on the layout of
+run 57. They are listed below beside releases 1.5 and 1.6.
 
 .. table:: Releases 1.7 and 1.8 against releases 1.5 and 1.6
 
@@ -1002,34 +1015,33 @@ layouts of run 57. They are listed below beside releases 1.5 and 1.6.
    Clock period                                  941 ps          941 ps          800 ps          800 ps
    Cells after synthesis                         44,493          44,141          41,941          41,834
    Start utilization (target 49% to 51%)         50.41%          50.36%          49.95%          49.91%
-   Cells after layout                            51,946          51,507          49,265          49,497
+   Cells after layout                            51,946          51,523          49,265          49,497
    Setup at SS                                   +25.9 ps        +39.0 ps        +25.6 ps        +25.4 ps
    Hold at FF, func and shift                    +7.6 ps         +2.9 ps         +8.9 ps         +7.3 ps
    Power at TT on the workload                   67.08 mW        66.78 mW        69.89 mW        69.91 mW
    Clock skew and insertion at SS (own check)    31.8, 271.7 ps  31.9, 266.4 ps  34.0, 272.4 ps  35.4, 258.7 ps
-   SLVT share of cells                           2.29%           3.65%           4.79%           5.82%
+   SLVT share of cells                           2.29%           3.64%           4.79%           5.82%
    Static IR drop, VDD and VSS (estimate)        1.08%, 1.00%    1.00%, 0.97%    1.36%, 1.38%    1.10%, 1.08%
    IR drop at the sensor pins                    0.084%, 0.036%  0.084%, 0.036%  0.086%, 0.038%  0.087%, 0.038%
    Coverage, lines and branches                  99.7%, 99.6%    99.7%, 99.6%    100%, 100%      100%, 100%
    Mutants caught, all and control               29/30, 18/20    29/30, 18/20    29/30, 19/20    29/30, 19/20
-   Sign-off                                      28 passed       28 passed       28 passed       28 passed
+   Hand-off models within 2.0 ps of flat         108 of 108      108 of 108      108 of 108      108 of 108
+   ``signoff`` verdict                           PASS, 28        PASS, 28        PASS, 28        PASS, 28
    ============================================  ==============  ==============  ==============  ==============
+
 
 The crossing bench's five runs pass on both releases in the sign-off's
 bench check and on both final netlists in ``make extra_gates`` (run 63).
 The abstract and pin order of both releases equal release 1.0's (``make
 r15_frozen_checks grade_frozen_checks``, run 63), and the grade's goals
-pass 8 of 8. Every hand-off model of release 1.8 is within 2.0 ps of flat
-timing. Release 1.7's shift-mode model at SS is 2.08 ps optimistic at
-``scan_out[0]``, because the layout tool's timer, which writes the model,
-gives its port buffer 2.28 ps less delay than the sign-off's timer.
+pass 8 of 8. Every own check of both releases passes (runs 73 and 60).
+Neither release is signed off as the requirements define it, because the
+rows ``outline_aspect`` and ``extra_bench_runs`` of ``signoff/pending``
+stand for both.
 
 7.3 Open
 --------
 
-- Release 1.7's hand-off model check fails at ``scan_out[0]`` in shift mode
-  at SS, 2.08 ps optimistic against the limit of 2.0 ps, with 5,521.8 ps of
-  slack at the port. A larger port buffer did not close the difference.
 - Release 1.7 holds +2.9 ps at FF, at the west input ``arr_queue[19]`` in
   shift mode, against +7.6 ps in release 1.5.
 - The die's aspect is 1.483 against the outline's 1.5 (``outline_aspect``).
@@ -1040,7 +1052,8 @@ gives its port buffer 2.28 ps less delay than the sign-off's timer.
   covered by reasoning alone (record ``withdrawn_release``, section 2).
 - Mutants 9, 90 and 104 survive in release 1.7 and 9 and 90 in release
   1.8, as in every release, none in the changed logic.
-- ``make signoff`` on a clean checkout (run 68) rebuilt both releases
-  byte for byte and passed both sign-offs, and ends in release 1.7's
-  failing model check. Both passed CI (run 67) and the release bars on the
-  builds of runs 59 and 60 (runs 65 and 66, 29 passed each).
+- Release 1.8 passed the release bars (run 66, 29 passed) and was
+  rebuilt byte for byte by ``make signoff`` on a clean checkout (run 68).
+  Release 1.7's layout with ``13_scan_out_enable`` has not yet been
+  through the release bars or a clean rebuild. CI passed on commit
+  a075b36 (run 75).

@@ -110,6 +110,8 @@ that decided something is linked in the last column.
    57    339fc36   3           detail rte   +18.84   0        +8.53     6         0      n/a     13,360    withdrawn_release
    57    339fc36   3           ECO          +18.81   0        +9.35     6         0      49,497  13,440    withdrawn_release
    60    339fc36   3           sign-off     +25.4    0        +7.3      6         0      49,497  13,440    withdrawn_release
+   72    4c1975a   3           scan enable  +31.58   0        +7.02     3         0      51,523  13,444    scan_out_enable
+   73    4c1975a   3           sign-off     +39.0    0        +2.9      3         0      51,523  13,444    scan_out_enable
    ====  ========  ==========  ===========  =======  =======  ========  ========  =====  ======  ========  =========================
 
 Runs that decided something outside the layout are recorded too. Run 2
@@ -341,3 +343,16 @@ run 57's byte for byte, exit status 2 from release 1.7's hand-off model
 check alone. Run 69 is ``signoff run
 signoff/krosnova_cnm_eco2.toml --only equiv,rtl`` on release 1.3 rebuilt
 from this tree, which left its ``tool:`` row as it was.
+
+Runs 71 to 75 belong to release 1.7's hand-off models at the scan outputs
+(record ``scan_out_enable``). Run 71 wrote release 1.7's models with the
+sign-off's timer, which failed the model check in 23 of 48 and 32 of 60
+rows. Run 72 is ``make r15_final r15_handoff r15_check_handoff_models``
+with stage ``13_scan_out_enable`` at the code of commit 4c1975a: 16 enable
+buffers beside the scan output gates, 0 router violations, and every
+model row within 2.0 ps. Run 73 is ``signoff run
+signoff/krosnova_cnm_r15.toml --record`` on it, ``SIGNOFF PASS
+krosnova_cnm-r15: 28 passed``, and the own checks of ``make r15_signoff``,
+all passing. Run 74 is ``make r15_frozen_checks extra_gates``, 8 of 8
+and 16 of 16. Run 75 is ``.ci/run`` in a fresh clone of commit a075b36:
+``CI PASS`` in 13 min 57 s.

@@ -54,19 +54,19 @@ krosnova_cnm-r15,bench_loop_settle_sweeps,25
 krosnova_cnm-r15,bench_mark_latency_cycles,4
 krosnova_cnm-r15,bench_mark_latency_spread_cycles,0
 krosnova_cnm-r15,bench_records_per_cycle,6
-krosnova_cnm-r15,cell_area_um2,8035.58
+krosnova_cnm-r15,cell_area_um2,8036.74
 krosnova_cnm-r15,core_area_um2,23542.6
 krosnova_cnm-r15,die_area_um2,24914.3
 krosnova_cnm-r15,excepted_endpoints,8314
 krosnova_cnm-r15,exceptions,33
-krosnova_cnm-r15,hold_slack_ns,0.002922
+krosnova_cnm-r15,hold_slack_ns,0.002921
 krosnova_cnm-r15,max_delays_ns,30.941
 krosnova_cnm-r15,period_ns,0.941
-krosnova_cnm-r15,power_mw,66.7788
+krosnova_cnm-r15,power_mw,66.7789
 krosnova_cnm-r15,setup_slack_ns,0.039023
 krosnova_cnm-r15,synth_cells,44141
 krosnova_cnm-r15,timed_endpoints,48791
-krosnova_cnm-r15,wire_length_um,333915
+krosnova_cnm-r15,wire_length_um,333925
 krosnova_cnm_1250,bench_loop_settle_sweeps,37
 krosnova_cnm_1250,bench_mark_latency_cycles,4
 krosnova_cnm_1250,bench_mark_latency_spread_cycles,0

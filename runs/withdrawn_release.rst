@@ -164,8 +164,10 @@ against 58.63 ps), whose 2.4 um route to the pin is the same as in release
 1.5. With that buffer at x3, x4 and x4f the difference stayed 2.2 to 2.35
 ps, so a larger buffer does not close it, and no change was made. The
 other 15 scan outputs are within 0.48 to 1.96 ps, release 1.8's within
-1.56 ps. The item stays open (section 7), and ``make r15_signoff`` ends in
-that failure. Every other own check of release 1.7 passed.
+1.56 ps. Every other own check of release 1.7 passed. The buffer's input
+slew, not its arc, differs between the timers, and stage
+``13_scan_out_enable`` closed the check in runs 72 and 73 (record
+``scan_out_enable``).
 
 .. table:: Sign-off of releases 1.7 and 1.8 against releases 1.5 and 1.6
 

@@ -18,7 +18,7 @@ The releases are listed below, with runs numbered as in
 [runs/runs.rst](runs/runs.rst). [doc/releases.rst](doc/releases.rst) gives
 what each release changes, its figures and its open items.
 
-| Release | What it is | Commit | Sign-off run | Verdict |
+| Release | What it is | Commit | Sign-off run | `signoff` verdict |
 |---|---|---|---|---|
 | 1.0 | `krosnova_cnm` at 1.0625 GHz (941 ps) | e7d548a | 7 | SIGNOFF PASS |
 | 1.1 | Functional ECO on 1.0's layout: alarm hysteresis, scan outputs gated by `scan_en` | 83df9e7 | 9 | SIGNOFF PASS |
@@ -27,22 +27,31 @@ what each release changes, its figures and its open items.
 | 1.4 | The grade with area and power recovered in the same slot | b33d07f | 38, 40, 41 | SIGNOFF PASS |
 | 1.5 | New layout of 1.3's function with the crossing faults mended | 40b2f1f | 50, 55 | SIGNOFF PASS |
 | 1.6 | The grade of 1.4 with the crossing faults mended | 40b2f1f | 52, 56 | SIGNOFF PASS |
-| 1.7 | 1.5 with a `RELEASE` met by an APB reset mended, new layout | 339fc36 | 59, 65, 68 | SIGNOFF PASS |
+| 1.7 | 1.5 with a `RELEASE` met by an APB reset mended, new layout with enable buffers at the scan output gates | 4c1975a | 73 | SIGNOFF PASS |
 | 1.8 | 1.6 with the same mend, new layout | 339fc36 | 60, 66, 68 | SIGNOFF PASS |
 
-Releases 1.7 and 1.8 are the current ones, signed off in runs 59 and 60
-at commit 339fc36, which holds their code. Both are built by the
-configurations and make targets of 1.5 and 1.6. Release 1.7's own check of
-its hand-off models fails at one port (section 3), and every other own
-check of both passed. Both passed CI on 34ad1fa (run 67, 13 min 11 s)
-and the release bars on the builds of runs 59 and 60 (`signoff run CONFIG
---release`, runs 65 and 66, 29 passed each, record check included). `make
-signoff THREADS=4` on a clean checkout of 34ad1fa (run 68) rebuilt both
-byte for byte, with both sign-offs passing and their record checks 19 of
-19, and ended in the one failing own check above. Releases 1.0 to 1.6
-keep their sign-off runs above.
-Releases 1.0, 1.1 and 1.3 are rebuilt and signed off by `make signoff` at
-commit b33d07f (run 40), and their ECO scripts and patches stay in this
+The last column is the verdict of the `signoff` command alone. No release
+is signed off as the requirements define it, because rows of
+`signoff/pending` stand for each: the outline aspect (`outline_aspect`)
+for every release, which all keep release 1.0's die, the extra benches'
+gate-level runs (`extra_bench_runs`, a fault of the tool) for releases 1.5
+to 1.8, and two rows of the tool for release 1.3. Section 3 gives each.
+
+Releases 1.7 and 1.8 are the current ones. `signoff` gave SIGNOFF PASS for
+release 1.7 in run 73 at commit 4c1975a and for release 1.8 in run 60 at
+commit 339fc36, and every own check of both passed in the same runs.
+Release 1.7's final layout is that of run 57 with stage
+`13_scan_out_enable`, which gives each of the 16 scan output gates an
+enable buffer of its own (run 72), so that its hand-off models are within
+2.0 ps of flat timing at every port. Both are built by the configurations
+and make targets of 1.5 and 1.6. CI passed on commit a075b36 (run 75,
+13 min 57 s). Release 1.8 passed the release bars (`signoff run CONFIG
+--release`, run 66) and was rebuilt byte for byte by `make signoff
+THREADS=4` on a clean checkout of 34ad1fa (run 68). Release 1.7's new
+layout has not yet been through the release bars or a clean rebuild.
+Releases 1.0 to 1.6 keep their sign-off runs above.
+Releases 1.0, 1.1 and 1.3 were rebuilt and given SIGNOFF PASS by `make
+signoff` at commit b33d07f (run 40), and their ECO scripts and patches stay in this
 tree outside `make signoff` and CI (`make release_signoff`). Releases 1.2,
 1.4, 1.5 and 1.6 are rebuilt from checkouts of a0743b8, b33d07f and
 32ccede.
@@ -55,19 +64,20 @@ stand beside them in [doc/releases.rst](doc/releases.rst), section 7.
 
 | Target | Limit | 1.7, `krosnova_cnm-r15`, 941 ps | 1.8, `krosnova_cnm_1250`, 800 ps |
 |---|---|---|---|
-| Setup slack at SS, 0.63 V, 100 C, 5% OCV | >= 0 | +39.0 ps (59) | +25.4 ps (60) |
-| Hold slack at FF | >= 0 | +2.9 ps (59) | +7.3 ps (60) |
-| Start utilization | 50% | 50.36% (59) | 49.91% (60) |
+| Setup slack at SS, 0.63 V, 100 C, 5% OCV | >= 0 | +39.0 ps (73) | +25.4 ps (60) |
+| Hold slack at FF | >= 0 | +2.9 ps (73) | +7.3 ps (60) |
+| Start utilization | 50% | 50.36% (73) | 49.91% (60) |
 | Outline | 1.5 times wider than tall | die 1.483, missed and listed (core 1.500) | die 1.483, missed and listed |
-| Standard cells | about 50,000 | 51,507 (59) | 49,497 (60) |
-| SLVT share | at most 35% | 3.65% (59) | 5.82% (60) |
-| Power at TT on the workload (estimate) | reported | 66.78 mW (59) | 69.91 mW (60), goal <= 76.41 |
-| Static IR drop, VDD and VSS (estimate) | at most 3% | 1.00%, 0.97% (59) | 1.10%, 1.08% (60) |
-| IR drop at the sensor pins (estimate) | at most 1.5% | 0.084%, 0.036% (59) | 0.087%, 0.038% (60) |
-| Clock skew and insertion at SS | 40 ps, 300 ps | 31.9 ps, 266.4 ps (59) | 35.4 ps, 258.7 ps (60) |
-| Mark latency and its spread | at most 4 cycles, 0 | 4, 0 (59) | 4, 0 (60) |
-| Testbench, equivalence with the RTL | 12 runs pass, proved | 12 of 12, `ready_lag` and 5 crossing runs, proved (59, 63) | 12 of 12, the grade's 5 and 5 crossing runs, proved (60, 63) |
-| Sign-off | SIGNOFF PASS | 28 passed (59) | 28 passed, goals 8 of 8 (60) |
+| Standard cells | about 50,000 | 51,523 (73) | 49,497 (60) |
+| SLVT share | at most 35% | 3.64% (73) | 5.82% (60) |
+| Power at TT on the workload (estimate) | reported | 66.78 mW (73) | 69.91 mW (60), goal <= 76.41 |
+| Static IR drop, VDD and VSS (estimate) | at most 3% | 1.00%, 0.97% (73) | 1.10%, 1.08% (60) |
+| IR drop at the sensor pins (estimate) | at most 1.5% | 0.084%, 0.036% (73) | 0.087%, 0.038% (60) |
+| Clock skew and insertion at SS | 40 ps, 300 ps | 31.9 ps, 266.4 ps (73) | 35.4 ps, 258.7 ps (60) |
+| Mark latency and its spread | at most 4 cycles, 0 | 4, 0 (73) | 4, 0 (60) |
+| Testbench, equivalence with the RTL | 12 runs pass, proved | 12 of 12, `ready_lag` and 5 crossing runs, proved (73, 74) | 12 of 12, the grade's 5 and 5 crossing runs, proved (60, 63) |
+| Hand-off models within 2.0 ps of flat timing | every port | 108 of 108 (72) | 108 of 108 (60) |
+| `signoff` verdict | SIGNOFF PASS | 28 passed (73) | 28 passed, goals 8 of 8 (60) |
 
 IR and power rest on the stated register-file and sensor power, and
 register-file timing on their typical-only view, so these are estimates.
@@ -75,7 +85,9 @@ register-file timing on their typical-only view, so these are estimates.
 ## 3 Open items
 
 The open items are listed below. The first two hold the rows of
-`signoff/pending`. [doc/releases.rst](doc/releases.rst) lists them by release.
+`signoff/pending`, so neither current release is signed off by the
+requirements' definition. [doc/releases.rst](doc/releases.rst) lists them
+by release.
 
 - The die is 192.24 x 129.60 um, 1.483 times wider than tall, against the
   outline's 1.5 (the core is 1.500). The die area is frozen for the slot,
@@ -88,11 +100,6 @@ The open items are listed below. The first two hold the rows of
   on each final netlist (`extra_bench_runs`). Release 1.3 keeps the same
   row (`eco2_ready_lag_runs`) and its unloaded register
   (`eco2_unloaded_register`), tried again in runs 48, 62 and 69.
-- Release 1.7's hand-off model in shift mode at SS is 2.08 ps optimistic
-  at `scan_out[0]` against the own check's 2.0 ps (run 59), because the
-  layout tool's timer, which writes the model, gives the port buffer
-  2.28 ps less delay than the sign-off's timer. A larger buffer did not
-  close it, so `make r15_signoff` ends in that failure.
 - Release 1.7 holds +2.9 ps at FF at the west input `arr_queue[19]` in
   shift mode, where 1.5 held +7.6 ps.
 - A core reset shorter than a `pclk` period that meets a `SWEEP_COUNT`
@@ -109,13 +116,15 @@ The open items are listed below. The first two hold the rows of
 The design builds from this checkout. The design tools, their versions and
 the step that each runs are listed in [tools/README.rst](tools/README.rst).
 The build also needs `make`, `python3`, `tclsh`, `sha256sum` and the
-sign-off command `signoff`, whose verdict SIGNOFF PASS alone counts as
-signed off. `build/` can be made a link beforehand to keep runs elsewhere.
+sign-off command `signoff`. Its verdict SIGNOFF PASS is needed for sign-off,
+which also needs every own check to pass and no row left in
+`signoff/pending`. `build/` can be made a link beforehand to keep runs elsewhere.
 
-The current releases are signed off by `make signoff THREADS=4` on a clean
-checkout. It builds release 1.0's floorplan, layout and hand-off views,
+The sign-off runs of the current releases are made by `make signoff
+THREADS=4` on a clean checkout. It builds release 1.0's floorplan, layout and hand-off views,
 whose abstract and pin order both releases must keep, and the layouts of
-releases 1.7 and 1.8 side by side, each with its sign-off, hand-off views
+releases 1.7 and 1.8 side by side (1.7's through stage
+`13_scan_out_enable`), each with its sign-off, hand-off views
 and the project's own checks, then the frozen-abstract checks and `make
 extra_gates`. `signoff run CONFIG --release` on that build applies the
 release bars. The layout repeats exactly only at a fixed thread count, so
@@ -166,4 +175,5 @@ The targets and configuration of each release are listed below.
 - [runs/eco2.rst](runs/eco2.rst): runs 25 to 31, release 1.3
 - [runs/crossing.rst](runs/crossing.rst): runs 43 to 56, releases 1.5 and 1.6, the crossing faults
 - [runs/withdrawn_release.rst](runs/withdrawn_release.rst): runs 57 to 69, releases 1.7 and 1.8, a `RELEASE` met by an APB reset
-- [runs/reports](runs/reports): report excerpts of runs 6 and 8, of the grade (`grade_*`) from run 18, which run 23 wrote again line for line, of the traces and the commit landing from run 21, of release 1.3 (`eco2_*`) from run 26, of releases 1.5 and 1.6 (`crossing_*`) from runs 43 to 56, and of releases 1.7 and 1.8 (`withdrawn_*`, `release_case`) from runs 59 to 66
+- [runs/scan_out_enable.rst](runs/scan_out_enable.rst): runs 71 to 75, release 1.7's hand-off models at the scan outputs and its stage `13_scan_out_enable`
+- [runs/reports](runs/reports): report excerpts of runs 6 and 8, of the grade (`grade_*`) from run 18, which run 23 wrote again line for line, of the traces and the commit landing from run 21, of release 1.3 (`eco2_*`) from run 26, of releases 1.5 and 1.6 (`crossing_*`) from runs 43 to 56, and of releases 1.7 and 1.8 (`withdrawn_*`, `release_case`) from runs 59 to 66, and of release 1.7's final layout (`scan_out_enable_*`) from run 73

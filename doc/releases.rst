@@ -1029,15 +1029,18 @@ run 57. They are listed below beside releases 1.5 and 1.6.
    ``signoff`` verdict                           PASS, 28        PASS, 28        PASS, 28        PASS, 28
    ============================================  ==============  ==============  ==============  ==============
 
-
 The crossing bench's five runs pass on both releases in the sign-off's
 bench check and on both final netlists in ``make extra_gates`` (run 63).
 The abstract and pin order of both releases equal release 1.0's (``make
 r15_frozen_checks grade_frozen_checks``, run 63), and the grade's goals
 pass 8 of 8. Every own check of both releases passes (runs 73 and 60).
-Neither release is signed off as the requirements define it, because the
-rows ``outline_aspect`` and ``extra_bench_runs`` of ``signoff/pending``
-stand for both.
+The release bars passed on both releases (runs 78 and 66, 29 passed
+each). ``make signoff`` on a clean checkout of commit a075b36 (run 76)
+rebuilt both final layouts byte for byte, passed both sign-offs and every
+own check, and CI passed on the same commit (run 75). Neither release is
+signed off as the requirements define it, because the rows
+``outline_aspect`` and ``extra_bench_runs`` of ``signoff/pending`` stand
+for both.
 
 7.3 Open
 --------
@@ -1046,14 +1049,9 @@ stand for both.
   shift mode, against +7.6 ps in release 1.5.
 - The die's aspect is 1.483 against the outline's 1.5 (``outline_aspect``).
 - The extra benches reach the netlists only through ``make extra_gates``
-  (``extra_bench_runs``), tried again in run 62.
+  (``extra_bench_runs``), tried again in runs 62 and 77.
 - Fault C6 stays open, and no run reaches it. A plain ``COMMIT_CORE``
   that completes after a withdrawn ``RELEASE`` and before the reload is
   covered by reasoning alone (record ``withdrawn_release``, section 2).
 - Mutants 9, 90 and 104 survive in release 1.7 and 9 and 90 in release
   1.8, as in every release, none in the changed logic.
-- Release 1.8 passed the release bars (run 66, 29 passed) and was
-  rebuilt byte for byte by ``make signoff`` on a clean checkout (run 68).
-  Release 1.7's layout with ``13_scan_out_enable`` has not yet been
-  through the release bars or a clean rebuild. CI passed on commit
-  a075b36 (run 75).

@@ -344,7 +344,7 @@ check alone. Run 69 is ``signoff run
 signoff/krosnova_cnm_eco2.toml --only equiv,rtl`` on release 1.3 rebuilt
 from this tree, which left its ``tool:`` row as it was.
 
-Runs 71 to 75 belong to release 1.7's hand-off models at the scan outputs
+Runs 71 to 78 belong to release 1.7's hand-off models at the scan outputs
 (record ``scan_out_enable``). Run 71 wrote release 1.7's models with the
 sign-off's timer, which failed the model check in 23 of 48 and 32 of 60
 rows. Run 72 is ``make r15_final r15_handoff r15_check_handoff_models``
@@ -355,4 +355,10 @@ signoff/krosnova_cnm_r15.toml --record`` on it, ``SIGNOFF PASS
 krosnova_cnm-r15: 28 passed``, and the own checks of ``make r15_signoff``,
 all passing. Run 74 is ``make r15_frozen_checks extra_gates``, 8 of 8
 and 16 of 16. Run 75 is ``.ci/run`` in a fresh clone of commit a075b36:
-``CI PASS`` in 13 min 57 s.
+``CI PASS`` in 13 min 57 s. Run 76 is ``make signoff THREADS=4`` on a
+clean checkout of commit a075b36: exit status 0, both sign-offs ``SIGNOFF
+PASS`` with 28 passed and record checks 19 of 19, every own check passing,
+both final DEFs equal to runs 72 and 57. Run 77 tries the ``tool:`` row of
+the extra benches again, which stays. Run 78 is ``signoff run
+signoff/krosnova_cnm_r15.toml --release`` on the build of run 73:
+``SIGNOFF PASS krosnova_cnm-r15: 29 passed``, the record check passing.

@@ -1,10 +1,10 @@
 .. ==========================================================================
 .. scan_out_enable.rst
-.. Runs 71 to 75: release 1.7's models at the scan outputs
+.. Runs 71 to 78: release 1.7's models at the scan outputs
 .. ==========================================================================
 
 =======================================================
-Runs 71 to 75: release 1.7's models at the scan outputs
+Runs 71 to 78: release 1.7's models at the scan outputs
 =======================================================
 
 Release 1.7's own check of its hand-off timing models, which holds each
@@ -19,8 +19,10 @@ The runs are these. Run 71 writes release 1.7's models with the sign-off's
 timer in place of the layout tool, in a scratch folder that was not kept.
 Run 72 is ``make r15_final r15_handoff r15_check_handoff_models`` with the
 new stage ``13_scan_out_enable``. Run 73 is the sign-off of that layout
-with ``--record`` and release 1.7's own checks, and run 74 ``make
-r15_frozen_checks extra_gates``, and run 75 CI.
+with ``--record`` and release 1.7's own checks. Run 74 is ``make
+r15_frozen_checks extra_gates``, run 75 CI, run 76 ``make signoff`` on a
+clean checkout, run 77 the ``tool:`` row of the extra benches tried again
+and run 78 the release bars.
 
 1 Cause
 =======
@@ -36,9 +38,9 @@ of its input arcs, the constant input's included. The layout tool's
 timer, which writes the model, leaves that arc out. ``scan_en`` reaches
 the 16 gates, five buffers of its tree and one register on one net of
 47 to 51 fF driven from the port, so its slew at ``scan_out_gate_0`` is
-162 ps falling and 214 ps rising at SS, against 38 ps at input A. The delay calculation
-of the sign-off's timer on release 1.7's final layout in shift mode at SS
-gives:
+162 ps falling and 214 ps rising at SS, against 38 ps at input A. The
+delay calculation of the sign-off's timer on release 1.7's layout of run
+57 in shift mode at SS gives:
 
 .. code-block:: text
 
@@ -61,17 +63,17 @@ third closes the check.
 
 .. table:: Attempts on the model check at ``scan_out[0]``
 
-   ==========================================  =====================  =============================================
-   Change                                      Run                    Result
-   ==========================================  =====================  =============================================
-   Port buffer ``scan_out_buffer_0`` at x3,     a trial after run 59,  2.2 to 2.35 ps optimistic, since the buffer's
-   x4 and x4f                                   not kept               delay still follows its input slew
-   Models written by the sign-off's timer,      71                     25 of 48 groups pass in ``func`` and 28 of 60
-   one corner and mode a session                                       in ``shift``; up to 67.9 ps optimistic at
-                                                                       ``apb_paddr[7]``, so that writer does not serve
-   A buffer beside each scan output gate        72                     48 of 48 and 60 of 60 pass; ``scan_out[0]``
-   drives its input B                                                  at -0.22 ps
-   ==========================================  =====================  =============================================
+   ========================================  =====================  ===============================================
+   Change                                    Run                    Result
+   ========================================  =====================  ===============================================
+   ``scan_out_buffer_0`` at x3, x4 and x4f   a trial after run 59,  2.2 to 2.35 ps optimistic, since the buffer's
+                                             not kept               delay still follows its input slew
+   Models written by the sign-off's timer    71                     25 of 48 groups pass in ``func`` and 28 of 60
+                                                                    in ``shift``; up to 67.9 ps optimistic at
+                                                                    ``apb_paddr[7]``, so that writer does not serve
+   An enable buffer beside each gate         72                     48 of 48 and 60 of 60 pass; ``scan_out[0]``
+                                                                    at -0.22 ps
+   ========================================  =====================  ===============================================
 
 3 Stage 13_scan_out_enable (run 72)
 ===================================
@@ -167,12 +169,35 @@ order equal to release 1.0's, 8 of 8, with the moved-pin case failing as it
 must, and ``make extra_gates`` passed 16 of 16 runs, release 1.7's six on
 ``pnr/13_scan_out_enable.v``.
 
-5 CI (run 75)
-=============
+5 CI, clean build, tool row and release bars (runs 75 to 78)
+============================================================
 
 ``.ci/run`` in a fresh clone of commit a075b36, with ``HOME`` emptied,
-printed ``CI PASS`` in 13 min 57 s. CI builds no routed layout, so the
-new stage runs only in ``make signoff`` and ``make r15_signoff``.
+printed ``CI PASS`` in 13 min 57 s (run 75). CI builds no routed layout,
+so the new stage runs only in ``make signoff`` and ``make r15_signoff``.
+
+Run 76 is ``make signoff THREADS=4`` on a clean checkout of commit
+a075b36 with an empty build folder (1 h 42 min 55 s, beside run 78 for
+its last 35 min). It exited with status 0. Both sign-offs gave ``SIGNOFF
+PASS`` with 28 passed and their record checks 19 of 19, every own check of
+both releases passed, release 1.7's models 48 of 48 and 60 of 60, the
+frozen-abstract checks 8 of 8 each and ``make extra_gates`` 16 of 16.
+Release 1.7's ``13_scan_out_enable.def`` and ``.v`` equal those of run 72
+byte for byte, and its GDS differs only in the time stamps of its 259
+library and structure headers. Release 1.8's final DEF and release 1.7's
+layout picture equal those of runs 57 and 68. The lock check was not
+applicable in the checkout, which has no locked copies beside it.
+
+Run 77 checked a scratch copy of release 1.7's design file with
+``ready_lag`` as a thirteenth run with ``signoff run --only
+design,bench``. The bench passed its 18 items, and the design check
+failed with ``fail bench/runs: 13 runs (at most 12)``, so the row
+``extra_bench_runs`` stays.
+
+Run 78 is ``signoff run signoff/krosnova_cnm_r15.toml --release`` on the
+build of run 73, with its record in ``runs/signoff.csv``: ``SIGNOFF PASS
+krosnova_cnm-r15: 29 passed``, its record check 19 of 19
+(``runs/reports/scan_out_enable_release_bars.rpt``).
 
 6 Not checked
 =============

@@ -27,7 +27,7 @@ what each release changes, its figures and its open items.
 | 1.4 | The grade with area and power recovered in the same slot | b33d07f | 38, 40, 41 | SIGNOFF PASS |
 | 1.5 | New layout of 1.3's function with the crossing faults mended | 40b2f1f | 50, 55 | SIGNOFF PASS |
 | 1.6 | The grade of 1.4 with the crossing faults mended | 40b2f1f | 52, 56 | SIGNOFF PASS |
-| 1.7 | 1.5 with a `RELEASE` met by an APB reset mended, new layout with enable buffers at the scan output gates | 4c1975a | 73 | SIGNOFF PASS |
+| 1.7 | 1.5 with a `RELEASE` met by an APB reset mended, new layout with enable buffers at the scan output gates | 4c1975a | 73, 78, 76 | SIGNOFF PASS |
 | 1.8 | 1.6 with the same mend, new layout | 339fc36 | 60, 66, 68 | SIGNOFF PASS |
 
 The last column is the verdict of the `signoff` command alone. No release
@@ -45,14 +45,16 @@ Release 1.7's final layout is that of run 57 with stage
 enable buffer of its own (run 72), so that its hand-off models are within
 2.0 ps of flat timing at every port. Both are built by the configurations
 and make targets of 1.5 and 1.6. CI passed on commit a075b36 (run 75,
-13 min 57 s). Release 1.8 passed the release bars (`signoff run CONFIG
---release`, run 66) and was rebuilt byte for byte by `make signoff
-THREADS=4` on a clean checkout of 34ad1fa (run 68). Release 1.7's new
-layout has not yet been through the release bars or a clean rebuild.
+13 min 57 s). The release bars (`signoff run CONFIG --release`) passed on
+the builds of runs 73 and 60 (runs 78 and 66, 29 passed each, record
+checks included). `make signoff THREADS=4` on a clean checkout of a075b36
+(run 76) rebuilt both releases, their final DEFs equal to runs 72 and 57
+byte for byte, gave SIGNOFF PASS for both with record checks 19 of 19, and
+passed every own check of both, with exit status 0.
 Releases 1.0 to 1.6 keep their sign-off runs above.
 Releases 1.0, 1.1 and 1.3 were rebuilt and given SIGNOFF PASS by `make
-signoff` at commit b33d07f (run 40), and their ECO scripts and patches stay in this
-tree outside `make signoff` and CI (`make release_signoff`). Releases 1.2,
+signoff` at commit b33d07f (run 40), and their ECO scripts and patches
+stay in this tree outside `make signoff` and CI (`make release_signoff`). Releases 1.2,
 1.4, 1.5 and 1.6 are rebuilt from checkouts of a0743b8, b33d07f and
 32ccede.
 
@@ -94,7 +96,7 @@ by release.
   so the floorplan check reports the aspect as a listed miss
   (`outline_aspect`).
 - The sign-off's bench and gate-level checks take at most twelve runs (a
-  fault of the tool, tried again in run 62), so the extra benches of 1.7
+  fault of the tool, tried again in runs 62 and 77), so the extra benches of 1.7
   and 1.8 (`ready_lag`, the five crossing runs and the grade's five) count
   there for coverage and mutants alone, and `make extra_gates` runs them
   on each final netlist (`extra_bench_runs`). Release 1.3 keeps the same
@@ -175,5 +177,5 @@ The targets and configuration of each release are listed below.
 - [runs/eco2.rst](runs/eco2.rst): runs 25 to 31, release 1.3
 - [runs/crossing.rst](runs/crossing.rst): runs 43 to 56, releases 1.5 and 1.6, the crossing faults
 - [runs/withdrawn_release.rst](runs/withdrawn_release.rst): runs 57 to 69, releases 1.7 and 1.8, a `RELEASE` met by an APB reset
-- [runs/scan_out_enable.rst](runs/scan_out_enable.rst): runs 71 to 75, release 1.7's hand-off models at the scan outputs and its stage `13_scan_out_enable`
-- [runs/reports](runs/reports): report excerpts of runs 6 and 8, of the grade (`grade_*`) from run 18, which run 23 wrote again line for line, of the traces and the commit landing from run 21, of release 1.3 (`eco2_*`) from run 26, of releases 1.5 and 1.6 (`crossing_*`) from runs 43 to 56, and of releases 1.7 and 1.8 (`withdrawn_*`, `release_case`) from runs 59 to 66, and of release 1.7's final layout (`scan_out_enable_*`) from run 73
+- [runs/scan_out_enable.rst](runs/scan_out_enable.rst): runs 71 to 78, release 1.7's hand-off models at the scan outputs and its stage `13_scan_out_enable`
+- [runs/reports](runs/reports): report excerpts of runs 6 and 8, of the grade (`grade_*`) from run 18, which run 23 wrote again line for line, of the traces and the commit landing from run 21, of release 1.3 (`eco2_*`) from run 26, of releases 1.5 and 1.6 (`crossing_*`) from runs 43 to 56, and of releases 1.7 and 1.8 (`withdrawn_*`, `release_case`) from runs 59 to 66, and of release 1.7's final layout (`scan_out_enable_*`) from runs 73 and 78

@@ -992,11 +992,10 @@ The change is listed below.
 
 Both modes hold ``scan_en`` constant, but the sign-off's timer takes a
 gate's output slew from its slowest input, the constant one included,
-while the hand-off model's writer leaves that input out. With ``scan_en``
-at 162 to 214 ps of slew at the gates, release 1.7's model was 2.08 ps
-optimistic at ``scan_out[0]`` (runs 59 and 68). The buffers keep each
-gate's enable faster than its data, and every cell of ``12_eco`` keeps
-its master and place (record ``scan_out_enable``).
+while the hand-off model's writer leaves that input out. The buffers keep
+each gate's enable faster than its data, so that both timers give the
+port buffer behind it the same input slew, and every cell of ``12_eco``
+keeps its master and place (record ``scan_out_enable``).
 
 7.2 Figures
 -----------

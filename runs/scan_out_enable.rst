@@ -113,8 +113,8 @@ at every port (``make r15_check_handoff_models``):
    models: 48 passed, 0 failed, 3 of the passed flagged, limit 2.0 ps
    models: 60 passed, 0 failed, 3 of the passed flagged, limit 2.0 ps
 
-The three flags in each mode are the pessimistic ``apb_paddr`` setup and
-hold rows of every earlier release (record ``handoff``). ``scan_en`` is
+The three flags in each mode are pessimistic ``apb_paddr`` rows, as in
+run 59. ``scan_en`` is
 constant in both modes, so no timed path changes. The time from
 ``scan_en`` to the scan outputs, which no mode times, grows by the
 buffer's delay, from 227.6 to 283.2 ps at SS in run 59 to 259.5 to 314.5
@@ -129,7 +129,10 @@ the own checks of ``make r15_signoff`` one at a time: ``check_clock``,
 ``scan_check``, ``xcheck``, ``check_floorplan``, ``measure``,
 ``check_handoff``, ``report_exceptions`` and its case, ``report_paths``,
 ``check_floorplan_gate_case`` and ``scan_enable_delay``, each as
-``make r15_TARGET``. The sign-off gave ``SIGNOFF PASS krosnova_cnm-r15: 28
+``make r15_TARGET``, with ``make r15_equiv_final`` beside the sign-off
+(``EQUIVALENT`` on ``pnr/13_scan_out_enable.v``). The proof of the
+synthesized netlist, which the stage does not change, was not run again
+until run 76. The sign-off gave ``SIGNOFF PASS krosnova_cnm-r15: 28
 passed`` and wrote release 1.7's row of ``runs/signoff.csv``.
 ``runs/reports/scan_out_enable_signoff.rpt`` holds its check lines and
 the own checks' figures.
